@@ -1,0 +1,388 @@
+Strawberry-SLC specification
+============================
+
+Strawberry-SLC is an adaptive sidelobe and clutter canceller for the beam
+back-end of a phased-array incoherent-scatter radar. It takes 32 main and 4
+auxiliary beams from the beamformer, finds blocks of 64 samples that hold a
+strong echo, adapts four complex weights for each such beam, and subtracts the
+weighted auxiliary beams from the buffered block. Every other block passes
+unchanged, and every sample leaves after the same fixed latency. The block is
+built on IHP SG13G2 at 115 MHz and is signed off at the long-life grade.
+
+This page is the specification that the RTL, the reference model and the
+testbench are written from. Port tables and configuration fields are in the
+interface description (doc/interface.rst), the floorplan and clocking are
+derived in the physical plan (doc/physical.rst), and the review findings are
+listed in doc/design_review.rst.
+
+Levels
+------
+
+The design has two levels. ``slc_part`` holds eight main beams and is hardened
+once and placed four times (``u_part0`` to ``u_part3``) in ``slc_top``. Main
+beam ``m`` is handled by partition ``m mod 4`` as its local beam ``m div 4``.
+
+=========================  =======  ==============================================
+Unit                       Level    Function
+=========================  =======  ==============================================
+Link FIFO                  top      16 x 64 bit asynchronous FIFO, ``link_clk`` to
+                                    ``core_clk``
+Packet decoder             top      Frame lock, frame FIFO, configuration packets
+Scheduler                  top      Slot timer, gap frames, output credits
+Auxiliary path             top      Auxiliary sample buffer, live and delayed
+                                    auxiliary broadcast
+Auxiliary covariance       top      Covariance ``R`` of the auxiliary beams, its
+                                    average, normalisation and broadcast
+Output merge               top      Partition beats into the output FIFO in beam
+                                    order
+Sample buffer              part     Two 512x32 macros, one block each
+Detector                   part     Coherent block sum, noise power, excision flag
+Cross-covariance           part     ``r = sum of a x*``, current and averaged, in a
+                                    64x64 macro
+Weight engine              part     Four normalised LMS steps per flagged beam,
+                                    weights in a 64x64 macro
+Canceller                  part     ``y = x - w^H a`` for flagged blocks
+Lanes                      part     ``LANES`` pipelined 16x16 signed multipliers
+=========================  =======  ==============================================
+
+``LANES`` is 6 or 8 and is set once in ``rtl/slc_params.vh`` for both levels.
+Two lanes serve the weight engine and the detector. The other ``LANES - 2``
+serve the cross-covariance and the canceller.
+
+Number formats
+--------------
+
+A sample is 32 bits: the in-phase part ``I`` in bits 15:0 and the quadrature
+part ``Q`` in bits 31:16, both two's complement. A beat is 64 bits and holds
+two consecutive samples of one beam: time ``2t`` in bits 31:0 and ``2t+1`` in
+bits 63:32.
+
+Every shift written ``>>>`` below is arithmetic and rounds toward minus
+infinity. ``sat16(v)`` clamps ``v`` to -32768..32767. No other rounding or
+saturation takes place, and the stated widths are wide enough for every input,
+so no sum wraps.
+
+Stream format
+-------------
+
+The beam stream is a sequence of frames and configuration packets. A frame is
+37 beats: a frame header, the beats of auxiliary beams 32 to 35, then the beats
+of main beams 0 to 31. A frame therefore carries samples ``2t`` and ``2t+1`` of
+every beam. Configuration packets may stand only between frames.
+
+==================  ============  ================================================
+Beat                Bits          Contents
+==================  ============  ================================================
+Frame header        63:48         ``16'hF7A5``
+                    47:32         Frame number ``n``, counting up by one modulo
+                                  65,536
+                    31:0          Bitwise inverse of bits 63:32
+Configuration       63:48         ``16'hC3D2``
+header              47:32         ``16'h0002``, the payload length
+                    31:0          Bitwise inverse of bits 63:32
+Payload beat 1      31:0          Beam enables, bit ``m`` for main beam ``m``
+                    35:32         Step size ``mu``, 0 to 15
+                    50:36         Threshold ``T``, unsigned with 8 fraction bits
+                    63:51         Ignored
+Payload beat 2      29:0          Initial noise power ``N0``, unsigned
+                    63:30         Ignored
+==================  ============  ================================================
+
+Frame lock
+~~~~~~~~~~
+
+Every header value is also a legal sample beat, so the decoder locks only on
+two frame headers with consecutive numbers, the second standing exactly where
+the first frame ends (36 beats later, plus any whole configuration packets).
+Until then every beat is discarded, configuration packets included, and the
+frame that follows the first header is discarded too. Frames are accepted from
+the second header on.
+
+The decoder loses lock when a beat at a header position is neither a valid
+frame header nor a valid configuration header, or when a frame header does not
+carry the previous number plus one. The frame in progress is then discarded,
+and the beat that broke the lock is examined again as a possible first header.
+A link reset also drops the lock, the frame in progress and a configuration
+packet in progress.
+
+Frame FIFO
+~~~~~~~~~~
+
+The decoder writes the 36 sample beats of each accepted frame into a 48-entry
+frame FIFO and commits the frame when its last beat is written. A frame that is
+discarded part-way is removed from the FIFO. Only committed frames are visible
+to the scheduler, so a frame is either taken whole or not at all. The decoder
+reads the link FIFO whenever the frame FIFO has a free entry.
+
+Schedule
+--------
+
+The core runs in slots of ``SLOT = 96 / LANES`` cycles (16 at 6 lanes, 12 at 8).
+A frame is 8 slots and a block is 32 frames, which is 64 samples of every beam.
+
+================================  ===============  ===============
+Figure                            6 lanes          8 lanes
+================================  ===============  ===============
+Slot                              16 cycles        12 cycles
+Frame                             128 cycles       96 cycles
+Block                             4,096 cycles     3,072 cycles
+Output delay ``K`` in frames      12               16
+Latency ``(32 + K)`` frames       5,632 cycles     4,608 cycles
+Per-beam rate at 115 MHz          1.797 MS/s       2.396 MS/s
+Output FIFO                       12 beats         16 beats
+================================  ===============  ===============
+
+Slot timer
+~~~~~~~~~~
+
+The slot timer starts at the first slot boundary after the first frame has
+been committed following a core reset. From then on it counts slots, frames
+(0 to 31 within a block) and blocks without regard to the input, and a link
+reset does not stop it. It holds only for the output, as described under
+output credits.
+
+At the start of slot 0 of each frame the scheduler looks at the frame FIFO. If
+a committed frame is there, the frame is taken: slot 0 reads the four
+auxiliary beats and the four main beats of beams 0 to 3, and slot ``s`` reads
+the main beats of beams ``4s`` to ``4s+3``, one for each partition. If no
+committed frame is there, the whole frame is a gap frame. Its samples are zero
+in every unit, no beat is read, and the beats that arrive later are kept for the
+next frame. Gap frames are counted on ``stat_gap_count``.
+
+A block that contains a gap frame is incomplete. No beam is flagged in an
+incomplete block and no noise estimate is updated from it. The covariance
+sums take its zero samples like any other, so every slot keeps the same memory
+schedule.
+
+Latency
+~~~~~~~
+
+A sample that is taken in slot ``s`` of timer frame ``f`` leaves in slot ``s``
+of timer frame ``f + 32 + K``. Its beat is written into the output FIFO a
+fixed ``D`` cycles after that slot starts, with ``D`` at most 32. Output is
+enabled from timer frame ``32 + K`` on. Before that ``out_valid`` stays low.
+Only a hold for output credits adds to the latency, and then equally for every
+beam.
+
+Output credits
+~~~~~~~~~~~~~~
+
+Once output is enabled, a slot starts only when the free entries of the output
+FIFO, less the beats still in flight from slots that have started, are at
+least four. The FIFO holds ``4 x (ceil(D / SLOT) + 1)`` beats. A beat is
+therefore never dropped, whatever ``out_ready`` does.
+
+Partition processing
+--------------------
+
+Partition ``p`` handles local beams ``b = 0..7`` (main beam ``4b + p``). In
+slot ``s`` it takes the beat of local beam ``s``. ``x`` below is a main sample
+and ``a_k`` the sample of auxiliary beam ``32 + k`` at the same time.
+
+Cross-covariance
+~~~~~~~~~~~~~~~~
+
+For each slot and each auxiliary beam ``k``, over the two samples of the beat:
+
+.. code-block:: text
+
+   pr = sum over t of (aI_k(t) * xI(t) + aQ_k(t) * xQ(t))
+   pi = sum over t of (aQ_k(t) * xI(t) - aI_k(t) * xQ(t))
+   cur_r[b][k] = (frame == 0 ? 0 : cur_r[b][k]) + (pr >>> 7, pi >>> 7)
+
+``cur_r`` holds a real and an imaginary part of 32 bits each. In frame 31, the
+beam's last slot of the block, the finished sum is folded into the average and
+the current entry is not written:
+
+.. code-block:: text
+
+   sum = cur_r[b][k] + (pr >>> 7, pi >>> 7)
+   avg_r[b][k] = r_valid[b] ? avg_r[b][k] + ((sum - avg_r[b][k]) >>> 2) : sum
+   r_valid[b] = 1
+
+Auxiliary covariance
+~~~~~~~~~~~~~~~~~~~~
+
+The top forms the ten unique entries of ``R`` (``k <= l``) once per frame, in
+the same way with ``a_l`` in place of ``x``:
+
+.. code-block:: text
+
+   pr = sum over t of (aI_k(t) * aI_l(t) + aQ_k(t) * aQ_l(t))
+   pi = sum over t of (aQ_k(t) * aI_l(t) - aI_k(t) * aQ_l(t))
+   cur_R[k][l] = (frame == 0 ? 0 : cur_R[k][l]) + (pr >>> 7, pi >>> 7)
+
+At the end of the block, ``avg_R`` is folded exactly as ``avg_r``. The trace
+``tr`` is the sum of the four real diagonal entries of ``avg_R``. ``e`` is the
+position of its leading one (0 when ``tr`` is 0), ``s = max(e - 14, 0)``, and
+the normalised entries are ``Rn[k][l] = sat16(avg_R[k][l] >>> s)`` for each
+part. The top broadcasts the ten ``Rn`` entries and ``e`` to the partitions
+during frame 0 of the next block. For ``k > l`` the partition uses the
+conjugate of ``Rn[l][k]``.
+
+Detector
+~~~~~~~~
+
+Over the 64 samples of a block the detector forms the coherent sum ``S`` of
+each beam, 22 bits for each part. At the end of the block:
+
+.. code-block:: text
+
+   Sn = sat16(S >>> 3)                   each part
+   P  = SnI * SnI + SnQ * SnQ            unsigned, below 2^31
+   Nu = n_valid[b] ? N[b] : N0           30 bits
+   flag[b] = enable[b] and complete and (P * 256 > T * Nu)
+
+When the block is complete and the beam is enabled but not flagged, the noise
+power is updated from ``Ps = min(P, 2^30 - 1)``. The estimate of a disabled beam
+is kept as it is, so an echo in a block before the beam is enabled cannot raise
+it.
+
+.. code-block:: text
+
+   N[b] = Nu + ((Ps - Nu) >>> 3)
+   n_valid[b] = 1
+
+``T``, ``N0`` and the enables are those in force for the block that ended.
+
+Weight engine
+~~~~~~~~~~~~~
+
+For each flagged beam, in order of local beam number, the engine runs four
+steps of ``w = w + 2^-(mu + e) (r - R w)`` in fixed point. Weights are 16-bit
+parts with 12 fraction bits. ``W`` starts from the beam's last weights, or from
+zero if the beam has never been updated since reset.
+
+.. code-block:: text
+
+   rn_k  = avg_r[b][k] >>> s                                 32 bits each part
+   shift = mu + min(e, 14)
+   repeat 4 times, all k from the same W:
+     Dre_k = (rnre_k << 12) - sum over l of (Rnre_kl * Wre_l - Rnim_kl * Wim_l)
+     Dim_k = (rnim_k << 12) - sum over l of (Rnre_kl * Wim_l + Rnim_kl * Wre_l)
+     W_k   = (sat16(Wre_k + (Dre_k >>> shift)), sat16(Wim_k + (Dim_k >>> shift)))
+
+The weights of each beam live in one of two banks of the weights macro, and a
+bank pointer and a valid bit are kept for each beam. A step sequence reads the
+bank that the pointer names and writes the other. The pointer flips and the
+valid bit is set when the beam's fourth step has been written, so a beam that
+is not flagged in some block keeps its last weights for its next flagged block.
+
+Canceller
+~~~~~~~~~
+
+The canceller works on the block that ended ``K`` frames earlier, with the
+flags and bank pointers of that block, which it captures when it starts the
+block and holds to its end. For each output sample of beam ``b``:
+
+.. code-block:: text
+
+   cre = sum over k of (Wre_k * aI_k + Wim_k * aQ_k)
+   cim = sum over k of (Wre_k * aQ_k - Wim_k * aI_k)
+   y   = flag[b] ? (sat16(xI - ((cre + 2048) >>> 12)), sat16(xQ - ((cim + 2048) >>> 12))) : x
+
+``a_k`` here is the delayed auxiliary sample of the same time as ``x``.
+
+Configuration
+-------------
+
+The active configuration (enables, ``mu``, ``T``, ``N0``) changes only at a
+block boundary. A configuration packet takes effect at the first block boundary
+at which the next frame to be taken stands after the packet in the stream.
+Only packets whose last beat has arrived are applied, and a later complete
+packet replaces an earlier one that has not yet taken effect. The detector and
+weight engine use the configuration of the block whose samples they process,
+even while their work runs into the next block.
+
+After a core reset the active configuration is: every beam disabled, ``mu`` 4,
+``T`` 16.0 (``15'h1000``) and ``N0`` ``30'h4000``.
+Because the decoder discards every packet until it is locked, block 0 after a
+core reset always runs with this configuration, and a packet sent during block
+0 takes effect at block 1 at the earliest.
+
+Memories
+--------
+
+Every macro stands behind a wrapper that ties the BIST inputs low, ``A_DLY``
+high and the bit mask to all ones, and registers the read data at the macro.
+A read issued in cycle ``c`` returns its data in the register in cycle
+``c + 2``. SRAM contents are not cleared by reset.
+
+==================  ===========  ===========  =====================================
+Memory              Macro        Addresses    Contents
+==================  ===========  ===========  =====================================
+Sample buffer       512x32, 2    beam, sample One block each, by block parity
+Cross-covariance    64x64        0-31, 32-63  ``cur_r`` and ``avg_r``, ``8k + b``
+Weights             64x64        bank, beam,  Two banks of 32 weights, 16-bit parts
+                                 aux          in bits 31:0
+Auxiliary samples   512x32       block, aux,  Two blocks of the four auxiliary beams
+                                 sample
+Auxiliary cov.      64x64        bank, entry  Two current banks and the average
+==================  ===========  ===========  =====================================
+
+Port schedule per slot
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====================================================  ===========
+Macro               Accesses in a slot                                     Free cycles
+==================  =====================================================  ===========
+Sample buffer       2 writes of the taken beat, 2 reads for the canceller  SLOT - 4
+Cross-covariance    4 reads and 4 writes (frame 0: 4 writes; frame 31:     SLOT - 8
+                    4 reads of ``cur_r``, 4 of ``avg_r``, 4 writes of
+                    ``avg_r``)
+Weights             4 canceller reads                                      SLOT - 4
+==================  =====================================================  ===========
+
+The weight engine reads ``avg_r`` and reads and writes weights only in the free
+cycles of those ports. The slot's own accesses always go first, so the outcome
+of a meeting is fixed: the engine waits. A canceller read and a sample-buffer
+write can meet on one macro, because block ``n + 2`` is written into the
+buffer that block ``n`` is still read from. The read address then runs 20
+frames (at 8 lanes 16 frames) ahead of the write address, so every entry is
+read before it is written again.
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` are active low, asserted asynchronously and
+released through synchronizers in each clock domain.
+
+==============  ==================================================================
+Reset           Effect
+==============  ==================================================================
+``core_rst_n``  Resets the whole core, both sides of the link FIFO and the
+                partitions. The slot timer, configuration, estimates, weights'
+                valid bits and lock are cleared. ``in_ready`` and ``out_valid``
+                are low while it is asserted. ``out_valid`` stays low until the
+                first frame after the reset reaches the output.
+``link_rst_n``  Resets the write side of the link FIFO. Its synchronized copy
+                resets the read side and the decoder's lock, frame in progress
+                and packet in progress. Committed frames, the timer, the active
+                and complete pending configuration, and all estimates are kept,
+                so the core runs gap frames until the decoder locks again.
+==============  ==================================================================
+
+``in_ready`` is low while either side of the link FIFO is in reset. A core
+reset reaches the partitions' flip-flops two ``core_clk`` edges after it reaches
+the top's. The minimum length of each reset is 8 cycles of the slower of the
+two clocks that it reaches, so 80 ns for either reset with both clocks running.
+
+In ``test_mode`` every reset is taken straight from its pin through a
+multiplexer placed after the last reset register of each level, so shifting a
+chain never toggles a reset.
+
+Modes
+-----
+
+=======  ============================  ==============================
+Mode     Pins                          Clocks
+=======  ============================  ==============================
+func     ``scan_en = 0``,              ``core_clk`` 115 MHz,
+         ``test_mode = 0``             ``link_clk`` 100 MHz
+shift    ``scan_en = 1``,              both 25 MHz
+         ``test_mode = 1``
+=======  ============================  ==============================
+
+Full scan covers every flip-flop. Chains never mix clocks and never end on a
+synchronizer's first stage. Clock gates are the kit's gate with a test enable,
+driven by ``scan_en``.
