@@ -96,14 +96,17 @@ two frame headers with consecutive numbers, the second standing exactly where
 the first frame ends (36 beats later, plus any whole configuration packets).
 Until then every beat is discarded, configuration packets included, and the
 frame that follows the first header is discarded too. Frames are accepted from
-the second header on.
+the second header on. While the decoder searches for a first header it
+recognises only frame headers, so a configuration header there is discarded
+as a single beat and its payload beats are searched like any other.
 
 The decoder loses lock when a beat at a header position is neither a valid
 frame header nor a valid configuration header, or when a frame header does not
 carry the previous number plus one. The frame in progress is then discarded,
 and the beat that broke the lock is examined again as a possible first header.
 A link reset also drops the lock, the frame in progress and a configuration
-packet in progress.
+packet in progress. A complete packet that has not yet taken effect survives
+both a loss of lock and a link reset.
 
 Frame FIFO
 ~~~~~~~~~~

@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+# Reference model checks
+
+import random
+import sys
+
+import numpy as np
+
+import slc_model as slc
+
+MASK_ALL = (1 << 32) - 1
+
+
+def noise_beat(generator):
+    return generator.getrandbits(64)
+
+
+def stream_of(blocks_of_frames, first_number=100, packets=None, generator=None):
+    generator = generator or random.Random(1)
+    packets = packets or {}
+    stream = [slc.frame_header(first_number)]
+    stream += [noise_beat(generator) for _ in range(slc.BEATS_PER_FRAME)]
+    for index, beats in enumerate(blocks_of_frames):
+        for packet in packets.get(index, []):
+            stream += packet
+        stream.append(slc.frame_header(first_number + 1 + index))
+        stream += beats
+    return stream
+
+
+def constant_frames(count, aux_sample, main_beam, main_sample):
+    aux_beat = slc.pack_beat([aux_sample, aux_sample])
+    main_beat = slc.pack_beat([main_sample, main_sample])
+    frame = [aux_beat] + [0] * (slc.AUX_BEAMS - 1) + [0] * slc.MAIN_BEAMS
+    frame[slc.AUX_BEAMS + main_beam] = main_beat
+    return [list(frame) for _ in range(count)]
+
+
+# Hand-worked block
+
+def test_hand_block():
+    # Aux beam 32 is (1000, 0) and main beam 5 is (0, 100) in every sample, so x = 0.1j a
+    config = slc.Config(enables=1 << 5, mu=1, threshold=0x1000, noise=0x4000)
+    frames = constant_frames(64, (1000, 0), 5, (0, 100))
+    stream = stream_of(frames, packets={10: [slc.config_packet(config)]})
+    result = slc.run(stream)
+    block = result.blocks[1]
+    print("  block 1, beam 5, auxiliary beam 32")
+
+    # Per beat pi = 2 * (0 * 0 - 1000 * 100) = -200000, and -200000 >>> 7 = -1563
+    print(f"    avg_r[5][0] = {block.avg_r[5][0]}, hand (0, -50016)")
+    assert block.avg_r[5][0] == (0, -50016)
+
+    # Per beat pr = 2 * 1000^2 = 2000000, >>> 7 = 15625, times 32 frames
+    print(f"    avg_R[0][0] = {block.avg_R[0]}, trace {block.trace}, hand 500000")
+    assert block.avg_R[0] == (500000, 0) and block.trace == 500000
+
+    # 2^18 <= 500000 < 2^19, so e = 18 and s = 4
+    print(f"    e = {block.exponent}, s = {block.shift}, Rn[0][0] = {block.normalised[0]}, "
+          "hand 18, 4, (31250, 0)")
+    assert (block.exponent, block.shift, block.normalised[0]) == (18, 4, (31250, 0))
+    assert all(entry == (0, 0) for entry in block.normalised[1:])
+
+    # S = 64 * (0, 100), Sn = S >>> 3 = (0, 800), P = 800^2
+    print(f"    S = {block.coherent_sum[5]}, P = {block.power[5]}, Nu = {block.noise_used[5]}, "
+          "hand (0, 6400), 640000, 16384")
+    assert block.coherent_sum[5] == (0, 6400)
+    assert block.power[5] == 640000 and block.noise_used[5] == 16384
+    assert 640000 * 256 > 0x1000 * 16384 and block.flags == 1 << 5
+
+    # rn = -50016 >>> 4 = -3126, shift = mu + 14 = 15
+    print(f"    rn = {block.rn[5][0]}, hand (0, -3126)")
+    assert block.rn[5][0] == (0, -3126)
+
+    # D = -3126 * 4096 - 31250 * Wim, then W += D >>> 15
+    hand_steps = [(0, -391), (0, -409), (0, -410), (0, -410)]
+    steps = [step[0] for step in block.steps[5][1:]]
+    print(f"    W32 after each step = {steps}, hand {hand_steps}")
+    assert steps == hand_steps
+    assert all(weight == (0, 0) for step in block.steps[5][1:] for weight in step[1:])
+
+    # cim = -(-410) * 1000 = 410000, (410000 + 2048) >>> 12 = 100, so y = 0
+    beat = result.output[slc.FRAMES_PER_BLOCK * slc.MAIN_BEAMS + 5]
+    print(f"    output beat of beam 5 = {beat[0]:x} {beat[1]:016x}, hand 1 0000000000000000")
+    assert beat == (slc.TAG_EXCISED, 0)
+
+    # Block 0 ran with the reset configuration
+    assert result.blocks[0].flags == 0 and result.blocks[0].noise_valid == 0
+
+
+def test_noise_update():
+    # An enabled, unflagged beam moves N by (P - Nu) >>> 3 from N0
+    config = slc.Config(enables=1 << 5, mu=1, threshold=0x7FFF, noise=0x4000)
+    frames = constant_frames(64, (0, 0), 5, (3, -2))
+    stream = stream_of(frames, packets={1: [slc.config_packet(config)]})
+    block = slc.run(stream).blocks[1]
+    power = (3 * 64 >> 3) ** 2 + (-2 * 64 >> 3) ** 2
+    expected = 0x4000 + ((power - 0x4000) >> 3)
+    print(f"    P = {block.power[5]}, N = {block.noise[5]}, hand {power}, {expected}")
+    assert block.flags == 0 and block.noise[5] == expected and block.noise_valid == 1 << 5
+
+
+# Independent arithmetic on random data
+
+def test_random_block_numpy():
+    generator = np.random.default_rng(7)
+    frames_count = 64
+    samples = generator.integers(-20000, 20000, size=(frames_count, slc.BEATS_PER_FRAME, 2, 2))
+    frames = [[slc.pack_beat([tuple(int(v) for v in samples[f, b, t]) for t in range(2)])
+               for b in range(slc.BEATS_PER_FRAME)] for f in range(frames_count)]
+    config = slc.Config(enables=MASK_ALL, mu=2, threshold=0x0100, noise=1)
+    stream = stream_of(frames, packets={3: [slc.config_packet(config)]})
+    result = slc.run(stream)
+
+    beam = 13
+    aux = samples[:, :4, :, 0] + 1j * samples[:, :4, :, 1]
+    main = samples[:, 4 + beam, :, 0] + 1j * samples[:, 4 + beam, :, 1]
+    a_i = samples[:, :4, :, 0].astype(np.int64)
+    a_q = samples[:, :4, :, 1].astype(np.int64)
+    x_i = samples[:, 4 + beam, :, 0].astype(np.int64)
+    x_q = samples[:, 4 + beam, :, 1].astype(np.int64)
+
+    # Cross-covariance of each block, floor shift per beat
+    pr = ((a_i * x_i[:, None, :] + a_q * x_q[:, None, :]).sum(axis=2)) >> 7
+    pi = ((a_q * x_i[:, None, :] - a_i * x_q[:, None, :]).sum(axis=2)) >> 7
+    sums = [(pr[32 * n:32 * n + 32].sum(axis=0), pi[32 * n:32 * n + 32].sum(axis=0)) for n in range(2)]
+    average = [(int(sums[0][0][k]), int(sums[0][1][k])) for k in range(4)]
+    average = [(average[k][0] + ((int(sums[1][0][k]) - average[k][0]) >> 2),
+                average[k][1] + ((int(sums[1][1][k]) - average[k][1]) >> 2)) for k in range(4)]
+    assert result.blocks[1].avg_r[beam] == average
+
+    # Check r against a complex-valued sum of a x* within the floor error
+    exact = (aux[32:64] * np.conj(main[32:64])[:, None, :]).sum(axis=(0, 2)) / 128
+    error = np.abs(exact - (sums[1][0] + 1j * sums[1][1])).max()
+    print(f"    r of beam {beam} within {error:.1f} of the exact sum of a x* / 128")
+    assert error <= 32 * np.sqrt(2)
+
+    # Auxiliary covariance, trace and normalisation
+    matrix = np.zeros((2, 4, 4, 2), dtype=np.int64)
+    for n in range(2):
+        for row in range(4):
+            for column in range(4):
+                re = ((a_i[:, row] * a_i[:, column] + a_q[:, row] * a_q[:, column]).sum(axis=1)) >> 7
+                im = ((a_q[:, row] * a_i[:, column] - a_i[:, row] * a_q[:, column]).sum(axis=1)) >> 7
+                matrix[n, row, column] = (re[32 * n:32 * n + 32].sum(), im[32 * n:32 * n + 32].sum())
+    avg_matrix = matrix[0] + ((matrix[1] - matrix[0]) >> 2)
+    trace = int(sum(avg_matrix[k, k, 0] for k in range(4)))
+    exponent = trace.bit_length() - 1
+    shift = max(exponent - 14, 0)
+    block = result.blocks[1]
+    assert (block.trace, block.exponent, block.shift) == (trace, exponent, shift)
+    normalised = np.clip(avg_matrix >> shift, -32768, 32767)
+
+    # Detector
+    s_i = int(x_i[32:64].sum())
+    s_q = int(x_q[32:64].sum())
+    power = max(-32768, min(32767, s_i >> 3)) ** 2 + max(-32768, min(32767, s_q >> 3)) ** 2
+    assert block.coherent_sum[beam] == (s_i, s_q) and block.power[beam] == power
+    print(f"    block 1: trace {trace}, e {exponent}, P {power}, flagged {block.flagged(beam)}")
+
+    # Weight steps from block 0's weights, with a full Hermitian matrix
+    if not block.flagged(beam):
+        return
+    rn = np.array([(average[k][0] >> shift, average[k][1] >> shift) for k in range(4)], dtype=np.int64)
+    start = result.blocks[0].weights.get(beam, [(0, 0)] * 4) if result.blocks[0].flagged(beam) \
+        else [(0, 0)] * 4
+    weights = np.array(start, dtype=np.int64)
+    step_shift = 2 + min(exponent, 14)
+    r_re = normalised[:, :, 0]
+    r_im = normalised[:, :, 1]
+    for _ in range(4):
+        d_re = (rn[:, 0] << 12) - (r_re @ weights[:, 0] - r_im @ weights[:, 1])
+        d_im = (rn[:, 1] << 12) - (r_re @ weights[:, 1] + r_im @ weights[:, 0])
+        weights = np.clip(weights + np.stack([d_re >> step_shift, d_im >> step_shift], axis=1),
+                          -32768, 32767)
+    assert [tuple(int(v) for v in w) for w in weights] == block.weights[beam]
+    print(f"    weights of beam {beam}: {block.weights[beam]}")
+
+    # Canceller on the last frame of block 1
+    c_re = (weights[:, 0, None] * a_i[63] + weights[:, 1, None] * a_q[63]).sum(axis=0)
+    c_im = (weights[:, 0, None] * a_q[63] - weights[:, 1, None] * a_i[63]).sum(axis=0)
+    y_i = np.clip(x_i[63] - ((c_re + 2048) >> 12), -32768, 32767)
+    y_q = np.clip(x_q[63] - ((c_im + 2048) >> 12), -32768, 32767)
+    tag, beat = result.output[63 * 32 + beam]
+    assert tag == slc.TAG_EXCISED
+    assert beat == slc.pack_beat([(int(y_i[t]), int(y_q[t])) for t in range(2)])
+
+
+# Frame lock and packets
+
+def frame_beats(value):
+    return [value] * slc.BEATS_PER_FRAME
+
+
+def test_lock_needs_two_headers():
+    stream = [1, 2, slc.frame_header(5)] + frame_beats(3) + [slc.frame_header(6)] + frame_beats(4)
+    decoded = slc.decode(stream)
+    assert decoded.frames == [frame_beats(4)] and decoded.lock_position == 39
+
+
+def test_lock_skips_packets_before_lock():
+    packet = slc.config_packet(slc.Config(enables=MASK_ALL, threshold=0))
+    stream = [slc.frame_header(9)] + frame_beats(3) + packet + [slc.frame_header(10)] + frame_beats(4)
+    decoded = slc.decode(stream)
+    assert decoded.frames == [frame_beats(4)] and decoded.packets == []
+    assert decoded.discarded_packets == 1
+
+
+def test_wrong_number_starts_again():
+    stream = [slc.frame_header(9)] + frame_beats(3) + [slc.frame_header(20)] + frame_beats(3)
+    stream += [slc.frame_header(21)] + frame_beats(4)
+    assert slc.decode(stream).frames == [frame_beats(4)]
+
+
+def test_lookalike_samples():
+    inner = frame_beats(7)
+    inner[0] = slc.frame_header(11)
+    inner[5] = slc.config_header()
+    inner[35] = slc.frame_header(12)
+    stream = [slc.frame_header(10)] + frame_beats(3) + [slc.frame_header(11)] + inner
+    stream += [slc.frame_header(12)] + frame_beats(8)
+    assert slc.decode(stream).frames == [inner, frame_beats(8)]
+
+
+def test_packet_boundary_rule():
+    config = slc.Config(enables=1)
+    assert slc.Packet(32, config, 0).first_block == 1
+    assert slc.Packet(33, config, 0).first_block == 2
+    assert slc.Packet(1, config, 0).first_block == 1
+    later = slc.Config(enables=2)
+    configs = slc.block_configs([slc.Packet(40, config, 0), slc.Packet(60, later, 0)], 3)
+    assert configs == [slc.RESET_CONFIG, slc.RESET_CONFIG, later]
+
+
+def test_payload_fields():
+    config = slc.Config(enables=0x89ABCDEF, mu=13, threshold=0x5A5A, noise=0x2345678)
+    packet = slc.config_packet(config, ignored=(0x1FFF, 0x3FFFFFFFF))
+    assert slc.parse_payload(packet[1], packet[2]) == config
+    assert slc.is_config_header(packet[0]) and not slc.is_frame_header(packet[0])
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
+    passed = 0
+    failed = 0
+    for name, test in tests:
+        print(f"{name}")
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"  FAIL {error}")
+        else:
+            passed += 1
+            print("  ok")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
