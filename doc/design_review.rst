@@ -1,0 +1,192 @@
+Strawberry-SLC design review
+============================
+
+The plan was reviewed before any design work began, by reviewers who had no
+part in it. They worked concrete cases through it and recomputed its budgets,
+and a second review of the plan added six more cases (R2-1 to R2-6). Every
+finding below held for the plan. You will find its fix in the specification
+(doc/specification.rst), or for the floorplan in the physical plan
+(doc/physical.rst). Section names in the Fix column refer to the
+specification unless the physical plan is named, and the last column names the
+test or run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 9 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Beam 5 receives an echo as x = 0.1j e and auxiliary beam 32 as e. With
+       r formed as the sum of x a*, the weight converges to 0.1j and the
+       canceller leaves 0.2j e, 6 dB more echo than it received.
+     - high
+     - r is the sum of a x*, with the main sample conjugated, so the weights
+       converge to R^-1 r for y = x - w^H a (Cross-covariance).
+     - ``test=leak90``
+   * - DR-2
+     - With a fixed step set for echo power P0, an echo at 4 P0 triples the
+       weight error at each step and ends 38 dB above the echo after four
+       steps. An echo at P0/8 is suppressed by only 4.6 dB.
+     - high
+     - The step is 2^-(mu + e), where e is the leading-one position of trace
+       R, sent by the top with R. The largest eigenvalue of R never exceeds
+       its trace, so every echo power is stable (Weight engine).
+     - ``test=echo_range``
+   * - DR-3
+     - After reset the noise estimate N has no value. Read as zero, it flags
+       every enabled beam in block 0, and because flagged blocks never update
+       N, every later block is excised.
+     - medium
+     - N starts from the configured N0 (``0x4000`` after reset) and is
+       updated only from complete, unflagged blocks of enabled beams
+       (Detector).
+     - ``test=first_block``
+   * - DR-4
+     - At 4 lanes a frame is 192 cycles, so K = 12 frames wait 2,304 cycles
+       (over 2,048) and a weight step takes 48 cycles (over 40). At 8 lanes the
+       fold of r needed 16 accesses in a 12-cycle slot.
+     - medium
+     - LANES is 6 or 8, two lanes serve the weight engine and the detector,
+       and K is 12 at 6 lanes and 16 at 8. The fold moves into the beam's last slot of the
+       block (12 accesses), and frame 0 writes without reading (Schedule,
+       Memories).
+     - ``model/schedule.py`` at both lane counts, and the first synthesis
+       count, which sets LANES
+   * - DR-5
+     - A beat reaches the output FIFO about 22 cycles after its slot starts.
+       With ``out_ready`` low and room counted from stored beats only, three
+       slots start and the last four beats land in a full 8-beat FIFO.
+     - high
+     - Output credits count the beats in flight, a slot starts only with four
+       credits, D is at most 32 cycles, and the FIFO holds
+       4 x (ceil(D / SLOT) + 1) beats, 12 at 6 lanes and 16 at 8 (Output
+       credits).
+     - ``test=out_hold``
+   * - DR-6
+     - With slots that wait for input, an input 8% slow stretches 44 frames to
+       6,179 cycles, beyond 4,096 + 2,048, and a stopped input holds 44 frames
+       inside without bound.
+     - high
+     - A free-running slot timer. A frame that is not committed whole when
+       slot 0 starts runs as a gap frame, whose zero beats leave at their
+       fixed time with ``out_gap`` set. Only an output hold adds latency, and
+       equally for every beam (Slot timer, Latency).
+     - ``test=slow_input``, ``test=stop_input``
+   * - DR-7
+     - A link reset in slot 3 holds the FIFO read pointer while the scheduler
+       goes on popping stale words as beams 12 to 15. After a core reset
+       alone, 1,408 beats from never-written SRAM entries leave as valid data.
+     - high
+     - The link reset reaches the read side through its synchronizer and
+       drops the lock, the frame in progress and an incomplete packet, while
+       the timer, configuration and estimates are kept. After a core reset
+       ``out_valid`` stays low until the first frame after it reaches the
+       output. Each reset lasts at least 8 cycles of the slower clock
+       (Resets).
+     - ``test=reset_core``, ``test=reset_link``, ``test=reset_both``
+   * - DR-8
+     - The registered reset copies are scan flip-flops. In shift they load
+       chain data, and the register that drives the partitions' reset clears
+       all four partitions' chains in mid-shift.
+     - high
+     - In ``test_mode`` each level takes every reset from its pin through a
+       multiplexer after its last reset register. The minimum reset length
+       counts the two ``core_clk`` edges to the partitions (Resets).
+     - The scan shift simulation through every chain, with a pattern that
+       shows a cleared chain
+   * - DR-9
+     - A south edge of 1,100 um holds one 64x64 (784 um) but not a 64x64 and
+       a 512x32 (1,201 um), so the 1.1 by 1.1 mm partition needed rotated
+       SRAMs with their Metal4 straps parallel to Metal5. It was also 49.6%
+       utilized, not 54%.
+     - high
+     - A partition of about 1.70 by 0.67 mm, with both 64x64 macros end to
+       end on the south edge, pins north, and both 512x32 macros upright in
+       the north corners, the pin field between them. The L becomes about 5.2 by 1.6 mm
+       (physical plan, Partition and Top level).
+     - The partition floorplan run, the floorplan check in CI
+       (``scripts/check_floorplan.tcl``) and the first placement picture
+   * - DR-10
+     - Beside ``u_part0`` and ``u_part3`` only Metal3 and Metal5 run east to
+       west, 476 tracks in a spine 100 um high, against about 400 wires
+       before the trunk and the grid.
+     - medium
+     - A spine 200 um high. Recounted with every partition input bus driven
+       per partition, the stretch carries 664 wires on the 845 tracks left
+       after the trunk and the grid (79%, not the 42% first estimated). If it
+       overflows, the broadcast buses of ``u_part0`` and ``u_part3`` share one
+       copy (physical plan, Spine).
+     - The top's global-route congestion map, not yet run
+   * - R2-1
+     - The weight banks alternated by block with one valid bit per bank. Beam
+       5 is flagged in block 0, only beam 2 in block 1, and beam 5 again in
+       block 2, which starts from bank 1, where its entries hold power-up
+       contents marked valid.
+     - high
+     - Each beam has its own bank pointer and valid bit. A step sequence reads
+       the bank that the pointer names and writes the other, and the pointer
+       flips when the fourth step is written. The canceller captures the
+       flags and pointers of its block and holds them to its end (Weight
+       engine, Canceller).
+     - ``test=echo_range``, with beam 5 flagged in blocks 0 and 2 and only
+       beam 2 in block 1
+   * - R2-2
+     - At 6 lanes the link FIFO covers 64 core cycles. A beamformer pause of 70
+       link cycles inside a frame turned slots 6 and 7 into gaps, and the
+       decoder discarded their eight beats when they were accepted later.
+     - high
+     - The decoder commits each frame to a 48-entry frame FIFO when its last
+       beat is written, and the scheduler takes a committed frame whole or
+       runs the whole frame as a gap. Beats that arrive late are kept for the
+       next frame (Frame FIFO, Slot timer).
+     - ``test=slow_input``, with pauses inside a frame, checking that every
+       accepted sample leaves
+   * - R2-3
+     - A packet received in block n disables beam 3 and changes mu. The
+       detector decisions and weight steps of block n run after the boundary
+       and used the new settings, so beam 3's echo in block n was not
+       cancelled.
+     - medium
+     - The detector and the weight engine use the configuration of the block
+       whose samples they process, even while their work runs into the next
+       block (Configuration).
+     - ``test=config``, with a packet in mid-block that changes the enables
+       and mu
+   * - R2-4
+     - A gap in the first frame of a block wrote nothing to the current
+       cross-covariance, so frame 1 added to the previous block's sum and r
+       held nearly two blocks of products.
+     - medium
+     - The samples of a gap frame are zero in every unit and enter the
+       covariance sums like any other, so frame 0 still restarts each sum and
+       frame 31 still folds it. A block with a gap frame is incomplete and
+       flags no beam (Slot timer, Cross-covariance).
+     - ``test=stop_input``, with the input resuming after the first frame of
+       a block
+   * - R2-5
+     - A configuration packet that straddled a block boundary was copied with
+       only part of its beats received, so the next block ran on a mixture of
+       old and new settings. A pause inside a short packet did the same.
+     - medium
+     - Packets have a fixed payload of two beats and are applied only when
+       the last beat has arrived, at the first boundary at which the next
+       frame taken follows the packet. A later complete packet replaces a
+       pending one, and a link reset drops an incomplete packet
+       (Configuration, Frame lock).
+     - ``test=config``, with a packet split by a pause across a block
+       boundary, and ``test=reset_link`` with a reset inside a packet
+   * - R2-6
+     - Every header value is also a legal sample beat. After a reset in
+       mid-frame the decoder could lock on sample data, about once in 1,800
+       resets, and write samples into the configuration or number the beams
+       wrongly.
+     - high
+     - A frame header holds a marker, a frame number and the inverse of both.
+       The decoder locks only on two frame headers with consecutive numbers,
+       one frame apart, and discards every beat, packets included, until then
+       (Stream format, Frame lock).
+     - ``test=lookalike``, and the three reset runs

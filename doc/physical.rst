@@ -1,0 +1,491 @@
+Strawberry-SLC physical plan
+============================
+
+Strawberry-SLC is built in two levels on IHP SG13G2. The partition
+``slc_part`` is hardened once and placed four times (``u_part0`` to
+``u_part3``) in the top level ``slc_top``, whose outline is an L. Both levels
+are shaped by their SRAMs and by the buses between the top region and the
+partitions. Sizes of the kit's cells and macros are read from its LEF files.
+Figures that rest on estimates are marked as such, together with the run that
+will replace them.
+
+Partition
+---------
+
+Size
+~~~~
+
+The north edge sets the width of the partition. It holds the two 512x32
+macros in its corners with a 20 um halo inside each, 873 um together, and the
+pin field between them. The field must hold 319 pins at five Metal4 tracks
+(2.40 um) or more, which takes 763 um, so the core must be at least 1,637 um
+wide. A die 1,700 um wide gives a core of 1,692 um, a field of 819 um and
+2.57 um between pins on average. The two 64x64 macros along the south edge
+take 1,569 um of the core and leave 123 um between them. The height follows
+from the core area at 54% utilization. The die adds 3.84 um (eight sites) at
+each side of the core and 3.78 um (one row) above and below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Quantity
+     - Figure
+     - Basis
+   * - Standard-cell site (``CoreSite``)
+     - 0.48 x 3.78 um
+     - kit LEF
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36 um
+     - kit LEF
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34 um
+     - kit LEF
+   * - Macro area (two of each)
+     - 0.260 mm2
+     -
+   * - Cell area (18,000 cells)
+     - 0.340 mm2
+     - estimate
+   * - Core area at 54%
+     - 1.112 mm2
+     - estimate
+   * - Core
+     - 1,692.00 x 657.72 um (174 rows)
+     - estimate
+   * - Die
+     - 1,699.68 x 665.28 um
+     - estimate
+   * - Utilization
+     - 54.0%
+     - estimate
+   * - Cell density outside macros and halos
+     - 46%
+     - estimate
+
+The cell area is an estimate at about 19 um2 a cell. The partition's
+synthesis count gives the first measured figure. After the first placement
+run, set the height again from its cell area, which includes the repair
+buffers and the clock tree, because the utilization check counts every placed
+cell. The macros and the width stay as they are.
+
+Macros
+~~~~~~
+
+No macro is rotated. A rotation would turn the SRAMs' Metal4 supply straps
+parallel to the Metal5 stripes that must cross them. Both 64x64 macros are
+mirrored (MX) so that their pins, which the LEF puts on the bottom edge, face
+north into the core. The 512x32 macros stand upright with their pins facing
+south. Every macro stands in a corner of the core, with a halo of 20 um at
+its east and west sides and 40 um at its north and south sides.
+
+===============  ====================  ===========  ==========
+Macro            Origin (um)           Orientation  Pins face
+===============  ====================  ===========  ==========
+64x64, west      (3.84, 3.78)          MX           north
+64x64, east      (911.04, 3.78)        MX           north
+512x32, west     (3.84, 470.16)        N            south
+512x32, east     (1,278.72, 470.16)    N            south
+===============  ====================  ===========  ==========
+
+The input and output registers stand in a band along the pin field, the lanes
+in the middle of the core, and each SRAM's read register at the edge of the
+halo in front of its data pins. The 123 um gap between the two 64x64 macros
+holds cells like the rest of the core.
+
+The SRAMs' supply pins are named ``VDD!``, ``VDDARRAY!`` and ``VSS!``, which
+the platform's default connections do not match. The grid scripts of both
+levels connect them by name, ``VDDARRAY!`` to ``VDD``.
+
+Pins
+~~~~
+
+All signal pins and the clock pin lie on the north edge between the two
+512x32 halos, from x = 440.48 to 1,259.20 um. They are spread evenly over
+that field on the Metal4 tracks, in the order of the interface from west to
+east: ``scan_in``, ``test_mode``, ``scan_en``, ``core_rst_n``, ``sch_``,
+``cfg_``, ``bc_r_``, ``bc_aux``, ``mb_``, ``po_`` and ``scan_out``. The clock
+pin stands in the middle, so that the trunk runs straight down between the
+512x32 macros. The pin count is taken from the interface description
+(doc/interface.rst).
+
+================  ==============================================  ====  =====
+Group             Ports                                           Pins  Dir
+================  ==============================================  ====  =====
+Schedule          ``sch_slot``, ``sch_beam``, ``sch_frame``,      11    in
+                  ``sch_block``, ``sch_gap``
+Main beat         ``mb_valid``, ``mb_data``                       65    in
+Broadcast         ``bc_aux_valid``, ``bc_aux``, ``bc_r_valid``,   108   in
+                  ``bc_r_index``, ``bc_r_data``, ``bc_r_exp``
+Configuration     ``cfg_enable``, ``cfg_mu``, ``cfg_threshold``,  57    in
+                  ``cfg_noise``
+Reset and test    ``core_rst_n``, ``scan_en``, ``test_mode``,     7     in
+                  ``scan_in``
+Output            ``po_valid``, ``po_data``, ``po_excised``       66    out
+Scan out          ``scan_out``                                    4     out
+Signal pins                                                       318
+Clock             ``core_clk``                                    1     in
+================  ==============================================  ====  =====
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The top outline is a rectangle of width W and height H whose northeast
+corner, 0.4 W wide and 0.45 H high, is left out for the link deserializer.
+Partitions ``u_part0``, ``u_part1`` and ``u_part2`` stand west to east in the
+south band. ``u_part3`` stands above ``u_part0`` on the other side of a spine
+200 um high, mirrored so that its pins face down. The band sets W, and the top
+edge of the spine, where it meets the notch at 0.55 H, sets H. The top region
+lies in the leg between ``u_part3`` and the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Figure
+   * - Margin to the die edge, at the sides and at top and bottom
+     - 20.16 um, 22.68 um
+   * - Plain channel, ``u_part0`` to ``u_part1``
+     - 29.76 um
+   * - Output channel, ``u_part1`` to ``u_part2``
+     - 60.00 um
+   * - W, the band
+     - 2 x 20.16 + 3 x 1,699.68 + 29.76 + 60 = 5,229.12 um
+   * - Spine
+     - 687.96 to 888.30 um (200.34 um, top edge on a row)
+   * - H (spine top at 0.55 H, on the row grid)
+     - 1,617.84 um
+   * - Notch
+     - 2,091.36 x 729.54 um
+   * - Top region
+     - 1,397.76 x 706.86 um (0.99 mm2)
+   * - Free above ``u_part3``
+     - 64.26 um
+   * - Area of the L
+     - 6.93 mm2
+
+The outline follows from the partition's size, so it changes with the
+partition's height. At the estimated 12,000 top cells (0.23 mm2) and its two
+SRAMs (0.13 mm2) the top region is 36% filled. The 48-entry frame FIFO of the
+specification alone holds 3,072 flip-flops, so the top's cell count is likely
+to grow. Check the region against the top's synthesis count before you freeze
+the outline, and widen the band's east margin if it needs more room.
+
+The channel between ``u_part0`` and ``u_part1`` is plain, holds no cells and
+stays inside the 30 um limit. The channel between ``u_part1`` and ``u_part2``
+is widened to 60 um for the output bus, its repeaters and the clock's rise
+from the south edge. It is not a plain channel and is excluded from the
+channel-width check.
+
+Instances and macros
+~~~~~~~~~~~~~~~~~~~~
+
+===========  ===================  ===========  ==========
+Instance     Origin (um)          Orientation  Pins face
+===========  ===================  ===========  ==========
+``u_part0``  (20.16, 22.68)       N            north
+``u_part1``  (1,749.60, 22.68)    N            north
+``u_part2``  (3,509.28, 22.68)    N            north
+``u_part3``  (20.16, 888.30)      MX           south
+===========  ===================  ===========  ==========
+
+The two top SRAMs stand upright along the north edge of the top region, with
+their pins facing the logic below. The covariance memory (64x64) stands
+beside ``u_part3`` and the auxiliary sample buffer (512x32) east of it, which
+leaves the corner at the link pins to the link FIFO. The decoder, the
+scheduler and the covariance multipliers lie between the FIFO and the spine.
+
+Pin edges
+~~~~~~~~~
+
+========================  ========================================  ====  ============
+Edge                      Ports                                     Pins  Layers, pitch
+========================  ========================================  ====  ============
+Notch, east-facing        ``in_*``, ``link_clk``, ``link_rst_n``    68    Metal3 and
+                                                                          Metal5,
+                                                                          2.52 um
+South, at the output      ``out_*``, ``core_clk``, ``core_rst_n``   71    Metal2 and
+                                                                          Metal4,
+                                                                          0.96 um
+West, at the spine        ``scan_in``, ``scan_out``, ``scan_en``,   44    Metal3 and
+                          ``test_mode``                                   Metal5,
+                                                                          4.20 um
+Notch, north-facing       ``stat_*``                                19    Metal2 and
+                                                                          Metal4,
+                                                                          1.92 um
+========================  ========================================  ====  ============
+
+Each row of pins alternates between its two layers. ``link_clk`` stands in
+the middle of the stream pins and ``core_clk`` in the middle of the output
+pins, which span 67 um across the mouth of the output channel. The status
+pins stand beside the inner corner of the notch, close to the decoder and the
+scheduler.
+
+Spine
+~~~~~
+
+The spine carries every bus between the top region and the partitions. It
+holds the clock root and buffers, the output merge above the output channel
+and a pipeline register bank for each partition. Each bank lies over its
+partition's pin field, in the half of the spine next to that partition.
+Standard-cell rows run through
+the whole spine, and the grid's TopMetal1 stripes drop to their rails through
+via stacks. Both levels lay horizontal tracks at 0.42 um, a ninth of a row
+and the technology LEF's pitch for Metal3 and Metal5, and vertical tracks at
+0.48 um, the site width. The platform's own track file lays the horizontal
+layers at 0.48 um, which would cost the spine 13% of its tracks.
+
+The busiest stretch lies beside ``u_part0`` and ``u_part3``. Every partition
+input bus is driven per partition, so the stretch carries both partitions'
+buses in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires and tracks beside ``u_part0`` and ``u_part3``
+     - Count
+   * - Inputs of one partition (``sch_`` 11, ``mb_`` 65, ``bc_`` 108,
+       ``cfg_`` 57, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` 4)
+     - 248
+   * - Outputs of one partition (``po_`` 66, ``scan_out`` 4)
+     - 70
+   * - Both partitions
+     - 636
+   * - Scan of ``u_part1``, ``u_part2`` and the top's chains, ``scan_en`` and
+       ``test_mode``, from the west pins
+     - 28
+   * - Wires
+     - 664
+   * - Metal3 and Metal5 tracks in 200.34 um at 0.42 um
+     - 954
+   * - Clock trunk on Metal5 at double width and spacing
+     - -3
+   * - Via stacks where a TopMetal1 stripe crosses the rows (5% of the Metal3
+       and 17% of the Metal5 tracks)
+     - -106
+   * - Tracks left
+     - 845
+   * - Used (estimate)
+     - 79%
+
+The via-stack share was measured on the top's grid settings (0.44 um rails,
+2.2 um TopMetal1 stripes) laid over a block of rows. 79% is high for long
+parallel buses, and the congestion map of the top's global route will show
+whether the stretch overflows. If you find that it does, the broadcast buses
+(``sch_``, ``bc_`` and ``cfg_``, 176 wires) of ``u_part0`` and ``u_part3`` are
+driven as one copy to their two banks, which brings the stretch to 488 wires
+(58%). This is a change to the top's RTL. A taller spine is the second choice,
+because it raises H.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. The
+time left inside is the period less the budget and the 0.26 ns setup
+uncertainty.
+
+===========================================  ==========  =======  ===========
+Ports (func mode)                            Clock       Outside  Left inside
+===========================================  ==========  =======  ===========
+``in_valid``, ``in_data``, ``in_ready``      link_clk    4.5 ns   5.24 ns
+``out_*``                                    core_clk    3.5 ns   4.94 ns
+Other ports (status, scan, test, resets)     core_clk    3.5 ns   4.94 ns
+``slc_part`` inputs and outputs              core_clk    4.0 ns   4.44 ns
+===========================================  ==========  =======  ===========
+
+The ``in_*`` registers stand beside their pins. The ``out_*`` registers are in
+the output merge, 0.8 mm from the south pins, and that wire takes 1.0 ns with
+one repeater.
+
+``u_part2`` sets the partition's budget, because it is the copy farthest from
+the top region. Its farthest pin lies about 2.9 mm from the middle of the top
+region. A repeated wire of that length takes about 2.3 ns at the slow corner
+with the grade's derates, launch register included. With 0.5 ns allowed for
+the difference in clock arrival at the two ends, the path would need 2.8 ns
+outside the partition even if it were driven straight from the top region,
+which the 4.0 ns budget covers. The partition then has 4.44 ns for each pin to
+reach its boundary register, which needs well under 1 ns.
+
+The bank beside each pin field shortens the outside path to about 0.4 ns plus
+the clock difference, alike for all four copies. It also gives the long wire a
+full period of its own. That period holds the 2.3 ns wire with 5.9 ns to
+spare, so one bank per partition is enough. A second bank would be needed
+only for wires longer than about 13 mm.
+
+================================================  ==========  ===============
+Wire (estimate)                                   Length      Delay, derated
+================================================  ==========  ===============
+Top region to the farthest pin of ``u_part2``     2.9 mm      2.3 ns
+Spine bank to a partition pin                     0.15 mm     0.4 ns
+Output merge to the south pins                    0.8 mm      1.0 ns
+================================================  ==========  ===============
+
+The wire delays were estimated on a register, a chain of ``sg13g2_buf_8``
+repeaters about every 0.5 mm and a second register, placed in a line, with
+parasitics from placement at the platform's signal RC plus 11% for the slow
+corner. The top's placement run replaces them, and flat timing across the
+hierarchy confirms the partition's budget.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge at the mouth of the output channel. It
+rises through the channel to a root in the spine above it and runs along the
+spine to the four partition clock pins and up into the top region. The top
+tree balances each partition clock pin against the partition's own insertion
+delay, which it reads from the timing view.
+
+========================================  ===================
+Branch                                    Length (estimate)
+========================================  ===================
+Pin to root                               0.8 mm
+Root to ``u_part1`` and ``u_part2``       1.0 mm
+Root to ``u_part0`` and ``u_part3``       2.7 mm
+========================================  ===================
+
+The lengths follow from the outline, and the top's clock tree run will measure
+them.
+
+Clock trunks, the nets that drive clock buffers or gates, run on Metal4
+(north to south) and Metal5 (east to west) at 0.40 um width and 0.42 um
+spacing, twice the minimum of both layers. A clock buffer every 0.5 mm or so
+keeps the slew near 0.1 ns at the slow corner, well inside the 0.6 ns limit.
+Nets from the last buffer to the register and SRAM clock pins are leaves and
+may use any layer.
+
+No trunk crosses an SRAM. Over an SRAM only Metal5 is free, and there it
+carries the grid stripes. In the partition the trunk runs south from the
+clock pin between the two 512x32 macros and stops short of the halos of the
+64x64 macros. In the top region the trunk enters from the spine and stays
+south of the two top SRAMs.
+
+``link_clk`` enters in the middle of the stream pins and serves only the write
+side of the link FIFO and the ``in_*`` registers, which stand beside its pin.
+In shift mode both clocks run at 25 MHz, and no scan chain mixes them.
+
+Power
+-----
+
+Grid
+~~~~
+
+=============  ==========  ====================================================
+Level          Layer       Use
+=============  ==========  ====================================================
+``slc_part``   Metal1      Rails along the rows, 0.44 um
+``slc_part``   Metal5      Stripes across each SRAM every 12 um, joined to
+                           its Metal4 straps
+``slc_part``   TopMetal1   Stripes 2.2 um wide, a VDD and VSS pair every
+                           50.16 um. They are the partition's supply pins.
+``slc_top``    Metal1      Rails along the top's rows, 0.44 um
+``slc_top``    TopMetal1   Stripes 2.2 um wide every 75.6 um over the top's rows
+``slc_top``    TopMetal2   Straps 10 um wide and 10 um apart over the whole L.
+                           They are the top's supply pins and join the
+                           partitions' TopMetal1 pins.
+=============  ==========  ====================================================
+
+The partition routes signals on Metal1 to Metal5 and the top up to TopMetal1,
+so TopMetal2 carries power only.
+
+TopMetal2 lines wider than 5 um must stand 5 um apart where they run side by
+side for more than 50 um (rule TM2.bR), in straps and rings alike. The flow's
+technology LEF does not carry this rule, so the router and the grid generator
+will not keep it, and a project script measures it on the final layout.
+TopMetal2 density must also lie between 25% and 70% in every 200 um window.
+
+IR drop
+~~~~~~~
+
+The static drop of 2.5% per rail is shared between the levels, because their
+drops add.
+
+=============  =======  ===============
+Level          Share    At 1.20 V
+=============  =======  ===============
+``slc_part``   1.5%     18 mV
+``slc_top``    1.0%     12 mV
+Per rail       2.5%     30 mV
+=============  =======  ===============
+
+The first estimate of current takes 4.7 uW per cell at 115 MHz, which is the
+power of a synthesized lane (multiply, operand select and accumulator) at the
+typical corner with an input activity of 0.25. It adds 50 pJ for each SRAM
+access, from the macros' Liberty, at the access rates of the specification.
+The lane is the busiest logic in the design, so the estimate is on the high
+side. The workload's power on the placed netlist replaces it.
+
+=============  ===========  ======================  =======  ================
+Level          Cells        SRAM accesses a cycle   Power    At 1.20 V
+=============  ===========  ======================  =======  ================
+``slc_part``   18,000       1.1                     90 mW    75 mA
+``slc_top``    12,000       0.7                     60 mW    50 mA
+Whole block    84,000                               420 mW   350 mA
+=============  ===========  ======================  =======  ================
+
+Inside the partition the Metal1 rails between TopMetal1 stripes 50 um apart
+drop well under 1 mV at this current. The partition's grid therefore meets its
+18 mV with a wide margin, and you can choose its stripe pitch for routing
+rather than for drop.
+
+The top's TopMetal2 straps carry the whole block's current. The sign-off
+check feeds them along their length, because they are the top's pins, but the
+chip may feed them only at the block's west and east edges. With each strap
+fed at both ends, the drop at the middle of a 5.3 mm strap is about 2.6 mV
+times P / w, where P is the pitch of one net's straps and w their width. The
+12 mV budget then needs P / w at 4.6 or less. Straps 10 um wide at a pitch of
+60 um give P / w = 6 and about 15 mV. Straps 15 um wide with 10 um between VDD
+and VSS give P / w = 3.3 (about 9 mV) at 60% density and keep the spacing
+rule. These figures are estimates, and the IR check of each level's sign-off
+run replaces them.
+
+Long-life grade
+---------------
+
+One grade script, sourced by every mode's constraints and by the clock-tree
+stage, applies the grade on top of the installed kit. No kit file is edited.
+
+=======================  ============================================
+Setting                  Value
+=======================  ============================================
+Late cell derate         1.092 (5% OCV times 4% aging)
+Early cell derate        0.95
+Late net derate          1.05
+Early net derate         0.95
+Maximum transition       1.2 ns on data, 0.6 ns on clock paths
+Clock trunks             Metal4 and Metal5, 0.40 um wide, 0.42 um
+                         spacing, at both levels
+=======================  ============================================
+
+The derates apply at both corners. The early derate carries no aging term,
+because aging only lengthens delays. Aging still enters every hold check
+through the late derate on the capturing clock path.
+
+A period leaves 8.25 ns after the 0.26 ns uncertainty and the setup time of
+the capturing register. About 0.25 ns more goes to clock skew and to the
+derate on the unshared branches of the clock tree, which leaves about 8.0 ns
+for the data path.
+
+================================================  =========  =========
+Path (slow corner, estimate)                      Delay      Derated
+================================================  =========  =========
+512x32 read, ``A_CLK`` to ``A_DOUT``              6.43 ns    7.03 ns
+64x64 read                                        5.21 ns    5.69 ns
+Lane in one stage, built for speed                4.01 ns    4.38 ns
+Lane in one stage, built for the period           6.00 ns    6.55 ns
+Each of two lane stages, built for speed          3.25 ns    3.55 ns
+================================================  =========  =========
+
+A 512x32 read takes 7.0 of the 8.0 ns, so its data goes straight into a
+register in front of the macro, with no logic and no long wire before it. A
+lane (operand select, 16x16 multiply and 40-bit accumulate) fits one stage
+only when synthesis builds it for speed and its wires are short. Split into
+two stages, each needs under 3.6 ns, so synthesis can build the lanes small
+and their wires across the core still fit. The read figures come from the
+macros' Liberty at 0.1 ns clock slew and 5 fF load, and the lane figures from
+a synthesized lane with ideal wires. The partition's placed timing replaces
+them.
