@@ -1,0 +1,12 @@
+# Grade behind the clock tree
+
+# Read the constraints again with the tree built
+# Port budgets now count from the mean clock arrival at the registers, and
+# the grade gives its trunk rule to the nets that drive clock buffers and gates.
+set ::clock_tree_built 1
+set ::grade_trunks 1
+read_sdc $::env(SLC_SDC_FILE)
+
+# Repair against them
+repair_timing_helper
+detailed_placement
