@@ -1,0 +1,72 @@
+# Synthesis of one level
+
+# Take the settings from the make include
+set top $::env(SYNTH_TOP)
+set out_dir $::env(SYNTH_OUT)
+set sources $::env(SYNTH_SOURCES)
+set sdc $::env(SYNTH_SDC)
+set include_dirs $::env(SYNTH_INCLUDE)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+file mkdir $out_dir
+
+puts "synth: $top from [llength $sources] files into $out_dir"
+set_thread_count 4
+
+# Read the slow corner, cells first for the units
+# Scan flops are barred so that every register maps to a plain flop with its
+# own scan twin. The layout flow swaps them after the floorplan.
+read_liberty -dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*} \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Read the technology and cell outlines for wire estimates
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef \
+    $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+    $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+# Tie cells
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# Keep every register of the source under its own name and polarity
+# Sign-off pairs registers by name with the RTL, which a constant or merged
+# register would break.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read and link the RTL
+# A level above a hardened block names it in SYNTH_BLACKBOXES.
+foreach dir $include_dirs {
+    read_rtl -include $dir
+}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        read_rtl -blackbox $module
+    }
+}
+read_rtl -top $top {*}$sources
+link_design $top
+
+# Keep the clock gates, also those that are always enabled
+set gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+puts "synth: [llength $gates] clock gates kept"
+
+# Constrain at the functional clock
+read_sdc -read_dir /opt/signoff $sdc
+
+# Build
+synthesize -stages $out_dir/stages
+
+# Report
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_checks -path_count 10 > $out_dir/paths.txt
+report_estimate > $out_dir/estimate.txt
+write_netlist $out_dir/$top.v
+puts "synth: wrote $out_dir/$top.v"
