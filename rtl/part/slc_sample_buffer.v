@@ -1,0 +1,111 @@
+// Sample buffer
+
+module slc_sample_buffer (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [31:0] tick,
+    input  wire [2:0]  beam,
+    input  wire [4:0]  frame,
+    input  wire        block,
+    input  wire [63:0] main_beat,
+    output wire [63:0] held_beat
+);
+
+    `include "slc_params.vh"
+    `include "part/slc_schedule.vh"
+
+    localparam [4:0] DELAY = KFRAMES[4:0];
+
+    wire [4:0]  out_frame;
+    wire        out_block;
+    wire        write_first;
+    wire        write_second;
+    wire        read_first;
+    wire        read_second;
+    wire        access;
+    wire [31:0] rdata0;
+    wire [31:0] rdata1;
+    wire [31:0] rdata_out;
+    wire        low_clk;
+    wire        high_clk;
+
+    reg  [1:0]  enable_q;
+    reg         write_q;
+    reg  [8:0]  addr_q;
+    reg  [31:0] wdata_q;
+    reg  [31:0] held_low;
+    reg  [31:0] held_high;
+
+    // Output block, K frames behind the input
+    assign out_frame = frame - DELAY;
+    assign out_block = (frame >= DELAY) ? ~block : block;
+
+    // Requests
+    assign write_first  = tick[SB_WRITE-1];
+    assign write_second = tick[SB_WRITE];
+    assign read_first   = tick[SB_READ-1];
+    assign read_second  = tick[SB_READ];
+    assign access       = write_first | write_second | read_first | read_second;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            enable_q <= 2'b00;
+            write_q  <= 1'b0;
+        end else begin
+            enable_q[0] <= ((write_first | write_second) & ~block) | ((read_first | read_second) & ~out_block);
+            enable_q[1] <= ((write_first | write_second) & block) | ((read_first | read_second) & out_block);
+            write_q     <= write_first | write_second;
+        end
+
+    always @(posedge clk)
+        if (access) begin
+            addr_q  <= {beam, (read_first | read_second) ? out_frame : frame, write_second | read_second};
+            wdata_q <= write_second ? main_beat[63:32] : main_beat[31:0];
+        end
+
+    // Macros, one block each
+    slc_sram_512x32 u_buffer0 (
+        .clk    (clk),
+        .enable (enable_q[0]),
+        .write  (write_q),
+        .addr   (addr_q),
+        .wdata  (wdata_q),
+        .rdata  (rdata0)
+    );
+
+    slc_sram_512x32 u_buffer1 (
+        .clk    (clk),
+        .enable (enable_q[1]),
+        .write  (write_q),
+        .addr   (addr_q),
+        .wdata  (wdata_q),
+        .rdata  (rdata1)
+    );
+
+    // Held output beat
+    assign rdata_out = out_block ? rdata1 : rdata0;
+
+    slc_clock_gate u_low_gate (
+        .clk     (clk),
+        .enable  (tick[SB_READ+2]),
+        .scan_en (scan_en),
+        .gclk    (low_clk)
+    );
+
+    slc_clock_gate u_high_gate (
+        .clk     (clk),
+        .enable  (tick[SB_READ+3]),
+        .scan_en (scan_en),
+        .gclk    (high_clk)
+    );
+
+    always @(posedge low_clk)
+        held_low <= rdata_out;
+
+    always @(posedge high_clk)
+        held_high <= rdata_out;
+
+    assign held_beat = {held_high, held_low};
+
+endmodule
