@@ -1,0 +1,197 @@
+# Top-level layout flow with the team's tools
+
+# Tools and threads
+SLC_PNR ?= $(shell command -v laypnr)
+SLC_VIEWER ?= openroad
+SLC_THREADS ?= 4
+SLC_TIME ?= /usr/bin/time -v -o
+SLC_KEY ?= flow/common/stage_key.sh
+FLOW_HOME ?= /opt/orfs/flow
+
+# Sources and build folder
+TOP_BUILD ?= build/top
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
+TOP_SDC ?= constraints/slc_top_func.sdc
+TOP_RESULTS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/slc_top/base
+TOP_LOGS = $(TOP_BUILD)/logs
+TOP_KEYS = $(TOP_BUILD)/keys
+
+# Partition views
+# The abstract of the placed partition replaces the stand-in as soon as the
+# partition flow has saved a placed database.
+TOP_PART_RESULTS ?= build/part/orfs/results/ihp-sg13g2/slc_part/base
+TOP_PART_DB ?= $(firstword $(wildcard $(addprefix $(TOP_PART_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+TOP_PART_DIR = $(TOP_BUILD)/part
+TOP_PART_VIEWS = $(TOP_PART_DIR)/slc_part.lef $(TOP_PART_DIR)/slc_part_slow.lib $(TOP_PART_DIR)/slc_part_fast.lib
+
+# The flow's make, one step at a time
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk SLC_ROOT=$(CURDIR) \
+    WORK_HOME=$(abspath $(TOP_BUILD))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
+    TOP_PART_LEF=$(abspath $(TOP_PART_DIR))/slc_part.lef \
+    TOP_PART_SLOW_LIB=$(abspath $(TOP_PART_DIR))/slc_part_slow.lib \
+    TOP_PART_FAST_LIB=$(abspath $(TOP_PART_DIR))/slc_part_fast.lib \
+    SDC_FILE=$(abspath $(TOP_SDC))
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
+    top-times TOP_FORCE
+TOP_FORCE:
+
+# Partition abstract
+ifneq ($(TOP_PART_DB),)
+TOP_PART_SDC = $(TOP_PART_DB:.odb=.sdc)
+TOP_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(TOP_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(TOP_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(TOP_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(TOP_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+$(TOP_KEYS)/abstract.key: TOP_FORCE
+	@$(SLC_KEY) $@ $(TOP_PART_DB) $(TOP_PART_SDC) flow/top/abstract.tcl
+
+$(TOP_PART_VIEWS) &: $(TOP_KEYS)/abstract.key
+	@mkdir -p $(TOP_PART_DIR) $(TOP_LOGS)
+	@echo "top: abstract of the placed partition $(TOP_PART_DB)"
+	TOP_CORNER=slow TOP_CORNER_LIBS="$(TOP_SLOW_LIBS)" TOP_PART_DB=$(TOP_PART_DB) TOP_PART_SDC=$(TOP_PART_SDC) \
+	    TOP_PART_DIR=$(TOP_PART_DIR) $(SLC_TIME) $(TOP_LOGS)/abstract_slow.time \
+	    $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit flow/top/abstract.tcl \
+	    > $(TOP_LOGS)/abstract_slow.log 2>&1 || (tail -30 $(TOP_LOGS)/abstract_slow.log; exit 1)
+	TOP_CORNER=fast TOP_CORNER_LIBS="$(TOP_FAST_LIBS)" TOP_PART_DB=$(TOP_PART_DB) TOP_PART_SDC=$(TOP_PART_SDC) \
+	    TOP_PART_DIR=$(TOP_PART_DIR) $(SLC_TIME) $(TOP_LOGS)/abstract_fast.time \
+	    $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit flow/top/abstract.tcl \
+	    > $(TOP_LOGS)/abstract_fast.log 2>&1 || (tail -30 $(TOP_LOGS)/abstract_fast.log; exit 1)
+else
+$(TOP_KEYS)/abstract.key: TOP_FORCE
+	@$(SLC_KEY) $@ flow/top/part_standin.tcl
+
+$(TOP_PART_VIEWS) &: $(TOP_KEYS)/abstract.key
+	@echo "top: no placed partition yet, writing the stand-in abstract"
+	tclsh flow/top/part_standin.tcl $(TOP_PART_DIR)
+endif
+
+top-abstract: $(TOP_PART_VIEWS)
+
+# Synthesis with the partitions as boxes
+TOP_SYNTH_INPUTS = $(TOP_RTL) rtl/slc_params.vh tools/synth_top.tcl $(TOP_SDC) constraints/slc_top.sdc \
+    constraints/grade.tcl $(TOP_PART_DIR)/slc_part.lef $(TOP_PART_DIR)/slc_part_slow.lib
+
+top-synth: $(TOP_BUILD)/synth/slc_top.v
+
+$(TOP_KEYS)/synth.key: $(TOP_PART_VIEWS) TOP_FORCE
+	@$(SLC_KEY) $@ $(TOP_SYNTH_INPUTS)
+
+$(TOP_BUILD)/synth/slc_top.v: $(TOP_KEYS)/synth.key
+	@mkdir -p $(TOP_LOGS)
+	@echo "top: synthesis"
+	SYNTH_TOP=slc_top SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	    SYNTH_PART_LIB=$(TOP_PART_DIR)/slc_part_slow.lib SYNTH_PART_LEF=$(TOP_PART_DIR)/slc_part.lef \
+	    $(SLC_TIME) $(TOP_LOGS)/synth.time gatesyn tools/synth_top.tcl > $(TOP_LOGS)/synth.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/synth.log; exit 1)
+	@grep -E "FLOW-040" $(TOP_LOGS)/synth.log
+
+# Layout steps of the stock flow
+# $(1) step, $(2) what it reads before, $(3) its own hooks. Each step's key
+# holds the database before it, so a step whose input came out the same does
+# not run again.
+define top_step
+$(TOP_KEYS)/$(1).key: $(2) TOP_FORCE
+	@$$(SLC_KEY) $$@ $(2) $(3) flow/top/config.mk
+
+$(TOP_RESULTS)/$(1).odb: $(TOP_KEYS)/$(1).key
+	@mkdir -p $(TOP_LOGS)
+	@echo "top: $(1)"
+	$$(SLC_TIME) $(TOP_LOGS)/$(1).time $$(ORFS_TOP) do-$(1) > $(TOP_LOGS)/$(1).log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/$(1).log; exit 1)
+endef
+
+TOP_OUTLINE = flow/top/outline.tcl $(TOP_PART_DIR)/slc_part.lef
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/slc_top.v $(TOP_SDC)
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/synth/slc_top.v $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(eval $(call top_step,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_PART_VIEWS) constraints/slc_top.sdc))
+$(eval $(call top_step,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb,$(TOP_OUTLINE) flow/top/pins.tcl \
+    flow/common/tracks.tcl flow/top/fastroute.tcl flow/common/scan_swap.tcl))
+$(eval $(call top_step,2_2_floorplan_macro,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_OUTLINE) \
+    flow/top/macros.tcl flow/top/regions.tcl))
+$(eval $(call top_step,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.odb,$(TOP_OUTLINE) \
+    flow/top/rows.tcl))
+$(eval $(call top_step,2_4_floorplan_pdn,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,flow/top/pdn.tcl))
+$(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,flow/top/scan_stitch.tcl))
+$(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
+$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb))
+$(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb))
+$(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb,flow/top/repair_place.tcl))
+
+# The placement steps read the floorplan's copies
+$(TOP_RESULTS)/3_1_place_gp_skip_io.odb: | $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS_TOP) do-2_floorplan do-2_floorplan.sdc > /dev/null
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
+	$(ORFS_TOP) do-3_place do-3_place.sdc > /dev/null
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+	@grep -h -E "^(pins|macros|regions|rows|scan_swap):" $(TOP_LOGS)/2_*.log
+
+# Placed DEF, report and picture
+top-place: $(TOP_BUILD)/placed.def
+
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/export_def.tcl \
+	    SLC_ODB=$(abspath $<) SLC_DEF=$(abspath $@) > $(TOP_LOGS)/place_def.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/place_def.log; exit 1)
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
+	@grep -h "^scan_stitch:" $(TOP_LOGS)/3_1_place_gp_skip_io.log
+
+top-report: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl \
+	    SLC_ODB=$(abspath $<) SLC_SDC=$(abspath $(TOP_RESULTS))/3_place.sdc \
+	    > $(TOP_BUILD)/reports/place.txt 2>&1 || (tail -30 $(TOP_BUILD)/reports/place.txt; exit 1)
+	@grep -h -E "^(wns|tns|Design area)|Worst|Average" $(TOP_BUILD)/reports/place.txt
+
+top-picture: $(TOP_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen $(ORFS_TOP) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/picture.tcl \
+	    SLC_DEF=$(abspath $<) SLC_IMAGE=$(abspath $(TOP_BUILD))/placed.png > $(TOP_LOGS)/picture.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/picture.log; exit 1)
+	@echo "top: picture in $(TOP_BUILD)/placed.png"
+
+# Global route and the spine's congestion
+top-grt: $(TOP_BUILD)/spine_congestion.png
+
+$(TOP_KEYS)/grt.key: $(TOP_RESULTS)/3_place.odb TOP_FORCE
+	@$(SLC_KEY) $@ $(TOP_RESULTS)/3_place.odb flow/top/congestion.tcl flow/top/fastroute.tcl
+
+$(TOP_RESULTS)/3_grt.odb: $(TOP_KEYS)/grt.key
+	@mkdir -p $(TOP_BUILD)/reports
+	@echo "top: global route"
+	$(SLC_TIME) $(TOP_LOGS)/grt.time $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/congestion.tcl \
+	    SLC_REPORTS=$(abspath $(TOP_BUILD))/reports > $(TOP_LOGS)/grt.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/grt.log; exit 1)
+	@grep -h "^congestion:" $(TOP_LOGS)/grt.log
+
+$(TOP_BUILD)/spine_congestion.png: $(TOP_RESULTS)/3_grt.odb $(TOP_BUILD)/placed.def flow/top/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS_TOP) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/congestion_picture.tcl SLC_DEF=$(abspath $(TOP_BUILD))/placed.def \
+	    SLC_CONGESTION=$(abspath $(TOP_BUILD))/reports/congestion.rpt \
+	    SLC_IMAGE=$(abspath $@) > $(TOP_LOGS)/congestion_picture.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/congestion_picture.log; exit 1)
+	@echo "top: congestion picture in $@"
+
+# Early sign-off on the placed DEF
+top-early: $(TOP_BUILD)/placed.def
+	signoff run signoff/slc_top.toml --early $<
+
+# Wall time and peak memory of every step
+top-times:
+	@for file in $(TOP_LOGS)/*.time; do \
+	    printf "%-24s %10s s %8d MB\n" $$(basename $$file .time) \
+	        "$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $$file)" \
+	        $$(($$(sed -n 's/.*Maximum resident set size (kbytes): //p' $$file) / 1024)); \
+	done
