@@ -30,7 +30,7 @@ module slc_output_merge (
     localparam [3:0]   LAST_ENTRY = LAST_DEPTH[3:0];
     localparam [5:0]   ROOM_LIMIT = ROOM_DEPTH[5:0];
 
-    reg  [11:0]             tag_store;
+    wire [11:0]             tag_store;
     reg  [1:0]              tag_write;
     reg  [1:0]              tag_read;
     reg  [2:0]              in_flight;
@@ -49,17 +49,33 @@ module slc_output_merge (
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            tag_store <= 12'd0;
             tag_write <= 2'd0;
             tag_read  <= 2'd0;
         end else begin
-            if (slot_start) begin
-                tag_store[3*tag_write +: 3] <= {tag_enabled, tag_first, tag_gap};
-                tag_write                   <= tag_write + 2'd1;
-            end
+            if (slot_start)
+                tag_write <= tag_write + 2'd1;
             if (strobe)
                 tag_read <= tag_read + 2'd1;
         end
+
+    // Keep one tag register per place, written by a decoded select
+    // A write through a computed part-select index was read with too narrow
+    // an index by one synthesis front end, so each place has its own enable.
+    genvar place;
+    generate
+        for (place = 0; place < 4; place = place + 1) begin : g_tag
+            localparam [1:0] PLACE = place;
+            reg [2:0] tag_entry;
+
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    tag_entry <= 3'd0;
+                else if (slot_start && tag_write == PLACE)
+                    tag_entry <= {tag_enabled, tag_first, tag_gap};
+
+            assign tag_store[3*place +: 3] = tag_entry;
+        end
+    endgenerate
 
     // Build a row of four beats, beam 4s first
     wire [267:0] row_input;
