@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow at the commit named in its record. Figures
+at placement are at the slow corner with the grade's derates and the clock
+uncertainty, with ideal clocks, and the hold figure is at the fast corner
+before any hold repair. Area is the standard-cell area without the SRAMs.
+
+==========================  ==============  ========  =======  =======  ==========  =====  ==============
+Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow    DRC    Cell area
+==========================  ==============  ========  =======  =======  ==========  =====  ==============
+`part-lanes`_ (6 lanes)     synthesis       -0.82     -79.0    n/a      n/a         n/a    0.708 mm2
+`part-lanes`_ (8 lanes)     synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
+`part-place`_               placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
+`top-place`_                global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
+==========================  ==============  ========  =======  =======  ==========  =====  ==============
+
+The synthesis slack comes from ideal clocks and fan-out wire loads before any
+repair. "res." marks overflow against the reserved routing capacity only,
+with no global-route cell over its physical tracks.
+
+.. _part-lanes: part_lanes.rst
+.. _part-place: part_place.rst
+.. _top-place: top_place.rst
