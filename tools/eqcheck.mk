@@ -1,0 +1,21 @@
+# Equivalence check of the placed partition
+
+EQ_BUILD ?= build/eqcheck
+EQ_WALL ?= 240
+EQ_NETLIST = $(EQ_BUILD)/slc_part_placed.v
+
+.PHONY: part-eqcheck
+
+# Write the placed netlist and prove it against the RTL
+part-eqcheck: $(PART_BUILD)/placed.def
+	@mkdir -p $(EQ_BUILD)
+	@echo "part: netlist of the placed database"
+	rm -f $(EQ_NETLIST)
+	ODB_FILE=$(abspath $(PART_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $(EQ_NETLIST)) \
+	    $(SLC_PNR) -exit -no_init -no_splash -threads $(SLC_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl \
+	    > $(EQ_BUILD)/netlist.log 2>&1 || (tail -20 $(EQ_BUILD)/netlist.log; exit 1)
+	@test -s $(EQ_NETLIST) || (echo "part: no netlist in $(EQ_NETLIST)"; exit 1)
+	@echo "part: equivalence with the RTL"
+	FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(EQ_NETLIST) EQ_WORK=$(EQ_BUILD)/part EQ_STAGES=$(PART_BUILD)/synth/stages \
+	    EQ_SOURCES="$(PART_RTL)" EQ_INCLUDE="$(PART_INCLUDE)" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS) \
+	    tools/eqcheck_part.sh
