@@ -1,0 +1,48 @@
+# Strawberry-SLC partition: sign-off configuration
+include = "signoff/slc_part.limits.toml"
+design = "designs/slc_part.json"
+patience = 3
+
+[files]
+synth = "build/part/synth/slc_part.v"
+def = "build/part/final/slc_part.def"
+gds = "build/part/final/slc_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_part_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# partition ports: the first budget of 4.0 ns outside, set by the copy at the
+# far end of the band
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+# scan shift at 25 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 25

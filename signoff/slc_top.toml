@@ -1,0 +1,51 @@
+# Strawberry-SLC top level: sign-off configuration
+include = "signoff/slc_top.limits.toml"
+design = "designs/slc_top.json"
+patience = 3
+
+[files]
+synth = "build/top/synth/slc_top.v"
+def = "build/top/final/slc_top.def"
+gds = "build/top/final/slc_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "slc_part"
+lef = "build/part/views/slc_part.lef"
+gds = "build/part/final/slc_part.gds"
+lib = { slow = "build/part/views/slc_part_slow.lib", typical = "build/part/views/slc_part_typ.lib", fast = "build/part/views/slc_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.*gray*"]
+reason = "Gray-coded FIFO pointers between link_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.*"]
+reason = "FIFO words are read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through reset synchronizers in each domain"
