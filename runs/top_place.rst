@@ -34,3 +34,11 @@ tracks of overflow, so the top's global route uses reserves of its own. The
 spine's busiest stretch is beside the output channel, not beside ``u_part0``
 and ``u_part3`` as the plan expected, because every partition bus is driven
 separately from the top region.
+
+The map below shows the global-route congestion over the spine, from
+``make top-grt`` (``make pictures`` scales it). The marked cells crowd at the
+mouth of the plain channel between ``u_part0`` and ``u_part1``, where the
+buses from the top region turn down towards the band.
+
+.. image:: ../doc/images/spine_congestion.png
+   :alt: congestion of the top's global route over the spine
