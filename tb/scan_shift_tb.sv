@@ -122,6 +122,8 @@ module scan_shift_tb;
 
     initial begin
         int seed;
+        string table_name;
+        int table_file;
         int longest;
         int failed;
 
@@ -129,14 +131,28 @@ module scan_shift_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
+        if (!$value$plusargs("chains=%s", table_name))
+            $fatal(1, "scan: no chain table (+chains=FILE)");
+        table_file = $fopen(table_name, "r");
+        if (table_file == 0)
+            $fatal(1, "scan: cannot open %0s", table_name);
         longest = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            if (!$value$plusargs($sformatf("length_%0d=%%d", chain), length[chain]) || length[chain] < 1)
-                $fatal(1, "scan: no length for chain %0d", chain);
-            on_link[chain] = $test$plusargs($sformatf("link_%0d", chain));
+            int number;
+            int fields;
+            string clock;
+
+            // Read the line in a statement of its own
+            // In a large model the simulator tested the fields of a combined
+            // condition before the call had filled them.
+            fields = $fscanf(table_file, "%d %d %s\n", number, length[chain], clock);
+            if (fields != 3 || number != chain || length[chain] < 1 || !(clock inside {"core_clk", "link_clk"}))
+                $fatal(1, "scan: line %0d of %0s is not chain %0d", chain + 1, table_name, chain);
+            on_link[chain] = clock == "link_clk";
             if (length[chain] > longest)
                 longest = length[chain];
         end
+        $fclose(table_file);
 
         // Draw a random pattern over twice the longest chain
         cycles = 2 * longest + MARGIN_BITS;
