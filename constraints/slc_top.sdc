@@ -64,14 +64,22 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {out_valid out_data[*] out
 set_output_delay {*}$core_outside -max 3.5 [get_ports stat_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports stat_*]
 
-# Resets and test ports
-set_input_delay {*}$core_outside -max 3.5 [get_ports {core_rst_n scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n scan_en test_mode}]
+# Test ports
+set_input_delay {*}$core_outside -max 3.5 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 3.5 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 3.5 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$link_outside -max 3.5 [get_ports {link_rst_n scan_in[20]}]
-set_input_delay {*}$link_outside -min 0.0 [get_ports {link_rst_n scan_in[20]}]
+set_input_delay {*}$link_outside -max 3.5 [get_ports {scan_in[20]}]
+set_input_delay {*}$link_outside -min 0.0 [get_ports {scan_in[20]}]
 set_output_delay {*}$link_outside -max 3.5 [get_ports {scan_out[20]}]
 set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[20]}]
+
+# Reset pins
+# Both resets assert asynchronously and each reaches both clock domains, and
+# in test mode straight from its pin. They are timed as asynchronous inputs,
+# bounded to one core period without clock latency, with no hold check
+# against either clock.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]

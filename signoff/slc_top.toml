@@ -49,3 +49,9 @@ scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the tester holds both resets inactive, and each reaches the flops straight from its pin through the test-mode multiplexer"
