@@ -132,8 +132,8 @@ test or run that covers the finding.
        flips when the fourth step is written. The canceller captures the
        flags and pointers of its block and holds them to its end (Weight
        engine, Canceller).
-     - ``test=echo_range``, with beam 5 flagged in blocks 0 and 2 and only
-       beam 2 in block 1
+     - ``test=config``, bit-exact: beam 5 is flagged in block 1, not in
+       block 2 while beam 13 of its partition is, and again in block 3
    * - R2-2
      - At 6 lanes the link FIFO covers 64 core cycles. A beamformer pause of 70
        link cycles inside a frame turned slots 6 and 7 into gaps, and the
@@ -143,8 +143,9 @@ test or run that covers the finding.
        beat is written, and the scheduler takes a committed frame whole or
        runs the whole frame as a gap. Beats that arrive late are kept for the
        next frame (Frame FIFO, Slot timer).
-     - ``test=slow_input``, with pauses inside a frame, checking that every
-       accepted sample leaves
+     - ``test=stop_input``: a pause of 70 link cycles inside a frame, after
+       which every accepted sample leaves, and a resume that moves one frame
+       by exactly one timer frame
    * - R2-3
      - A packet received in block n disables beam 3 and changes mu. The
        detector decisions and weight steps of block n run after the boundary
@@ -154,8 +155,8 @@ test or run that covers the finding.
      - The detector and the weight engine use the configuration of the block
        whose samples they process, even while their work runs into the next
        block (Configuration).
-     - ``test=config``, with a packet in mid-block that changes the enables
-       and mu
+     - ``test=config``, bit-exact: the packet that takes effect at block 2
+       changes mu, while block 1's weight steps run into block 2
    * - R2-4
      - A gap in the first frame of a block wrote nothing to the current
        cross-covariance, so frame 1 added to the previous block's sum and r
@@ -165,8 +166,9 @@ test or run that covers the finding.
        covariance sums like any other, so frame 0 still restarts each sum and
        frame 31 still folds it. A block with a gap frame is incomplete and
        flags no beam (Slot timer, Cross-covariance).
-     - ``test=stop_input``, with the input resuming after the first frame of
-       a block
+     - Open: no committed test has a gap frame while beams are enabled,
+       because the reference model times frames back to back. The gap runs
+       (``test=slow_input``, ``test=stop_input``) check passthrough data only
    * - R2-5
      - A configuration packet that straddled a block boundary was copied with
        only part of its beats received, so the next block ran on a mixture of
@@ -177,8 +179,9 @@ test or run that covers the finding.
        frame taken follows the packet. A later complete packet replaces a
        pending one, and a link reset drops an incomplete packet
        (Configuration, Frame lock).
-     - ``test=config``, with a packet split by a pause across a block
-       boundary, and ``test=reset_link`` with a reset inside a packet
+     - ``test=config``, bit-exact, with packets directly before and after
+       the first frame of a block and two packets before one boundary. A
+       pause or a link reset inside a packet is not tested yet
    * - R2-6
      - Every header value is also a legal sample beat. After a reset in
        mid-frame the decoder could lock on sample data, about once in 1,800

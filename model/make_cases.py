@@ -168,7 +168,8 @@ def projected_suppression(scene, run, beam, block, source):
 def flag_table(run):
     lines = ["block  flagged main beams    trace       e"]
     for block in run.blocks:
-        lines.append(f"{block.index:5d}  {slc.beam_list(block.flags):20s}  "
+        beams = "all" if block.flags == (1 << slc.MAIN_BEAMS) - 1 else slc.beam_list(block.flags)
+        lines.append(f"{block.index:5d}  {beams:20s}  "
                      f"{block.trace:10d}  {block.exponent:2d}")
     return lines
 
@@ -247,11 +248,18 @@ def case_workload():
                             17: (polar(0.45, 140), [1, 2]),
                             28: (polar(0.06, 90), [2, 3])})
     scene.add_source(6000, -0.0021, -60, [polar(0.3, -40), polar(1.0, 0), polar(0.8, 120), polar(0.6, -60)],
-                     blocks=[3, 4, 5],
-                     leaks={6: (polar(0.5, -20), [3, 4, 5]),
-                            17: (polar(0.2, 100), [4, 5]),
-                            22: (polar(0.9, 45), [3, 4, 5]),
-                            31: (polar(0.08, -150), [4, 5])})
+                     blocks=[3, 4],
+                     leaks={6: (polar(0.5, -20), [3, 4]),
+                            17: (polar(0.2, 100), [4]),
+                            22: (polar(0.9, 45), [3, 4]),
+                            31: (polar(0.08, -150), [4])})
+
+    # Leak a modest echo into every main beam in the last block
+    amplitude = 5000
+    spread = {beam: polar((500 + 800 * (13 * beam % 32) / 31) / amplitude, 67 * beam % 360 - 180)
+              for beam in range(slc.MAIN_BEAMS)}
+    scene.add_source(amplitude, 0.0008, 110, [polar(0.6, 30), polar(0.5, -70), polar(1.0, 0), polar(0.4, 150)],
+                     blocks=[5], leaks={beam: (gain, [5]) for beam, gain in spread.items()})
     frames = scene.build()
     check(scene.clipped == 0, f"{scene.clipped} samples clipped")
 
@@ -268,15 +276,31 @@ def case_workload():
                       if block.index in blocks}
         check(block.flags == mask(echo_beams),
               f"block {block.index} flags {slc.beam_list(block.flags)}, echoes on {sorted(echo_beams)}")
-        cells = [f"{beam}: {suppression(scene, beam, block.index, block.weights[beam]):.1f}"
-                 for beam in sorted(echo_beams)]
-        figures.append(f"block {block.index}  " + ", ".join(cells))
+        if len(echo_beams) < slc.MAIN_BEAMS:
+            cells = [f"{beam}: {suppression(scene, beam, block.index, block.weights[beam]):.1f}"
+                     for beam in sorted(echo_beams)]
+            figures.append(f"block {block.index}  " + ", ".join(cells))
     check(run.blocks[0].flags == 0, "block 0 must run with every beam disabled")
+
+    # Check that block 5 flags every beam on a modest margin
+    last = run.blocks[5]
+    margins = [threshold_ratio(last, beam) for beam in range(slc.MAIN_BEAMS)]
+    check(3 <= min(margins) and max(margins) <= 100,
+          f"block 5 margins run from {min(margins):.1f} to {max(margins):.1f}")
+    first_flagged = [beam for beam in range(slc.MAIN_BEAMS)
+                     if not any(block.flagged(beam) for block in run.blocks[1:5])]
+    check(all(last.noise_valid >> beam & 1 for beam in first_flagged),
+          "a beam first flagged in block 5 has no noise estimate of its own")
+    mean_suppression = sum(suppression(scene, beam, 5, last.weights[beam]) for beam in range(slc.MAIN_BEAMS)) / 32
+    figures.append(f"block 5  every beam, {mean_suppression:.1f} on average")
 
     excised = sum(1 for tag, beat in run.output if tag & slc.TAG_EXCISED)
     figures += ["", "An echo that starts on a main beam after the auxiliary beams already carry it",
                 "is suppressed little at first, because the average of r holds only a quarter of",
                 "the new sum while the average of R holds the whole echo."]
+    figures += ["", f"Detector margin P / (T Nu) in block 5: {min(margins):.1f} to {max(margins):.1f}.",
+                f"{len(first_flagged)} beams are flagged for the first time in block 5, after four blocks",
+                "of noise alone."]
     figures += ["", f"Excised output beats: {excised} of {len(run.output)}.",
                 f"Sustained input: every frame follows the previous one, {slc.BEATS_PER_FRAME + 1} "
                 "beats per frame, with one configuration packet."]
@@ -286,10 +310,14 @@ def case_workload():
         "bit-exact check. Every main and auxiliary beam carries noise (sigma 250 per",
         "part). Echo A (amplitude 9000) reaches the auxiliary beams in blocks 0 to 3 and",
         "leaks into main beams 3, 10, 17 and 28, echo B (amplitude 6000) reaches them in",
-        "blocks 3 to 5 and leaks into main beams 6, 17, 22 and 31, each with its own",
-        "gain and phase. A packet in block 0 enables all beams from block 1 on (mu 2,",
-        "T 16.0, N0 125000). Block 0 runs with every beam disabled although beam 3 has",
-        "an echo. Frame numbers wrap from 65535 to 0 in block 1.",
+        "blocks 3 and 4 and leaks into main beams 6, 17, 22 and 31, each with its own",
+        "gain and phase. Echo C (amplitude 5000) reaches them in block 5 and leaks into",
+        "all 32 main beams at 500 to 1300, so that the detector of every beam must flag",
+        "it there on a modest margin. Until then most beams carry noise only and must",
+        "stay unflagged. Block 5 is also the weight engine's worst block, with eight",
+        "flagged beams in every partition. A packet in block 0 enables all beams from",
+        "block 1 on (mu 2, T 16.0, N0 125000). Block 0 runs with every beam disabled",
+        "although beam 3 has an echo. Frame numbers wrap from 65535 to 0 in block 1.",
     ]
     return Case("workload", "sustained traffic with echoes", stream, run, description, figures)
 
@@ -341,16 +369,40 @@ def case_leak90():
     return Case("leak90", "leakage phase of 90 degrees", stream, run, description, figures)
 
 
+def normalised_steps(block, beam, exponent):
+    # Repeat a beam's weight steps of one block with another trace exponent
+    shift = max(exponent - 14, 0)
+    normalised = [(slc.sat16(real >> shift), slc.sat16(imag >> shift)) for real, imag in block.avg_R]
+    rn = [(real >> shift, imag >> shift) for real, imag in block.avg_r[beam]]
+    weights, _ = slc.weight_steps(block.steps[beam][0], rn, slc.full_matrix(normalised),
+                                  block.config.mu + min(exponent, 14))
+    return weights
+
+
+def cancelled_beats(frames, block, beam, weights):
+    beats = []
+    for frame in range(block * slc.FRAMES_PER_BLOCK, (block + 1) * slc.FRAMES_PER_BLOCK):
+        aux = [slc.unpack_beat(beat) for beat in frames[frame][:slc.AUX_BEAMS]]
+        samples = slc.unpack_beat(frames[frame][slc.AUX_BEAMS + beam])
+        beats.append(slc.pack_beat([slc.cancel(samples[t], [aux[k][t] for k in range(slc.AUX_BEAMS)], weights)
+                                    for t in range(slc.SAMPLES_PER_BEAT)]))
+    return beats
+
+
 def case_echo_range():
-    sigma = 100
-    scene = Scene(seed=303, blocks=5, sigma=sigma)
-    amplitude = 20000
-    leaks = {2: (110, 30), 7: (400, -80), 12: (1500, 160), 19: (5000, -130), 25: (12000, 60), 30: (26000, -10)}
-    scene.add_source(amplitude, 0.0011, 0,
-                     [polar(1.0, 0), polar(0.8, 70), polar(0.6, -130), polar(0.5, 200)],
-                     blocks=[1, 2, 3, 4],
-                     leaks={beam: (polar(level / amplitude, phase), [1, 2, 3, 4])
-                            for beam, (level, phase) in leaks.items()})
+    sigma = 6
+    blocks = 23
+    top = 31000
+    amplitudes = [round(top * 2 ** ((block - blocks + 1) / 2)) for block in range(blocks)]
+    leaks = {2: (0.55, 30), 7: (0.95, -80), 12: (0.7, 160), 19: (0.6, -130), 25: (0.8, 60), 30: (0.9, -10)}
+    scene = Scene(seed=303, blocks=blocks, sigma=sigma)
+
+    # Step one echo up by 3 dB in every block
+    for block, amplitude in enumerate(amplitudes):
+        scene.add_source(amplitude, 0.0011, 0,
+                         [polar(1.0, 0), polar(0.9, 70), polar(0.8, -130), polar(0.7, 200)],
+                         blocks=[block],
+                         leaks={beam: (polar(gain, phase), [block]) for beam, (gain, phase) in leaks.items()})
     frames = scene.build()
     check(scene.clipped == 0, f"{scene.clipped} samples clipped")
 
@@ -359,43 +411,55 @@ def case_echo_range():
     first_number = 40000
     stream = assemble(frames, first_number, packets, standard_prefix(scene, first_number))
     run = model_run(stream, frames, packets)
-
-    # Suppression per beam and block, and no growth of the residual
     beams = sorted(leaks)
-    header = "block  " + "".join(f"{'beam ' + str(beam):>9s}" for beam in beams)
-    figures = ["Main echo amplitude per beam: " +
-               ", ".join(f"beam {beam} {level}" for beam, (level, phase) in sorted(leaks.items())) + ".",
-               "", "Detector margin P / (T Nu) per beam and block:", "", header]
-    table = {}
-    for block in run.blocks[1:]:
-        check(block.flags == mask(beams), f"block {block.index} flags {slc.beam_list(block.flags)}")
-        figures.append(f"{block.index:5d}  " + "".join(f"{threshold_ratio(block, beam):9.1f}" for beam in beams))
-        table[block.index] = [suppression(scene, beam, block.index, block.weights[beam]) for beam in beams]
-    figures += ["", "Echo suppression per beam and block (dB):", "", header]
-    for index, row in table.items():
-        figures.append(f"{index:5d}  " + "".join(f"{value:9.1f}" for value in row))
+    flagged_blocks = run.blocks[1:]
 
-    # Allow 6 dB of noise in the residual, far below the growth of an unstable step
-    for column, beam in enumerate(beams):
-        values = [table[index][column] for index in sorted(table)]
-        check(min(values) >= 10, f"beam {beam} reaches only {min(values):.1f} dB")
-        for index in range(1, len(values)):
-            best = max(values[:index])
-            check(values[index] >= best - 6,
-                  f"beam {beam}: residual grows from {best:.1f} to {values[index]:.1f} dB")
-    figures += ["", "Every beam is suppressed by at least 10 dB in every block. No residual rises",
-                "more than 6 dB above the smallest residual of the earlier blocks of its beam."]
+    # Cover the trace exponent from below 14 to the high 20s
+    exponents = [block.exponent for block in flagged_blocks]
+    check(set(range(10, 30)) <= set(exponents), f"the flagged blocks reach e = {sorted(set(exponents))}")
+
+    # Show every exponent near the true one in the output of each block
+    fewest = len(beams)
+    for block in flagged_blocks:
+        check(block.flags == mask(beams), f"block {block.index} flags {slc.beam_list(block.flags)}")
+        for other in (block.exponent - 2, block.exponent - 1, block.exponent + 1, block.exponent + 2):
+            shown = sum(1 for beam in beams
+                        if cancelled_beats(frames, block.index, beam, normalised_steps(block, beam, other))
+                        != cancelled_beats(frames, block.index, beam, block.weights[beam]))
+            check(shown > 0, f"the output of block {block.index} is the same with e = {other}")
+            fewest = min(fewest, shown)
+
+    # Check the suppression at every echo power
+    table = {block.index: [suppression(scene, beam, block.index, block.weights[beam]) for beam in beams]
+             for block in flagged_blocks}
+    least = min(min(row) for row in table.values())
+    check(least >= 10, f"the weakest block reaches only {least:.1f} dB")
+
+    header = "block  amplitude        trace   e   s" + "".join(f"{'beam ' + str(beam):>9s}" for beam in beams)
+    figures = ["Echo amplitude on auxiliary beam 32, trace and exponent of the averaged R, and",
+               "echo suppression per beam (dB):", "", header]
+    for block in flagged_blocks:
+        figures.append(f"{block.index:5d}  {amplitudes[block.index]:9d}  {block.trace:11d}  "
+                       f"{block.exponent:2d}  {block.shift:2d}"
+                       + "".join(f"{value:9.1f}" for value in table[block.index]))
+    figures += ["", f"The flagged blocks take e = {min(exponents)} to {max(exponents)}. In every block the output",
+                f"of at least {fewest} of the {len(beams)} flagged beams changes if e is one or two off, through",
+                "the step 2^-(mu + e) up to e = 14 and through the scale s of R and r above it.",
+                "", "Every beam is suppressed by at least 10 dB in every block."]
 
     description = [
-        "Review finding DR-2. One echo reaches the four auxiliary beams with amplitude 20000 on beam 32",
-        "(gains 1, 0.8, 0.6 and 0.5 with different phases) and leaks into six main beams",
-        "at once, from just above the threshold (beam 2) to near full scale (beam 30),",
-        "in blocks 1 to 4. Noise has sigma 100 per part. A packet in block 0 enables all",
-        "beams from block 1 on with mu 1, T 16.0 and N0 20000. The step of 2^-(mu + e)",
-        "must stay stable at every echo power, so the residual must not grow from",
-        "block to block. The weakest echo is limited by the noise in its estimate of r.",
+        "Review finding DR-2. One echo reaches the four auxiliary beams (gains 1, 0.9, 0.8",
+        "and 0.7 with different phases) and leaks into main beams 2, 7, 12, 19, 25 and",
+        "30 with gains of 0.55 to 0.95. Its amplitude rises by 3 dB in every block, from",
+        f"{amplitudes[0]} in block 0 to {top} in block {blocks - 1}, so each beam's echo runs from just above",
+        "the threshold to near full scale, and the leading one of the trace of R moves",
+        "up by one bit in every block. Noise has sigma 6 per part. A packet in block 0",
+        f"enables all beams from block 1 on with mu 1, T 16.0 and N0 {config.noise}. Each leaking",
+        "beam is flagged in every block from block 1 and continues from its weights of",
+        "the block before. The step of 2^-(mu + e) must keep every block stable at every",
+        "echo power, and the output of each block must depend on e and s.",
     ]
-    return Case("echo_range", "echoes from threshold to full scale", stream, run, description, figures)
+    return Case("echo_range", "echo power stepped from threshold to full scale", stream, run, description, figures)
 
 
 def case_first_block():

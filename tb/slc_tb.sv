@@ -1232,8 +1232,64 @@ module slc_tb;
             wait_relock();
             core_wait(random_below(frame_cycles));
         end
+        run_test_mode_resets();
         wait_taken(4);
         drain_and_finish();
+    endtask
+
+    // Wait for lock after a reset in test_mode, and name the fault if none comes
+    // Two headers arrive within 74 beats at full link rate, so 8 frames leave a
+    // wide margin for the FIFO and the decoder.
+    task automatic wait_test_mode_lock(input string what);
+        integer start;
+        start = core_cycle;
+        while (!(core_rst_n && stat_locked === 1'b1) && core_cycle < start + 8 * frame_cycles)
+            @(negedge core_clk);
+        if (stat_locked !== 1'b1) begin
+            error($sformatf("no lock within 8 frames after %s in test_mode, in_ready %b",
+                            what, in_ready));
+            stop_requested = 1;
+        end
+        wait_relock();
+    endtask
+
+    // Take every reset from its pin in test_mode, with scan_en low
+    task automatic run_test_mode_resets();
+        // Raise test_mode while both resets are asserted
+        wait_timer_frame();
+        core_wait(random_below(frame_cycles));
+        note("both resets with test_mode raised while they are asserted");
+        fork
+            pulse_resets(1, 1, 1, 0);
+            begin
+                wait (core_rst_n === 1'b0);
+                #(reset_ps / 2000.0);
+                test_mode = 1'b1;
+            end
+        join
+
+        // Check that traffic flows after the release from the pins
+        wait_test_mode_lock("both resets");
+        while (out_frames_done < 2)
+            @(negedge core_clk);
+        note("output flows in test_mode");
+
+        // Assert each reset alone
+        wait_timer_frame();
+        core_wait(random_below(frame_cycles));
+        note("core reset alone in test_mode");
+        pulse_resets(1, 1, 0, 0);
+        wait_test_mode_lock("the core reset");
+        wait_timer_frame();
+        core_wait(random_below(frame_cycles));
+        note("link reset alone in test_mode");
+        pulse_resets(0, 0, 1, 0);
+        wait_test_mode_lock("the link reset");
+
+        // Return to func with both resets released for several frames
+        @(negedge core_clk);
+        test_mode = 1'b0;
+        note("test_mode lowered");
     endtask
 
     initial begin
