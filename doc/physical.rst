@@ -44,30 +44,28 @@ each side of the core and 3.78 um (one row) above and below it.
    * - Macro area (two of each)
      - 0.260 mm2
      -
-   * - Cell area (18,000 cells)
-     - 0.340 mm2
-     - estimate
+   * - Cell area (25,237 cells, scan flops included)
+     - 0.522 mm2
+     - synthesis and scan swap
    * - Core area at 54%
-     - 1.112 mm2
-     - estimate
+     - 1.452 mm2
+     - floorplan run
    * - Core
-     - 1,692.00 x 657.72 um (174 rows)
-     - estimate
+     - 1,692.00 x 858.06 um (227 rows)
+     - floorplan run
    * - Die
-     - 1,699.68 x 665.28 um
-     - estimate
+     - 1,699.68 x 865.62 um
+     - floorplan run
    * - Utilization
-     - 54.0%
-     - estimate
-   * - Cell density outside macros and halos
-     - 46%
-     - estimate
+     - 53.9% at the floorplan, 56.0% placed
+     - floorplan check
 
-The cell area is an estimate at about 19 um2 a cell. The partition's
-synthesis count gives the first measured figure. After the first placement
-run, set the height again from its cell area, which includes the repair
-buffers and the clock tree, because the utilization check counts every placed
-cell. The macros and the width stay as they are.
+The plan's estimate of 18,000 cells (0.340 mm2) gave a core of 657.72 um
+(174 rows). The first synthesis gave 25,237 cells, and with the scan flops
+their area is 0.522 mm2, so the core height is (0.522 + 0.260) mm2 / (0.54 x
+1,692 um) = 860 um, which the floorplan script rounds to 227 rows (858.06 um).
+The macros and the width stay as they are. The die is 1,471,277 um2
+(``die_area_um2`` of ``slc_part``).
 
 Macros
 ~~~~~~
@@ -84,8 +82,8 @@ Macro            Origin (um)           Orientation  Pins face
 ===============  ====================  ===========  ==========
 64x64, west      (3.84, 3.78)          MX           north
 64x64, east      (911.04, 3.78)        MX           north
-512x32, west     (3.84, 470.16)        N            south
-512x32, east     (1,278.72, 470.16)    N            south
+512x32, west     (3.84, 670.50)        N            south
+512x32, east     (1,278.72, 670.50)    N            south
 ===============  ====================  ===========  ==========
 
 The input and output registers stand in a band along the pin field, the lanes
@@ -156,24 +154,26 @@ lies in the leg between ``u_part3`` and the notch.
    * - W, the band
      - 2 x 20.16 + 3 x 1,699.68 + 29.76 + 60 = 5,229.12 um
    * - Spine
-     - 687.96 to 888.30 um (200.34 um, top edge on a row)
+     - 888.30 to 1,088.64 um (200.34 um, top edge on a row)
    * - H (spine top at 0.55 H, on the row grid)
-     - 1,617.84 um
+     - 1,980.72 um
    * - Notch
-     - 2,091.36 x 729.54 um
+     - 2,091.36 x 892.08 um
    * - Top region
-     - 1,397.76 x 706.86 um (0.99 mm2)
+     - 1,397.76 x 869.40 um (1.22 mm2)
    * - Free above ``u_part3``
-     - 64.26 um
+     - 3.78 um
    * - Area of the L
-     - 6.93 mm2
+     - 8.49 mm2 (``die_area_um2`` of ``slc_top``: 8,491,762)
 
-The outline follows from the partition's size, so it changes with the
-partition's height. At the estimated 12,000 top cells (0.23 mm2) and its two
-SRAMs (0.13 mm2) the top region is 36% filled. The 48-entry frame FIFO of the
-specification alone holds 3,072 flip-flops, so the top's cell count is likely
-to grow. Check the region against the top's synthesis count before you freeze
-the outline, and widen the band's east margin if it needs more room.
+The outline follows from the partition's size, and flow/top/outline.tcl
+derives it from the partition's LEF. With the partition 865.62 um high, the
+spine's top edge lies at 1,088.64 um, so H = 1,088.64 / 0.55, rounded to the
+row grid, is 1,980.72 um rather than the plan's 1.6 mm. The top holds 22,153
+cells after synthesis (0.573 mm2) against the plan's 12,000, most of them in
+the 48-entry frame FIFO, the link FIFO, the spine banks and the output FIFO.
+They fill the top region and the spine, and placement reached 67% of the core
+with the macros.
 
 The channel between ``u_part0`` and ``u_part1`` is plain, holds no cells and
 stays inside the 30 um limit. The channel between ``u_part1`` and ``u_part2``
@@ -190,7 +190,7 @@ Instance     Origin (um)          Orientation  Pins face
 ``u_part0``  (20.16, 22.68)       N            north
 ``u_part1``  (1,749.60, 22.68)    N            north
 ``u_part2``  (3,509.28, 22.68)    N            north
-``u_part3``  (20.16, 888.30)      MX           south
+``u_part3``  (20.16, 1,088.64)    MX           south
 ===========  ===================  ===========  ==========
 
 The two top SRAMs stand upright along the north edge of the top region, with
