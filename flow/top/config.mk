@@ -20,14 +20,15 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 SLC_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLC_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SLC_MACROS),$(SLC_SRAM)/lef/$(m).lef) $(TOP_PART_LEF)
-export ADDITIONAL_GDS = $(foreach m,$(SLC_MACROS),$(SLC_SRAM)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(SLC_MACROS),$(SLC_SRAM)/gds/$(m).gds) $(TOP_PART_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SLC_MACROS),$(SLC_SRAM)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(TOP_PART_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SLC_MACROS),$(SLC_SRAM)/lib/$(m)_fast_1p32V_m55C.lib) \
                               $(TOP_PART_FAST_LIB)
 
-# Time every layout step at the slow corner
+# Time every layout step at the slow corner, and repair hold at the fast one
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
 
 # Outline
 # The L follows from the partition's size, the spine and the channels.
@@ -75,3 +76,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(SLC_TOP_FLOW)/repair_place.tcl
+
+# Clock tree, routing and finishing
+include $(SLC_TOP_FLOW)/cts.mk
+include $(SLC_TOP_FLOW)/route.mk
+include $(SLC_TOP_FLOW)/finish.mk

@@ -6,8 +6,12 @@ source [file join [file dirname [info script]] outline.tcl]
 set reports $::env(SLC_REPORTS)
 file mkdir $reports
 
-# Route the placed design
+# Route the placed design with the reserves of the route stage
+# The router writes its congestion report only where it leaves overflow, so
+# an old report goes first.
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_reserves.tcl]
+file delete $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -guide_file $reports/route.guide \
     -allow_congestion -verbose
 estimate_parasitics -global_routing

@@ -13,17 +13,20 @@ set dbu [$block getDbUnitsPerMicron]
 # Mark each gcell that the global route overfilled
 # The marks are TopMetal2 obstructions in this session only, which the viewer
 # draws solid over everything below. The database on disk is not changed.
+# A route without overflow leaves no report.
 set mark_layer [[[ord::get_db] getTech] findLayer TopMetal2]
-set report [open $::env(SLC_CONGESTION)]
 set marked 0
-while {[gets $report line] >= 0} {
-    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        odb::dbObstruction_create $block $mark_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-        incr marked
+if {[file exists $::env(SLC_CONGESTION)]} {
+    set report [open $::env(SLC_CONGESTION)]
+    while {[gets $report line] >= 0} {
+        if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            odb::dbObstruction_create $block $mark_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+            incr marked
+        }
     }
+    close $report
 }
-close $report
 puts "congestion_picture: $marked overfilled gcells marked"
 
 # Draw the marks in the spine under the leg, without cells or supply grid

@@ -72,12 +72,12 @@ foreach pattern $::env(SLC_BANK_PATTERNS) {
 }
 
 # Put the link FIFO beside the stream pins on the notch edge
-# Its write side runs on link_clk straight from the pins. The box stops at
-# the keep-out under the sample buffer.
-set buffer [lindex [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"] 0]
-set buffer_box [[$block findInst [get_full_name $buffer]] getBBox]
-set fifo_width 300.0
-set fifo_top [expr {[ord::dbu_to_microns [$buffer_box yMin]] - $::outline(sram_halo)}]
+# Its write side runs on link_clk straight from the pins, and its read side
+# feeds the decoder below it. The box is wide and low, because in a column
+# 300 um wide the wires from the 1,024 words to the read multiplexer at its
+# foot overflowed the column's vertical tracks.
+set fifo_width 600.0
+set fifo_height 330.0
+set fifo_y0 [expr {$::outline(region_y0) + $bank_halo}]
 top_region link_fifo $::env(SLC_LINK_PATTERN) [list \
-    [expr {$::outline(region_x1) - $fifo_width}] [expr {$::outline(region_y0) + $bank_halo}] \
-    $::outline(region_x1) $fifo_top]
+    [expr {$::outline(region_x1) - $fifo_width}] $fifo_y0 $::outline(region_x1) [expr {$fifo_y0 + $fifo_height}]]

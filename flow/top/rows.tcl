@@ -42,6 +42,37 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Keep logic out of the spine between the western banks and the top region
+# This stretch carries the buses of both u_part0 and u_part3 in full, and
+# logic placed there took the tracks they need. The blockage is soft, so
+# that repeaters may still stand there. A blockage with a density limit
+# would also cost the global router capacity.
+set west_end 0.0
+foreach name {bank0 bank3} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        error "rows: no region $name"
+    }
+    foreach box [$region getBoundaries] {
+        set west_end [expr {max($west_end, [ord::dbu_to_microns [$box xMax]])}]
+    }
+}
+set stretch [list [expr {$west_end + $part_halo}] $::outline(spine_y0) $::outline(region_x0) $::outline(spine_y1)]
+create_blockage -region $stretch -soft
+puts "rows: soft blockage over the spine from x [format %.2f [lindex $stretch 0]] to\
+    [format %.2f [lindex $stretch 2]]"
+
+# Keep logic out of the output channel
+# The channel's rows serve the clock's rise and the repeaters of the output
+# bus. Logic that the placer pulled in from the spine took the channel's
+# vertical tracks at its mouth.
+set channel_x0 [expr {$::outline(part1_x) + $::outline(part_width)}]
+set channel [list $channel_x0 $::outline(margin_y) [expr {$channel_x0 + $::outline(output_channel)}] \
+    $::outline(spine_y0)]
+create_blockage -region $channel -soft
+puts "rows: soft blockage over the output channel from x [format %.2f [lindex $channel 0]] to\
+    [format %.2f [lindex $channel 2]]"
+
 # Report the rows that are left
 set row_area 0.0
 foreach row [$block getRows] {

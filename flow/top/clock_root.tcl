@@ -1,0 +1,37 @@
+# slc_top clock root
+
+source [file join [file dirname [info script]] outline.tcl]
+
+set block [ord::get_db_block]
+
+# Find the net of the core clock port
+set clock_port [$block findBTerm core_clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+    error "clock_root: core_clk has no net"
+}
+
+# Buffer the rise through the output channel
+# core_clk enters at the channel's mouth on the south edge. A repeater half
+# way up the channel and the root in the middle of the spine above it give
+# the tree builder a fixed start where the spine's branches meet. They are
+# dont_touch, so that the builder keeps them and times its tree from them.
+set channel_x [expr {$::outline(part1_x) + $::outline(part_width) + $::outline(output_channel) / 2.0}]
+set rise_y [expr {$::outline(spine_y0) / 2.0}]
+set root_y [expr {($::outline(spine_y0) + $::outline(spine_y1)) / 2.0}]
+set rise [insert_buffer -net [[$clock_port getNet] getName] -buffer_cell $::env(SLC_CLOCK_ROOT_CELL) \
+    -location [list $channel_x $rise_y] -buffer_name clock_rise -net_name clock_rise]
+set rise_out [get_nets -of_objects [get_pins -of_objects $rise -filter "direction == output"]]
+set root [insert_buffer -net [get_full_name $rise_out] -buffer_cell $::env(SLC_CLOCK_ROOT_CELL) \
+    -location [list $channel_x $root_y] -buffer_name clock_root -net_name clock_root]
+set_dont_touch [list $rise $root]
+
+# Mark the trunk nets as clock nets, so that the grade's trunk rule finds them
+foreach inst [list $rise $root] {
+    foreach iterm [[$block findInst [get_full_name $inst]] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            [$iterm getNet] setSigType CLOCK
+        }
+    }
+}
+puts [format "clock_root: %s at (%.1f, %.1f) and %s at (%.1f, %.1f)" [get_full_name $rise] $channel_x $rise_y \
+    [get_full_name $root] $channel_x $root_y]

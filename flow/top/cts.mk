@@ -1,0 +1,21 @@
+# slc_top clock tree settings
+
+# Root of core_clk in the spine above the output channel
+export PRE_CTS_TCL = $(SLC_TOP_FLOW)/clock_root.tcl
+export SLC_CLOCK_ROOT_CELL = sg13g2_buf_16
+
+# Tree builder
+# Leaf clusters stay within the kit's fanout limit of 8. The builder balances
+# each partition's clock pin against the insertion delay that its timing view
+# gives. The grade's trunk rule is assigned after the tree, so the builder
+# adds no rule of its own. The leaves aim at 0.14 ns at the slow corner,
+# because sign-off holds every clock pin to 150 ps at the typical one, which
+# the builder's own aim from the grade's 0.6 ns missed by a few picoseconds.
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.25 -max_slew 0.14
+
+# Repair once the grade and the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLC_TOP_FLOW)/clock_repair.tcl
+export SLC_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
