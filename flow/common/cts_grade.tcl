@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 set ::grade_trunks 1
 read_sdc $::env(SLC_SDC_FILE)
 
+# Add the level's own repair margins
+if {[info exists ::env(SLC_REPAIR_MARGINS_TCL)]} {
+    source $::env(SLC_REPAIR_MARGINS_TCL)
+}
+
 # Repair against them
 repair_timing_helper
 detailed_placement

@@ -27,3 +27,4 @@ export CORNERS = slow fast
 include $(SLC_ROOT)/flow/part/floorplan.mk
 include $(SLC_ROOT)/flow/part/place.mk
 include $(SLC_ROOT)/flow/part/cts.mk
+include $(SLC_ROOT)/flow/part/route.mk

@@ -1,11 +1,25 @@
 # slc_part clock tree settings
 
-# Keep leaf clusters within the kit's fanout limit of 8
+# Tree shape
+# CTS_ARGS replaces the flow's own tree options, so the cluster size is
+# passed again as a flag. Leaf clusters stay within the kit's fanout limit of
+# 8. Without a skew bound the tree builder spent 0.84 ns of skew on data
+# paths. The grade's trunk rule is the only non-default rule, so the builder
+# adds none of its own.
 export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -apply_ndr none
 
-# Repair timing only once the grade and port budgets follow the tree
+# Pin buffer, grade and repair behind the tree
+# Timing is repaired only once the grade and port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLC_ROOT)/flow/common/cts_grade.tcl
+export POST_CTS_TCL = $(SLC_ROOT)/flow/part/post_cts.tcl
+export SLC_CLOCK_PIN_BUFFER = sg13g2_buf_8
 
 # Leave hold margin into the SRAMs
+# A margin of 0.1 ns left 15 ps at the SRAM data inputs once the sign-off run
+# had extracted the layout at the fast corner. The SRAM clock pins get 0.05 ns
+# of hold uncertainty more for the repairs, which pads only those paths.
 export HOLD_SLACK_MARGIN = 0.1
+export SLC_REPAIR_MARGINS_TCL = $(SLC_ROOT)/flow/part/sram_hold.tcl
+export SLC_SRAM_HOLD_UNCERTAINTY = 0.1
