@@ -22,9 +22,11 @@ PART_LOGS = $(PART_BUILD)/logs
 # The flow's make, one stage at a time
 ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk SLC_ROOT=$(CURDIR) \
-    WORK_HOME=$(abspath $(PART_BUILD))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS)
+    WORK_HOME=$(abspath $(PART_BUILD))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
 
-.PHONY: part-synth part-floorplan part-place part-check part-early part-lanes FORCE
+.PHONY: part-synth part-floorplan part-place part-check part-early part-lanes FORCE \
+    part-cts part-grt part-route part-final part-views part-clock-slew part-trunks part-signoff
 FORCE:
 
 # Synthesis
@@ -122,3 +124,151 @@ part-lanes:
 	        PART_BUILD=$$dir PART_INCLUDE="$$dir/include rtl rtl/part" || exit 1; \
 	    echo "part: $$lanes lanes, $$(grep '^cells' $$dir/synth/results.txt)"; \
 	done
+
+# Stage reports with the stage's own parasitics
+PART_REPORT = $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_stage
+PART_ODB = $(abspath $(PART_RESULTS))
+
+# Clock tree, then repair against the grade and the port budgets
+PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/part/sram_hold.tcl \
+    flow/common/cts_grade.tcl constraints/slc_part.sdc constraints/grade.tcl flow/common/report_stage.tcl
+
+part-cts: $(PART_BUILD)/reports/cts.txt
+
+$(PART_BUILD)/keys/cts.key: $(PART_BUILD)/placed.def FORCE
+	@$(SLC_KEY) $@ $(PART_CTS_INPUTS)
+
+$(PART_BUILD)/reports/cts.txt: $(PART_BUILD)/keys/cts.key
+	@mkdir -p $(PART_BUILD)/reports
+	@echo "part: clock tree"
+	$(SLC_TIME) $(PART_LOGS)/cts.time $(ORFS_PART) do-cts > $(PART_LOGS)/cts.log 2>&1 \
+	    || (tail -30 $(PART_LOGS)/cts.log; exit 1)
+	$(PART_REPORT) SLC_STAGE=cts SLC_PARASITICS=placement \
+	    SLC_ODB=$(PART_ODB)/4_cts.odb SLC_SDC=$(PART_ODB)/4_cts.sdc > $@ 2>&1
+	@grep -h -E "^(grade|post_cts|sram_hold):|CTS-0901" $(PART_LOGS)/cts.log
+	@grep -h "^stage cts:" $@
+
+# Global route, antenna repair and repair on routed estimates
+PART_GRT_INPUTS = $(PART_BUILD)/keys/cts.key flow/part/route.mk flow/part/pre_global_route.tcl \
+    flow/part/port_diodes.tcl tools/trunk_layers.tcl
+
+part-grt: $(PART_BUILD)/reports/grt.txt
+
+$(PART_BUILD)/keys/grt.key: $(PART_BUILD)/reports/cts.txt FORCE
+	@$(SLC_KEY) $@ $(PART_GRT_INPUTS)
+
+$(PART_BUILD)/reports/grt.txt: $(PART_BUILD)/keys/grt.key
+	@echo "part: global route"
+	$(SLC_TIME) $(PART_LOGS)/grt.time $(ORFS_PART) do-grt > $(PART_LOGS)/grt.log 2>&1 \
+	    || (tail -30 $(PART_LOGS)/grt.log; exit 1)
+	grep -h -E "^(port_diodes:|trunk_layers:|\[INFO GRT-0012\]|\[INFO GRT-9011\]|\[INFO GRT-0018\]|Total )" \
+	    $(PART_LOGS)/grt.log > $@
+	$(PART_REPORT) SLC_STAGE=grt SLC_PARASITICS=global_route \
+	    SLC_ODB=$(PART_ODB)/5_1_grt.odb SLC_SDC=$(PART_ODB)/5_1_grt.sdc >> $@ 2>&1
+	@grep -h -E "^(port_diodes:|trunk_layers:|Total |stage grt:)" $@
+
+# Detailed route and fill cells
+part-route: $(PART_BUILD)/reports/route.txt
+
+$(PART_BUILD)/keys/route.key: $(PART_BUILD)/reports/grt.txt FORCE
+	@$(SLC_KEY) $@ $(PART_BUILD)/keys/grt.key
+
+$(PART_BUILD)/reports/route.txt: $(PART_BUILD)/keys/route.key
+	@echo "part: detailed route and fill cells"
+	$(SLC_TIME) $(PART_LOGS)/route.time $(ORFS_PART) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    > $(PART_LOGS)/route.log 2>&1 || (tail -30 $(PART_LOGS)/route.log; exit 1)
+	grep -h -E "^(\[INFO DRT-0199\]|\[INFO GRT-0012\]|\[INFO ANT-000[12]\]|\[WARNING DRT-9919\]|\[INFO DPL-0001\])" \
+	    $(PART_LOGS)/route.log > $@
+	@tail -4 $@
+
+# Final database, parasitics and GDS
+# The extraction rules are nominal only. The slow and fast copies of the
+# parasitics take the spread of the kit's other rule sets, 12% of
+# capacitance either way.
+PART_FINAL = $(PART_BUILD)/final
+
+part-final: $(PART_BUILD)/reports/final.txt
+
+$(PART_BUILD)/keys/final.key: $(PART_BUILD)/reports/route.txt FORCE
+	@$(SLC_KEY) $@ $(PART_BUILD)/keys/route.key flow/common/report_stage.tcl flow/common/gds_dates.py
+
+$(PART_BUILD)/reports/final.txt: $(PART_BUILD)/keys/final.key
+	@mkdir -p $(PART_FINAL)
+	@echo "part: final database and parasitics"
+	$(SLC_TIME) $(PART_LOGS)/final.time $(ORFS_PART) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	    > $(PART_LOGS)/final.log 2>&1 || (tail -30 $(PART_LOGS)/final.log; exit 1)
+	@echo "part: GDS"
+	$(SLC_TIME) $(PART_LOGS)/gds.time $(ORFS_PART) do-gds > $(PART_LOGS)/gds.log 2>&1 \
+	    || (tail -30 $(PART_LOGS)/gds.log; exit 1)
+	klayout -b -r flow/common/gds_dates.py -rd gds=$(PART_RESULTS)/6_final.gds >> $(PART_LOGS)/gds.log 2>&1
+	cp $(PART_RESULTS)/6_final.def $(PART_FINAL)/slc_part.def
+	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/slc_part.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/slc_part.v
+	cp $(PART_RESULTS)/6_final.sdc $(PART_FINAL)/slc_part.sdc
+	cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/slc_part_typ.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(PART_RESULTS)/6_final.spef > $(PART_FINAL)/slc_part_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(PART_RESULTS)/6_final.spef > $(PART_FINAL)/slc_part_fast.spef
+	QT_QPA_PLATFORM=offscreen $(ORFS_PART) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	    SLC_DEF=$(abspath $(PART_FINAL))/slc_part.def SLC_IMAGE=$(abspath $(PART_FINAL))/slc_part.png \
+	    > $(PART_LOGS)/final_picture.log 2>&1
+	grep -h -E "^(Design area|Percentage drop)" $(PART_LOGS)/final.log > $@
+	$(PART_REPORT) SLC_STAGE=final SLC_PARASITICS=extracted SLC_ODB=$(PART_ODB)/6_final.odb \
+	    SLC_SDC=$(CURDIR)/constraints/slc_part.sdc SLC_SPEF_SLOW=$(abspath $(PART_FINAL))/slc_part_slow.spef \
+	    SLC_SPEF_FAST=$(abspath $(PART_FINAL))/slc_part_fast.spef >> $@ 2>&1
+	@grep -h -E "^(Design area|Percentage drop|stage final)" $@
+
+# Abstract and timing views for the top
+# Each corner is written in a session with only its own libraries, from the
+# final constraints without driving cells, which write_timing_model would
+# count into every arc, and without the repairs' own SRAM hold margin.
+PART_VIEWS = $(PART_BUILD)/views
+PART_VIEW_SCRIPT = flow/common/write_views.tcl
+PART_CORNERS = slow typ fast
+
+part-views: $(PART_VIEWS)/slc_part.lef
+
+$(PART_VIEWS)/slc_part.lef: $(PART_BUILD)/reports/final.txt $(PART_VIEW_SCRIPT)
+	@mkdir -p $(PART_VIEWS)
+	grep -v -e "^set_driving_cell" -e "^set_clock_uncertainty .*get_pins" $(PART_FINAL)/slc_part.sdc \
+	    > $(PART_VIEWS)/slc_part_views.sdc
+	@for corner in $(PART_CORNERS); do \
+	    echo "part: $$corner view"; \
+	    $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner \
+	        SLC_CORNER=$$corner SLC_ODB=$(PART_ODB)/6_final.odb \
+	        SLC_SDC=$(abspath $(PART_VIEWS))/slc_part_views.sdc \
+	        SLC_SPEF=$(abspath $(PART_FINAL))/slc_part_$$corner.spef \
+	        SLC_LIB=$(abspath $(PART_VIEWS))/slc_part_$$corner.lib \
+	        > $(PART_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(PART_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_lef \
+	    SLC_ODB=$(PART_ODB)/6_final.odb SLC_LEF=$(abspath $@) > $(PART_LOGS)/views_lef.log 2>&1
+	@grep -h "^write_views:" $(PART_LOGS)/views_*.log
+
+# Clock-path slew at every corner and mode
+PART_MODES = func shift
+
+part-clock-slew: $(PART_BUILD)/reports/final.txt
+	@failed=0; \
+	for mode in $(PART_MODES); do \
+	    for corner in $(PART_CORNERS); do \
+	        $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew \
+	            SLC_DEF=$(abspath $(PART_FINAL))/slc_part.def SLC_MODE=$$mode SLC_CORNER=$$corner \
+	            SLC_MODE_SDC=constraints/slc_part_$$mode.sdc \
+	            SLC_SPEF=$(abspath $(PART_FINAL))/slc_part_$$corner.spef \
+	            > $(PART_LOGS)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep -h "^clock_slew:" $(PART_LOGS)/clock_slew_$${mode}_$$corner.log | tail -3; \
+	    done; \
+	done; \
+	exit $$failed
+
+# Clock trunk layers, widths and spacing
+part-trunks: $(PART_BUILD)/reports/final.txt
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/trunk_report.tcl RUN_LOG_NAME_STEM=trunk_report \
+	    SLC_DEF=$(abspath $(PART_FINAL))/slc_part.def > $(PART_LOGS)/trunk_report.log 2>&1 \
+	    || { grep -h "^trunk_report:\|^Metal\|^Layer" $(PART_LOGS)/trunk_report.log; exit 1; }
+	@grep -h "^trunk_report:\|^Metal\|^Layer" $(PART_LOGS)/trunk_report.log
+
+# Whole sign-off run of the partition
+part-signoff: $(PART_BUILD)/reports/final.txt
+	signoff run signoff/slc_part.toml -j $(SLC_THREADS)

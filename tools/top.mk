@@ -12,17 +12,23 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/top
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
 TOP_SDC ?= constraints/slc_top_func.sdc
+TOP_LAYOUT_SDC ?= constraints/slc_top.sdc
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/slc_top/base
 TOP_LOGS = $(TOP_BUILD)/logs
 TOP_KEYS = $(TOP_BUILD)/keys
 
 # Partition views
-# The abstract of the placed partition replaces the stand-in as soon as the
-# partition flow has saved a placed database.
+# The partition's final views and layout replace everything else as soon as
+# its flow has written them. Until then the abstract of its most advanced
+# database stands in, and before that a stand-in.
 TOP_PART_RESULTS ?= build/part/orfs/results/ihp-sg13g2/slc_part/base
+TOP_PART_FINAL_VIEWS ?= build/part/views
+TOP_PART_FINAL_GDS ?= build/part/final/slc_part.gds
+TOP_PART_FINAL = $(wildcard $(TOP_PART_FINAL_VIEWS)/slc_part.lef)
 TOP_PART_DB ?= $(firstword $(wildcard $(addprefix $(TOP_PART_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 TOP_PART_DIR = $(TOP_BUILD)/part
 TOP_PART_VIEWS = $(TOP_PART_DIR)/slc_part.lef $(TOP_PART_DIR)/slc_part_slow.lib $(TOP_PART_DIR)/slc_part_fast.lib
+TOP_PART_GDS = $(if $(TOP_PART_FINAL),$(wildcard $(TOP_PART_FINAL_GDS)))
 
 # The flow's make, one step at a time
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,14 +37,25 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     TOP_PART_LEF=$(abspath $(TOP_PART_DIR))/slc_part.lef \
     TOP_PART_SLOW_LIB=$(abspath $(TOP_PART_DIR))/slc_part_slow.lib \
     TOP_PART_FAST_LIB=$(abspath $(TOP_PART_DIR))/slc_part_fast.lib \
-    SDC_FILE=$(abspath $(TOP_SDC))
+    SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) \
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
-    top-times TOP_FORCE
+    top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
 TOP_FORCE:
 
 # Partition abstract
-ifneq ($(TOP_PART_DB),)
+ifneq ($(TOP_PART_FINAL),)
+TOP_PART_FINAL_FILES = $(addprefix $(TOP_PART_FINAL_VIEWS)/,slc_part.lef slc_part_slow.lib slc_part_fast.lib)
+
+$(TOP_KEYS)/abstract.key: TOP_FORCE
+	@$(SLC_KEY) $@ $(TOP_PART_FINAL_FILES)
+
+$(TOP_PART_VIEWS) &: $(TOP_KEYS)/abstract.key
+	@mkdir -p $(TOP_PART_DIR)
+	@echo "top: final views of the partition from $(TOP_PART_FINAL_VIEWS)"
+	cp $(TOP_PART_FINAL_FILES) $(TOP_PART_DIR)
+else ifneq ($(TOP_PART_DB),)
 TOP_PART_SDC = $(TOP_PART_DB:.odb=.sdc)
 TOP_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -94,10 +111,13 @@ $(TOP_BUILD)/synth/slc_top.v: $(TOP_KEYS)/synth.key
 # Layout steps of the stock flow
 # $(1) step, $(2) what it reads before, $(3) its own hooks. Each step's key
 # holds the database before it, so a step whose input came out the same does
-# not run again.
+# not run again. The databases hold no constraints, so every key also holds
+# the layout's constraints.
+TOP_CONSTRAINTS = $(TOP_LAYOUT_SDC) constraints/grade.tcl
+
 define top_step
 $(TOP_KEYS)/$(1).key: $(2) TOP_FORCE
-	@$$(SLC_KEY) $$@ $(2) $(3) flow/top/config.mk
+	@$$(SLC_KEY) $$@ $(2) $(3) flow/top/config.mk $(TOP_CONSTRAINTS)
 
 $(TOP_RESULTS)/$(1).odb: $(TOP_KEYS)/$(1).key
 	@mkdir -p $(TOP_LOGS)
@@ -108,12 +128,20 @@ endef
 
 TOP_OUTLINE = flow/top/outline.tcl $(TOP_PART_DIR)/slc_part.lef
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/slc_top.v $(TOP_SDC)
+# Layout times the constraints without the modes' case analysis, so that
+# scan_en gets its buffer tree and the scan and test-mode reset paths are
+# repaired at the functional clocks.
+$(TOP_KEYS)/constraints.key: TOP_FORCE
+	@$(SLC_KEY) $@ $(TOP_CONSTRAINTS)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/slc_top.v $(TOP_KEYS)/constraints.key
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/synth/slc_top.v $@
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_LAYOUT_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(eval $(call top_step,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_PART_VIEWS) constraints/slc_top.sdc))
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_RESULTS)/1_2_yosys.v
+
+$(eval $(call top_step,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PART_VIEWS)))
 $(eval $(call top_step,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb,$(TOP_OUTLINE) flow/top/pins.tcl \
     flow/common/tracks.tcl flow/top/fastroute.tcl flow/common/scan_swap.tcl))
 $(eval $(call top_step,2_2_floorplan_macro,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_OUTLINE) \
@@ -134,6 +162,89 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
 	$(ORFS_TOP) do-3_place do-3_place.sdc > /dev/null
+
+# Clock tree, routing and finishing
+# config.mk includes the settings of these stages, and each step's key holds
+# those of its own stage.
+$(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb,flow/top/cts.mk \
+    flow/top/clock_root.tcl flow/top/clock_repair.tcl))
+$(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb,flow/top/route.mk flow/top/global_route.tcl \
+    flow/top/route_reserves.tcl tools/trunk_layers.tcl \
+    flow/top/antennas.tcl \
+    flow/top/antenna_repair.tcl))
+$(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,flow/top/route.mk))
+$(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb,flow/top/route.mk))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
+	$(ORFS_TOP) do-4_cts > /dev/null
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(ORFS_TOP) do-5_route do-5_route.sdc > /dev/null
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb
+	$(ORFS_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc > /dev/null
+
+# Final database, DEF, netlist and parasitics
+$(TOP_KEYS)/6_report.key: $(TOP_RESULTS)/6_1_fill.odb TOP_FORCE
+	@$(SLC_KEY) $@ $(TOP_RESULTS)/6_1_fill.odb flow/top/finish.mk flow/top/config.mk $(TOP_CONSTRAINTS)
+
+$(TOP_RESULTS)/6_final.def: $(TOP_KEYS)/6_report.key
+	@echo "top: 6_report"
+	$(SLC_TIME) $(TOP_LOGS)/6_report.time $(ORFS_TOP) do-6_report > $(TOP_LOGS)/6_report.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/6_report.log; exit 1)
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+	@grep -h -E "^clock_root:|^clock_repair:|CTS-0901|worst slack|^tns" $(TOP_LOGS)/4_1_cts.log
+
+top-route: $(TOP_RESULTS)/5_route.odb
+	@grep -h -E "^antennas:|GRT-9038|GRT-0096|DRT-.*violations|Total wire length" $(TOP_LOGS)/5_*.log | tail -20
+
+# Timing, limits and area of every stage in both modes
+# Each entry is stage, wire model and whether the clock tree stands.
+TOP_STAGES = 3_place:placement:0 4_cts:placement:1 5_1_grt:global_routing:1 5_route:extraction:1 \
+    6_final:extraction:1
+TOP_MODES = func:constraints/slc_top_func.sdc shift:constraints/slc_top_shift.sdc
+
+top-stages: $(TOP_RESULTS)/6_final.def
+	@mkdir -p $(TOP_BUILD)/reports
+	@set -o pipefail; for entry in $(TOP_STAGES); do \
+	    IFS=: read stage wires tree <<< "$$entry"; \
+	    for mode_entry in $(TOP_MODES); do \
+	        IFS=: read mode sdc <<< "$$mode_entry"; \
+	        report=$(TOP_BUILD)/reports/stage_$${stage}_$$mode.txt; \
+	        $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/report_stage.tcl \
+	            SLC_ODB=$(abspath $(TOP_RESULTS))/$$stage.odb SLC_STAGE=$$stage SLC_MODE=$$mode \
+	            SLC_SDC=$(CURDIR)/$$sdc SLC_PARASITICS=$$wires SLC_TREE=$$tree > $$report 2>&1 \
+	            || { tail -20 $$report; exit 1; }; \
+	        grep -h "^report_stage:" $$report; \
+	    done; \
+	done | tee $(TOP_BUILD)/reports/stages.txt
+
+# The project's own checks on the final layout
+TOP_CHECKS = tm2_spacing channel_width
+
+top-checks: $(TOP_BUILD)/final/slc_top.def
+	@mkdir -p $(TOP_LOGS)
+	@failed=0; for check in $(TOP_CHECKS); do \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/$$check.tcl SLC_DEF=$(abspath $<) \
+	        > $(TOP_LOGS)/$$check.log 2>&1 || failed=1; \
+	    grep -h "^$$check:" $(TOP_LOGS)/$$check.log; \
+	done; exit $$failed
+
+# Final DEF and GDS, merged with the partition's and the SRAMs' layouts
+TOP_FINAL = $(TOP_BUILD)/final
+top-final: $(TOP_FINAL)/slc_top.def $(TOP_FINAL)/slc_top.gds
+
+$(TOP_FINAL)/slc_top.def: $(TOP_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_FINAL)/slc_top.gds: $(TOP_RESULTS)/6_final.def $(TOP_PART_GDS)
+	@mkdir -p $(@D) $(TOP_LOGS)
+	@echo "top: GDS merge"
+	$(SLC_TIME) $(TOP_LOGS)/gds.time $(ORFS_TOP) do-gds > $(TOP_LOGS)/gds.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/gds.log; exit 1)
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 	@grep -h -E "^(pins|macros|regions|rows|scan_swap):" $(TOP_LOGS)/2_*.log
@@ -166,7 +277,8 @@ top-picture: $(TOP_BUILD)/placed.def
 top-grt: $(TOP_BUILD)/spine_congestion.png
 
 $(TOP_KEYS)/grt.key: $(TOP_RESULTS)/3_place.odb TOP_FORCE
-	@$(SLC_KEY) $@ $(TOP_RESULTS)/3_place.odb flow/top/congestion.tcl flow/top/fastroute.tcl
+	@$(SLC_KEY) $@ $(TOP_RESULTS)/3_place.odb flow/top/congestion.tcl flow/top/fastroute.tcl \
+	    flow/top/route_reserves.tcl flow/top/route.mk
 
 $(TOP_RESULTS)/3_grt.odb: $(TOP_KEYS)/grt.key
 	@mkdir -p $(TOP_BUILD)/reports
