@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
+.PHONY: top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
     top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
 TOP_FORCE:
 
@@ -307,3 +307,34 @@ top-times:
 	        "$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $$file)" \
 	        $$(($$(sed -n 's/.*Maximum resident set size (kbytes): //p' $$file) / 1024)); \
 	done
+
+# Clock-path slew at every tree pin, each mode and corner
+# The top flow loads only its slow and fast views, so the typical session gets
+# the kit's typical views and the partition's own typical view here.
+TOP_MODES = func shift
+TOP_CORNERS = slow typ fast
+TOP_TYP_LIBS = $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+    $(abspath $(PART_BUILD))/views/slc_part_typ.lib
+
+top-clock-slew: $(TOP_BUILD)/final/slc_top.def
+	@mkdir -p $(TOP_LOGS)
+	@failed=0; \
+	for mode in $(TOP_MODES); do \
+	    for corner in $(TOP_CORNERS); do \
+	        $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew \
+	            ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" \
+	            SLC_DEF=$(abspath $<) SLC_MODE=$$mode SLC_CORNER=$$corner \
+	            SLC_MODE_SDC=constraints/slc_top_$$mode.sdc \
+	            SLC_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
+	            > $(TOP_LOGS)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep -h "^clock_slew:" $(TOP_LOGS)/clock_slew_$${mode}_$$corner.log | tail -2; \
+	    done; \
+	done; exit $$failed
+
+# Clock trunk wire by layer and width
+top-trunks: $(TOP_BUILD)/final/slc_top.def
+	@mkdir -p $(TOP_LOGS)
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/trunk_report.tcl RUN_LOG_NAME_STEM=trunk_report \
+	    SLC_DEF=$(abspath $<) > $(TOP_LOGS)/trunk_report.log 2>&1 \
+	    || { grep -h "^trunk_report:\|^Metal\|^Layer" $(TOP_LOGS)/trunk_report.log; exit 1; }
+	@grep -h "^trunk_report:\|^Metal\|^Layer" $(TOP_LOGS)/trunk_report.log
