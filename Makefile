@@ -6,8 +6,9 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/top.mk
 include tools/eqcheck.mk
+include tools/checks.mk
 
-.PHONY: help ci model sim bench-check early pictures
+.PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -15,6 +16,7 @@ help:
 	@echo "make sim          every testbench run in the simulator"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
+	@echo "make signoff      every level rebuilt to GDS, signed off and checked"
 
 # Reference model, cases and schedule
 model:
@@ -41,3 +43,32 @@ pictures: $(TOP_BUILD)/placed.png $(TOP_BUILD)/spine_congestion.png
 	mkdir -p doc/images
 	magick $(TOP_BUILD)/placed.png -resize 800x doc/images/slc_top_placed.png
 	magick $(TOP_BUILD)/spine_congestion.png -resize 800x doc/images/spine_congestion.png
+
+# Partition floorplan and scan targets on the final layout
+part-check-final: $(PART_BUILD)/final/slc_part.def
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	    SLC_DEF=$(abspath $<) SLC_CHAINS=$(abspath $(PART_BUILD))/scan_chains.txt
+
+# Project checks beside the sign-off command, each run even after a failure
+OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks \
+    flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
+
+# Every level rebuilt to GDS and signed off, then the project checks
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory part-final part-views || exit 1; \
+	signoff run signoff/slc_part.toml -j 8 --out build/signoff/slc_part || failed="$$failed slc_part"; \
+	$(MAKE) --no-print-directory top-final || exit 1; \
+	signoff run signoff/slc_top.toml -j 8 --out build/signoff/slc_top || failed="$$failed slc_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
