@@ -13,12 +13,17 @@ Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow
 `part-lanes`_ (8 lanes)     synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
 `part-place`_               placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
 `top-place`_                global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
+`part-backend`_             sign-off        +0.977    0.00     +0.063   0           0      0.831 mm2
+`top-backend`_              GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
 ==========================  ==============  ========  =======  =======  ==========  =====  ==============
 
-The synthesis slack comes from ideal clocks and fan-out wire loads before any
+The back-end rows give the sign-off command's slack on the final layout, hold
+at the fast corner, and the router's violations. The synthesis slack comes from ideal clocks and fan-out wire loads before any
 repair. "res." marks overflow against the reserved routing capacity only,
 with no global-route cell over its physical tracks.
 
 .. _part-lanes: part_lanes.rst
 .. _part-place: part_place.rst
 .. _top-place: top_place.rst
+.. _part-backend: part_backend.rst
+.. _top-backend: top_backend.rst
