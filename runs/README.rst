@@ -27,3 +27,13 @@ with no global-route cell over its physical tracks.
 .. _top-place: top_place.rst
 .. _part-backend: part_backend.rst
 .. _top-backend: top_backend.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c557963``, the last change to rtl/. Both levels'
+layouts and the partition's sign-off were built from it. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+here. The outlines that join the limits at the freeze are derived in
+doc/physical.rst: ``die_area_um2`` is 1,471,277 for ``slc_part`` and
+8,491,762 for ``slc_top``.
