@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 
 .PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
@@ -36,7 +36,7 @@ bench-check:
 early: part-early top-early
 
 # Continuous integration
-ci: bench-check part-place part-check part-eqcheck early
+ci: bench-check part-place part-check part-equivalence early
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: $(TOP_BUILD)/placed.png $(TOP_BUILD)/spine_congestion.png

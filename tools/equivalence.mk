@@ -4,10 +4,10 @@ EQ_BUILD ?= build/eqcheck
 EQ_WALL ?= 240
 EQ_NETLIST = $(EQ_BUILD)/slc_part_placed.v
 
-.PHONY: part-eqcheck
+.PHONY: part-equivalence
 
 # Write the placed netlist and prove it against the RTL
-part-eqcheck: $(PART_BUILD)/placed.def
+part-equivalence: $(PART_BUILD)/placed.def
 	@mkdir -p $(EQ_BUILD)
 	@echo "part: netlist of the placed database"
 	rm -f $(EQ_NETLIST)
