@@ -36,8 +36,8 @@ reason = "the top's scan chains are stitched after the first global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_fifo.*gray*"]
-reason = "Gray-coded FIFO pointers between link_clk and core_clk"
+from = ["u_link_fifo.*gray*", "u_link_fifo.read_alive"]
+reason = "Gray-coded FIFO pointers between link_clk and core_clk, and the read side's out-of-reset flag that gates in_ready"
 
 [[crossing]]
 scheme = "qualified"
