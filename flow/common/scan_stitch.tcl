@@ -62,18 +62,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [concat $west $east]
 }
 
-# Keep synchronizer first stages off the chain ends
-# A first stage may go metastable in capture, so it must never drive a scan
-# output directly.
+# Pick a known, safe flop for each chain end
+# A synchronizer first stage may go metastable in capture, so it never drives
+# a scan output. A flop whose reset pin is tied comes out of reset unknown, so
+# the end flop also has a reset, which keeps scan_out known after reset.
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        return 0
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
 set sync_pattern $::env(SLC_SYNC_FIRST_STAGE)
 set index 0
 foreach chain $chains {
     set position [expr {[llength $chain] - 1}]
-    while {$position > 0 && [string match $sync_pattern [[lindex $chain $position] getName]]} {
+    while {$position >= 0} {
+        set inst [lindex $chain $position]
+        if {![string match $sync_pattern [$inst getName]] && [has_reset $inst]} {
+            break
+        }
         incr position -1
     }
-    if {$position == 0 && [string match $sync_pattern [[lindex $chain 0] getName]]} {
-        error "scan_stitch: chain $index holds only synchronizer first stages"
+    if {$position < 0} {
+        error "scan_stitch: chain $index has no flop with a reset that is not a synchronizer first stage"
     }
     set tail [lindex $chain $position]
     set chain [lreplace $chain $position $position]

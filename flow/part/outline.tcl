@@ -41,11 +41,13 @@ foreach master [lsort -unique $macro_masters] {
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
 # Derive the core height from the utilization target
+# The cell area counts what the tree and the repairs add by the final layout.
 set site_width 0.48
 set row_height 3.78
 lassign $::env(SLC_CORE_MARGIN) margin_x margin_y
 set core_width [expr {$::env(SLC_DIE_WIDTH) - 2 * $margin_x}]
 set core_width [expr {floor($core_width / $site_width) * $site_width}]
+set cell_area [expr {$cell_area * (1.0 + $::env(SLC_BACKEND_GROWTH))}]
 set needed [expr {($cell_area + $macro_area) / $::env(SLC_UTILIZATION) / $core_width}]
 set least [expr {$north_height + $south_height + 2 * $halo_y + $::env(SLC_MIN_LOGIC_HEIGHT)}]
 set core_height [expr {ceil(max($needed, $least) / $row_height) * $row_height}]
@@ -56,6 +58,6 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.1f%% utilized)" \
+puts [format "outline: cells %.0f um2 with back-end growth, macros %.0f um2, core %.2f x %.2f um (%.1f%% utilized)" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -79,28 +79,41 @@ for {set chain 0} {$chain < 4} {incr chain} {
 dict set chains 20 [scan_order $link_flops 40.0]
 
 # Stitch each chain from its scan_in pin to its scan_out pin
-# No chain may end on a synchronizer's first stage, so such a flop at the end
-# swaps places with the last flop that is not one. The order file names each
-# flop as the netlist does, from scan_in to scan_out.
+# No chain may end on a synchronizer's first stage, which may go metastable in
+# capture, nor on a flop whose reset pin is tied, which leaves scan_out unknown
+# after reset. The last flop that is neither moves to the end. The order file
+# names each flop as the netlist does, from scan_in to scan_out.
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        return 0
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
 set sync_pattern $::env(SLC_SYNC_FIRST_STAGE)
 set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain members} $chains {
     if {[llength $members] == 0} {
         error "scan_stitch: chain $chain is empty"
     }
-    set last [expr {[llength $members] - 1}]
-    if {[string match $sync_pattern [[lindex $members end] getName]]} {
-        for {set index $last} {$index >= 0} {incr index -1} {
-            if {![string match $sync_pattern [[lindex $members $index] getName]]} {
-                break
-            }
-        }
-        if {$index < 0} {
-            error "scan_stitch: chain $chain holds only synchronizer stages"
-        }
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
         set member [lindex $members $index]
-        set members [linsert [lreplace $members $index $index] end $member]
+        if {![string match $sync_pattern [$member getName]] && [has_reset $member]} {
+            break
+        }
     }
+    if {$index < 0} {
+        error "scan_stitch: chain $chain has no flop with a reset that is not a synchronizer first stage"
+    }
+    set members [linsert [lreplace $members $index $index] end $member]
 
     # Feed the first flop from the scan input
     set input [$block findBTerm "scan_in\[$chain\]"]
