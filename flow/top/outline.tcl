@@ -55,6 +55,11 @@ set ::outline(spine_y0) [expr {$margin_y + $part_height}]
 set spine_top [expr {$::outline(spine_y0) + $::outline(spine)}]
 set ::outline(spine_y1) [expr {$margin_y + [outline_snap [expr {$spine_top - $margin_y}] $row]}]
 set height [expr {$::outline(spine_y1) / (1.0 - $::outline(notch_height_share))}]
+
+# Grow the leg where u_part3 would not fit in it
+# The notch is then a little more than its share of the height.
+set leg_height [expr {$::outline(spine_y1) + $part_height + $margin_y}]
+set height [expr {max($height, $leg_height)}]
 set ::outline(height) [expr {[outline_snap [expr {$height - 2 * $margin_y}] $row] + 2 * $margin_y}]
 
 # Notch corner, on the site grid
