@@ -166,9 +166,14 @@ test or run that covers the finding.
        covariance sums like any other, so frame 0 still restarts each sum and
        frame 31 still folds it. A block with a gap frame is incomplete and
        flags no beam (Slot timer, Cross-covariance).
-     - Open: no committed test has a gap frame while beams are enabled,
-       because the reference model times frames back to back. The gap runs
-       (``test=slow_input``, ``test=stop_input``) check passthrough data only
+     - ``test=stop_input``, bit-exact on the ``gap_frame`` case. The input
+       is held so that timer frames 64 and 95, the first and last frame of
+       block 2, run as gaps while beams 6, 11 and 24 are enabled and carry
+       strong echoes in blocks 1 to 3. Block 2 must flag nothing, and the
+       weights and output of block 3 depend on the restart of r and R in
+       frame 64, the fold in frame 95 and the noise estimates that block 2
+       must leave alone. With beams enabled, gaps in frames 1 to 30 and
+       several gap frames in a row are not tested
    * - R2-5
      - A configuration packet that straddled a block boundary was copied with
        only part of its beats received, so the next block ran on a mixture of
@@ -180,8 +185,15 @@ test or run that covers the finding.
        pending one, and a link reset drops an incomplete packet
        (Configuration, Frame lock).
      - ``test=config``, bit-exact, with packets directly before and after
-       the first frame of a block and two packets before one boundary. A
-       pause or a link reset inside a packet is not tested yet
+       the first frame of a block and two packets before one boundary.
+       ``test=stop_input`` (``gap_frame``) holds the input after the first
+       payload beat of a packet until the next block has started, and the
+       packet must take effect whole one block later. ``test=reset_link``
+       cuts a packet that enables every beam with a minimum-length link
+       reset after its first payload beat, offers its last beat after the
+       reset, and then requires a whole block to leave unchanged. A pause
+       after the header alone, and a pause inside a packet that does not
+       span a block boundary, are not tested
    * - R2-6
      - Every header value is also a legal sample beat. After a reset in
        mid-frame the decoder could lock on sample data, about once in 1,800

@@ -212,11 +212,14 @@ class Case:
                      f"{len(decoded.frames)} frames accepted ({len(self.run.blocks)} blocks), "
                      f"{len(decoded.packets)} configuration packet{'s' if len(decoded.packets) != 1 else ''} taken.")
         lines.append(f"Expected output: {len(expect)} beats.")
+        gaps = [str(frame) for frame, entry in enumerate(self.run.timer) if entry is None]
+        if gaps:
+            lines.append(f"Gap frames: {', '.join(gaps)} (slc_model.py --gaps {','.join(gaps)}).")
         lines.append("")
-        for packet in decoded.packets:
+        for packet, block in zip(decoded.packets, self.run.packet_blocks):
             config = packet.config
             lines.append(f"Packet at beat {packet.position}, after frame {packet.frames_before - 1}, "
-                         f"active from block {packet.first_block}: enables {config.enables:08x}, "
+                         f"active from block {block}: enables {config.enables:08x}, "
                          f"mu {config.mu}, T {config.threshold:04x}, N0 {config.noise}")
         lines.append("")
         lines += flag_table(self.run)
@@ -226,8 +229,8 @@ class Case:
             handle.write("\n".join(lines).rstrip() + "\n")
 
 
-def model_run(stream, frames, packets):
-    run = slc.run(stream)
+def model_run(stream, frames, packets, gaps=()):
+    run = slc.run(stream, gaps=gaps)
     decoded = run.decoded
     check(decoded.frames == frames, "the decoder does not take the frames the generator wrote")
     positions = sorted(index for index, group in packets.items() for _ in group)
@@ -688,7 +691,128 @@ def case_lookalike():
     return Case("lookalike", "header values as samples", stream, run, description, figures)
 
 
-CASES = [case_workload, case_leak90, case_echo_range, case_first_block, case_config, case_lookalike]
+def differing_beats(run, other, block):
+    # Count the output beats of one block that two runs disagree on
+    first = block * slc.FRAMES_PER_BLOCK * slc.MAIN_BEAMS
+    last = first + slc.FRAMES_PER_BLOCK * slc.MAIN_BEAMS
+    return sum(1 for mine, theirs in zip(run.output[first:last], other.output[first:last]) if mine != theirs)
+
+
+def case_gap_frame():
+    sigma = 200
+    gaps = [64, 95]
+    scene = Scene(seed=707, blocks=4, sigma=sigma)
+    scene.add_source(10000, 0.0012, 40, [polar(1.0, 0), polar(0.5, -45), polar(0.7, 100), polar(0.3, -160)],
+                     blocks=[1, 2, 3],
+                     leaks={6: (polar(0.35, 60), [1, 2, 3]),
+                            11: (polar(0.3, -110), [1, 2, 3]),
+                            24: (polar(0.45, 170), [1, 2, 3]),
+                            19: (polar(0.025, 30), [3])})
+    timer = scene.build()
+    check(scene.clipped == 0, f"{scene.clipped} samples clipped")
+
+    # Leave out the scene frames that fall on gap frames, so the echo blocks stay on timer blocks
+    frames = [beats for index, beats in enumerate(timer) if index not in gaps]
+
+    # The second packet stands directly before the frame that the gap in frame 64 delays
+    old_noise = 16 * sigma * sigma
+    new_noise = 2 * sigma * sigma
+    first = slc.Config(enables=mask([0, 6, 11, 13, 24, 30]), mu=2, threshold=0x1000, noise=old_noise)
+    second = slc.Config(enables=mask([0, 2, 6, 11, 13, 19, 24, 30]), mu=1, threshold=0x1000, noise=new_noise)
+    packets = {10: [slc.config_packet(first)], 64: [slc.config_packet(second)]}
+    first_number = 0x5A00
+    prefix = standard_prefix(scene, first_number)
+    stream = assemble(frames, first_number, packets, prefix)
+    run = model_run(stream, frames, packets, gaps)
+
+    # Timer placement and flags
+    check([frame for frame, entry in enumerate(run.timer) if entry is None] == gaps, "gap frames moved")
+    check(len(run.timer) == 4 * slc.FRAMES_PER_BLOCK, f"{len(run.timer)} timer frames")
+    check(run.configs == [slc.RESET_CONFIG, first, second, second], f"configurations per block are {run.configs}")
+    expected_flags = [[], [6, 11, 24], [], [6, 11, 19, 24]]
+    for block, beams in zip(run.blocks, expected_flags):
+        check(block.flags == mask(beams), f"block {block.index} flags {slc.beam_list(block.flags)}")
+    block1, block2, block3 = run.blocks[1:]
+    check(not block2.complete and block2.gaps == 2, "block 2 is not incomplete with two gaps")
+    check(block2.noise == block1.noise and block2.noise_valid == block1.noise_valid,
+          "block 2 changed a noise estimate")
+    above = [beam for beam in (6, 11, 24) if threshold_ratio(block2, beam) > 1]
+    check(above == [6, 11, 24], f"only beams {above} are above the threshold in block 2")
+
+    # The packet cut by the gap gives the same output whether it counts at block 2 or 3
+    core = slc.Core()
+    late_output = []
+    for block, config in enumerate([slc.RESET_CONFIG, first, first, second]):
+        chunk = [None if entry is None else frames[entry]
+                 for entry in run.timer[block * slc.FRAMES_PER_BLOCK:(block + 1) * slc.FRAMES_PER_BLOCK]]
+        late_output += core.process_block(block, chunk, config)[1]
+    check(late_output == run.output, "the output depends on whether the second packet counts at block 2")
+
+    # Faulty gap handling and partial packets must change block 3
+    carried = slc.run(stream, gaps=gaps, gap_fault="carry")
+    variants = [("r carried through the gap in frame 64", carried)]
+    for label, fault in (("R carried through the gap in frame 64", "carry_aux"),
+                         ("no fold of r in the gap of frame 95", "no_fold"),
+                         ("noise estimates updated in block 2", "noise_update")):
+        variants.append((label, slc.run(stream, gaps=gaps, gap_fault=fault)))
+    for label, noise in (("the old N0 with the new first payload beat", old_noise),
+                         ("N0 of 0 with the new first payload beat", 0)):
+        mixed = dict(packets)
+        mixed[64] = [slc.config_packet(slc.Config(second.enables, second.mu, second.threshold, noise))]
+        variants.append((label, slc.run(assemble(frames, first_number, mixed, prefix), gaps=gaps)))
+    variants.append(("the second packet lost",
+                     slc.run(assemble(frames, first_number, {10: packets[10]}, prefix), gaps=gaps)))
+    counts = []
+    for label, other in variants:
+        count = differing_beats(run, other, 3)
+        check(count > 0, f"block 3 is the same with {label}")
+        counts.append((label, count, slc.beam_list(other.blocks[3].flags)))
+
+    figures = ["Flags by block: 0 none, 1 beams 6, 11 and 24, 2 none (incomplete), 3 beams",
+               "6, 11, 19 and 24.", "",
+               "Detector margin P / (T Nu) in block 2, where no beam may be flagged: "
+               + ", ".join(f"beam {beam} {threshold_ratio(block2, beam):.0f}" for beam in (6, 11, 24)) + ".",
+               f"Beam 19 in block 3: P {block3.power[19]}, margin {threshold_ratio(block3, 19):.2f} with the new N0,",
+               f"{block3.power[19] * 256 / (block3.config.threshold * old_noise):.2f} with the old one. "
+               f"Beam 2 in block 3: P {block3.power[2]}.", "",
+               "Output beats of block 3 that change with a fault (of 1024), and the flags then:"]
+    width = max(len(label) for label, _, _ in counts)
+    figures += [f"  {label.ljust(width)}  {count:4d}  flags {flags}" for label, count, flags in counts]
+    figures += ["", "Weights of beam 24 (auxiliary beams 32 to 35):",
+                f"  after block 1:  {block1.weights[24]}",
+                f"  after block 3:  {block3.weights[24]}",
+                f"  after block 3 with r carried:  {carried.blocks[3].weights[24]}"]
+    for beam in (6, 11, 19, 24):
+        figures.append(f"Beam {beam} echo suppression in block 3: "
+                       f"{suppression(scene, beam, 3, block3.weights[beam]):.1f} dB.")
+    figures.append("Beam 19 gains little because its echo starts in block 3, where the average of r")
+    figures.append("holds a quarter of it.")
+
+    description = [
+        "Review finding R2-4, and a pause inside a packet from R2-5. Timer frames 64 and 95,",
+        "the first and the last frame of block 2, run as gap frames, so input frames 64",
+        "to 93 are taken one timer frame late and frames 94 on two frames late. The",
+        "expected output holds the 64 gap beats. Noise has sigma 200 per part, and one",
+        "echo (amplitude 10000) reaches the auxiliary beams in blocks 1 to 3. It leaks",
+        "into beams 6, 11 and 24 in blocks 1 to 3, and weakly into beam 19 in block 3.",
+        "Packets:",
+        "  before frame 10: beams 0, 6, 11, 13, 24 and 30, mu 2, T 16.0, N0 640000,",
+        "    active in block 1",
+        "  before frame 64: beams 2 and 19 added, mu 1, N0 80000. The testbench holds",
+        "    its second payload beat back until timer frame 64 has started, which makes",
+        "    that frame a gap. The core applies it at block 3, the model at block 2,",
+        "    which gives the same output because block 2 is incomplete.",
+        "Block 2 is incomplete and must flag nothing although its echo is far above",
+        "the threshold. Its sums start from zero in frame 64 and are folded in frame",
+        "95, so the weights and the output of block 3 depend on both. Beam 19 is",
+        "flagged in block 3 only with the new N0, and beam 2 would be flagged with N0",
+        "of 0, so a packet applied with its first payload beat alone shows there.",
+    ]
+    return Case("gap_frame", "gap frames in a block with enabled beams", stream, run, description, figures)
+
+
+CASES = [case_workload, case_leak90, case_echo_range, case_first_block, case_config, case_lookalike,
+         case_gap_frame]
 
 
 README_TITLE = "Generated test cases"
@@ -698,19 +822,26 @@ def write_readme(root, cases):
     lines = [f".. {GENERATED}", "", README_TITLE, "=" * len(README_TITLE), "",
              "Each folder holds one case for the top-level testbench: an input stream and",
              "the output that the reference model (model/slc_model.py) computes from it.",
-             "The model assumes that every accepted frame is taken in the timer frame after",
-             "the previous one, so you must offer the stream without pauses. After the last",
-             "beat the core runs gap frames, and you must wait until every expected beat",
-             "has left. The gap beats that follow are not listed.", "",
+             "The model takes every accepted frame in the timer frame after the previous",
+             "one, except where the case names gap frames. You must offer the stream",
+             "without pauses, other than those that make the named gap frames. After the",
+             "last beat the core runs gap frames, and you must wait until every expected",
+             "beat has left. The gap beats that follow are not listed.", "",
+             "A case with gap frames lists their zero beats in ``expect.hex`` with",
+             "``out_gap`` set, and names them in ``info.txt``. To make timer frame ``T`` a",
+             "gap, you hold back the frame that would be taken in it. You hold the last",
+             "beat before its header, or the header itself when the previous frame ends",
+             "right before it, and release it once ``stat_frame`` has marked timer frame",
+             "``T``.", "",
              "You regenerate every file with ``python3 model/make_cases.py``. The seeds are",
              "fixed, so the files come out the same byte for byte.", "",
              "Cases", "-----", ""]
     width = max(len(case.name) for case in cases) + 4
     rows = [(f"``{case.name}``", case.title, str(len(case.stream)), str(len(case.run.output)),
-             str(len(case.run.blocks))) for case in cases]
-    headers = ("Case", "Subject", "Beats in", "Beats out", "Blocks")
+             str(len(case.run.blocks)), str(case.run.timer.count(None))) for case in cases]
+    headers = ("Case", "Subject", "Beats in", "Beats out", "Blocks", "Gaps")
     widths = [max(width, len(headers[0]))] + [max(len(headers[i]), max(len(row[i]) for row in rows))
-                                               for i in range(1, 5)]
+                                               for i in range(1, 6)]
     rule = "  ".join("=" * w for w in widths)
     lines.append(rule)
     lines.append("  ".join(header.ljust(w) for header, w in zip(headers, widths)).rstrip())

@@ -180,15 +180,37 @@ def decode(stream):
     return result
 
 
-def block_configs(packets, blocks):
+def block_configs(packets, blocks, taken_before=None):
+    # A packet counts at boundary B once the next input frame to be taken stands after it
+    if taken_before is None:
+        taken_before = [block * FRAMES_PER_BLOCK for block in range(blocks)]
     configs = []
     active = RESET_CONFIG
     for block in range(blocks):
         for packet in packets:
-            if packet.first_block <= block:
+            if packet.frames_before <= taken_before[block]:
                 active = packet.config
         configs.append(active)
     return configs
+
+
+def timer_frames(frame_count, gaps):
+    # Place the input frames on timer frames, each gap delaying the rest by one
+    gaps = set(gaps)
+    if 0 in gaps:
+        raise ValueError("timer frame 0 is the first frame taken and cannot be a gap")
+    timer = []
+    taken = 0
+    while taken < frame_count:
+        if len(timer) in gaps:
+            timer.append(None)
+        else:
+            timer.append(taken)
+            taken += 1
+    late = sorted(gap for gap in gaps if gap >= len(timer))
+    if late:
+        raise ValueError(f"gap frames {late} come after the last input frame")
+    return timer
 
 
 # Arithmetic
@@ -263,6 +285,7 @@ class BlockResult:
     config: Config
     complete: bool
     frames: int
+    gaps: int
     coherent_sum: list
     power: list
     noise_used: list
@@ -285,9 +308,17 @@ class BlockResult:
         return bool(self.flags >> beam & 1)
 
 
+GAP_FAULTS = (None, "carry", "carry_aux", "no_fold", "noise_update")
+
+
 class Core:
-    def __init__(self, conjugate_cross=False):
+    def __init__(self, conjugate_cross=False, gap_fault=None):
+        if gap_fault not in GAP_FAULTS:
+            raise ValueError(f"unknown gap fault {gap_fault}")
         self.conjugate_cross = conjugate_cross
+        self.gap_fault = gap_fault
+        self.stored_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
+        self.stored_R = [[0, 0] for _ in R_ENTRIES]
         self.avg_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
         self.r_valid = [False] * MAIN_BEAMS
         self.avg_R = [[0, 0] for _ in R_ENTRIES]
@@ -305,13 +336,26 @@ class Core:
         return list(self.banks[self.pointer[beam]][beam])
 
     def process_block(self, index, frames, config):
-        complete = len(frames) == FRAMES_PER_BLOCK
+        # A gap frame is None and counts as zero samples
+        gap_count = sum(1 for beats in frames if beats is None)
+        complete = len(frames) == FRAMES_PER_BLOCK and gap_count == 0
         cur_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
         cur_R = [[0, 0] for _ in R_ENTRIES]
         coherent = [[0, 0] for _ in range(MAIN_BEAMS)]
 
+        # Keep the stored sums through a gap in frame 0, as a core without the restart would
+        if self.gap_fault == "carry" and frames and frames[0] is None:
+            cur_r = [[list(part) for part in beam] for beam in self.stored_r]
+        if self.gap_fault == "carry_aux" and frames and frames[0] is None:
+            cur_R = [list(entry) for entry in self.stored_R]
+
         # Accumulate covariances and coherent sums
-        for beats in frames:
+        for offset, beats in enumerate(frames):
+            if offset == FRAMES_PER_BLOCK - 1:
+                self.stored_r = [[list(part) for part in beam] for beam in cur_r]
+                self.stored_R = [list(entry) for entry in cur_R]
+            if beats is None:
+                continue
             aux = [unpack_beat(beat) for beat in beats[:AUX_BEAMS]]
             for entry, (row, column) in enumerate(R_ENTRIES):
                 real, imag = correlate(aux[row], aux[column])
@@ -330,10 +374,13 @@ class Core:
                     coherent[beam][1] += sample_q
 
         # Fold the block into the averages
-        for beam in range(MAIN_BEAMS):
-            for k in range(AUX_BEAMS):
-                self.avg_r[beam][k] = fold(self.avg_r[beam][k], self.r_valid[beam], cur_r[beam][k])
-            self.r_valid[beam] = True
+        skip_fold = (self.gap_fault == "no_fold" and len(frames) == FRAMES_PER_BLOCK
+                     and frames[-1] is None)
+        if not skip_fold:
+            for beam in range(MAIN_BEAMS):
+                for k in range(AUX_BEAMS):
+                    self.avg_r[beam][k] = fold(self.avg_r[beam][k], self.r_valid[beam], cur_r[beam][k])
+                self.r_valid[beam] = True
         for entry in range(len(R_ENTRIES)):
             self.avg_R[entry] = fold(self.avg_R[entry], self.R_valid, cur_R[entry])
         self.R_valid = True
@@ -346,6 +393,7 @@ class Core:
         matrix = full_matrix(normalised)
 
         # Detect
+        updates = complete or (self.gap_fault == "noise_update" and len(frames) == FRAMES_PER_BLOCK)
         powers = []
         noise_used = []
         flags = 0
@@ -358,7 +406,7 @@ class Core:
             flagged = enabled and complete and power * 256 > config.threshold * used
             if flagged:
                 flags |= 1 << beam
-            elif enabled and complete:
+            elif enabled and updates:
                 limited = min(power, NOISE_LIMIT)
                 self.noise[beam] = used + ((limited - used) >> 3)
                 self.noise_valid[beam] = True
@@ -387,6 +435,9 @@ class Core:
         # Cancel flagged beams with their new weights
         output = []
         for offset, beats in enumerate(frames):
+            if beats is None:
+                output += [(TAG_GAP | (TAG_FIRST if beam == 0 else 0), 0) for beam in range(MAIN_BEAMS)]
+                continue
             aux = [unpack_beat(beat) for beat in beats[:AUX_BEAMS]]
             for beam in range(MAIN_BEAMS):
                 beat = beats[AUX_BEAMS + beam]
@@ -405,6 +456,7 @@ class Core:
             config=config,
             complete=complete,
             frames=len(frames),
+            gaps=gap_count,
             coherent_sum=[tuple(value) for value in coherent],
             power=powers,
             noise_used=noise_used,
@@ -430,32 +482,42 @@ class Core:
 @dataclass
 class Run:
     decoded: Decoded
+    timer: list
     configs: list
+    packet_blocks: list
     blocks: list
     output: list
 
 
-def run(stream, conjugate_cross=False):
+def run(stream, conjugate_cross=False, gaps=(), gap_fault=None):
     decoded = decode(stream)
     frames = decoded.frames
 
-    # The model times frames back to back, which a lock loss would break
+    # The gaps are given, so a lock loss would add gap frames the model cannot place
     for position, frames_before in decoded.lock_losses:
         if frames_before < len(frames):
             raise ValueError(f"lock lost at beat {position} after frame {frames_before - 1}, "
                              "and frames follow, so the timer would run gap frames")
 
-    blocks = -(-len(frames) // FRAMES_PER_BLOCK)
-    configs = block_configs(decoded.packets, blocks)
-    core = Core(conjugate_cross)
+    # Map timer frames to input frames
+    timer = timer_frames(len(frames), gaps)
+    blocks = -(-len(timer) // FRAMES_PER_BLOCK)
+    taken_before = [sum(1 for entry in timer[:block * FRAMES_PER_BLOCK] if entry is not None)
+                    for block in range(blocks)]
+    configs = block_configs(decoded.packets, blocks, taken_before)
+    packet_blocks = [next((block for block in range(blocks) if packet.frames_before <= taken_before[block]),
+                          blocks) for packet in decoded.packets]
+
+    core = Core(conjugate_cross, gap_fault)
     results = []
     output = []
     for block in range(blocks):
-        chunk = frames[block * FRAMES_PER_BLOCK:(block + 1) * FRAMES_PER_BLOCK]
+        chunk = [None if entry is None else frames[entry]
+                 for entry in timer[block * FRAMES_PER_BLOCK:(block + 1) * FRAMES_PER_BLOCK]]
         result, beats = core.process_block(block, chunk, configs[block])
         results.append(result)
         output.extend(beats)
-    return Run(decoded, configs, results, output)
+    return Run(decoded, timer, configs, packet_blocks, results, output)
 
 
 # Hex files
@@ -482,11 +544,14 @@ def report(result, beam=None):
     decoded = result.decoded
     print(f"frames accepted {len(decoded.frames)}, packets {len(decoded.packets)}, "
           f"lock at beat {decoded.lock_position}, output beats {len(result.output)}")
-    for packet in decoded.packets:
+    gaps = [frame for frame, entry in enumerate(result.timer) if entry is None]
+    if gaps:
+        print(f"gap frames {','.join(str(frame) for frame in gaps)}")
+    for packet, block in zip(decoded.packets, result.packet_blocks):
         print(f"  packet at beat {packet.position}, after {packet.frames_before} frames, "
-              f"active from block {packet.first_block}: {packet.config}")
+              f"active from block {block}: {packet.config}")
     for block in result.blocks:
-        print(f"block {block.index}: complete {int(block.complete)}, trace {block.trace}, "
+        print(f"block {block.index}: complete {int(block.complete)}, gaps {block.gaps}, trace {block.trace}, "
               f"e {block.exponent}, s {block.shift}, mu {block.config.mu}, "
               f"flagged {beam_list(block.flags)}")
         if beam is not None:
@@ -501,9 +566,13 @@ def main():
     parser.add_argument("--expect", help="compare the output with this expect.hex")
     parser.add_argument("--output", help="write the output beats to this file")
     parser.add_argument("--beam", type=int, help="print the detector and weights of one beam")
+    parser.add_argument("--gaps", default="", help="timer frames that run as gaps, for example 64,95")
+    parser.add_argument("--gap-fault", choices=[fault for fault in GAP_FAULTS if fault],
+                        help="mishandle gap frames as a faulty core would")
     arguments = parser.parse_args()
 
-    result = run(read_hex(arguments.stream))
+    gaps = [int(frame) for frame in arguments.gaps.split(",") if frame.strip()]
+    result = run(read_hex(arguments.stream), gaps=gaps, gap_fault=arguments.gap_fault)
     report(result, arguments.beam)
 
     if arguments.output:

@@ -186,6 +186,59 @@ def test_random_block_numpy():
     assert beat == slc.pack_beat([(int(y_i[t]), int(y_q[t])) for t in range(2)])
 
 
+# Gap frames
+
+def test_gap_timing():
+    # Every beam enabled with T 0, so only the gap keeps block 0 from flagging
+    config = slc.Config(enables=MASK_ALL, mu=1, threshold=0, noise=0x4000)
+    frames = constant_frames(70, (1000, 0), 5, (0, 100))
+    stream = stream_of(frames, packets={0: [slc.config_packet(config)]})
+    result = slc.run(stream, gaps=[40])
+    assert result.timer[39:42] == [39, None, 40] and len(result.timer) == 71
+    gap = result.output[40 * slc.MAIN_BEAMS:41 * slc.MAIN_BEAMS]
+    assert gap == [(slc.TAG_GAP | slc.TAG_FIRST, 0)] + [(slc.TAG_GAP, 0)] * (slc.MAIN_BEAMS - 1)
+    block = result.blocks[1]
+    print(f"    block 1: complete {block.complete}, gaps {block.gaps}, flags {block.flags:x}")
+    assert not block.complete and block.gaps == 1 and block.flags == 0
+    assert block.noise_valid == result.blocks[0].noise_valid
+
+
+def test_gap_restarts_sum():
+    # Gaps in frames 32 and 63 leave block 1 with 30 frames of pi = -1563 on beam 5
+    frames = constant_frames(63, (1000, 0), 5, (0, 100))
+    stream = stream_of(frames)
+    hand = {None: -49235, "carry": -61348, "no_fold": -50016}
+    for fault, value in hand.items():
+        block = slc.run(stream, gaps=[32, 63], gap_fault=fault).blocks[1]
+        print(f"    fault {fault}: avg_r[5][0] = {block.avg_r[5][0]}, hand (0, {value})")
+        assert block.avg_r[5][0] == (0, value)
+
+    # The auxiliary covariance restarts too: 30 frames of 15625 against 32
+    block = slc.run(stream, gaps=[32, 63]).blocks[1]
+    assert block.avg_R[0] == (500000 + ((468750 - 500000) >> 2), 0)
+
+
+def test_gap_packet_rule():
+    # A packet before frame 32 waits a block when a gap has delayed frame 31 to timer frame 32
+    config = slc.Config(enables=1)
+    frames = constant_frames(96, (0, 0), 0, (0, 0))
+    stream = stream_of(frames, packets={32: [slc.config_packet(config)]})
+    assert slc.run(stream).configs[:3] == [slc.RESET_CONFIG, config, config]
+    delayed = slc.run(stream, gaps=[10])
+    assert delayed.configs[:3] == [slc.RESET_CONFIG, slc.RESET_CONFIG, config]
+    assert delayed.packet_blocks == [2]
+
+
+def test_gap_limits():
+    frames = constant_frames(40, (0, 0), 0, (0, 0))
+    for gaps in ([0], [41]):
+        try:
+            slc.run(stream_of(frames), gaps=gaps)
+        except ValueError:
+            continue
+        raise AssertionError(f"gaps {gaps} were accepted")
+
+
 # Frame lock and packets
 
 def frame_beats(value):

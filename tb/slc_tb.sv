@@ -101,6 +101,14 @@ module slc_tb;
     integer      expect_beats;
     integer      case_frames;
     integer      case_frame_start [0:MAX_CASE_FRAMES-1];
+    integer      case_timer_frames;
+    integer      timer_input [0:MAX_CASE_FRAMES-1];
+
+    // Holds that make the gap frames of a case
+    integer      hold_count;
+    integer      hold_next;
+    integer      hold_frame [0:MAX_CASE_FRAMES-1];
+    integer      hold_position [0:MAX_CASE_FRAMES-1];
 
     // Source
     integer      source_index;
@@ -119,6 +127,14 @@ module slc_tb;
     bit          await_header;
     bit          await_for_core;
     integer      await_event;
+
+    // Beats put between two generated frames
+    logic [63:0] insert_beat [0:2];
+    integer      insert_count;
+    integer      insert_next;
+    integer      insert_hold_at;
+    bit          insert_holding;
+    bit          offering_insert;
 
     // Timer frames of the current core reset epoch
     integer timer_frames;
@@ -391,6 +407,8 @@ module slc_tb;
             gaps_seen = gaps_seen + 1;
         else
             taken_frames = taken_frames + 1;
+        if (case_mode && timer_frames < case_timer_frames && timer_input[timer_frames] < 0)
+            case_gap_started();
         gap_check_cycle = now + 8;
         timer_frames = timer_frames + 1;
         if (timer_frames >= MAX_TIMER_FRAMES) begin
@@ -401,6 +419,18 @@ module slc_tb;
         if (timer_frames % 32 == 0)
             $display("bench: timer frame %0d at core cycle %0d, %0d gap frames so far",
                      timer_frames, now, gaps_seen);
+    endtask
+
+    // Check that a gap frame of the case comes from its hold, and release the hold
+    task automatic case_gap_started();
+        if (stat_gap !== 1'b1)
+            error($sformatf("timer frame %0d is taken, but the case runs it as a gap", timer_frames));
+        if (hold_next >= hold_count || source_index != hold_position[hold_next])
+            error($sformatf("timer frame %0d started before the stream reached its hold", timer_frames));
+        if (hold_next < hold_count && hold_frame[hold_next] == timer_frames) begin
+            note($sformatf("gap frame %0d started, beat %0d released", timer_frames, hold_position[hold_next]));
+            hold_next = hold_next + 1;
+        end
     endtask
 
     // Check the sequence of taken frames in the generated stream
@@ -474,7 +504,7 @@ module slc_tb;
             if (got !== expect_mem[case_beats])
                 error($sformatf("beat %0d (output frame %0d, beam %0d): got %h, expected %h",
                                 case_beats, frame, beam, got, expect_mem[case_beats]));
-            if (out_excised === 1'b1 && frame < case_frames && frame < 1024)
+            if (out_excised === 1'b1 && frame < case_timer_frames && timer_input[frame] >= 0)
                 add_projection(frame, beam);
             if (beam == 0 && frame >= 1 && !out_gap) begin
                 if (rate_first_frame < 0) begin
@@ -499,8 +529,10 @@ module slc_tb;
         logic [63:0] beat;
         for (integer aux = 0; aux < 4; aux++) begin
             power[aux] = 0.0;
-            for (integer frame = 32 * block; frame < 32 * block + 32 && frame < case_frames; frame++) begin
-                beat = stream_mem[case_frame_start[frame] + 1 + aux];
+            for (integer frame = 32 * block; frame < 32 * block + 32 && frame < case_timer_frames; frame++) begin
+                if (timer_input[frame] < 0)
+                    continue;
+                beat = stream_mem[case_frame_start[timer_input[frame]] + 1 + aux];
                 for (integer part = 0; part < 4; part++)
                     power[aux] = power[aux] + $itor($signed(beat[16 * part +: 16])) ** 2;
             end
@@ -528,8 +560,8 @@ module slc_tb;
         entry = 32 * beam + block;
         if (reference_aux[block] < 0)
             reference_aux[block] = strongest_aux(block);
-        x = stream_mem[case_frame_start[frame] + 5 + beam];
-        a = stream_mem[case_frame_start[frame] + 1 + reference_aux[block]];
+        x = stream_mem[case_frame_start[timer_input[frame]] + 5 + beam];
+        a = stream_mem[case_frame_start[timer_input[frame]] + 1 + reference_aux[block]];
         for (integer sample = 0; sample < 2; sample++) begin
             x_real = $itor($signed(x[32 * sample +: 16]));
             x_imag = $itor($signed(x[32 * sample + 16 +: 16]));
@@ -726,6 +758,11 @@ module slc_tb;
             source_index = source_index + 1;
             return;
         end
+        if (offering_insert) begin
+            insert_next = insert_next + 1;
+            source_idle = source_spacing;
+            return;
+        end
         if (source_position == 0 && await_header) begin
             await_header = 0;
             if (await_for_core)
@@ -777,13 +814,19 @@ module slc_tb;
 
     // Drive the stream after a link_clk edge
     task automatic link_drive();
+        offering_insert = 0;
         if (source_idle > 0) begin
             in_valid = 1'b0;
             source_idle = source_idle - 1;
         end else if (case_mode) begin
-            in_valid = source_index < stream_beats;
+            in_valid = source_index < stream_beats
+                       && !(hold_next < hold_count && source_index == hold_position[hold_next]);
             if (source_index < stream_beats)
                 in_data = stream_mem[source_index];
+        end else if (insert_next < insert_count && source_position == 0) begin
+            offering_insert = !(insert_holding && insert_next == insert_hold_at);
+            in_valid = offering_insert;
+            in_data = insert_beat[insert_next];
         end else if (source_stopped) begin
             in_valid = 1'b0;
         end else begin
@@ -1062,9 +1105,50 @@ module slc_tb;
                 state = 0;
             end
         end
-        if (case_frames * 32 != expect_beats)
+    endtask
+
+    // Place the input frames on timer frames and find the holds for the gap frames
+    // A gap is made by holding back the last beat before the delayed frame's header,
+    // or the header itself when the frame before ends right there.
+    task automatic find_case_gaps();
+        integer taken;
+        integer delayed;
+        integer previous_end;
+        case_timer_frames = expect_beats / 32;
+        taken = 0;
+        hold_count = 0;
+        hold_next = 0;
+        for (integer frame = 0; frame < case_timer_frames; frame++) begin
+            if (expect_mem[32 * frame][66]) begin
+                timer_input[frame] = -1;
+            end else begin
+                timer_input[frame] = taken;
+                taken = taken + 1;
+            end
+        end
+        if (expect_beats % 32 != 0 || taken != case_frames) begin
             error($sformatf("the stream holds %0d accepted frames, but the case expects %0d beats",
                             case_frames, expect_beats));
+            stop_requested = 1;
+            return;
+        end
+        for (integer frame = 0; frame < case_timer_frames; frame++) begin
+            if (timer_input[frame] >= 0 || (frame + 1 < case_timer_frames && timer_input[frame + 1] < 0))
+                continue;
+            delayed = frame + 1 < case_timer_frames ? timer_input[frame + 1] : 0;
+            if (delayed == 0) begin
+                error($sformatf("case gap frame %0d has no frame before or after it", frame));
+                stop_requested = 1;
+                return;
+            end
+            previous_end = case_frame_start[delayed - 1] + 36;
+            hold_frame[hold_count] = frame;
+            hold_position[hold_count] = case_frame_start[delayed] - 1 > previous_end
+                                        ? case_frame_start[delayed] - 1 : case_frame_start[delayed];
+            $display("bench: gap frame %0d, beat %0d held until it starts, frame %0d taken after it",
+                     frame, hold_position[hold_count], delayed);
+            hold_count = hold_count + 1;
+        end
     endtask
 
     // Load a model case
@@ -1091,8 +1175,9 @@ module slc_tb;
         $readmemh({path, "stream.hex"}, stream_mem, 0, stream_beats - 1);
         $readmemh({path, "expect.hex"}, expect_mem, 0, expect_beats - 1);
         find_case_frames();
-        $display("bench: case %s, %0d stream beats, %0d expected beats, %0d frames",
-                 case_name, stream_beats, expect_beats, case_frames);
+        find_case_gaps();
+        $display("bench: case %s, %0d stream beats, %0d expected beats, %0d frames, %0d gap frames",
+                 case_name, stream_beats, expect_beats, case_frames, case_timer_frames - case_frames);
         if (case_name == "leak90" || case_name == "echo_range")
             read_bound({path, "info.txt"});
     endtask
@@ -1122,12 +1207,47 @@ module slc_tb;
         drain_and_finish();
     endtask
 
-    // Generated stream with a pause and a long stop
+    // Switch from a played case to the generated stream
+    task automatic start_generated_source();
+        case_mode = 0;
+        source_serial = 0;
+        source_position = 0;
+        source_idle = 0;
+        source_stopped = 0;
+        last_full_serial = -1;
+        last_full_beat = accepted_beats;
+    endtask
+
+    // Gap frames held into a case, then a generated stream with a pause and a long stop
     task automatic run_stop_input();
         integer gaps_before;
         integer stop_frame;
-        watchdog_cycles = 40000;
+
+        // Play the gap case with the input held for each gap frame
+        case_name = "gap_frame";
+        case_mode = 1;
+        load_case();
+        if (stop_requested)
+            finish_run();
+        watchdog_cycles = (expect_beats / 32 + 64) * 128 + 60000;
         initial_reset();
+        while (!run_done)
+            @(negedge core_clk);
+        if (hold_next != hold_count)
+            error($sformatf("only %0d of %0d holds of the case were released", hold_next, hold_count));
+        note($sformatf("case %s done with %0d gap frames, core reset for the generated stream",
+                       case_name, gaps_seen));
+
+        // Restart the core on the generated stream
+        wait_timer_frame();
+        core_wait(slot_cycles / 2);
+        fork
+            pulse_resets(1, 1, 0, 0);
+            begin
+                wait (core_rst_n === 1'b0);
+                start_generated_source();
+            end
+        join
         wait_taken(4);
 
         // Pause mid-frame in steady traffic
@@ -1180,10 +1300,12 @@ module slc_tb;
         drain_and_finish();
     endtask
 
-    // Link reset alone at every slot phase
+    // Link reset alone at every slot phase, then one inside a packet
     task automatic run_reset_link();
         integer gaps_before;
-        watchdog_cycles = 40000;
+        integer block_start;
+        integer block_gaps;
+        watchdog_cycles = 60000;
         initial_reset();
         while (out_frames_done < 1)
             @(negedge core_clk);
@@ -1196,6 +1318,54 @@ module slc_tb;
             wait_relock();
             note($sformatf("%0d gap frames after the link reset", gaps_seen - gaps_before));
         end
+
+        // Send a packet that enables every beam with T 0, and hold its second payload beat
+        insert_beat[0] = {16'hC3D2, 16'h0002, ~{16'hC3D2, 16'h0002}};
+        insert_beat[1] = {13'd0, 15'd0, 4'd4, 32'hFFFF_FFFF};
+        insert_beat[2] = 64'd0;
+        insert_count = 3;
+        insert_next = 0;
+        insert_hold_at = 2;
+        insert_holding = 1;
+        note("packet enabling every beam with T 0, held after its first payload beat");
+        while (insert_next < 2)
+            @(negedge core_clk);
+
+        // Wait for a gap frame, so the frame FIFO is empty and the decoder has read both beats
+        gaps_before = gaps_seen;
+        while (gaps_seen == gaps_before)
+            @(negedge core_clk);
+        if (stat_locked !== 1'b1)
+            error("the decoder is not locked while the packet is in progress");
+
+        // Cut the packet, and offer its last beat first after the reset
+        note("link reset inside the packet");
+        fork
+            pulse_resets(0, 0, 1, 0);
+            begin
+                wait (link_rst_n === 1'b0);
+                insert_holding = 0;
+            end
+        join
+        wait_relock();
+        if (insert_next != insert_count)
+            error("the last payload beat was not accepted after the link reset");
+
+        // Run one whole block after the lock, which the cut packet must not flag
+        while (timer_frames % 32 != 1)
+            @(negedge core_clk);
+        block_start = timer_frames - 1;
+        while (timer_frames < block_start + 33)
+            @(negedge core_clk);
+        block_gaps = 0;
+        for (integer frame = block_start; frame < block_start + 32; frame++)
+            block_gaps = block_gaps + timer_gap[frame];
+        if (block_gaps != 0)
+            error($sformatf("the block from timer frame %0d has %0d gap frames, so it cannot show the cut packet",
+                            block_start, block_gaps));
+        else
+            note($sformatf("timer frames %0d to %0d form a whole block after the cut packet",
+                           block_start, block_start + 31));
         drain_and_finish();
     endtask
 
@@ -1343,6 +1513,14 @@ module slc_tb;
         await_header = 1;
         await_for_core = 1;
         await_event = 0;
+        insert_count = 0;
+        insert_next = 0;
+        insert_hold_at = 0;
+        insert_holding = 0;
+        offering_insert = 0;
+        case_timer_frames = 0;
+        hold_count = 0;
+        hold_next = 0;
         frame_cycles = 0;
         slot_cycles = 0;
         output_frames = 0;
