@@ -22,6 +22,28 @@ report_tns
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Pad the cells that drive and take the clock trunks
+# The tree buffers of the top region's gated clocks land side by side in its
+# few free rows, and the router then reached their pins on Metal2 and Metal3
+# for up to 7 um, beyond pin access. Two sites on each side let a trunk drop
+# to its pin from Metal4.
+set trunk_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "grade_trunk"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && [$master getType] eq "CORE"} {
+            lappend trunk_cells [$iterm getInst]
+        }
+    }
+}
+set trunk_cells [lsort -unique $trunk_cells]
+set_placement_padding -instances $trunk_cells -left 2 -right 2
+puts "clock_repair: [llength $trunk_cells] trunk cells padded by two sites"
 detailed_placement
 estimate_parasitics -placement
 
