@@ -311,7 +311,7 @@ top-times:
 # Clock-path slew at every tree pin, each mode and corner
 # The top flow loads only its slow and fast views, so the typical session gets
 # the kit's typical views and the partition's own typical view here.
-TOP_MODES = func shift
+TOP_SLEW_MODES = func shift
 TOP_CORNERS = slow typ fast
 TOP_TYP_LIBS = $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
     $(abspath $(PART_BUILD))/views/slc_part_typ.lib
@@ -319,7 +319,7 @@ TOP_TYP_LIBS = $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c
 top-clock-slew: $(TOP_BUILD)/final/slc_top.def
 	@mkdir -p $(TOP_LOGS)
 	@failed=0; \
-	for mode in $(TOP_MODES); do \
+	for mode in $(TOP_SLEW_MODES); do \
 	    for corner in $(TOP_CORNERS); do \
 	        $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew \
 	            ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" \
