@@ -185,16 +185,20 @@ check "pin side" [expr {[llength $misplaced] == 0 && $clock_seen}] \
 # Check that no signal pin or wire lies above the top routing layer
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set high 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                incr high
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            incr high
         }
     }
 }
