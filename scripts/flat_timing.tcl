@@ -18,13 +18,19 @@ proc existing {path what} {
 }
 
 # Return the parasitics file of a corner
-# A folder holds one file per corner (slow.spef, fast.spef), a single file
-# serves both corners.
+# A folder holds one file per corner, named after the corner alone (slow.spef)
+# or with its voltage and temperature (slow_1p08V_125C.spef), and a single
+# file serves both corners.
 proc corner_spef {path corner what} {
-    if {[file isdirectory $path]} {
-        return [existing [file join $path $corner.spef] "$what parasitics"]
+    if {![file isdirectory $path]} {
+        return [existing $path "$what parasitics"]
     }
-    return [existing $path "$what parasitics"]
+    set found [glob -nocomplain -directory $path $corner.spef ${corner}_*.spef]
+    if {[llength $found] != 1} {
+        puts "flat: FAIL, [llength $found] $what parasitics files for the $corner corner in $path"
+        exit 1
+    }
+    return [file normalize [lindex $found 0]]
 }
 
 # Return the endpoint slacks of a report_checks call, in ns
