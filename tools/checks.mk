@@ -18,7 +18,7 @@ flat-timing:
 scan-shift-part:
 	scripts/scan_shift.sh part $(SIGNOFF_PART)/layout/final.v $(PART_BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_part
 
-scan-shift-top:
+scan-shift-top: $(TOP_BUILD)/placed.def
 	scripts/scan_shift.sh top $(SIGNOFF_TOP)/layout/final.v $(TOP_BUILD)/scan_chains.txt \
 	    $(SIGNOFF_PART)/layout/final.v $(PART_BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_top
 
