@@ -22,8 +22,9 @@ pin field between them. The field must hold 319 pins at five Metal4 tracks
 wide. A die 1,700 um wide gives a core of 1,692 um, a field of 819 um and
 2.57 um between pins on average. The two 64x64 macros along the south edge
 take 1,569 um of the core and leave 123 um between them. The height follows
-from the core area at 54% utilization. The die adds 3.84 um (eight sites) at
-each side of the core and 3.78 um (one row) above and below it.
+from the core area at 54% utilization on the final layout. The die adds 3.84
+um (eight sites) at each side of the core and 3.78 um (one row) above and
+below it.
 
 .. list-table::
    :header-rows: 1
@@ -45,26 +46,32 @@ each side of the core and 3.78 um (one row) above and below it.
      - 0.260 mm2
      -
    * - Cell area (25,237 cells, scan flops included)
-     - 0.522 mm2
+     - 0.523 mm2
      - synthesis and scan swap
+   * - Growth by the final layout (tree, repairs, diodes)
+     - 10% of the cell area, 0.052 mm2
+     - first routed layout (+9.4%)
    * - Core area at 54%
-     - 1.452 mm2
+     - 1.545 mm2
      - floorplan run
    * - Core
-     - 1,692.00 x 858.06 um (227 rows)
+     - 1,692.00 x 914.76 um (242 rows)
      - floorplan run
    * - Die
-     - 1,699.68 x 865.62 um
+     - 1,699.68 x 922.32 um
      - floorplan run
    * - Utilization
-     - 53.9% at the floorplan, 56.0% placed
+     - 50.6% at the floorplan, 53.6% final
      - floorplan check
 
 The plan's estimate of 18,000 cells (0.340 mm2) gave a core of 657.72 um
 (174 rows). The first synthesis gave 25,237 cells, and with the scan flops
-their area is 0.522 mm2, so the core height is (0.522 + 0.260) mm2 / (0.54 x
-1,692 um) = 860 um, which the floorplan script rounds to 227 rows (858.06 um).
-The macros and the width stay as they are. The die is 1,471,277 um2
+their area is 0.523 mm2. The clock tree, the hold and slew repairs and the
+antenna diodes then added 9.4% to the cell area by the first routed layout,
+which came out 57.2% utilized on a core sized without them. The floorplan
+script therefore counts 10% of growth, so the core height is (1.10 x 0.523 +
+0.260) mm2 / (0.54 x 1,692 um) = 913 um, rounded up to 242 rows (914.76 um).
+The macros and the width stay as they are. The die is 1,567,649 um2
 (``die_area_um2`` of ``slc_part``).
 
 Macros
@@ -135,9 +142,10 @@ The top outline is a rectangle of width W and height H whose northeast
 corner, 0.4 W wide and 0.45 H high, is left out for the link deserializer.
 Partitions ``u_part0``, ``u_part1`` and ``u_part2`` stand west to east in the
 south band. ``u_part3`` stands above ``u_part0`` on the other side of a spine
-200 um high, mirrored so that its pins face down. The band sets W, and the top
-edge of the spine, where it meets the notch at 0.55 H, sets H. The top region
-lies in the leg between ``u_part3`` and the notch.
+200 um high, mirrored so that its pins face down. The band sets W. The top
+edge of the spine meets the notch, and H is the larger of that edge over 0.55
+and the height that the leg needs to hold ``u_part3`` and its margin. The top
+region lies in the leg between ``u_part3`` and the notch.
 
 .. list-table::
    :header-rows: 1
@@ -154,22 +162,24 @@ lies in the leg between ``u_part3`` and the notch.
    * - W, the band
      - 2 x 20.16 + 3 x 1,699.68 + 29.76 + 60 = 5,229.12 um
    * - Spine
-     - 888.30 to 1,088.64 um (200.34 um, top edge on a row)
-   * - H (spine top at 0.55 H, on the row grid)
-     - 1,980.72 um
+     - 945.00 to 1,145.34 um (200.34 um, top edge on a row)
+   * - H (the leg: spine top + ``u_part3`` + margin)
+     - 1,145.34 + 922.32 + 22.68 = 2,090.34 um
    * - Notch
-     - 2,091.36 x 892.08 um
+     - 2,091.36 x 945.00 um (40.0% of W, 45.2% of H)
    * - Top region
-     - 1,397.76 x 869.40 um (1.22 mm2)
+     - 1,397.76 x 922.32 um (1.29 mm2)
    * - Free above ``u_part3``
-     - 3.78 um
+     - 0 um
    * - Area of the L
-     - 8.49 mm2 (``die_area_um2`` of ``slc_top``: 8,491,762)
+     - 8.95 mm2 (``die_area_um2`` of ``slc_top``: 8,954,304)
 
 The outline follows from the partition's size, and flow/top/outline.tcl
-derives it from the partition's LEF. With the partition 865.62 um high, the
-spine's top edge lies at 1,088.64 um, so H = 1,088.64 / 0.55, rounded to the
-row grid, is 1,980.72 um rather than the plan's 1.6 mm. The top holds 22,153
+derives it from the partition's LEF. With the partition 922.32 um high, the
+spine's top edge lies at 1,145.34 um. H = 1,145.34 / 0.55 would be 2,082.4
+um, which leaves the leg 7.9 um short of ``u_part3``, so the leg sets H at
+2,090.34 um rather than the plan's 1.6 mm. The bounding box of the L is
+10,930,639 um2, which is the die area that the sign-off command reports. The top holds 22,153
 cells after synthesis (0.573 mm2) against the plan's 12,000, most of them in
 the 48-entry frame FIFO, the link FIFO, the spine banks and the output FIFO.
 They fill the top region and the spine, and placement reached 67% of the core
@@ -190,7 +200,7 @@ Instance     Origin (um)          Orientation  Pins face
 ``u_part0``  (20.16, 22.68)       N            north
 ``u_part1``  (1,749.60, 22.68)    N            north
 ``u_part2``  (3,509.28, 22.68)    N            north
-``u_part3``  (20.16, 1,088.64)    MX           south
+``u_part3``  (20.16, 1,145.34)    MX           south
 ===========  ===================  ===========  ==========
 
 The two top SRAMs stand upright along the north edge of the top region, with

@@ -13,8 +13,10 @@ Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow
 `part-lanes`_ (8 lanes)     synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
 `part-place`_               placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
 `top-place`_                global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
-`part-backend`_             sign-off        +0.977    0.00     +0.063   0           0      0.831 mm2
+`part-backend`_             sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
 `top-backend`_              GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
+`outline-54`_ (partition)   sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
+`outline-54`_ (top)         sign-off        +0.448    0.00     +0.077   0           0      0.818 mm2
 ==========================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -27,6 +29,7 @@ with no global-route cell over its physical tracks.
 .. _top-place: top_place.rst
 .. _part-backend: part_backend.rst
 .. _top-backend: top_backend.rst
+.. _outline-54: outline_54.rst
 
 RTL freeze
 ----------
@@ -35,5 +38,7 @@ The RTL is frozen at commit ``c557963``, the last change to rtl/. Both levels'
 layouts and the partition's sign-off were built from it. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 here. The outlines that join the limits at the freeze are derived in
-doc/physical.rst: ``die_area_um2`` is 1,471,277 for ``slc_part`` and
-8,491,762 for ``slc_top``.
+doc/physical.rst: ``die_area_um2`` is 1,567,649 for ``slc_part`` and
+8,954,304 for the L of ``slc_top``, whose bounding box (10,930,639 um2) is
+what the sign-off command reports. They follow the partition's resizing for
+its final utilization (outline_54.rst), which changed no RTL.

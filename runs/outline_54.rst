@@ -1,0 +1,83 @@
+Partition sized for its final utilization
+=========================================
+
+The first routed partition was 57.2% utilized against the 54% target, and
+the floorplan check failed on its final DEF. The outline had been sized from
+the cell area at the floorplan, with the scan flops in place, but the clock
+tree, the hold and slew repairs and the antenna diodes then added 9.4% to
+the cell area (0.522 to 0.571 mm2). The floorplan script now counts 10% of
+growth, and both levels were rebuilt from synthesis with ``make part-final
+part-views top-final``.
+
+=======================================  ==================  ==================
+Figure                                   Before              After
+=======================================  ==================  ==================
+Partition core                           1,692.00 x 858.06   1,692.00 x 914.76
+                                         um (227 rows)       um (242 rows)
+Partition die                            1,699.68 x 865.62   1,699.68 x 922.32
+                                         um                  um
+Utilization at the floorplan             53.9%               50.6%
+Utilization, final layout                57.2%               53.6%
+Partition setup, slow corner (sign-off)  +0.977 ns           +0.910 ns
+Partition hold, fast corner (sign-off)   +0.063 ns           +0.081 ns
+Partition sign-off                       SIGNOFF PASS        SIGNOFF PASS
+Top setup, slow corner (sign-off)        +0.498 ns           +0.448 ns
+Top hold, fast corner (sign-off)         +0.021 ns           +0.077 ns
+Top height H                             1,980.72 um         2,090.34 um
+Top die area (the L)                     8,491,762 um2       8,954,304 um2
+=======================================  ==================  ==================
+
+The top's first floorplan on the taller partition stopped with MPL-0034:
+``u_part3`` would have reached 2,067.66 um, above the core's top edge at
+2,060.10 um. At 0.45 H the leg no longer held the partition, so the outline
+script now takes the larger of the spine's edge over 0.55 and the leg's own
+height. The notch is then 45.2% of H instead of 45%.
+
+Chain ends
+----------
+
+The four-state run on the scan-stitched netlists found every ``scan_out``
+unknown after reset, because each chain ended on a flop whose reset pin is
+tied. Both stitching scripts now move to the end of each chain the last flop
+that has a driven reset and is not a synchronizer first stage. The partition's
+chains now end on ``r_valid``, ``u_sample_buffer.enable_q[1]`` and other
+flops with a reset.
+
+Top clock trunks
+----------------
+
+The top's trunk report still found 26 shapes off the rule on the rebuilt top.
+Most lay in one cluster of tree buffers of the top region's gated clocks,
+which the legaliser had put side by side in two rows (y = 1,485.54 and
+1,152.90 um). The router reached their pins on Metal2 and Metal3 for up to
+6.5 um, beyond the 4 um of pin access that the report allows. The top's
+clock repair now pads the 1,899 cells on the trunk nets by two sites on each
+side before its last legalisation. The report then found 15 shapes, 11 of
+them on one net (``clknet_0__00473_``) in the same cluster, as short Metal4
+and Metal5 pieces at 0.20 um, and one on ``core_clk``, whose first 8.64 um
+from its pin on the south edge stay at the pin's width. That check is still
+open.
+
+=====================  ========  ========  ========
+Top stage (func)       Setup     Hold      Shift
+                                 (fast)    setup
+=====================  ========  ========  ========
+Placement              +0.414    -0.234    +0.594
+Clock tree             +0.206    +0.079    +0.129
+Global route           +0.418    +0.102    +4.289
+Final, extracted       +0.441    +0.062    +4.762
+=====================  ========  ========  ========
+
+Figures are from ``make top-stages`` on the padded top, in ns, with the
+flow's own extraction. Hold at placement is before repair with ideal clocks.
+
+Sign-off
+--------
+
+Whole sign-off runs with ``--record`` on the rebuilt layouts gave SIGNOFF PASS
+for ``slc_part`` (27 checks) and, for ``slc_top``, 28 passed checks and one
+failure: ``crossings`` passed all its items but failed on its pending row,
+which the command asks to remove once nothing fails under it. The row is
+removed. The project's flat timing then passed at every corner and mode
+(setup +0.447 ns, hold +0.025 ns at the fast corner), as did the four-state
+run on both scan-stitched netlists and the partition's scan shift simulation.
