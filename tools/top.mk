@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
 
-.PHONY: top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
+.PHONY: top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
     top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
 TOP_FORCE:
 
@@ -272,6 +272,13 @@ top-picture: $(TOP_BUILD)/placed.def
 	    SLC_DEF=$(abspath $<) SLC_IMAGE=$(abspath $(TOP_BUILD))/placed.png > $(TOP_LOGS)/picture.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/picture.log; exit 1)
 	@echo "top: picture in $(TOP_BUILD)/placed.png"
+
+top-final-picture: $(TOP_BUILD)/final/slc_top.def
+	QT_QPA_PLATFORM=offscreen $(ORFS_TOP) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/picture.tcl \
+	    SLC_DEF=$(abspath $<) SLC_IMAGE=$(abspath $(TOP_BUILD))/final/slc_top.png > $(TOP_LOGS)/final_picture.log 2>&1 \
+	    || (tail -30 $(TOP_LOGS)/final_picture.log; exit 1)
+	@echo "top: picture in $(TOP_BUILD)/final/slc_top.png"
 
 # Global route and the spine's congestion
 top-grt: $(TOP_BUILD)/spine_congestion.png
