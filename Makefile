@@ -39,8 +39,9 @@ early: part-early top-early
 ci: bench-check part-place part-check part-equivalence early
 
 # Pictures for the documents, scaled from the layout pictures of the flow
-pictures: $(TOP_BUILD)/placed.png $(TOP_BUILD)/spine_congestion.png
+pictures: top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png
 	mkdir -p doc/images
+	magick $(TOP_BUILD)/final/slc_top.png -resize 800x doc/images/slc_top_routed.png
 	magick $(TOP_BUILD)/placed.png -resize 800x doc/images/slc_top_placed.png
 	magick $(TOP_BUILD)/spine_congestion.png -resize 800x doc/images/spine_congestion.png
 

@@ -52,11 +52,24 @@ which the legaliser had put side by side in two rows (y = 1,485.54 and
 1,152.90 um). The router reached their pins on Metal2 and Metal3 for up to
 6.5 um, beyond the 4 um of pin access that the report allows. The top's
 clock repair now pads the 1,899 cells on the trunk nets by two sites on each
-side before its last legalisation. The report then found 15 shapes, 11 of
-them on one net (``clknet_0__00473_``) in the same cluster, as short Metal4
-and Metal5 pieces at 0.20 um, and one on ``core_clk``, whose first 8.64 um
-from its pin on the south edge stay at the pin's width. That check is still
-open.
+side before its last legalisation. The report then found 15 shapes: nine
+short Metal4 and Metal5 pieces at 0.20 um or less on one net
+(``clknet_0__00473_``) in the same cluster, three small pieces on a
+``link_clk`` net beside it, two Metal3 jogs of 2.9 and 5.3 um, and the first
+8.64 um of ``core_clk`` from its pin on the south edge, which stay at the
+pin's width.
+
+A third attempt routed the trunk nets that were off the rule again after
+detailed routing, in up to three rounds, with every other wire in place. A
+trial of that on the padded layout, with the five listed nets, left only the
+``core_clk`` piece. Built into the flow as a hook after detailed routing, with
+two free pin slots on each side of ``core_clk``, it did not converge: the
+rounds found 10, 9, 8 and 8 nets, and the report then found 17 shapes off
+the rule and 3 trunk segments too close, some of them on nets that had been
+clean. The ``core_clk`` piece stayed at 8.64 um although its nearest
+neighbours were then 2.88 um away. The hook and the pin change were taken
+out again, so the padded layout (15 shapes) is the best result, and the trunk
+report of the top stays open.
 
 =====================  ========  ========  ========
 Top stage (func)       Setup     Hold      Shift
