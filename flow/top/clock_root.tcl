@@ -25,6 +25,21 @@ set root [insert_buffer -net [get_full_name $rise_out] -buffer_cell $::env(SLC_C
     -location [list $channel_x $root_y] -buffer_name clock_root -net_name clock_root]
 set_dont_touch [list $rise $root]
 
+# Stand the repeater's input straight above the clock pin
+# The trunk then leaves the pin at the grade's width. With the input 8.64 um
+# to the side, the router ran that stretch along the die edge at the pin's
+# width.
+set dbu [$block getDefUnits]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set rise_inst [$block findInst [get_full_name $rise]]
+set input_box [[$rise_inst findITerm A] getBBox]
+set offset [expr {([$input_box xMin] + [$input_box xMax]) / 2 - [lindex [$rise_inst getLocation] 0]}]
+set site [expr {round(0.48 * $dbu)}]
+set rise_x [expr {(($pin_x - $offset) / $site) * $site}]
+$rise_inst setLocation $rise_x [lindex [$rise_inst getLocation] 1]
+$rise_inst setPlacementStatus PLACED
+
 # Mark the trunk nets as clock nets, so that the grade's trunk rule finds them
 foreach inst [list $rise $root] {
     foreach iterm [[$block findInst [get_full_name $inst]] getITerms] {
@@ -33,5 +48,6 @@ foreach inst [list $rise $root] {
         }
     }
 }
-puts [format "clock_root: %s at (%.1f, %.1f) and %s at (%.1f, %.1f)" [get_full_name $rise] $channel_x $rise_y \
+puts [format "clock_root: %s at (%.1f, %.1f) and %s at (%.1f, %.1f)" [get_full_name $rise] \
+    [expr {double($rise_x) / $dbu}] $rise_y \
     [get_full_name $root] $channel_x $root_y]
