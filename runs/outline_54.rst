@@ -68,8 +68,29 @@ rounds found 10, 9, 8 and 8 nets, and the report then found 17 shapes off
 the rule and 3 trunk segments too close, some of them on nets that had been
 clean. The ``core_clk`` piece stayed at 8.64 um although its nearest
 neighbours were then 2.88 um away. The hook and the pin change were taken
-out again, so the padded layout (15 shapes) is the best result, and the trunk
-report of the top stays open.
+out again.
+
+Two more changes followed. The ``core_clk`` piece came from the repeater's
+input standing 8.64 um east of the clock pin: in a trial with the pin moved
+under that input the trunk left the pin at 0.40 um. The clock root script now
+places the repeater with its input straight above the pin, which cleared that
+piece. Padding the trunk cells by four sites instead of two gave 11 shapes but
+also 2 trunk segments too close to each other, so the padding stays at two.
+
+==============================================  ===================
+Top trunk report                                Shapes off the rule
+==============================================  ===================
+Trunks held to their layers                     27
+Tree cells padded by two sites                  15
+Reroute after detailed routing, in the flow     17, and 3 too close
+Repeater above the clock pin (kept)             13
+Padding of four sites                           11, and 2 too close
+==============================================  ===================
+
+The 13 shapes left are Metal2 and Metal3 jogs of 0.3 to 4.2 um, 26 um in all
+against 208 mm of trunk, at the pins of the tree buffers of the link FIFO's
+16 clock gates, which stand close together beside the FIFO. The trunk report
+of the top stays open with that figure.
 
 =====================  ========  ========  ========
 Top stage (func)       Setup     Hold      Shift
