@@ -109,9 +109,36 @@ Sign-off
 --------
 
 Whole sign-off runs with ``--record`` on the rebuilt layouts gave SIGNOFF PASS
-for ``slc_part`` (27 checks) and, for ``slc_top``, 28 passed checks and one
-failure: ``crossings`` passed all its items but failed on its pending row,
-which the command asks to remove once nothing fails under it. The row is
-removed. The project's flat timing then passed at every corner and mode
-(setup +0.447 ns, hold +0.025 ns at the fast corner), as did the four-state
-run on both scan-stitched netlists and the partition's scan shift simulation.
+for ``slc_part`` (27 checks). The first run of ``slc_top`` passed 28 checks
+and failed ``crossings`` only on its pending row, which the command asks to
+remove once nothing fails under it. After the row was removed and the clock
+root placed above its pin, the second run gave SIGNOFF PASS (29 checks).
+
+=====================================  ===========  ===========
+Figure (sign-off command)              slc_part     slc_top
+=====================================  ===========  ===========
+Setup, slow corner                     +0.910 ns    +0.354 ns
+Hold, fast corner                      +0.081 ns    +0.074 ns
+Clock latency                          1.18 ns      2.63 ns
+Clock skew                             0.184 ns     0.391 ns
+Port skew                              0.064 ns     0.184 ns
+Clock-pin slew, typical corner         90.4 ps      108.5 ps
+Power                                  22.5 mW      107.9 mW
+Static IR drop                         0.039%       0.049%
+Utilization                            53.6%        68.0%
+=====================================  ===========  ===========
+
+``make own-checks`` on those layouts then passed every project check but the
+top's trunk report: flat timing at every corner and mode (setup +0.353 ns,
+hold +0.044 ns at the fast corner), the clock-path slew of both levels (at
+most 0.331 ns at the slow corner), TopMetal2 spacing, the plain channel, the
+partition's floorplan and scan check (53.6%), the scan shift simulation of all
+4 partition and 21 top chains, and the four-state runs on the RTL and on both
+netlists.
+
+The floorplan check had stopped on the routed partition with an error, because
+the router's database has no ``getShapes`` on a wire. It now reads the shapes
+with the shape iterator, and it found 9,470 signal shapes above the top layer
+when that layer was set to Metal4. The flat timing check found no parasitics,
+because the sign-off command now names each corner's file after its voltage
+and temperature, and it now takes the one file of each corner.
