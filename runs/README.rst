@@ -16,7 +16,7 @@ Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow
 `part-backend`_             sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
 `top-backend`_              GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
 `outline-54`_ (partition)   sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
-`outline-54`_ (top)         sign-off        +0.448    0.00     +0.077   0           0      0.818 mm2
+`outline-54`_ (top)         sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
 ==========================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
