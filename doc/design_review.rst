@@ -172,8 +172,9 @@ test or run that covers the finding.
        strong echoes in blocks 1 to 3. Block 2 must flag nothing, and the
        weights and output of block 3 depend on the restart of r and R in
        frame 64, the fold in frame 95 and the noise estimates that block 2
-       must leave alone. With beams enabled, gaps in frames 1 to 30 and
-       several gap frames in a row are not tested
+       must leave alone. ``test=slow_input`` enables every beam with ``T``
+       0 on an input slower than the timer, so gaps fall in frames 1 to 30
+       and in a run after the input stops, and no beam may be flagged
    * - R2-5
      - A configuration packet that straddled a block boundary was copied with
        only part of its beats received, so the next block ran on a mixture of

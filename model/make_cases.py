@@ -98,12 +98,35 @@ class Scene:
                     parts.append(slc.sat16(sample))
                 row.append(tuple(parts))
             self.samples.append(row)
+        return self.pack()
 
+    def pack(self):
         self.frames = []
         for frame in range(self.length // 2):
             self.frames.append([slc.pack_beat(self.samples[beam][2 * frame:2 * frame + 2])
                                 for beam in range(slc.BEATS_PER_FRAME)])
         return self.frames
+
+    def block_samples(self, beam, block):
+        row = self.samples[slc.AUX_BEAMS + beam]
+        return row[block * slc.SAMPLES_PER_BLOCK:(block + 1) * slc.SAMPLES_PER_BLOCK]
+
+    def copy_block(self, source, target, block):
+        start = block * slc.SAMPLES_PER_BLOCK
+        self.samples[slc.AUX_BEAMS + target][start:start + slc.SAMPLES_PER_BLOCK] = self.block_samples(source, block)
+
+    def set_scaled_sum(self, beam, block, scaled):
+        # Spread the change over the block, so that S >>> 3 of the main beam comes out as given
+        samples = [list(sample) for sample in self.block_samples(beam, block)]
+        count = len(samples)
+        for part in range(2):
+            change = 8 * scaled[part] - sum(sample[part] for sample in samples)
+            for index, sample in enumerate(samples):
+                sample[part] += change // count + (1 if index < change % count else 0)
+        check(all(abs(value) <= 32767 for sample in samples for value in sample),
+              f"beam {beam} clips in block {block}")
+        start = block * slc.SAMPLES_PER_BLOCK
+        self.samples[slc.AUX_BEAMS + beam][start:start + count] = [tuple(sample) for sample in samples]
 
     def junk(self, count):
         return [self.random.getrandbits(64) for _ in range(count)]
@@ -465,6 +488,23 @@ def case_echo_range():
     return Case("echo_range", "echo power stepped from threshold to full scale", stream, run, description, figures)
 
 
+def nearest_power(limit, above):
+    # Find Sn parts whose power lies just above limit, or at most limit
+    middle = math.isqrt(limit // 2)
+    best = None
+    for real in range(max(middle - 1000, 0), min(middle + 1000, math.isqrt(limit)) + 1):
+        imag = math.isqrt(limit - real * real) + (1 if above else 0)
+        distance = abs(real * real + imag * imag - limit)
+        if best is None or distance < best[0]:
+            best = (distance, real, imag)
+    return best[1], best[2]
+
+
+def power_limit(config, noise):
+    # Largest P that the detector leaves unflagged against this noise power
+    return config.threshold * noise // 256
+
+
 def case_first_block():
     sigma = 600
     scene = Scene(seed=404, blocks=3, sigma=sigma)
@@ -473,16 +513,35 @@ def case_first_block():
                      blocks=[0, 1, 2],
                      leaks={9: (polar(0.3, 45), [0, 1]),
                             14: (polar(0.2, -120), [1, 2]),
-                            27: (polar(0.5, 10), [1])})
-    frames = scene.build()
+                            27: (polar(0.5, 10), [1]),
+                            28: (polar(0.2, 60), [1, 2])})
+    scene.build()
     check(scene.clipped == 0, f"{scene.clipped} samples clipped")
+    first_number = 7
+    prefix = standard_prefix(scene, first_number)
+
+    # Give beams 0 and 8 the same noise in block 1, and beam 12 no coherent sum there
+    scene.copy_block(0, 8, 1)
+    scene.set_scaled_sum(12, 1, (0, 0))
+    frames = scene.pack()
 
     initial = 2 * sigma * sigma
-    enabled = sorted(noise_beams + [9, 14, 27])
+    updated = sorted(noise_beams + [0, 8, 12])
+    enabled = sorted(updated + [9, 14, 27, 28])
     config = slc.Config(enables=mask(enabled), mu=2, threshold=0x1000, noise=initial)
     packets = {20: [slc.config_packet(config)]}
-    first_number = 7
-    stream = assemble(frames, first_number, packets, standard_prefix(scene, first_number))
+
+    # Place the block 2 power of beams 0, 8 and 12 against the estimates that block 1 leaves
+    trial = slc.run(assemble(frames, first_number, packets, prefix))
+    estimate = trial.blocks[1].noise
+    limit = power_limit(config, estimate[0])
+    scene.set_scaled_sum(0, 2, nearest_power(limit, above=True))
+    scene.set_scaled_sum(8, 2, nearest_power(limit, above=False))
+    middle = (power_limit(config, estimate[12]) + power_limit(config, initial)) // 2
+    side = math.isqrt(middle // 2)
+    scene.set_scaled_sum(12, 2, (side, side))
+    frames = scene.pack()
+    stream = assemble(frames, first_number, packets, prefix)
     run = model_run(stream, frames, packets)
     block0, block1, block2 = run.blocks
 
@@ -491,17 +550,39 @@ def case_first_block():
 
     # Block 1 uses N0 for every enabled beam
     check(all(block1.noise_used[beam] == initial for beam in enabled), "block 1 did not use N0")
-    check(block1.flags == mask([9, 14, 27]), f"block 1 flags {slc.beam_list(block1.flags)}")
+    check(block1.flags == mask([9, 14, 27, 28]), f"block 1 flags {slc.beam_list(block1.flags)}")
     reset_flags = [beam for beam in noise_beams
                    if block1.power[beam] * 256 > block1.config.threshold * slc.RESET_CONFIG.noise]
     check(reset_flags, "no noise beam would be flagged with the reset N0, so the case cannot tell them apart")
 
     # Block 2 uses N for updated beams and N0 for the rest
-    check(block2.flags == mask([14]), f"block 2 flags {slc.beam_list(block2.flags)}")
+    check(block2.flags == mask([0, 12, 14, 28]), f"block 2 flags {slc.beam_list(block2.flags)}")
     for beam in enabled:
-        updated = beam in noise_beams
-        expected = block1.noise[beam] if updated else initial
+        expected = block1.noise[beam] if beam in updated else initial
         check(block2.noise_used[beam] == expected, f"block 2 beam {beam} used {block2.noise_used[beam]}")
+
+    # Beams 0 and 8 sit on either side of the same threshold in block 2
+    check(block1.noise[0] == block1.noise[8], "beams 0 and 8 leave block 1 with different estimates")
+    limit = power_limit(config, block1.noise[0])
+    above = block2.power[0] - limit
+    below = limit - block2.power[8]
+    check(0 < above <= 16 and 0 <= below < 16,
+          f"beams 0 and 8 lie {above} above and {below} below the limit of {limit}")
+    check(power_limit(config, block1.noise[12]) < block2.power[12] <= power_limit(config, initial),
+          "beam 12 does not lie between the limits of its updated N and of N0")
+
+    # A fault in the estimates of partition 0 must change block 2
+    partition0 = mask(range(0, slc.MAIN_BEAMS, slc.PARTITIONS))
+    faults = [("every update in partition 0 lands 1 high", "high", partition0, 0),
+              ("every update in partition 0 lands 1 low", "low", partition0, 8),
+              ("flagged blocks of partition 0 update N", "flagged", partition0, 28),
+              ("beam 12 never updates N", "frozen", mask([12]), 12)]
+    counts = []
+    for label, fault, beams, shown in faults:
+        other = slc.run(stream, noise_fault=fault, fault_beams=beams)
+        count = differing_beats(run, other, 2)
+        check(other.blocks[2].flagged(shown) != block2.flagged(shown), f"beam {shown} keeps its flag with {label}")
+        counts.append((label, count, slc.beam_list(other.blocks[2].flags)))
 
     figures = ["Noise power used (Nu), power P and detector margin P / (T Nu):", "",
                "beam   block 1 Nu     P block 1  margin   block 2 Nu     P block 2  margin"]
@@ -512,24 +593,43 @@ def case_first_block():
     figures += ["",
                 f"With the reset N0 ({slc.RESET_CONFIG.noise}) in block 1, noise beams "
                 f"{', '.join(str(beam) for beam in reset_flags)} would be flagged, and with N = 0",
-                "every enabled beam would be."]
-    for beam in (9, 14, 27):
+                "every enabled beam would be.", "",
+                f"Beams 0 and 8 leave block 1 with N {block1.noise[0]}, so the largest unflagged P in block 2",
+                f"is {limit}. Beam 0 has P {block2.power[0]} ({above} above) and beam 8 P {block2.power[8]}",
+                f"({below} below), so an estimate 1 too high unflags beam 0 and one 1 too low flags",
+                f"beam 8. Beam 12 leaves block 1 with N {block1.noise[12]} against N0 {initial}, and its",
+                f"block 2 power lies between the two limits ({threshold_ratio(block2, 12):.2f} of its own,",
+                f"{block2.power[12] * 256 / (config.threshold * initial):.2f} of N0's).", "",
+                "Output beats of block 2 that change with a fault (of 1024), and the flags then:"]
+    width = max(len(label) for label, _, _ in counts)
+    figures += [f"  {label.ljust(width)}  {count:4d}  flags {flags}" for label, count, flags in counts]
+    figures.append("")
+    for beam in (9, 14, 27, 28):
         figures.append(f"Beam {beam} echo suppression in block 1: "
                        f"{suppression(scene, beam, 1, block1.weights[beam]):.1f} dB.")
-    figures += ["Beams 14 and 27 gain little in block 1 because their echo starts there, and the",
+    figures += ["Beams 14, 27 and 28 gain little in block 1 because their echo starts there, and the",
                 "average of r holds a quarter of it while the average of R holds all of it."]
 
     description = [
         "Review finding DR-3. Block 0 runs with the reset configuration, and beam 9 carries an echo",
         "there that must not be flagged nor raise its noise estimate. A packet in",
-        f"block 0 enables beams {', '.join(str(beam) for beam in enabled)} from block 1",
-        f"on with N0 {initial}, which matches the noise (sigma {sigma} per part), mu 2 and",
-        "T 16.0. In block 1 beams 1, 4, 18, 22 and 30 carry noise only and beams 9, 14",
-        "and 27 an echo, so the first enabled block must use N0 for every beam. In",
-        "block 2 the noise beams use their updated N, and beams 9 and 27, which were",
-        "flagged in block 1 and not updated, still use N0. Beam 14 stays flagged.",
+        f"block 0 enables beams {', '.join(str(beam) for beam in enabled)}",
+        f"from block 1 on with N0 {initial}, which matches the noise (sigma {sigma} per part), mu 2",
+        "and T 16.0. In block 1 beams 0, 1, 4, 8, 12, 18, 22 and 30 carry no echo and",
+        "beams 9, 14, 27 and 28 an echo, so the first enabled block must use N0 for every",
+        "beam. In block 2 the beams without an echo in block 1 use their updated N, and",
+        "beams 9, 27 and 28, which were flagged in block 1 and not updated, still use N0.",
+        "Beams 14 and 28 stay flagged, and with an update from their flagged block 1",
+        "they would not be.",
+        "",
+        "Partition 0 (beams 0, 4, 8, ... 28) decides three beams in block 2 on its",
+        "updated estimates. Beams 0 and 8 carry the same samples in block 1, so they",
+        "leave it with the same N, and in block 2 beam 0 lies just above the threshold",
+        "and beam 8 just below or on it. Beam 12 has no coherent sum in block 1, so",
+        "its N falls by an eighth, and its block 2 power lies between the thresholds",
+        "of that N and of N0.",
     ]
-    return Case("first_block", "noise estimate of the first enabled block", stream, run, description, figures)
+    return Case("first_block", "first noise estimate and its update", stream, run, description, figures)
 
 
 def case_config():
@@ -853,6 +953,12 @@ def write_readme(root, cases):
               "into a main beam over the power of the echo that the block's weights leave,",
               "computed from the generator's echo gains. It leaves out the noise, which the",
               "canceller cannot remove.", "",
+              "The reference model can also run as a faulty core, with gap frames or noise",
+              "estimates handled wrongly. The ``info.txt`` of ``gap_frame`` and ``first_block``",
+              "lists such faults with the number of output beats that each changes, and",
+              "``make_cases.py`` fails when one of them no longer changes the output. In",
+              "``first_block`` every noise fault is confined to partition 0 or one of its beams,",
+              "so that the case covers the estimates of a single partition.", "",
               "File format", "-----------", "",
               "Every file begins with a ``//`` comment line (``#`` in ``info.txt``), which",
               "``$readmemh`` skips.", "",

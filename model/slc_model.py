@@ -309,14 +309,21 @@ class BlockResult:
 
 
 GAP_FAULTS = (None, "carry", "carry_aux", "no_fold", "noise_update")
+NOISE_FAULTS = (None, "high", "low", "flagged", "frozen")
+NOISE_OFFSETS = {"high": 1, "low": -1}
+ALL_BEAMS = (1 << MAIN_BEAMS) - 1
 
 
 class Core:
-    def __init__(self, conjugate_cross=False, gap_fault=None):
+    def __init__(self, conjugate_cross=False, gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS):
         if gap_fault not in GAP_FAULTS:
             raise ValueError(f"unknown gap fault {gap_fault}")
+        if noise_fault not in NOISE_FAULTS:
+            raise ValueError(f"unknown noise fault {noise_fault}")
         self.conjugate_cross = conjugate_cross
         self.gap_fault = gap_fault
+        self.noise_fault = noise_fault
+        self.fault_beams = fault_beams
         self.stored_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
         self.stored_R = [[0, 0] for _ in R_ENTRIES]
         self.avg_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
@@ -404,11 +411,12 @@ class Core:
             used = self.noise[beam] if self.noise_valid[beam] else config.noise
             enabled = bool(config.enables >> beam & 1)
             flagged = enabled and complete and power * 256 > config.threshold * used
+            fault = self.noise_fault if self.fault_beams >> beam & 1 else None
             if flagged:
                 flags |= 1 << beam
-            elif enabled and updates:
+            if enabled and updates and (not flagged or fault == "flagged") and fault != "frozen":
                 limited = min(power, NOISE_LIMIT)
-                self.noise[beam] = used + ((limited - used) >> 3)
+                self.noise[beam] = used + ((limited - used) >> 3) + NOISE_OFFSETS.get(fault, 0)
                 self.noise_valid[beam] = True
             powers.append(power)
             noise_used.append(used)
@@ -489,7 +497,7 @@ class Run:
     output: list
 
 
-def run(stream, conjugate_cross=False, gaps=(), gap_fault=None):
+def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS):
     decoded = decode(stream)
     frames = decoded.frames
 
@@ -508,7 +516,7 @@ def run(stream, conjugate_cross=False, gaps=(), gap_fault=None):
     packet_blocks = [next((block for block in range(blocks) if packet.frames_before <= taken_before[block]),
                           blocks) for packet in decoded.packets]
 
-    core = Core(conjugate_cross, gap_fault)
+    core = Core(conjugate_cross, gap_fault, noise_fault, fault_beams)
     results = []
     output = []
     for block in range(blocks):
@@ -569,10 +577,16 @@ def main():
     parser.add_argument("--gaps", default="", help="timer frames that run as gaps, for example 64,95")
     parser.add_argument("--gap-fault", choices=[fault for fault in GAP_FAULTS if fault],
                         help="mishandle gap frames as a faulty core would")
+    parser.add_argument("--noise-fault", choices=[fault for fault in NOISE_FAULTS if fault],
+                        help="mishandle the noise estimates as a faulty core would")
+    parser.add_argument("--fault-beams", default="",
+                        help="main beams that the noise fault hits, for example 0,4,8 (default all)")
     arguments = parser.parse_args()
 
     gaps = [int(frame) for frame in arguments.gaps.split(",") if frame.strip()]
-    result = run(read_hex(arguments.stream), gaps=gaps, gap_fault=arguments.gap_fault)
+    fault_beams = sum(1 << int(beam) for beam in arguments.fault_beams.split(",") if beam.strip()) or ALL_BEAMS
+    result = run(read_hex(arguments.stream), gaps=gaps, gap_fault=arguments.gap_fault,
+                 noise_fault=arguments.noise_fault, fault_beams=fault_beams)
     report(result, arguments.beam)
 
     if arguments.output:

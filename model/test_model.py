@@ -100,6 +100,27 @@ def test_noise_update():
     assert block.flags == 0 and block.noise[5] == expected and block.noise_valid == 1 << 5
 
 
+def test_noise_faults():
+    # The faults that make_cases uses move the same update by hand
+    frames = constant_frames(64, (0, 0), 5, (3, -2))
+    expected = 0x4000 + ((832 - 0x4000) >> 3)
+    for threshold, fault, noise, valid in ((0x7FFF, "high", expected + 1, 1 << 5),
+                                           (0x7FFF, "low", expected - 1, 1 << 5),
+                                           (0x7FFF, "frozen", 0, 0),
+                                           (0, None, 0, 0),
+                                           (0, "flagged", expected, 1 << 5)):
+        config = slc.Config(enables=1 << 5, mu=1, threshold=threshold, noise=0x4000)
+        stream = stream_of(frames, packets={1: [slc.config_packet(config)]})
+        block = slc.run(stream, noise_fault=fault).blocks[1]
+        print(f"    T {threshold:04x}, fault {fault}: flags {block.flags:x}, N {block.noise[5]}, hand {noise}")
+        assert block.noise[5] == noise and block.noise_valid == valid
+
+    # A fault confined to other beams leaves beam 5 alone
+    config = slc.Config(enables=1 << 5, mu=1, threshold=0x7FFF, noise=0x4000)
+    stream = stream_of(frames, packets={1: [slc.config_packet(config)]})
+    assert slc.run(stream, noise_fault="high", fault_beams=1 << 4).blocks[1].noise[5] == expected
+
+
 # Independent arithmetic on random data
 
 def test_random_block_numpy():

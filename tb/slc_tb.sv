@@ -473,7 +473,7 @@ module slc_tb;
                 error($sformatf("output frame %0d beam %0d carries %h, not a beat of that beam",
                                 frame, beam, out_data));
             if (out_excised !== 1'b0)
-                error($sformatf("output frame %0d beam %0d excised although every beam is disabled",
+                error($sformatf("output frame %0d beam %0d excised, but no block of a generated stream may be flagged",
                                 frame, beam));
             if (beam == 0) begin
                 check_sequence(frame, serial);
@@ -1195,15 +1195,56 @@ module slc_tb;
         finish_run();
     endtask
 
-    // Generated stream slower than the core
+    // Queue a configuration packet for the next frame boundary of the generated stream
+    task automatic queue_packet(input logic [31:0] enables, input logic [14:0] threshold, input bit hold);
+        insert_beat[0] = {16'hC3D2, 16'h0002, ~{16'hC3D2, 16'h0002}};
+        insert_beat[1] = {13'd0, threshold, 4'd4, enables};
+        insert_beat[2] = 64'd0;
+        insert_count = 3;
+        insert_next = 0;
+        insert_hold_at = 2;
+        insert_holding = hold;
+    endtask
+
+    // Generated stream slower than the core, with every beam enabled at T 0
     task automatic run_slow_input();
+        integer block_gaps;
+        integer taken_ends;
         source_spacing = 3;
         watchdog_cycles = 40000;
         initial_reset();
-        wait_taken(52);
+
+        // Enable every beam from block 1 on, which leaves only the gap frames to keep blocks unflagged
+        wait_taken(2);
+        queue_packet(32'hFFFF_FFFF, 15'd0, 0);
+        while (insert_next < insert_count)
+            @(negedge core_clk);
+        note($sformatf("packet enabling every beam with T 0 accepted in timer frame %0d", timer_frames - 1));
+        if (timer_frames - 1 > 28)
+            error($sformatf("the packet was accepted in timer frame %0d, too late for block 1", timer_frames - 1));
+
+        wait_taken(50);
         if (gaps_seen < 2)
             error($sformatf("only %0d gap frames with the slow input", gaps_seen));
         note($sformatf("%0d frames taken, %0d gap frames", taken_frames, gaps_seen));
+
+        // Check the whole blocks after the packet
+        // One of them must end on a taken frame, where a core that judged a block by its
+        // last frame alone would flag every beam.
+        taken_ends = 0;
+        for (integer block = 1; 32 * block + 32 <= timer_frames; block++) begin
+            block_gaps = 0;
+            for (integer frame = 32 * block; frame < 32 * block + 32; frame++)
+                block_gaps = block_gaps + timer_gap[frame];
+            note($sformatf("block %0d has %0d gap frames, its last frame is %s", block, block_gaps,
+                           timer_gap[32 * block + 31] ? "a gap" : "taken"));
+            if (block_gaps == 0)
+                error($sformatf("block %0d has no gap frame at the slow input rate", block));
+            if (!timer_gap[32 * block + 31])
+                taken_ends = taken_ends + 1;
+        end
+        if (taken_ends == 0)
+            error("no enabled block ends on a taken frame, so the run cannot show a partial completeness rule");
         drain_and_finish();
     endtask
 
@@ -1320,13 +1361,7 @@ module slc_tb;
         end
 
         // Send a packet that enables every beam with T 0, and hold its second payload beat
-        insert_beat[0] = {16'hC3D2, 16'h0002, ~{16'hC3D2, 16'h0002}};
-        insert_beat[1] = {13'd0, 15'd0, 4'd4, 32'hFFFF_FFFF};
-        insert_beat[2] = 64'd0;
-        insert_count = 3;
-        insert_next = 0;
-        insert_hold_at = 2;
-        insert_holding = 1;
+        queue_packet(32'hFFFF_FFFF, 15'd0, 1);
         note("packet enabling every beam with T 0, held after its first payload beat");
         while (insert_next < 2)
             @(negedge core_clk);
