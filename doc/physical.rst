@@ -346,7 +346,9 @@ Clocks
 
 ``core_clk`` enters on the south edge at the mouth of the output channel. It
 rises through the channel to a root in the spine above it and runs along the
-spine to the four partition clock pins and up into the top region. The top
+spine to the four partition clock pins and up into the top region. The first
+repeater stands half way up the channel with its input straight above the
+clock pin, so that the trunk leaves the pin at its full width. The top
 tree balances each partition clock pin against the partition's own insertion
 delay, which it reads from the timing view.
 
