@@ -142,3 +142,32 @@ with the shape iterator, and it found 9,470 signal shapes above the top layer
 when that layer was set to Metal4. The flat timing check found no parasitics,
 because the sign-off command now names each corner's file after its voltage
 and temperature, and it now takes the one file of each corner.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of commit ``572ff4c`` rebuilt both
+levels from the RTL in 83 minutes on four layout threads and eight sign-off
+workers. Every figure above came out the same, and the only failure was the
+top's trunk report.
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 3082 s
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS slc_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  crossings    6 of 6 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS slc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    trunk_report: FAIL, 13 shapes off the rule, 0 too close, 0 nets not routed
+    flat: PASS (with parasitics)
+    own-checks: failed: top-trunks
+    signoff: failed: own-checks
+
+The partition's mutant run in that rebuild caught 30 of 30 mutants and 18 of
+20 control mutants, after the longer ``first_block`` case. The two survivors
+are described in the bench notes.
