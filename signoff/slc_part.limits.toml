@@ -24,3 +24,9 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 8.695
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: 1,699.68 x 922.32 um, sized for 54% utilization on
+# the final layout
+[[goal]]
+figure = "die_area_um2"
+max = 1568000

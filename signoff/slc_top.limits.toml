@@ -78,3 +78,9 @@ min = 299.0
 [[goal]]
 figure = "bench_beam_rate_ksps"
 min = 1794.0
+
+# outline at RTL freeze: the L's bounding box, 5,229.12 x 2,090.34 um, which
+# holds the four partitions, the spine, the top region and the notch
+[[goal]]
+figure = "die_area_um2"
+max = 10931000
