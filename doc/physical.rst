@@ -9,6 +9,19 @@ partitions. Sizes of the kit's cells and macros are read from its LEF files.
 Figures that rest on estimates are marked as such, together with the run that
 will replace them.
 
+The routed partition and the routed top are shown below, each 800 pixels
+wide, so the partition is drawn at about three times the scale of the top.
+``make pictures`` scales both from the final layouts.
+
+.. image:: images/slc_part_routed.png
+   :alt: slc_part after routing, with the two 512x32 SRAMs in the north
+         corners, the two 64x64 SRAMs along the south edge and the pin field
+         on the north edge between the upper SRAMs
+
+.. image:: images/slc_top_routed.png
+   :alt: slc_top after routing, with the four partitions, the spine and the
+         top region beside the notch
+
 Partition
 ---------
 
