@@ -1,0 +1,670 @@
+Strawberry-SLC integration guide
+================================
+
+``slc_top`` is the Strawberry-SLC canceller as a hard block on IHP SG13G2. It
+takes the beam stream from the link deserializer on ``link_clk`` at 100 MHz
+and hands the cancelled beams to the correlator on ``core_clk`` at 115 MHz.
+Its L-shaped outline holds four copies of the hardened partition ``slc_part``
+(``u_part0`` to ``u_part3``), two SRAMs and the logic of the top region. You
+place it once in each beam back-end ASIC, with the link deserializer in the
+notch of the L.
+
+The behaviour behind the ports is given in the Strawberry-SLC specification
+(doc/specification.rst), and each port is described in the Strawberry-SLC
+interface (doc/interface.rst, section slc_top ports). The sizes used here are
+derived in the Strawberry-SLC physical plan (doc/physical.rst). The figures
+come from the floorplan scripts, the constraints, the limits files, the final
+DEF and the sign-off reports in build/.
+
+.. image:: images/slc_top_routed.png
+   :alt: slc_top after routing, with the four partitions in the south band
+         and the leg, the spine between them and the top region beside the
+         notch
+
+Outline
+-------
+
+The origin is the southwest corner of the die. The die is an L made of the
+south band and a leg above the west part of the band, and the notch is its
+northeast corner. flow/top/outline.tcl derives the outline from the
+partition's LEF, and the final DEF (build/top/final/slc_top.def) gives the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Figure
+   * - Die polygon
+     - (0, 0), (5,229.12, 0), (5,229.12, 1,145.34), (3,137.76, 1,145.34),
+       (3,137.76, 2,090.34), (0, 2,090.34) um
+   * - Width, the south band
+     - 5,229.12 um
+   * - Height, the leg
+     - 2,090.34 um
+   * - Notch
+     - 2,091.36 x 945.00 um, from (3,137.76, 1,145.34) to
+       (5,229.12, 2,090.34) um
+   * - Area of the L
+     - 8,954,304 um2
+   * - Bounding box
+     - 10,930,639 um2, the die area in the sign-off report
+   * - Core margin
+     - 20.16 um inside every edge that faces east or west and 22.68 um inside
+       every edge that faces north or south, the notch's edges included
+   * - Spine
+     - y = 945.00 to 1,145.34 um across the band
+   * - Top region
+     - x = 1,719.84 to 3,117.60 um, y = 1,145.34 to 2,067.66 um
+
+Rows, and therefore standard cells, lie only inside the core.
+
+The block uses every metal layer over its whole outline. The top routes
+signals on Metal2 to TopMetal1, the partitions on Metal1 to Metal5, and the
+TopMetal2 supply straps cover the L, so plan no chip wiring across the block.
+The notch is not part of the block and is left to the link deserializer. Its
+two inner edges carry the stream pins and the status pins.
+
+Macros and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+====================================  ============  ======================  =============
+Instance                              Master        Origin (um)             Orientation
+====================================  ============  ======================  =============
+``u_part0``                           ``slc_part``  (20.16, 22.68)          N
+``u_part1``                           ``slc_part``  (1,749.60, 22.68)       N
+``u_part2``                           ``slc_part``  (3,509.28, 22.68)       N
+``u_part3``                           ``slc_part``  (20.16, 1,145.34)       FS, pins face
+                                                                            south
+``u_aux_cov.u_covariance.u_macro``    64x64 SRAM    (1,740.42, 2,003.30)    N
+``u_aux_path.u_buffer.u_macro``       512x32 SRAM   (2,544.90, 1,876.32)    N
+====================================  ============  ======================  =============
+
+The keep-outs below lie inside the block. They are set by flow/top/rows.tcl
+and stand in the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Keep-out
+     - Where (um)
+     - Kind
+   * - Halo of every partition and SRAM
+     - 10.08 um round the macro
+     - Rows cut, pieces under 20 um dropped
+   * - Plain channel, ``u_part0`` to ``u_part1``
+     - x = 1,719.84 to 1,749.60 (29.76 um)
+     - No rows
+   * - Covariance SRAM
+     - (1,720.26, 1,983.14) to (2,545.06, 2,067.66)
+     - Placement blockage, 20.16 um round the macro within the core
+   * - Auxiliary sample buffer
+     - (2,524.74, 1,856.16) to (2,981.70, 2,067.66)
+     - Placement blockage, 20.16 um round the macro within the core
+   * - Spine between the western banks and the top region
+     - (1,288.32, 945.00) to (1,719.84, 1,145.34)
+     - Soft placement blockage
+   * - Output channel, ``u_part1`` to ``u_part2``
+     - (3,449.28, 22.68) to (3,509.28, 945.00)
+     - Soft placement blockage
+
+Buffers may still stand under a soft blockage.
+
+Pins
+----
+
+The 202 signal pins stand in four rows, one on each of four edges. Each row is
+centred on its part of the edge and alternates between two layers, beginning
+with the first layer at the first port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 37 7 13 8 18
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layers
+     - Pitch
+     - Pin centres (um)
+   * - South, at the mouth of the output channel
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_gap``,
+       ``out_excised``, ``out_data[63:32]``, ``core_clk``, ``core_rst_n``,
+       ``out_data[31:0]``, from west to east
+     - 71
+     - Metal2, Metal4
+     - 0.96 um
+     - y = 0.60, x = 3,445.92 to 3,513.12
+   * - Notch, east-facing (x = 3,137.76)
+     - ``in_valid``, ``in_ready``, ``in_data[63:32]``, ``link_clk``,
+       ``link_rst_n``, ``in_data[31:0]``, from south to north
+     - 68
+     - Metal3, Metal5
+     - 2.52 um
+     - x = 3,136.74, y = 1,533.42 to 1,702.26
+   * - West, level with the spine
+     - ``test_mode``, ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]``
+       for n = 0 to 20, from south to north
+     - 44
+     - Metal3, Metal5
+     - 4.20 um
+     - x = 0.60, y = 955.08 to 1,135.68
+   * - Notch, north-facing (y = 1,145.34)
+     - ``stat_locked``, ``stat_frame``, ``stat_gap``,
+       ``stat_gap_count[15:0]``, from west to east
+     - 19
+     - Metal2, Metal4
+     - 1.92 um
+     - y = 1,144.32, x = 3,160.32 to 3,194.88
+
+As a result ``core_clk`` is on Metal4 at x = 3,481.44 um and ``core_rst_n`` on
+Metal2 at x = 3,482.40 um. ``link_clk`` is on Metal3 at y = 1,619.10 um and
+``link_rst_n`` on Metal5 at y = 1,621.62 um. Every ``scan_in`` is on Metal3 and
+every ``scan_out`` on Metal5. The south row spans 67.44 um across the 60 um
+mouth of the output channel.
+
+Every pin is a rectangle 0.24 um wide and 1.20 um deep. On the south and west
+edges it touches the die edge. On the two edges of the notch it stands 0.42
+um, one track, inside the edge, because the router counts the notch as an
+obstruction and takes a pin that touches it for a short. Your wires reach
+these pins 0.42 um across the block's edge.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The ``slc_part`` views in the hand-off have all 319 signal and clock pins on
+the north edge, on Metal4, between the halos of the partition's two 512x32
+SRAMs. There are 249 inputs, ``core_clk`` included, and 70 outputs. The pins
+are spread evenly over the field and snapped to the 0.48 um tracks, so
+neighbours stand 2.40 or 2.88 um apart.
+
+==================  =========================================================
+Figure              Value
+==================  =========================================================
+Pin centres         x = 441.60 to 1,258.08 um
+Pin shape           0.20 x 1.00 um, y = 921.32 to 922.32 um
+Order               ``scan_in``, ``test_mode``, ``scan_en``, ``core_rst_n``,
+                    ``sch_*``, ``cfg_*``, ``bc_r_*``, ``bc_aux``,
+                    ``bc_aux_valid``, ``mb_*``, ``po_*``, ``scan_out``, from
+                    west to east
+Clock pin           ``core_clk`` in the middle of ``bc_aux``, x = 850.08 um
+==================  =========================================================
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.20 V. Its supply pins are
+the top's TopMetal2 straps, which run from west to east over the whole L.
+
+=====================  ==================================================
+Figure                 Value
+=====================  ==================================================
+Straps                 34 ``VDD`` and 34 ``VSS``, 10 um wide
+Order                  each ``VSS`` strap 10 um below a ``VDD`` strap,
+                       one pair every 60 um
+First and last         ``VSS`` at y = 37.68 to 47.68 um, ``VDD`` at
+                       y = 2,037.68 to 2,047.68 um
+In the band            18 ``VDD`` and 19 ``VSS``, x = 20.16 to 5,208.96 um
+In the leg             16 ``VDD`` and 15 ``VSS``, x = 20.16 to 3,135.76 um
+=====================  ==================================================
+
+Inside the block the straps cross the partitions' own supply pins, which are
+TopMetal1 stripes 2.2 um wide with a ``VDD`` and ``VSS`` pair every 50.16 um,
+and join them through vias. The SRAMs' supply pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` are joined to ``VDD`` and ``VSS`` inside each level.
+
+IR drop
+~~~~~~~
+
+The static drop of 2.5% per rail is shared between the two levels, because
+their drops add. The shares are the ``ir_drop_pct`` limits of
+signoff/slc_top.limits.toml and signoff/slc_part.limits.toml.
+
+=============  =======  =========  ==========================================
+Level          Share    At 1.20 V  Measured by the sign-off run, worst rail
+=============  =======  =========  ==========================================
+``slc_top``    1.0%     12 mV      0.049% (0.59 mV, ``VSS``)
+``slc_part``   1.5%     18 mV      0.039% (0.46 mV, ``VSS``)
+Per rail       2.5%     30 mV
+=============  =======  =========  ==========================================
+
+Each level is measured from its own supply pins with an ideal supply on every
+pin shape, the top along the whole length of each TopMetal2 strap. Any drop
+in the chip's grid ahead of the straps therefore adds to these figures.
+
+The physical plan expects the chip to feed the straps only at the block's
+west and east edges, and it estimates that a 5.3 mm strap of this width and
+pitch fed at both ends drops about 15 mV at its middle (Strawberry-SLC
+physical plan, section IR drop). That is more than the top's 12 mV, and no
+sign-off run has checked such a feed. Include the block in the chip's IR
+analysis with the straps fed as your grid feeds them.
+
+The block draws 107.9 mW on the testbench workload at the typical corner,
+about 90 mA at 1.20 V. Each partition counts with the 22.5 mW of its own run.
+Glitch power is left out, because the activity comes from a run without cell
+delays.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+TopMetal2 lines wider than 5 um must stand 5 um apart where they run side by
+side for more than 50 um (rule TM2.bR). The flow's technology LEF does not
+carry this rule, so neither a grid generator nor a router will keep it for
+you. Inside the block the closest such pair is 10.0 um apart
+(scripts/tm2_spacing.tcl on the final DEF). Keep your own wide TopMetal2 at
+least 5 um from the straps wherever it runs beside them.
+
+Clocks
+------
+
+=============  ===================================  ==========  ==========  ===========
+Clock          Pin                                  func        shift       Uncertainty
+                                                                            setup, hold
+=============  ===================================  ==========  ==========  ===========
+``core_clk``   South edge, Metal4, x = 3,481.44 um  8.695 ns    40 ns       0.26 ns,
+                                                    (115 MHz)   (25 MHz)    0.05 ns
+``link_clk``   Notch, Metal3, y = 1,619.10 um       10.0 ns     40 ns       0.26 ns,
+                                                    (100 MHz)   (25 MHz)    0.05 ns
+=============  ===================================  ==========  ==========  ===========
+
+The two clocks are asynchronous. They meet only in the link FIFO and its reset
+bridges, where the constraints bound each crossing to 8.695 ns without clock
+latency and check no hold (constraints/slc_top.sdc). ``link_clk`` clocks only
+the write side of the link FIFO and the ``in_*`` registers beside its pin.
+``core_clk`` clocks everything else, the partitions included.
+
+Inside the block ``core_clk`` rises from its pin through the output channel to
+a root in the spine. Its first repeater, an ``sg13g2_buf_16``, stands about
+470 um up the channel with its input straight above the pin. The tree
+balances the four partitions' clock pins against each partition's own
+insertion delay.
+
+The insertion delay below is the mean clock arrival at the block's registers
+in the final sign-off run.
+
+=================  ============  ============
+Corner             ``core_clk``  ``link_clk``
+=================  ============  ============
+slow_1p08V_125C    2.63 ns       1.24 ns
+typ_1p20V_25C      1.70 ns       0.80 ns
+fast_1p32V_m40C    1.16 ns       0.56 ns
+=================  ============  ============
+
+At the slow corner every port register lies within 0.184 ns of that mean for
+``core_clk`` and within 0.049 ns for ``link_clk``. The slew at the register
+clock pins is at most 108.5 ps at the typical corner, where the sign-off run
+allows 150 ps, and the whole clock
+path stays within 0.328 ns at the slow corner against the grade's 0.6 ns.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-stage synchronizer in every clock domain that it reaches. Hold
+either reset asserted for at least 8 cycles of the slower of the two clocks,
+which is 80 ns with both clocks running.
+
+==============  ==================================================================
+Reset           Effect when asserted alone
+==============  ==================================================================
+``core_rst_n``  Resets the whole core, both sides of the link FIFO and the
+                partitions. The slot timer, the configuration, the estimates,
+                the weights' valid bits and the decoder's lock are cleared.
+                ``in_ready`` and ``out_valid`` are low while it is asserted,
+                and ``out_valid`` stays low until the first frame after the
+                reset reaches the output.
+``link_rst_n``  Resets the write side of the link FIFO. Its synchronized copy
+                resets the read side and the decoder's lock, frame in
+                progress and packet in progress. Committed frames, the slot
+                timer, the active configuration, a complete pending one and
+                all estimates are kept, so the core runs gap frames until the
+                decoder locks again. ``in_ready`` is low while either side of
+                the link FIFO is in reset.
+==============  ==================================================================
+
+A core reset reaches the partitions' flip-flops two ``core_clk`` edges after
+the top's. The constraints time both reset pins as asynchronous inputs,
+bounded to 8.695 ns from the pin without clock latency and with no hold
+check, in both modes.
+
+In ``test_mode`` each reset is taken straight from its pin through a
+multiplexer placed after the last reset register of each level, so shifting
+never toggles a reset. Hold both resets inactive in shift mode, because the
+sign-off configuration takes them as static there (signoff/slc_top.toml).
+The testbench pulses each reset alone and both together at the minimum
+length (Top-level testbench, tb/README.rst, sections Timing at the ports and
+Test mode).
+
+Port budgets
+------------
+
+A budget is the time allowed outside the block. It counts from the mean
+arrival of the port's clock at the block's port registers, because the
+constraints take as reference the register nearest that mean once the clock
+tree stands (``at_mean_arrival``). The minimum delay of every port is 0 ns.
+Every input, the clocks included, is driven by an ``sg13g2_buf_4``, and every
+output drives 25 fF.
+
+The func mode holds ``scan_en`` and ``test_mode`` low. The shift mode holds
+both high and runs both clocks at 40 ns. For an input the figure is its
+maximum input delay, and for an output its maximum output delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 8 16 13 13
+
+   * - Ports
+     - Dir
+     - Clock
+     - func
+     - shift
+   * - ``in_valid``, ``in_data[63:0]``
+     - in
+     - ``link_clk``
+     - 4.5 ns
+     - 10.0 ns
+   * - ``in_ready``
+     - out
+     - ``link_clk``
+     - 4.5 ns
+     - 10.0 ns
+   * - ``out_ready``
+     - in
+     - ``core_clk``
+     - 3.5 ns
+     - 10.0 ns
+   * - ``out_valid``, ``out_data[63:0]``, ``out_excised``, ``out_first``,
+       ``out_gap``
+     - out
+     - ``core_clk``
+     - 3.5 ns
+     - 10.0 ns
+   * - ``stat_locked``, ``stat_frame``, ``stat_gap``,
+       ``stat_gap_count[15:0]``
+     - out
+     - ``core_clk``
+     - 3.5 ns
+     - 10.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[19:0]``
+     - in
+     - ``core_clk``
+     - 3.5 ns
+     - 10.0 ns
+   * - ``scan_out[19:0]``
+     - out
+     - ``core_clk``
+     - 3.5 ns
+     - 10.0 ns
+   * - ``scan_in[20]``
+     - in
+     - ``link_clk``
+     - 3.5 ns
+     - 10.0 ns
+   * - ``scan_out[20]``
+     - out
+     - ``link_clk``
+     - 3.5 ns
+     - 10.0 ns
+   * - ``core_rst_n``, ``link_rst_n``
+     - in
+     - none
+     - see Resets
+     - see Resets
+
+The time that each budget leaves inside the block, and the wires behind it,
+are derived in the Strawberry-SLC physical plan, section Port budgets.
+
+The partition's views carry budgets of their own, set by the copy farthest
+from the top region, with the same driver and load.
+
+=============================================  ============  =======  =======
+Ports                                          Clock         func     shift
+=============================================  ============  =======  =======
+Every ``slc_part`` port but ``core_clk``       ``core_clk``  4.0 ns   10.0 ns
+=============================================  ============  =======  =======
+
+Scan
+----
+
+Full scan covers every flip-flop of both levels. The top has 21 chains, and
+no chain mixes the two clocks.
+
+=============  ==============================================  ============  ==============================
+Chains         Path                                            Clock         Flops
+=============  ==============================================  ============  ==============================
+0 to 15        Chain 4p + c runs through chain c of            ``core_clk``  1,290 for c = 0, 1,291 for
+               ``u_part<p>``                                                 c = 1 to 3
+16 to 19       The top's ``core_clk`` registers, in four       ``core_clk``  1,861, 1,861, 1,861 and 1,859
+               strips from west to east
+20             The top's ``link_clk`` registers                ``link_clk``  1,114
+=============  ==============================================  ============  ==============================
+
+To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
+25 MHz (40 ns). The longest chain holds 1,861 flops, so loading it takes
+1,861 cycles, 74.44 us. ``scan_en`` also enables every clock gate, which is
+the kit's gate with a test enable. No chain ends on a synchronizer's first stage, and every chain ends
+on a flop with a driven reset, so each ``scan_out`` is known after a reset.
+
+The order of each chain is listed in build/top/scan_chains.txt for chains 16
+to 20 and in build/part/scan_chains.txt for the partition's chains 0 to 3.
+Each chain begins with a heading line and then names its flops from
+``scan_in`` to ``scan_out`` as the final netlist does:
+
+.. code-block:: text
+
+   chain 16 scan_in[16] scan_out[16] 1861
+   u_frame_fifo.main_beats[55]$_DFF_P_
+   u_frame_fifo.main_beats[56]$_DFF_P_
+
+A shift simulation of the final netlists of both levels, with cell models
+without delays, passed every chain (build/checks/scan_top/scan.log and
+build/checks/scan_part/scan.log).
+
+Long-life grade
+---------------
+
+constraints/grade.tcl applies the long-life grade on top of the installed kit.
+Both levels were signed off with it, so time the paths between the chip and
+the block at the same grade.
+
+==================  ==========================================================
+Setting             Value
+==================  ==========================================================
+Cell derate         1.092 late (5% OCV times 4% aging), 0.95 early
+Net derate          1.05 late, 0.95 early
+Transition          1.2 ns at most on data, 0.6 ns on clock paths
+Clock trunks        Metal4 and Metal5 at twice the minimum width and spacing
+==================  ==========================================================
+
+Source the script after the clocks of a mode are created, as the block's own
+constraints do:
+
+.. code-block:: tcl
+
+   create_clock -name core_clk -period 8.695 [get_ports core_clk]
+   set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+   set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+   source constraints/grade.tcl
+
+At the clock-tree stage of a placed layout, set ``::grade_trunks`` before the
+constraints are read again. The script then creates the rule ``grade_trunk``
+once, keeps clock routing on Metal4 and Metal5, and gives the rule to every
+clock net that drives a buffer, an inverter or a clock gate. It prints
+``grade: clock trunk rule on N nets``. Without a layout it prints ``grade: no
+layout loaded, clock trunk rule skipped`` and sets only the derates and
+limits.
+
+.. code-block:: tcl
+
+   set ::grade_trunks 1
+   read_sdc $::env(SDC_FILE)
+
+The block's mode constraints source the script by the relative path
+constraints/grade.tcl and read ``at_mean_arrival`` from the sign-off command's
+/opt/signoff/sdc.tcl. Run a timing session on them from a folder that holds
+constraints/, on a machine where that file is installed. On a routed netlist,
+set ``::clock_tree_built`` to 1 before the constraints are read, as
+scripts/clock_slew.tcl does. Without it the budgets count from the clock edge
+at the pin.
+
+Clock trunk report
+------------------
+
+scripts/trunk_report.tcl measures the clock trunks of a routed DEF. It follows
+the clock nets from every clock input port and takes as a trunk each net that
+drives a clock buffer, inverter, gate or multiplexer. A trunk must lie on
+Metal4 or Metal5 at twice the layer's minimum width, with twice the minimum
+spacing to every other net. Wire that lies wholly within 4 um of a pin of its
+own net is the router's way into that pin and may use any layer and width.
+The report fails on a trunk shape off the rule, a trunk too close to another
+net, a trunk over a macro or a trunk net that is not routed.
+
+In a checkout, ``make part-trunks`` and ``make top-trunks`` run it on the
+final layouts and leave their logs in build/part/logs/trunk_report.log and
+build/top/logs/trunk_report.log. On another layout, set the flow's platform
+variables and the DEF, and run the script in the place-and-route tool named
+in tools/README.rst, which takes OpenROAD's command line:
+
+.. code-block:: sh
+
+   platform=$FLOW_HOME/platforms/ihp-sg13g2
+   sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+   export TECH_LEF=$platform/lef/sg13g2_tech.lef
+   export SC_LEF=$platform/lef/sg13g2_stdcell.lef
+   export ADDITIONAL_LEFS="$sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
+   export SLOW_LIB_FILES="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+       $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+       $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
+   export SLC_DEF=build/part/final/slc_part.def
+   $PNR -no_init -exit scripts/trunk_report.tcl
+
+``$PNR`` stands for that tool. For the top, add the partition's LEF to
+``ADDITIONAL_LEFS`` and its slow Liberty to ``SLOW_LIB_FILES``. OpenROAD 26Q2
+itself stops with an error, because its Liberty cells have no
+``is_clock_gate`` property. ``SLC_TRUNK_WIDTH_FACTOR`` and
+``SLC_TRUNK_SPACING_FACTOR`` change the factor of 2 to test the report.
+
+The report prints the trunk and pin-access wire by layer and width, lists the
+faults and ends with its verdict. On the top's final layout its summary lines
+read as follows:
+
+.. code-block:: text
+
+   trunk_report: 664 trunk nets, width factor 2.0, spacing factor 2.0, stub reach 4.00 um
+   trunk_report: 14 narrow pieces covered by wide wire, 0.0 um of trunk over macros
+   trunk_report: 0 trunk segments closer than 2.0 times the minimum spacing
+   trunk_report: FAIL, 13 shapes off the rule, 0 too close, 0 nets not routed
+
+scripts/clock_slew.tcl checks the slew at every pin of the clock tree against
+the grade's 0.6 ns in one mode and corner. ``make part-clock-slew`` and
+``make top-clock-slew`` run it in both modes at the slow, typical and fast
+corners.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the delivery in build/handoff/. README.rst names the
+run that made it, and the manifest gives the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Contents
+   * - ``slc_part``
+     - GDS, LEF, Liberty at the slow, typical and fast corners, the final
+       netlist, SPEF at each corner, and the SDC of each mode (func and shift)
+   * - ``slc_top``
+     - GDS merged with the partitions' and the SRAMs' layouts, LEF, Liberty
+       at each corner as the block's timing model, the final netlist with
+       the four partitions as instances of ``slc_part``, SPEF at each corner,
+       and the SDC of each mode
+   * - Scripts and reports
+     - constraints/grade.tcl and scripts/trunk_report.tcl, with the trunk
+       report and the clock-path slew report of each level
+   * - Manifest
+     - The checksum of every file and the commit that they were built from
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The slow
+and fast parasitics are the nominal extraction with every capacitance scaled
+by 1.12 and 0.88, because the kit's extraction rules are nominal only. Views
+of the kit's standard cells and SRAMs are not part of the set.
+
+What is not signed off
+----------------------
+
+Both levels give SIGNOFF PASS, and every project check passes except the
+top's trunk report. The design is nevertheless not signed off, for the open
+items of README.rst (section Open items) and signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Open item
+     - State
+   * - Top clock trunks
+     - The top's trunk report finds 13 shapes at single width, 26 um in all
+       against 208 mm of trunk. Twelve are Metal2 and Metal3 jogs of 0.32 to
+       4.20 um and one is a Metal5 piece of 1.33 um. Ten stand at the tree
+       buffers of the link FIFO's clock gates and three on one clock net of
+       the frame FIFO (``clknet_0__00439_``). The partition's report passes.
+   * - First weight update
+     - For a beam whose echo the auxiliary beams already carried in earlier
+       blocks, the first update suppresses the echo by only about 2 dB.
+       Later blocks converge.
+   * - Gap frames in the testbench
+     - With beams enabled, data is compared bit-exactly around gap frames
+       only in the first and last frame of a block. Gaps in other frames are
+       checked only for flags, and no run pauses right after a packet's
+       header (Strawberry-SLC design review, findings R2-4 and R2-5).
+   * - Top DRC
+     - The top's DRC runs the kit's main rules only, because the extra rules
+       did not finish in 45 minutes.
+   * - Partition mutants
+     - Two control mutants of the partition survive, because no test at the
+       ports can tell them from the design (Top-level testbench, section
+       Limits of the bench).
+
+The sign-off reports (build/signoff/slc_top/report.json and
+build/signoff/slc_part/report.json) also note what their checks left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limit
+     - State
+   * - Release
+     - Neither sign-off run was a release run (``release`` is false in both
+       reports).
+   * - Density
+     - The DRC of neither level checked density, so the TopMetal2 density of
+       25% to 70% in every 200 um window is unchecked.
+   * - Merged layout
+     - The top's DRC and LVS take ``slc_part`` and the SRAMs as black boxes.
+       The partition passed its own DRC and LVS, and the merged GDS has not
+       been checked as a whole.
+   * - Supply feed
+     - The IR check feeds every TopMetal2 strap along its length. A feed at
+       the strap ends only has not been checked (see IR drop).
+   * - Timing across the hierarchy
+     - The sign-off run times the top with the partition's Liberty views.
+       The project's flat timing of the top with its four partitions, on the
+       final netlists and parasitics, gives setup +0.353 ns and hold
+       +0.044 ns (build/checks/flat/summary.txt).
+   * - Capture
+     - Only func (``scan_en`` and ``test_mode`` low) and shift (both high)
+       are constrained, so capture with ``test_mode`` high and ``scan_en``
+       low has not been timed.
+   * - Clock crossings
+     - The crossing check reads structure only. Gray coding, pulse widths and
+       the stability of the FIFO words are left to the testbench, and the
+       static resets in shift are listed with a reason and not verified.
+   * - Trunk spacing
+     - The router's checker held the trunk nets to the LEF's spacing, not to
+       the doubled spacing of the rule. The trunk report measures the doubled
+       spacing itself and finds no trunk too close at either level.
