@@ -42,7 +42,7 @@ ci: bench-check part-place part-check part-equivalence early
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png
 	mkdir -p doc/images
 	magick $(TOP_BUILD)/final/slc_top.png -resize 800x doc/images/slc_top_routed.png
-	magick $(PART_BUILD)/final/slc_part.png -resize 800x doc/images/slc_part_routed.png
+	magick $(PART_BUILD)/final/slc_part.png -resize 800x -colors 64 doc/images/slc_part_routed.png
 	magick $(TOP_BUILD)/placed.png -resize 800x doc/images/slc_top_placed.png
 	magick $(TOP_BUILD)/spine_congestion.png -resize 800x doc/images/spine_congestion.png
 
