@@ -408,7 +408,7 @@ Level          Layer       Use
 ``slc_part``   TopMetal1   Stripes 2.2 um wide, a VDD and VSS pair every
                            50.16 um. They are the partition's supply pins.
 ``slc_top``    Metal1      Rails along the top's rows, 0.44 um
-``slc_top``    TopMetal1   Stripes 2.2 um wide every 75.6 um over the top's rows
+``slc_top``    TopMetal1   Stripes 2.2 um wide, a VDD and VSS pair every 37.8 um
 ``slc_top``    TopMetal2   Straps 10 um wide and 10 um apart over the whole L.
                            They are the top's supply pins and join the
                            partitions' TopMetal1 pins.
