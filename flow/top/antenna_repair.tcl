@@ -1,5 +1,13 @@
 # slc_top antenna repair on the global routes
 
+# Repair slew and load once more after the stage's timing repair
+# Setup repair can leave a long net behind a small rebuffer (an inverter drove
+# 818 um at 1.29 ns against the 1.2 ns limit), and the stage checks slew only
+# before it.
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
+
 # Route every net again after the repairs of this stage
 # The repairs' incremental updates left an edge or two over capacity, which
 # the congestion rounds of a full route remove.

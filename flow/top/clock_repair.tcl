@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 set ::grade_trunks 1
 read_sdc $::env(SLC_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Spread the gated trees over their loads
+source [file join [file dirname [info script]] gated_trees.tcl]
+detailed_placement
 estimate_parasitics -placement
 
 # Report the tree before repair

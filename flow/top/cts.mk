@@ -16,6 +16,7 @@ export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.25 -max_sl
 # Repair once the grade and the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLC_TOP_FLOW)/clock_repair.tcl
+export SLC_GATE_ROW_REGIONS = link_fifo
 export SLC_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15

@@ -21,6 +21,10 @@ export SLC_ANTENNA_MARGIN = 30
 # Detailed route, with further antenna repair where it leaves faults
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Trunks off the grade's rule routed again after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(SLC_TOP_FLOW)/trunk_reroute.tcl
+export SLC_TRUNK_REROUTE_ROUNDS = 3
+
 # Fill cells
 # Decap cells break rule M1.b of the kit's deck, so the rows get plain fill.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
