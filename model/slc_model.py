@@ -308,7 +308,7 @@ class BlockResult:
         return bool(self.flags >> beam & 1)
 
 
-GAP_FAULTS = (None, "carry", "carry_aux", "no_fold", "noise_update")
+GAP_FAULTS = (None, "carry", "carry_aux", "no_fold", "noise_update", "edge_only", "stale")
 NOISE_FAULTS = (None, "high", "low", "flagged", "frozen")
 NOISE_OFFSETS = {"high": 1, "low": -1}
 ALL_BEAMS = (1 << MAIN_BEAMS) - 1
@@ -336,6 +336,7 @@ class Core:
         self.banks = [[list(zero) for _ in range(MAIN_BEAMS)] for _ in range(2)]
         self.pointer = [0] * MAIN_BEAMS
         self.bank_valid = [False] * MAIN_BEAMS
+        self.last_taken = None
 
     def last_weights(self, beam):
         if not self.bank_valid[beam]:
@@ -346,6 +347,11 @@ class Core:
         # A gap frame is None and counts as zero samples
         gap_count = sum(1 for beats in frames if beats is None)
         complete = len(frames) == FRAMES_PER_BLOCK and gap_count == 0
+
+        # Judge completeness by frames 0 and 31 alone, as a core that misses middle gaps would
+        if self.gap_fault == "edge_only" and len(frames) == FRAMES_PER_BLOCK:
+            complete = frames[0] is not None and frames[-1] is not None
+
         cur_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
         cur_R = [[0, 0] for _ in R_ENTRIES]
         coherent = [[0, 0] for _ in range(MAIN_BEAMS)]
@@ -361,8 +367,13 @@ class Core:
             if offset == FRAMES_PER_BLOCK - 1:
                 self.stored_r = [[list(part) for part in beam] for beam in cur_r]
                 self.stored_R = [list(entry) for entry in cur_R]
+
+            # Sum the last taken frame again in a gap, as a core that does not zero gap samples would
+            if beats is None and self.gap_fault == "stale":
+                beats = self.last_taken
             if beats is None:
                 continue
+            self.last_taken = beats
             aux = [unpack_beat(beat) for beat in beats[:AUX_BEAMS]]
             for entry, (row, column) in enumerate(R_ENTRIES):
                 real, imag = correlate(aux[row], aux[column])

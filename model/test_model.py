@@ -210,10 +210,11 @@ def test_random_block_numpy():
 # Gap frames
 
 def test_gap_timing():
-    # Every beam enabled with T 0, so only the gap keeps block 0 from flagging
+    # Every beam enabled with T 0, so only the gap in frame 8 keeps block 1 from flagging
     config = slc.Config(enables=MASK_ALL, mu=1, threshold=0, noise=0x4000)
     frames = constant_frames(70, (1000, 0), 5, (0, 100))
-    stream = stream_of(frames, packets={0: [slc.config_packet(config)]})
+    stream = stream_of(frames, packets={1: [slc.config_packet(config)]})
+    assert slc.run(stream).blocks[1].flags == 1 << 5
     result = slc.run(stream, gaps=[40])
     assert result.timer[39:42] == [39, None, 40] and len(result.timer) == 71
     gap = result.output[40 * slc.MAIN_BEAMS:41 * slc.MAIN_BEAMS]
@@ -223,12 +224,16 @@ def test_gap_timing():
     assert not block.complete and block.gaps == 1 and block.flags == 0
     assert block.noise_valid == result.blocks[0].noise_valid
 
+    # A core that judges the block by frames 0 and 31 alone flags beam 5
+    faulty = slc.run(stream, gaps=[40], gap_fault="edge_only").blocks[1]
+    assert faulty.flags == 1 << 5
+
 
 def test_gap_restarts_sum():
     # Gaps in frames 32 and 63 leave block 1 with 30 frames of pi = -1563 on beam 5
     frames = constant_frames(63, (1000, 0), 5, (0, 100))
     stream = stream_of(frames)
-    hand = {None: -49235, "carry": -61348, "no_fold": -50016}
+    hand = {None: -49235, "carry": -61348, "no_fold": -50016, "stale": -50016}
     for fault, value in hand.items():
         block = slc.run(stream, gaps=[32, 63], gap_fault=fault).blocks[1]
         print(f"    fault {fault}: avg_r[5][0] = {block.avg_r[5][0]}, hand (0, {value})")
