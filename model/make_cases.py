@@ -205,13 +205,14 @@ def threshold_ratio(block, beam):
 # Case record
 
 class Case:
-    def __init__(self, name, title, stream, run, description, figures):
+    def __init__(self, name, title, stream, run, description, figures, holds=()):
         self.name = name
         self.title = title
         self.stream = stream
         self.run = run
         self.description = description
         self.figures = figures
+        self.holds = list(holds)
 
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -227,6 +228,10 @@ class Case:
         with open(os.path.join(folder, "count.hex"), "w") as handle:
             handle.write(f"// {GENERATED}, case {self.name}: stream beats, expected beats\n")
             handle.write(f"{len(self.stream):08x}\n{len(expect):08x}\n")
+        if self.holds:
+            with open(os.path.join(folder, "holds.hex"), "w") as handle:
+                handle.write(f"// {GENERATED}, case {self.name}: timer frame, held beat\n")
+                handle.writelines(f"{frame:08x}{beat:08x}\n" for frame, beat in self.holds)
 
         decoded = self.run.decoded
         lines = [f"# {GENERATED}", "", f"{self.name}: {self.title}", ""]
@@ -238,6 +243,8 @@ class Case:
         gaps = [str(frame) for frame, entry in enumerate(self.run.timer) if entry is None]
         if gaps:
             lines.append(f"Gap frames: {', '.join(gaps)} (slc_model.py --gaps {','.join(gaps)}).")
+        for frame, beat in self.holds:
+            lines.append(f"Held beat: {beat}, released when timer frame {frame} starts (holds.hex).")
         lines.append("")
         for packet, block in zip(decoded.packets, self.run.packet_blocks):
             config = packet.config
@@ -911,8 +918,135 @@ def case_gap_frame():
     return Case("gap_frame", "gap frames in a block with enabled beams", stream, run, description, figures)
 
 
+def case_gap_middle():
+    sigma = 200
+    edge_gaps = [65, 94]
+    pause_gaps = [111, 112]
+    gaps = edge_gaps + pause_gaps
+    scene = Scene(seed=808, blocks=5, sigma=sigma)
+    scene.add_source(10000, 0.0010, -20, [polar(1.0, 0), polar(0.6, 70), polar(0.5, -120), polar(0.35, 160)],
+                     blocks=[1, 2, 3, 4],
+                     leaks={3: (polar(0.4, 20), [1, 2, 3, 4]),
+                            14: (polar(0.3, -70), [1, 2, 3, 4]),
+                            25: (polar(0.45, 130), [1, 2, 3, 4]),
+                            8: (polar(0.025, 45), [4])})
+    timer = scene.build()
+    check(scene.clipped == 0, f"{scene.clipped} samples clipped")
+    frames = [beats for index, beats in enumerate(timer) if index not in gaps]
+
+    # The second packet stands before the frame that the paused gaps delay
+    old_noise = 16 * sigma * sigma
+    new_noise = 2 * sigma * sigma
+    paused = pause_gaps[0] - len(edge_gaps)
+    first = slc.Config(enables=mask([1, 3, 10, 14, 22, 25, 31]), mu=2, threshold=0x1000, noise=old_noise)
+    second = slc.Config(enables=mask([1, 3, 5, 8, 10, 14, 22, 25, 31]), mu=1, threshold=0x1000, noise=new_noise)
+    packets = {12: [slc.config_packet(first)], paused: [slc.config_packet(second)]}
+    first_number = 0x3C00
+    prefix = standard_prefix(scene, first_number)
+    stream = assemble(frames, first_number, packets, prefix)
+    run = model_run(stream, frames, packets, gaps)
+
+    # Hold the beat after the second packet's header, where the gap rule would hold its last beat
+    header = run.decoded.packets[1].position
+    check(slc.is_config_header(stream[header]) and run.decoded.headers[paused] == header + 3,
+          "the second packet does not stand right before the delayed frame")
+    holds = [(pause_gaps[-1], header + 1)]
+
+    # Timer placement, configuration and flags
+    check([frame for frame, entry in enumerate(run.timer) if entry is None] == gaps, "gap frames moved")
+    check(len(run.timer) == 5 * slc.FRAMES_PER_BLOCK, f"{len(run.timer)} timer frames")
+    check(all(0 < frame % slc.FRAMES_PER_BLOCK < slc.FRAMES_PER_BLOCK - 1 for frame in gaps),
+          "a gap falls on the first or last frame of a block")
+    check(run.configs == [slc.RESET_CONFIG, first, first, first, second], f"configurations per block are {run.configs}")
+    check(run.packet_blocks == [1, 4], f"the packets take effect at blocks {run.packet_blocks}")
+    expected_flags = [[], [3, 14, 25], [], [], [3, 8, 14, 25]]
+    for block, beams in zip(run.blocks, expected_flags):
+        check(block.flags == mask(beams), f"block {block.index} flags {slc.beam_list(block.flags)}")
+    block1 = run.blocks[1]
+    block4 = run.blocks[4]
+    for block in run.blocks[2:4]:
+        check(not block.complete and block.gaps == 2, f"block {block.index} is not incomplete with two gaps")
+        check(block.noise == block1.noise and block.noise_valid == block1.noise_valid,
+              f"block {block.index} changed a noise estimate")
+        above = [beam for beam in (3, 14, 25) if threshold_ratio(block, beam) > 1]
+        check(above == [3, 14, 25], f"only beams {above} are above the threshold in block {block.index}")
+
+    # Faulty gap handling and a packet damaged by the pause must change the output
+    variants = []
+    for label, fault in (("completeness from frames 0 and 31 alone", "edge_only"),
+                         ("gap samples repeated from the last taken frame", "stale"),
+                         ("noise estimates updated in blocks with gaps", "noise_update")):
+        variants.append((label, slc.run(stream, gaps=gaps, gap_fault=fault)))
+    damaged = [("the second packet lost, or applied a block late", None),
+               ("the second packet with the old N0", slc.config_packet(
+                   slc.Config(second.enables, second.mu, second.threshold, old_noise))),
+               ("the second packet with N0 of 0", slc.config_packet(
+                   slc.Config(second.enables, second.mu, second.threshold, 0))),
+               ("the header read again as the first payload beat", [slc.config_header()]
+                + slc.config_packet(second)[:2])]
+    for label, packet in damaged:
+        changed = dict(packets)
+        if packet is None:
+            del changed[paused]
+        else:
+            changed[paused] = [packet]
+        variants.append((label, slc.run(assemble(frames, first_number, changed, prefix), gaps=gaps)))
+    counts = []
+    for label, other in variants:
+        per_block = [differing_beats(run, other, block) for block in (2, 3, 4)]
+        check(sum(per_block) > 0, f"the output is the same with {label}")
+        counts.append((label, per_block, [slc.beam_list(block.flags) for block in other.blocks[2:]]))
+
+    figures = ["Flags by block: 0 none, 1 beams 3, 14 and 25, 2 and 3 none (incomplete), 4",
+               "beams 3, 8, 14 and 25.", ""]
+    for block in run.blocks[2:4]:
+        figures.append(f"Detector margin P / (T Nu) in block {block.index}, where no beam may be flagged: "
+                       + ", ".join(f"beam {beam} {threshold_ratio(block, beam):.0f}" for beam in (3, 14, 25))
+                       + ".")
+    figures += [f"Beam 8 in block 4: P {block4.power[8]}, margin {threshold_ratio(block4, 8):.2f} with the new N0,",
+                f"{block4.power[8] * 256 / (block4.config.threshold * old_noise):.2f} with the old one. "
+                f"Beam 5 in block 4: P {block4.power[5]}.", "",
+                "Output beats that change with a fault in blocks 2, 3 and 4 (of 1024 each), and",
+                "the flags of those blocks then:"]
+    width = max(len(label) for label, _, _ in counts)
+    figures += [f"  {label.ljust(width)}  {' '.join(f'{count:4d}' for count in per_block)}  "
+                f"flags {' / '.join(flags)}" for label, per_block, flags in counts]
+    figures += ["", "Weights of beam 25 (auxiliary beams 32 to 35):",
+                f"  after block 1:  {block1.weights[25]}",
+                f"  after block 4:  {block4.weights[25]}"]
+    for beam in (3, 8, 14, 25):
+        figures.append(f"Beam {beam} echo suppression in block 4: "
+                       f"{suppression(scene, beam, 4, block4.weights[beam]):.1f} dB.")
+    figures.append("Beam 8 gains little because its echo starts in block 4, where the average of r")
+    figures.append("holds a quarter of it.")
+
+    description = [
+        "Review findings R2-4 and R2-5: gap frames inside a block, and a pause right",
+        "after a packet's header. Noise has sigma 200 per part, and one echo",
+        "(amplitude 10000) reaches the auxiliary beams in blocks 1 to 4. It leaks into",
+        "beams 3, 14 and 25 in blocks 1 to 4, and weakly into beam 8 in block 4.",
+        "Timer frames 65 and 94, frames 1 and 30 of block 2, run as gaps because the",
+        "testbench holds a frame header, and timer frames 111 and 112, frames 15 and",
+        "16 of block 3, because it holds the first payload beat of a packet until",
+        "timer frame 112 has started. The expected output holds the 128 gap beats.",
+        "Packets:",
+        "  before frame 12: beams 1, 3, 10, 14, 22, 25 and 31, mu 2, T 16.0, N0 640000,",
+        "    active in block 1",
+        f"  before frame {paused}: beams 5 and 8 added, mu 1, N0 80000. Its header is",
+        "    accepted in block 3 and its payload only after a pause of more than two",
+        "    frames, so it must take effect whole at block 4.",
+        "Blocks 2 and 3 are incomplete and must flag nothing although the echo is far",
+        "above the threshold, and they must leave the noise estimates alone. Their",
+        "sums take zeros for the gap frames, and the weights and the output of block 4",
+        "depend on those sums. Beam 8 is flagged in block 4 only with the new N0, and",
+        "beam 5 would be flagged with N0 of 0.",
+    ]
+    return Case("gap_middle", "gap frames inside blocks and a pause after a header", stream, run,
+                description, figures, holds)
+
+
 CASES = [case_workload, case_leak90, case_echo_range, case_first_block, case_config, case_lookalike,
-         case_gap_frame]
+         case_gap_frame, case_gap_middle]
 
 
 README_TITLE = "Generated test cases"
@@ -932,7 +1066,10 @@ def write_readme(root, cases):
              "gap, you hold back the frame that would be taken in it. You hold the last",
              "beat before its header, or the header itself when the previous frame ends",
              "right before it, and release it once ``stat_frame`` has marked timer frame",
-             "``T``.", "",
+             "``T``. A case may name another beat to hold in ``holds.hex``, for example the",
+             "first payload beat of a packet, so that the pause falls right after its",
+             "header. The named beat must still lie after the frame before the gap and no",
+             "later than the header of the delayed frame.", "",
              "You regenerate every file with ``python3 model/make_cases.py``. The seeds are",
              "fixed, so the files come out the same byte for byte.", "",
              "Cases", "-----", ""]
@@ -954,11 +1091,11 @@ def write_readme(root, cases):
               "computed from the generator's echo gains. It leaves out the noise, which the",
               "canceller cannot remove.", "",
               "The reference model can also run as a faulty core, with gap frames or noise",
-              "estimates handled wrongly. The ``info.txt`` of ``gap_frame`` and ``first_block``",
-              "lists such faults with the number of output beats that each changes, and",
-              "``make_cases.py`` fails when one of them no longer changes the output. In",
-              "``first_block`` every noise fault is confined to partition 0 or one of its beams,",
-              "so that the case covers the estimates of a single partition.", "",
+              "estimates handled wrongly. The ``info.txt`` of ``gap_frame``, ``gap_middle`` and",
+              "``first_block`` lists such faults with the number of output beats that each",
+              "changes, and ``make_cases.py`` fails when one of them no longer changes the",
+              "output. In ``first_block`` every noise fault is confined to partition 0 or one",
+              "of its beams, so that the case covers the estimates of a single partition.", "",
               "File format", "-----------", "",
               "Every file begins with a ``//`` comment line (``#`` in ``info.txt``), which",
               "``$readmemh`` skips.", "",
@@ -970,6 +1107,9 @@ def write_readme(root, cases):
               "                ``out_gap`` (bit 2), ``out_first`` (bit 1) and ``out_excised``",
               "                (bit 0), the other 16 hold ``out_data``",
               "``count.hex``   Number of stream beats, then number of expected beats, in hex",
+              "``holds.hex``   Only in cases that name their holds: one hold per line, 16 hex",
+              "                digits, the timer frame whose start releases it in the upper 8",
+              "                and the stream beat in the lower 8",
               "``info.txt``    What the case tests and the figures the model reaches on it",
               "==============  ================================================================",
               ""]
