@@ -14,6 +14,7 @@ runs=(
     "+test=first_block"
     "+test=config"
     "+test=lookalike"
+    "+test=gap_middle"
     "+test=out_hold +seed=3"
     "+test=slow_input"
     "+test=stop_input"

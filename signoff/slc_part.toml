@@ -8,6 +8,13 @@ synth = "build/part/synth/slc_part.v"
 def = "build/part/final/slc_part.def"
 gds = "build/part/final/slc_part.gds"
 
+# design.json's bench holds at most twelve runs, so later runs stand here.
+# They count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "slc_tb"
+files = ["rtl/top/*.v", "tb/slc_tb.sv"]
+plusargs = ["+test=gap_middle"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_part_func.sdc"]

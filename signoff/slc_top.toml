@@ -8,6 +8,13 @@ synth = "build/top/synth/slc_top.v"
 def = "build/top/final/slc_top.def"
 gds = "build/top/final/slc_top.gds"
 
+# design.json's bench holds at most twelve runs, so later runs stand here.
+# They count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "slc_tb"
+files = ["tb/slc_tb.sv"]
+plusargs = ["+test=gap_middle"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_top_func.sdc"]

@@ -11,6 +11,7 @@ module slc_tb;
     localparam integer MAX_TIMER_FRAMES = 8192;
     localparam integer MAX_CASE_FRAMES = 1024;
     localparam integer MAX_EVENTS = 64;
+    localparam integer MAX_NAMED_HOLDS = 16;
     localparam integer MAX_ERRORS = 20;
 
     // A frame whose last beat was followed by this many accepted beats must
@@ -109,6 +110,11 @@ module slc_tb;
     integer      hold_next;
     integer      hold_frame [0:MAX_CASE_FRAMES-1];
     integer      hold_position [0:MAX_CASE_FRAMES-1];
+    integer      hold_reached;
+    integer      header_holds;
+    integer      named_holds;
+    integer      named_frame [0:MAX_NAMED_HOLDS-1];
+    integer      named_position [0:MAX_NAMED_HOLDS-1];
 
     // Source
     integer      source_index;
@@ -428,8 +434,10 @@ module slc_tb;
         if (hold_next >= hold_count || source_index != hold_position[hold_next])
             error($sformatf("timer frame %0d started before the stream reached its hold", timer_frames));
         if (hold_next < hold_count && hold_frame[hold_next] == timer_frames) begin
-            note($sformatf("gap frame %0d started, beat %0d released", timer_frames, hold_position[hold_next]));
+            note($sformatf("gap frame %0d started, beat %0d released after %0d link cycles held",
+                           timer_frames, hold_position[hold_next], link_cycle - hold_reached));
             hold_next = hold_next + 1;
+            hold_reached = -1;
         end
     endtask
 
@@ -821,6 +829,8 @@ module slc_tb;
         end else if (case_mode) begin
             in_valid = source_index < stream_beats
                        && !(hold_next < hold_count && source_index == hold_position[hold_next]);
+            if (hold_next < hold_count && source_index == hold_position[hold_next] && hold_reached < 0)
+                hold_reached = link_cycle;
             if (source_index < stream_beats)
                 in_data = stream_mem[source_index];
         end else if (insert_next < insert_count && source_position == 0) begin
@@ -1114,10 +1124,14 @@ module slc_tb;
         integer taken;
         integer delayed;
         integer previous_end;
+        integer named_used;
         case_timer_frames = expect_beats / 32;
         taken = 0;
+        named_used = 0;
         hold_count = 0;
         hold_next = 0;
+        hold_reached = -1;
+        header_holds = 0;
         for (integer frame = 0; frame < case_timer_frames; frame++) begin
             if (expect_mem[32 * frame][66]) begin
                 timer_input[frame] = -1;
@@ -1145,10 +1159,65 @@ module slc_tb;
             hold_frame[hold_count] = frame;
             hold_position[hold_count] = case_frame_start[delayed] - 1 > previous_end
                                         ? case_frame_start[delayed] - 1 : case_frame_start[delayed];
-            $display("bench: gap frame %0d, beat %0d held until it starts, frame %0d taken after it",
-                     frame, hold_position[hold_count], delayed);
+
+            // Take a hold that the case names instead, if it still stands between the two frames
+            for (integer index = 0; index < named_holds; index++) begin
+                if (named_frame[index] != frame)
+                    continue;
+                if (named_position[index] <= previous_end || named_position[index] > case_frame_start[delayed])
+                    error($sformatf("named hold of beat %0d lies outside beats %0d to %0d before frame %0d",
+                                    named_position[index], previous_end + 1, case_frame_start[delayed], delayed));
+                hold_position[hold_count] = named_position[index];
+                named_used = named_used + 1;
+            end
+            if (is_config_header(stream_mem[hold_position[hold_count] - 1]))
+                header_holds = header_holds + 1;
+            $display("bench: gap frame %0d, %s %0d held until it starts, frame %0d taken after it",
+                     frame, held_beat_kind(hold_position[hold_count], case_frame_start[delayed]),
+                     hold_position[hold_count], delayed);
             hold_count = hold_count + 1;
         end
+        if (named_used != named_holds)
+            error($sformatf("%0d of the %0d named holds end no run of gap frames", named_holds - named_used,
+                            named_holds));
+    endtask
+
+    // Name a held beat for the log
+    function automatic string held_beat_kind(input integer position, input integer header);
+        if (position == header)
+            return "frame header";
+        else if (is_config_header(stream_mem[position - 1]))
+            return "first payload beat";
+        else if (is_config_header(stream_mem[position - 2]))
+            return "second payload beat";
+        else
+            return "beat";
+    endfunction
+
+    // Read the holds that a case names in holds.hex
+    task automatic read_named_holds(input string path);
+        integer      file;
+        integer      length;
+        string       line;
+        logic [63:0] value;
+        named_holds = 0;
+        file = $fopen(path, "r");
+        if (file == 0)
+            return;
+        while (!$feof(file)) begin
+            line = "";
+            length = $fgets(line, file);
+            if (length < 16 || line.substr(0, 1) == "//")
+                continue;
+            if ($sscanf(line, "%h", value) != 1 || named_holds >= MAX_NAMED_HOLDS) begin
+                error($sformatf("%s: unusable line %s", path, line));
+                continue;
+            end
+            named_frame[named_holds] = integer'(value[63:32]);
+            named_position[named_holds] = integer'(value[31:0]);
+            named_holds = named_holds + 1;
+        end
+        $fclose(file);
     endtask
 
     // Load a model case
@@ -1174,6 +1243,7 @@ module slc_tb;
         end
         $readmemh({path, "stream.hex"}, stream_mem, 0, stream_beats - 1);
         $readmemh({path, "expect.hex"}, expect_mem, 0, expect_beats - 1);
+        read_named_holds({path, "holds.hex"});
         find_case_frames();
         find_case_gaps();
         $display("bench: case %s, %0d stream beats, %0d expected beats, %0d frames, %0d gap frames",
@@ -1188,11 +1258,30 @@ module slc_tb;
         load_case();
         if (stop_requested)
             finish_run();
+        if (test_name == "gap_middle")
+            check_inner_gaps();
         watchdog_cycles = (expect_beats / 32 + 64) * 128 * (hold_mode ? 3 : 1) + 20000;
         initial_reset();
         while (!run_done)
             @(negedge core_clk);
+        if (hold_next != hold_count)
+            error($sformatf("only %0d of %0d holds of the case were released", hold_next, hold_count));
         finish_run();
+    endtask
+
+    // Check that the case has gaps inside a block and a pause after a packet header
+    task automatic check_inner_gaps();
+        integer inner;
+        inner = 0;
+        for (integer frame = 0; frame < case_timer_frames; frame++)
+            if (timer_input[frame] < 0 && frame % 32 != 0 && frame % 32 != 31)
+                inner = inner + 1;
+        $display("bench: %0d gap frames inside blocks, %0d held after a configuration header",
+                 inner, header_holds);
+        if (inner == 0)
+            error("the case has no gap frame between the first and last frame of a block");
+        if (header_holds == 0)
+            error("the case holds no beat right after a configuration header");
     endtask
 
     // Queue a configuration packet for the next frame boundary of the generated stream
@@ -1619,7 +1708,7 @@ module slc_tb;
         join_none
 
         case (test_name)
-            "workload", "leak90", "echo_range", "first_block", "config", "lookalike": begin
+            "workload", "leak90", "echo_range", "first_block", "config", "lookalike", "gap_middle": begin
                 case_name = test_name;
                 run_case();
             end
