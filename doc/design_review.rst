@@ -172,9 +172,14 @@ test or run that covers the finding.
        strong echoes in blocks 1 to 3. Block 2 must flag nothing, and the
        weights and output of block 3 depend on the restart of r and R in
        frame 64, the fold in frame 95 and the noise estimates that block 2
-       must leave alone. ``test=slow_input`` enables every beam with ``T``
-       0 on an input slower than the timer, so gaps fall in frames 1 to 30
-       and in a run after the input stops, and no beam may be flagged
+       must leave alone. ``test=gap_middle``, bit-exact on the
+       ``gap_middle`` case, holds the input so that frames 1 and 30 of block
+       2 and frames 15 and 16 of block 3 run as gaps while beams 3, 14 and 25
+       carry strong echoes. Neither block may flag a beam or update a noise
+       estimate, and block 4's weights and output depend on their sums.
+       ``test=slow_input`` enables every beam with ``T`` 0 on an input slower
+       than the timer, so gaps fall in frames 1 to 30 and in a run after the
+       input stops, and no beam may be flagged
    * - R2-5
      - A configuration packet that straddled a block boundary was copied with
        only part of its beats received, so the next block ran on a mixture of
@@ -192,9 +197,15 @@ test or run that covers the finding.
        packet must take effect whole one block later. ``test=reset_link``
        cuts a packet that enables every beam with a minimum-length link
        reset after its first payload beat, offers its last beat after the
-       reset, and then requires a whole block to leave unchanged. A pause
-       after the header alone, and a pause inside a packet that does not
-       span a block boundary, are not tested
+       reset, and then requires a whole block to leave unchanged.
+       ``test=gap_middle`` holds the input right after a packet's header for
+       322 link cycles inside block 3, which makes frames 15 and 16 gaps, and
+       the packet must take effect whole at block 4, bit-exact. A pause
+       right after the header across a block boundary is not tested. If the
+       packet stands before the block's first frame, that frame runs as a
+       gap and the block's configuration is unused, as in ``gap_frame``. If
+       it stands after it, the packet waits for the next boundary whether it
+       is complete or not
    * - R2-6
      - Every header value is also a legal sample beat. After a reset in
        mid-frame the decoder could lock on sample data, about once in 1,800
