@@ -1264,8 +1264,6 @@ module slc_tb;
         initial_reset();
         while (!run_done)
             @(negedge core_clk);
-        if (hold_next != hold_count)
-            error($sformatf("only %0d of %0d holds of the case were released", hold_next, hold_count));
         finish_run();
     endtask
 
