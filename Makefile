@@ -36,7 +36,7 @@ bench-check:
 early: part-early top-early
 
 # Continuous integration
-ci: bench-check part-place part-check part-equivalence early
+ci: sim bench-check part-place part-check part-equivalence early
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png
