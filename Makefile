@@ -65,12 +65,15 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Every level rebuilt to GDS and signed off, then the project checks
+# SIGNOFF_FLAGS=--release holds both levels to the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory part-final part-views || exit 1; \
-	signoff run signoff/slc_part.toml -j 8 --out build/signoff/slc_part || failed="$$failed slc_part"; \
+	signoff run signoff/slc_part.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part || failed="$$failed slc_part"; \
 	$(MAKE) --no-print-directory top-final || exit 1; \
-	signoff run signoff/slc_top.toml -j 8 --out build/signoff/slc_top || failed="$$failed slc_top"; \
+	signoff run signoff/slc_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_top || failed="$$failed slc_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
