@@ -18,14 +18,14 @@ proc existing {path what} {
 }
 
 # Return the parasitics file of a corner
-# A folder holds one file per corner, named after the corner alone (slow.spef)
-# or with its voltage and temperature (slow_1p08V_125C.spef), and a single
-# file serves both corners.
+# A folder holds one file per corner, named after the corner alone (slow.spef),
+# with its voltage and temperature (slow_1p08V_125C.spef) or after the design
+# (slc_part_slow.spef), and a single file serves both corners.
 proc corner_spef {path corner what} {
     if {![file isdirectory $path]} {
         return [existing $path "$what parasitics"]
     }
-    set found [glob -nocomplain -directory $path $corner.spef ${corner}_*.spef]
+    set found [glob -nocomplain -directory $path $corner.spef ${corner}_*.spef *_$corner.spef]
     if {[llength $found] != 1} {
         puts "flat: FAIL, [llength $found] $what parasitics files for the $corner corner in $path"
         exit 1
