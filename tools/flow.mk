@@ -181,16 +181,33 @@ $(PART_BUILD)/reports/route.txt: $(PART_BUILD)/keys/route.key
 	    $(PART_LOGS)/route.log > $@
 	@tail -4 $@
 
+# Corner extraction rules
+# The kit's max and min rules belong to a set with a nominal of its own and
+# give two to three times the capacitance of the nominal rules, so they cannot
+# be used as corners of these. The slow and fast rules instead scale every
+# entry of the nominal rules by the kit's max-to-nom or min-to-nom ratio of
+# that entry (tools/README.rst, Parasitics).
+SLC_RCX_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+SLC_RCX = build/rcx
+SLC_RCX_INPUTS = $(addprefix $(SLC_RCX_KIT)/,IHP_rcx_patterns.rules ihp-sg13g2.nom.magic.rules \
+    ihp-sg13g2.max.magic.rules ihp-sg13g2.min.magic.rules)
+SLC_CORNER_RULES = slow:$(abspath $(SLC_RCX))/slow.rules typ:$(SLC_RCX_KIT)/IHP_rcx_patterns.rules \
+    fast:$(abspath $(SLC_RCX))/fast.rules
+
+$(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules &: flow/common/corner_rules.py $(SLC_RCX_INPUTS)
+	@mkdir -p $(SLC_RCX)
+	python3 flow/common/corner_rules.py $(SLC_RCX_KIT) $(SLC_RCX) > $(SLC_RCX)/corner_rules.log 2>&1 \
+	    || (cat $(SLC_RCX)/corner_rules.log; exit 1)
+	@tail -1 $(SLC_RCX)/corner_rules.log
+
 # Final database, parasitics and GDS
-# The extraction rules are nominal only. The slow and fast copies of the
-# parasitics take the spread of the kit's other rule sets, 12% of
-# capacitance either way.
 PART_FINAL = $(PART_BUILD)/final
 
 part-final: $(PART_BUILD)/reports/final.txt
 
-$(PART_BUILD)/keys/final.key: $(PART_BUILD)/reports/route.txt FORCE
-	@$(SLC_KEY) $@ $(PART_BUILD)/keys/route.key flow/common/report_stage.tcl flow/common/gds_dates.py
+$(PART_BUILD)/keys/final.key: $(PART_BUILD)/reports/route.txt $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules FORCE
+	@$(SLC_KEY) $@ $(PART_BUILD)/keys/route.key flow/common/report_stage.tcl flow/common/gds_dates.py \
+	    flow/common/extract.tcl $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
 
 $(PART_BUILD)/reports/final.txt: $(PART_BUILD)/keys/final.key
 	@mkdir -p $(PART_FINAL)
@@ -205,9 +222,14 @@ $(PART_BUILD)/reports/final.txt: $(PART_BUILD)/keys/final.key
 	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/slc_part.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/slc_part.v
 	cp $(PART_RESULTS)/6_final.sdc $(PART_FINAL)/slc_part.sdc
-	cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/slc_part_typ.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(PART_RESULTS)/6_final.spef > $(PART_FINAL)/slc_part_slow.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(PART_RESULTS)/6_final.spef > $(PART_FINAL)/slc_part_fast.spef
+	@for entry in $(SLC_CORNER_RULES); do \
+	    corner=$${entry%%:*}; \
+	    echo "part: $$corner parasitics"; \
+	    $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_$$corner \
+	        SLC_CORNER=$$corner SLC_RULES=$${entry#*:} SLC_ODB=$(PART_ODB)/6_final.odb \
+	        SLC_SPEF=$(abspath $(PART_FINAL))/slc_part_$$corner.spef \
+	        > $(PART_LOGS)/extract_$$corner.log 2>&1 || { tail -20 $(PART_LOGS)/extract_$$corner.log; exit 1; }; \
+	done
 	QT_QPA_PLATFORM=offscreen $(ORFS_PART) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    SLC_DEF=$(abspath $(PART_FINAL))/slc_part.def SLC_IMAGE=$(abspath $(PART_FINAL))/slc_part.png \

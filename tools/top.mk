@@ -233,7 +233,8 @@ top-checks: $(TOP_BUILD)/final/slc_top.def
 
 # Final DEF and GDS, merged with the partition's and the SRAMs' layouts
 TOP_FINAL = $(TOP_BUILD)/final
-top-final: $(TOP_FINAL)/slc_top.def $(TOP_FINAL)/slc_top.gds
+TOP_SPEF = $(addprefix $(TOP_FINAL)/,slc_top_slow.spef slc_top_typ.spef slc_top_fast.spef)
+top-final: $(TOP_FINAL)/slc_top.def $(TOP_FINAL)/slc_top.gds $(TOP_SPEF)
 
 $(TOP_FINAL)/slc_top.def: $(TOP_RESULTS)/6_final.def
 	@mkdir -p $(@D)
@@ -245,6 +246,21 @@ $(TOP_FINAL)/slc_top.gds: $(TOP_RESULTS)/6_final.def $(TOP_PART_GDS)
 	$(SLC_TIME) $(TOP_LOGS)/gds.time $(ORFS_TOP) do-gds > $(TOP_LOGS)/gds.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/gds.log; exit 1)
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Parasitics at each corner, with the rules of tools/flow.mk
+$(TOP_KEYS)/parasitics.key: $(TOP_RESULTS)/6_final.def $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules TOP_FORCE
+	@$(SLC_KEY) $@ $(TOP_RESULTS)/6_final.odb flow/common/extract.tcl $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
+
+$(TOP_SPEF) &: $(TOP_KEYS)/parasitics.key
+	@mkdir -p $(TOP_FINAL) $(TOP_LOGS)
+	@for entry in $(SLC_CORNER_RULES); do \
+	    corner=$${entry%%:*}; \
+	    echo "top: $$corner parasitics"; \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_$$corner \
+	        SLC_CORNER=$$corner SLC_RULES=$${entry#*:} SLC_ODB=$(abspath $(TOP_RESULTS))/6_final.odb \
+	        SLC_SPEF=$(abspath $(TOP_FINAL))/slc_top_$$corner.spef \
+	        > $(TOP_LOGS)/extract_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/extract_$$corner.log; exit 1; }; \
+	done
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 	@grep -h -E "^(pins|macros|regions|rows|scan_swap):" $(TOP_LOGS)/2_*.log
@@ -323,7 +339,7 @@ TOP_CORNERS = slow typ fast
 TOP_TYP_LIBS = $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
     $(abspath $(PART_BUILD))/views/slc_part_typ.lib
 
-top-clock-slew: $(TOP_BUILD)/final/slc_top.def
+top-clock-slew: $(TOP_BUILD)/final/slc_top.def $(TOP_SPEF)
 	@mkdir -p $(TOP_LOGS)
 	@failed=0; \
 	for mode in $(TOP_SLEW_MODES); do \
@@ -332,7 +348,7 @@ top-clock-slew: $(TOP_BUILD)/final/slc_top.def
 	            ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" \
 	            SLC_DEF=$(abspath $<) SLC_MODE=$$mode SLC_CORNER=$$corner \
 	            SLC_MODE_SDC=constraints/slc_top_$$mode.sdc \
-	            SLC_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
+	            SLC_SPEF=$(abspath $(TOP_FINAL))/slc_top_$$corner.spef \
 	            > $(TOP_LOGS)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
 	        grep -h "^clock_slew:" $(TOP_LOGS)/clock_slew_$${mode}_$$corner.log | tail -2; \
 	    done; \
