@@ -8,10 +8,13 @@ CHECKS_BUILD ?= build/checks
 .PHONY: flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
 
 # Flat timing of the top with its four partitions
+# Each level takes the parasitics that its hierarchical timing used: the top
+# those of its sign-off run, the partition those its timing views were written
+# from.
 flat-timing:
 	@echo "checks: flat timing"
 	FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v FLAT_PART_NETLIST=$(SIGNOFF_PART)/layout/final.v \
-	    FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics FLAT_PART_SPEF=$(SIGNOFF_PART)/parasitics \
+	    FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics FLAT_PART_SPEF=$(PART_BUILD)/final \
 	    $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit scripts/flat_timing.tcl
 
 # Scan shift through every chain
