@@ -17,6 +17,7 @@ Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow
 `top-backend`_              GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
 `outline-54`_ (partition)   sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
 `outline-54`_ (top)         sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
+`corner-parasitics`_ (top)  GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
 ==========================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -30,6 +31,7 @@ with no global-route cell over its physical tracks.
 .. _part-backend: part_backend.rst
 .. _top-backend: top_backend.rst
 .. _outline-54: outline_54.rst
+.. _corner-parasitics: corner_parasitics.rst
 
 RTL freeze
 ----------
