@@ -250,7 +250,7 @@ PART_CORNERS = slow typ fast
 
 part-views: $(PART_VIEWS)/slc_part.lef
 
-$(PART_VIEWS)/slc_part.lef: $(PART_BUILD)/reports/final.txt $(PART_VIEW_SCRIPT)
+$(PART_VIEWS)/slc_part.lef: $(PART_BUILD)/reports/final.txt $(PART_VIEW_SCRIPT) flow/common/write_netlist.tcl
 	@mkdir -p $(PART_VIEWS)
 	grep -v -e "^set_driving_cell" -e "^set_clock_uncertainty .*get_pins" $(PART_FINAL)/slc_part.sdc \
 	    > $(PART_VIEWS)/slc_part_views.sdc
@@ -265,7 +265,10 @@ $(PART_VIEWS)/slc_part.lef: $(PART_BUILD)/reports/final.txt $(PART_VIEW_SCRIPT)
 	done
 	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_lef \
 	    SLC_ODB=$(PART_ODB)/6_final.odb SLC_LEF=$(abspath $@) > $(PART_LOGS)/views_lef.log 2>&1
-	@grep -h "^write_views:" $(PART_LOGS)/views_*.log
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	    SLC_ODB=$(PART_ODB)/6_final.odb SLC_NETLIST=$(abspath $(PART_VIEWS))/slc_part.v \
+	    > $(PART_LOGS)/views_netlist.log 2>&1 || { tail -20 $(PART_LOGS)/views_netlist.log; exit 1; }
+	@grep -h "^write_views:\|^write_netlist:" $(PART_LOGS)/views_*.log
 
 # Clock-path slew at every corner and mode
 PART_MODES = func shift

@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
 
-.PHONY: top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
+.PHONY: top-views top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
     top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
 TOP_FORCE:
 
@@ -261,6 +261,36 @@ $(TOP_SPEF) &: $(TOP_KEYS)/parasitics.key
 	        SLC_SPEF=$(abspath $(TOP_FINAL))/slc_top_$$corner.spef \
 	        > $(TOP_LOGS)/extract_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/extract_$$corner.log; exit 1; }; \
 	done
+
+# Abstract, timing model and netlist of the whole top
+# The timing model is written as the partition's views are, one corner a
+# session from the top's own parasitics, with the partition's and the SRAMs'
+# views of that corner.
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_CORNERS = slow typ fast
+
+top-views: $(TOP_VIEWS)/slc_top.lef
+
+$(TOP_VIEWS)/slc_top.lef: $(TOP_SPEF) $(TOP_PART_VIEWS) $(PART_VIEWS)/slc_part.lef flow/common/write_views.tcl \
+    flow/common/write_netlist.tcl
+	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
+	grep -v -e "^set_driving_cell" -e "^set_clock_uncertainty .*get_pins" $(TOP_RESULTS)/6_final.sdc \
+	    > $(TOP_VIEWS)/slc_top_views.sdc
+	@for corner in $(TOP_VIEW_CORNERS); do \
+	    echo "top: $$corner view"; \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" SLC_CORNER=$$corner \
+	        SLC_ODB=$(abspath $(TOP_RESULTS))/6_final.odb SLC_SDC=$(abspath $(TOP_VIEWS))/slc_top_views.sdc \
+	        SLC_SPEF=$(abspath $(TOP_FINAL))/slc_top_$$corner.spef SLC_LIB=$(abspath $(TOP_VIEWS))/slc_top_$$corner.lib \
+	        > $(TOP_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
+	    SLC_ODB=$(abspath $(TOP_RESULTS))/6_final.odb SLC_LEF=$(abspath $@) > $(TOP_LOGS)/views_lef.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/views_lef.log; exit 1; }
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	    SLC_ODB=$(abspath $(TOP_RESULTS))/6_final.odb SLC_NETLIST=$(abspath $(TOP_VIEWS))/slc_top.v \
+	    > $(TOP_LOGS)/views_netlist.log 2>&1 || { tail -20 $(TOP_LOGS)/views_netlist.log; exit 1; }
+	@grep -h "^write_views:\|^write_netlist:" $(TOP_LOGS)/views_*.log
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 	@grep -h -E "^(pins|macros|regions|rows|scan_swap):" $(TOP_LOGS)/2_*.log

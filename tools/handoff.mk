@@ -1,0 +1,29 @@
+# Hand-off views of both levels
+
+HANDOFF = build/handoff
+HANDOFF_CHECKS = build/handoff_checks
+HANDOFF_REPORTS = part-trunks top-trunks part-clock-slew top-clock-slew
+HANDOFF_REPORT_LOGS = $(addprefix $(PART_LOGS)/,trunk_report.log clock_slew_*.log) \
+    $(addprefix $(TOP_LOGS)/,trunk_report.log clock_slew_*.log)
+
+.PHONY: handoff
+
+# Views, reports, read-back and manifest
+# A report can end in FAIL, as the top's trunk report does, and still belong
+# in the hand-off. Each report target therefore only has to run, and
+# scripts/handoff.sh then fails the hand-off if a report stopped before its
+# verdict. The old report logs go first, so that none can stand in for a
+# report that did not run.
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@echo "handoff: views of both levels"
+	$(MAKE) --no-print-directory part-final part-views top-final top-views
+	rm -f $(HANDOFF_REPORT_LOGS)
+	@for report in $(HANDOFF_REPORTS); do \
+	    echo "handoff: $$report"; \
+	    $(MAKE) --no-print-directory $$report > $(HANDOFF_CHECKS)/$$report.log 2>&1 \
+	        || echo "handoff: $$report ended with a failing verdict or an error, judged below"; \
+	done
+	PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) SLC_VIEWER=$(SLC_VIEWER) SLC_THREADS=$(SLC_THREADS) \
+	    scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)
