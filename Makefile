@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
 
@@ -17,6 +18,7 @@ help:
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make signoff      every level rebuilt to GDS, signed off and checked"
+	@echo "make handoff      hand-off views of both levels, read back, in build/handoff"
 
 # Reference model, cases and schedule
 model:
