@@ -38,7 +38,7 @@ as the clock-to-output. Via resistance is either the database's or the
 technology LEF's (see below).
 
 =============================================  ========  ==========  =======  =======
-Slow parasitics                                Wire C    Wire R      Setup    Latest
+Parasitics, timed at the slow corner           Wire C    Wire R      Setup    Latest
                                                (pF)      (kohm)      (ns)     output
 =============================================  ========  ==========  =======  =======
 Nominal, database vias (the flow's own)        235.1     1,170       +0.940   2.809
@@ -51,7 +51,7 @@ Sign-off command's slow SPEF                   252.4     5,468       +0.909   2.
 =============================================  ========  ==========  =======  =======
 
 =============================================  ========  ==========  =======  ========
-Fast parasitics                                Wire C    Wire R      Hold     Earliest
+Parasitics, timed at the fast corner           Wire C    Wire R      Hold     Earliest
                                                (pF)      (kohm)      (ns)     output
 =============================================  ========  ==========  =======  ========
 Nominal, C x0.88, database vias (before)       206.9     1,170       +0.086   0.655
@@ -97,9 +97,11 @@ Hierarchical and flat timing
 
 Hierarchical figures are from ``signoff run signoff/slc_top.toml --only
 slack,electrical`` (``build/signoff/top_rc_before`` and
-``build/signoff/top_rc``), flat figures from ``make flat-timing``. Both runs
-of the sign-off command passed ``slack`` (45 of 45 items) and ``electrical``
-(19 of 19). Slack in ns, at the worst endpoint of each corner and mode:
+``build/signoff/top_rc``), flat figures from ``make flat-timing``, which
+after the change reads the partition's parasitics from the files its views
+were written from (see below). Both runs of the sign-off command passed
+``slack`` (45 of 45 items) and ``electrical`` (19 of 19). Slack in ns, at the
+worst endpoint of each corner and mode:
 
 ======  ======  =====  ============  ========  ============  ========
 Mode    Corner  Check  Hierarchical  Flat      Hierarchical  Flat
@@ -119,8 +121,8 @@ The worst paths of both levels lie inside the top, so the worst setup and
 hold do not move. At the typical corner the top's setup went from +2.239 to
 +2.158 ns, and its hold stayed at +0.163 ns.
 
-The flat check read the sign-off command's parasitics of both levels. Those
-of the partition are the nominal extraction with its capacitance scaled,
+The flat check used to read the sign-off command's parasitics of both levels.
+Those of the partition are the nominal extraction with its capacitance scaled,
 which the views no longer follow. The check was run three ways on the same
 netlists and compared, at every partition's input and output pins, with a
 hierarchical session of the top's sign-off netlist and parasitics and the
@@ -143,8 +145,8 @@ the files its views were written from. It then differs from the hierarchical
 timing only by the views, and at the pins it agrees best that way.
 
 The third row shows that the top's own wires are slower with the corner
-rules than with the sign-off command's scaling. Its worst path at the slow
-corner has +0.183 ns against +0.354 ns.
+rules than with the sign-off command's scaling. The worst setup at the slow
+corner is then +0.183 ns against +0.353 ns.
 
 Clock-path slew
 ---------------
@@ -162,8 +164,9 @@ layout step, whose database came out the same, and then kept every later
 step, because their keys hold the constraints but not the partition's timing
 views. The placement, clock tree and repairs read those views. A trial with
 the views in every step's key rebuilt the top in 4 minutes, with a new
-layout. Its hierarchical timing passed (setup +0.380 ns, hold +0.056 ns), but
-the flat check failed hold at the fast corner:
+layout. The sign-off command's slack and electrical checks passed on it
+(setup +0.380 ns, hold +0.056 ns), but the flat check failed hold at the fast
+corner:
 
 ::
 
@@ -182,9 +185,9 @@ What is open
 ------------
 
 * The top's layout keys do not hold the partition's timing views, so a change
-  of the views alone leaves the top's layout as it was. Adding them rebuilds
-  the top and, on today's layout, fails the flat check at ``out_ready`` as
-  above.
+  of the views alone leaves the top's layout as it was. With the views in the
+  keys the top is rebuilt, and that layout fails the flat check at
+  ``out_ready`` as above.
 * The flat check counts port budgets from a different mean clock arrival than
   the sign-off command (1.037 against 1.09 ns at the fast corner), so the
   ``out_ready`` path has +0.048 ns of hold in the flat check and +0.10 ns in a
