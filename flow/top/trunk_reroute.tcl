@@ -31,6 +31,22 @@ proc nets_near {boxes reach} {
     return $found
 }
 
+# Return the box around a net's pins
+proc pin_span {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    list $x0 $y0 $x1 $y1
+}
+
 # Measure the trunks against the rule, leaving the faults in ::faults
 proc measure_trunks {} {
     uplevel #0 [list source [file join $::env(SLC_ROOT) scripts trunk_rule.tcl]]
@@ -53,10 +69,16 @@ proc measure_trunks {} {
 # more faults than it started with.
 set block [ord::get_db_block]
 set boxes [measure_trunks]
+
+# Hold the trunks to their layers in this session's global routes too
+if {[info exists ::env(SLC_TRUNK_LAYERS_TCL)] && $::env(SLC_TRUNK_LAYERS_TCL) ne ""} {
+    source $::env(SLC_TRUNK_LAYERS_TCL)
+}
 set count [expr {[llength $::faults] + [dict size $::spacing_faults]}]
 puts "trunk_reroute: [llength $::faults] shapes off the rule and [dict size $::spacing_faults] too close,\
     on [dict size $boxes] nets"
 set earlier {}
+set earlier_faults {}
 for {set round 1} {$round <= $::env(SLC_TRUNK_REROUTE_ROUNDS) && $count > 0} {incr round} {
 
     # Add the neighbours of the trunks that a round has not mended
@@ -89,6 +111,27 @@ for {set round 1} {$round <= $::env(SLC_TRUNK_REROUTE_ROUNDS) && $count > 0} {in
             lappend blockages $blockage
         }
     }
+
+    # Close the place of a fault that a round has not mended
+    # A trunk that keeps its jog there must find another way past, so the
+    # fault's own shape is blocked on its layer. A trunk that hops over to a
+    # layer above its own finds another hop nearby, so that layer is blocked
+    # over the whole span of the net's pins.
+    foreach fault $::faults {
+        set name [lindex $fault 0]
+        if {$name ni $earlier_faults} {
+            continue
+        }
+        set layer [[ord::get_db_tech] findLayer [lindex $fault 1]]
+        lassign [lindex $fault 5] x0 y0 x1 y1
+        if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]} {
+            lassign [pin_span [$block findNet $name]] x0 y0 x1 y1
+        }
+        set blockage [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        $blockage setExceptPGNetsObstruction
+        lappend blockages $blockage
+    }
+    set earlier_faults [lmap fault $::faults {lindex $fault 0}]
 
     # Set the old wires aside and route the nets again
     set saved {}
