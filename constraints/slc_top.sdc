@@ -48,15 +48,27 @@ source /opt/signoff/sdc.tcl
 set link_outside [at_mean_arrival link_clk]
 set core_outside [at_mean_arrival core_clk]
 
+# Input hold margin of the layout
+# The layout's flow sets SLC_INPUT_HOLD_MARGIN, so that it repairs input hold
+# that much beyond the budget. The flat timing check counts the budgets from
+# the mean clock arrival over the partitions' registers as well, which lies
+# earlier than the top's own mean at the fast corner, and an input path that
+# the layout had just met missed hold there by 0.01 ns. Sign-off reads the
+# budget itself.
+set input_min 0.0
+if {[info exists ::env(SLC_INPUT_HOLD_MARGIN)]} {
+    set input_min [expr {-$::env(SLC_INPUT_HOLD_MARGIN)}]
+}
+
 # Beam stream on link_clk
 set_input_delay {*}$link_outside -max 4.5 [get_ports {in_valid in_data[*]}]
-set_input_delay {*}$link_outside -min 0.0 [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$link_outside -min $input_min [get_ports {in_valid in_data[*]}]
 set_output_delay {*}$link_outside -max 4.5 [get_ports in_ready]
 set_output_delay {*}$link_outside -min 0.0 [get_ports in_ready]
 
 # Correlator interface on core_clk
 set_input_delay {*}$core_outside -max 3.5 [get_ports out_ready]
-set_input_delay {*}$core_outside -min 0.0 [get_ports out_ready]
+set_input_delay {*}$core_outside -min $input_min [get_ports out_ready]
 set_output_delay {*}$core_outside -max 3.5 [get_ports {out_valid out_data[*] out_excised out_first out_gap}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {out_valid out_data[*] out_excised out_first out_gap}]
 
@@ -66,13 +78,13 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports stat_*]
 
 # Test ports
 set_input_delay {*}$core_outside -max 3.5 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min $input_min [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 3.5 $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_input_delay {*}$core_outside -min $input_min $core_scan_in
 set_output_delay {*}$core_outside -max 3.5 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_input_delay {*}$link_outside -max 3.5 [get_ports {scan_in[20]}]
-set_input_delay {*}$link_outside -min 0.0 [get_ports {scan_in[20]}]
+set_input_delay {*}$link_outside -min $input_min [get_ports {scan_in[20]}]
 set_output_delay {*}$link_outside -max 3.5 [get_ports {scan_out[20]}]
 set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[20]}]
 
