@@ -111,13 +111,14 @@ $(TOP_BUILD)/synth/slc_top.v: $(TOP_KEYS)/synth.key
 # Layout steps of the stock flow
 # $(1) step, $(2) what it reads before, $(3) its own hooks. Each step's key
 # holds the database before it, so a step whose input came out the same does
-# not run again. The databases hold no constraints, so every key also holds
-# the layout's constraints.
+# not run again. The databases hold no constraints or partition views, so
+# every key also holds the layout's constraints and the partition's views,
+# which each step times against.
 TOP_CONSTRAINTS = $(TOP_LAYOUT_SDC) constraints/grade.tcl
 
 define top_step
-$(TOP_KEYS)/$(1).key: $(2) TOP_FORCE
-	@$$(SLC_KEY) $$@ $(2) $(3) flow/top/config.mk $(TOP_CONSTRAINTS)
+$(TOP_KEYS)/$(1).key: $(2) $(TOP_PART_VIEWS) TOP_FORCE
+	@$$(SLC_KEY) $$@ $(2) $(3) $(TOP_PART_VIEWS) flow/top/config.mk $(TOP_CONSTRAINTS)
 
 $(TOP_RESULTS)/$(1).odb: $(TOP_KEYS)/$(1).key
 	@mkdir -p $(TOP_LOGS)
