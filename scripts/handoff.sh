@@ -48,12 +48,13 @@ for corner in $corners; do
     copy "$top/final/slc_top_$corner.spef" "$handoff/slc_top/slc_top_$corner.spef"
 done
 
-# Mode constraints with the files they source, and the trunk report script
+# Mode constraints with the files they source, and the trunk report with its rule
 for file in grade.tcl slc_part.sdc slc_part_func.sdc slc_part_shift.sdc slc_top.sdc slc_top_func.sdc \
     slc_top_shift.sdc; do
     copy "constraints/$file" "$handoff/constraints/$file"
 done
 copy scripts/trunk_report.tcl "$handoff/scripts/trunk_report.tcl"
+copy scripts/trunk_rule.tcl "$handoff/scripts/trunk_rule.tcl"
 
 # Reports of this run
 # A report may end in FAIL, which the manifest records. Only a report that
