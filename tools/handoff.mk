@@ -9,10 +9,9 @@ HANDOFF_REPORT_LOGS = $(addprefix $(PART_LOGS)/,trunk_report.log clock_slew_*.lo
 .PHONY: handoff
 
 # Views, reports, read-back and manifest
-# A report can end in FAIL, as the top's trunk report does, and still belong
-# in the hand-off. Each report target therefore only has to run, and
-# scripts/handoff.sh then fails the hand-off if a report stopped before its
-# verdict. The old report logs go first, so that none can stand in for a
+# A report can end in FAIL and still belong in the hand-off. Each report
+# target therefore only has to run, and scripts/handoff.sh then fails the
+# hand-off if a report stopped before its verdict. The old report logs go first, so that none can stand in for a
 # report that did not run.
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
