@@ -583,15 +583,24 @@ run that made it, and the manifest gives the commit.
        the four partitions as instances of ``slc_part``, SPEF at each corner,
        and the SDC of each mode
    * - Scripts and reports
-     - constraints/grade.tcl and scripts/trunk_report.tcl, with the trunk
-       report and the clock-path slew report of each level
+     - constraints/grade.tcl, scripts/trunk_report.tcl and the rule that it
+       sources (scripts/trunk_rule.tcl), with the trunk report and the
+       clock-path slew report of each level
    * - Manifest
      - The checksum of every file and the commit that they were built from
 
-The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The slow
-and fast parasitics are the nominal extraction with every capacitance scaled
-by 1.12 and 0.88, because the kit's extraction rules are nominal only. Views
-of the kit's standard cells and SRAMs are not part of the set.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
+corner's SPEF is extracted with that corner's rules: the flow's nominal rules
+at typical, and at slow and fast the nominal rules with every entry scaled by
+the kit's own ratio of its maximum or minimum rules to their nominal, with the
+technology LEF's via resistances (tools/README.rst). Each corner's Liberty
+view is written from that corner's SPEF alone. Views of the kit's standard
+cells and SRAMs are not part of the set.
+
+The mode constraints compute the port budgets from the layout's mean clock
+arrival with the sign-off command's helper (``/opt/signoff/sdc.tcl``). Where
+that helper is not installed, replace those lines with fixed input and output
+delays.
 
 What is not signed off
 ----------------------
