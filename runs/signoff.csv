@@ -30,16 +30,16 @@ slc_top,bench_latency_cycles,5656
 slc_top,bench_leak90_mean_suppression_db,50.9
 slc_top,bench_leak90_suppression_db,48.79
 slc_top,bench_max_timer_hold_cycles,3494
-slc_top,cell_area_um2,815876
+slc_top,cell_area_um2,814497
 slc_top,core_area_um2,1.0611e+07
 slc_top,die_area_um2,1.09306e+07
 slc_top,excepted_endpoints,1122
 slc_top,exceptions,16
-slc_top,hold_slack_ns,0.073834
+slc_top,hold_slack_ns,0.08015
 slc_top,max_delays_ns,8.695
 slc_top,period_ns,8.695
-slc_top,power_mw,107.858
-slc_top,setup_slack_ns,0.353528
+slc_top,power_mw,107.677
+slc_top,setup_slack_ns,0.387502
 slc_top,synth_cells,22132
 slc_top,timed_endpoints,37616
-slc_top,wire_length_um,4.21754e+06
+slc_top,wire_length_um,4.11566e+06
