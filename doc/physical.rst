@@ -383,6 +383,16 @@ keeps the slew near 0.1 ns at the slow corner, well inside the 0.6 ns limit.
 Nets from the last buffer to the register and SRAM clock pins are leaves and
 may use any layer.
 
+The gated clocks of a placement region need a placement of their own. The
+legaliser keeps cells that belong to no region out of it, so the tree
+builder's buffers for the link FIFO's 17 clock gates would pile up in the
+rows along the region's edge, where their trunks cannot reach the pins
+straight from Metal4. The gates therefore stand one to a slot of 35.3 um along
+the region's top row, each with its root buffer and first branch in the row
+below, and the rest of each gated tree joins the region at the mean of its
+loads. Trunks that the router still leaves off the rule are routed again after
+detailed routing, in a stage of the top's flow (runs/top_trunks.rst).
+
 No trunk crosses an SRAM. Over an SRAM only Metal5 is free, and there it
 carries the grid stripes. In the partition the trunk runs south from the
 clock pin between the two 512x32 macros and stops short of the halos of the
