@@ -19,6 +19,8 @@ Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow
 `outline-54`_ (top)         sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
 `corner-parasitics`_ (top)  GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
 `top-trunks`_               sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
+`release-1.0`_ (partition)  release         +0.910    0.00     +0.081   0           0      0.570 mm2
+`release-1.0`_ (top)        release         +0.388    0.00     +0.080   0           0      0.814 mm2
 ==========================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -34,6 +36,7 @@ with no global-route cell over its physical tracks.
 .. _outline-54: outline_54.rst
 .. _corner-parasitics: corner_parasitics.rst
 .. _top-trunks: top_trunks.rst
+.. _release-1.0: release_1_0.rst
 
 RTL freeze
 ----------
