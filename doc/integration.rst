@@ -225,7 +225,7 @@ signoff/slc_top.limits.toml and signoff/slc_part.limits.toml.
 =============  =======  =========  ==========================================
 Level          Share    At 1.20 V  Measured by the sign-off run, worst rail
 =============  =======  =========  ==========================================
-``slc_top``    1.0%     12 mV      0.049% (0.59 mV, ``VSS``)
+``slc_top``    1.0%     12 mV      0.045% (0.53 mV, ``VDD``)
 ``slc_part``   1.5%     18 mV      0.039% (0.46 mV, ``VSS``)
 Per rail       2.5%     30 mV
 =============  =======  =========  ==========================================
@@ -241,7 +241,7 @@ physical plan, section IR drop). That is more than the top's 12 mV, and no
 sign-off run has checked such a feed. Include the block in the chip's IR
 analysis with the straps fed as your grid feeds them.
 
-The block draws 107.9 mW on the testbench workload at the typical corner,
+The block draws 107.7 mW on the testbench workload at the typical corner,
 about 90 mA at 1.20 V. Each partition counts with the 22.5 mW of its own run.
 Glitch power is left out, because the activity comes from a run without cell
 delays.
@@ -282,21 +282,21 @@ balances the four partitions' clock pins against each partition's own
 insertion delay.
 
 The insertion delay below is the mean clock arrival at the block's registers
-in the final sign-off run.
+in the sign-off run of release 1.0.
 
 =================  ============  ============
 Corner             ``core_clk``  ``link_clk``
 =================  ============  ============
-slow_1p08V_125C    2.63 ns       1.24 ns
-typ_1p20V_25C      1.70 ns       0.80 ns
-fast_1p32V_m40C    1.16 ns       0.56 ns
+slow_1p08V_125C    2.52 ns       0.99 ns
+typ_1p20V_25C      1.64 ns       0.63 ns
+fast_1p32V_m40C    1.13 ns       0.43 ns
 =================  ============  ============
 
-At the slow corner every port register lies within 0.184 ns of that mean for
-``core_clk`` and within 0.049 ns for ``link_clk``. The slew at the register
-clock pins is at most 108.5 ps at the typical corner, where the sign-off run
+At the slow corner every port register lies within 0.187 ns of that mean for
+``core_clk`` and within 0.027 ns for ``link_clk``. The slew at the register
+clock pins is at most 91.2 ps at the typical corner, where the sign-off run
 allows 150 ps, and the whole clock
-path stays within 0.328 ns at the slow corner against the grade's 0.6 ns.
+path stays within 0.334 ns at the slow corner against the grade's 0.6 ns.
 
 Resets
 ------
@@ -547,15 +547,16 @@ itself stops with an error, because its Liberty cells have no
 ``SLC_TRUNK_SPACING_FACTOR`` change the factor of 2 to test the report.
 
 The report prints the trunk and pin-access wire by layer and width, lists the
-faults and ends with its verdict. On the top's final layout its summary lines
-read as follows:
+faults and ends with its verdict. It sources scripts/trunk_rule.tcl from its
+own folder. On the top's final layout of release 1.0 its summary lines read
+as follows:
 
 .. code-block:: text
 
-   trunk_report: 664 trunk nets, width factor 2.0, spacing factor 2.0, stub reach 4.00 um
-   trunk_report: 14 narrow pieces covered by wide wire, 0.0 um of trunk over macros
+   trunk_report: 636 trunk nets, width factor 2.0, spacing factor 2.0, stub reach 4.00 um
+   trunk_report: 11 narrow pieces covered by wide wire, 0.0 um of trunk over macros
    trunk_report: 0 trunk segments closer than 2.0 times the minimum spacing
-   trunk_report: FAIL, 13 shapes off the rule, 0 too close, 0 nets not routed
+   trunk_report: PASS
 
 scripts/clock_slew.tcl checks the slew at every pin of the clock tree against
 the grade's 0.6 ns in one mode and corner. ``make part-clock-slew`` and
@@ -605,9 +606,9 @@ delays.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS, and every project check passes except the
-top's trunk report. The design is nevertheless not signed off, for the open
-items of README.rst (section Open items) and signoff/pending.
+Release 1.0 gives SIGNOFF PASS on both levels under the release bars, and
+every project check passes (README.rst, Targets). The items below are
+weaknesses of the design and its verification that remain open.
 
 .. list-table::
    :header-rows: 1
@@ -615,28 +616,25 @@ items of README.rst (section Open items) and signoff/pending.
 
    * - Open item
      - State
-   * - Top clock trunks
-     - The top's trunk report finds 13 shapes at single width, 26 um in all
-       against 208 mm of trunk. Twelve are Metal2 and Metal3 jogs of 0.32 to
-       4.20 um and one is a Metal5 piece of 1.33 um. Ten stand at the tree
-       buffers of the link FIFO's clock gates and three on one clock net of
-       the frame FIFO (``clknet_0__00439_``). The partition's report passes.
    * - First weight update
      - For a beam whose echo the auxiliary beams already carried in earlier
        blocks, the first update suppresses the echo by only about 2 dB.
        Later blocks converge.
    * - Gap frames in the testbench
-     - With beams enabled, data is compared bit-exactly around gap frames
-       only in the first and last frame of a block. Gaps in other frames are
-       checked only for flags, and no run pauses right after a packet's
-       header (Strawberry-SLC design review, findings R2-4 and R2-5).
-   * - Top DRC
-     - The top's DRC runs the kit's main rules only, because the extra rules
-       did not finish in 45 minutes.
+     - Gaps inside a block and a pause right after a packet header are
+       compared bit-exactly in ``gap_middle``, which ``make sim`` judges. The
+       sign-off bench holds at most twelve runs, so the sign-off command
+       counts ``gap_middle`` for coverage and mutants only, and a release
+       leaves it out. No run pauses after a header across a block boundary
+       (Strawberry-SLC design review, finding R2-5).
+   * - DRC
+     - At a release of this size the DRC of both levels runs the kit's main
+       rules only.
    * - Partition mutants
-     - Two control mutants of the partition survive, because no test at the
-       ports can tell them from the design (Top-level testbench, section
-       Limits of the bench).
+     - Two control mutants of the partition survive the sign-off command's
+       mutant check, because no test at the ports can tell them from the
+       design. Assertions inside the partition in ``make sim`` catch both
+       (Top-level testbench, section Internal checks).
 
 The sign-off reports (build/signoff/slc_top/report.json and
 build/signoff/slc_part/report.json) also note what their checks left out.
@@ -647,9 +645,6 @@ build/signoff/slc_part/report.json) also note what their checks left out.
 
    * - Limit
      - State
-   * - Release
-     - Neither sign-off run was a release run (``release`` is false in both
-       reports).
    * - Density
      - The DRC of neither level checked density, so the TopMetal2 density of
        25% to 70% in every 200 um window is unchecked.
@@ -663,8 +658,8 @@ build/signoff/slc_part/report.json) also note what their checks left out.
    * - Timing across the hierarchy
      - The sign-off run times the top with the partition's Liberty views.
        The project's flat timing of the top with its four partitions, on the
-       final netlists and parasitics, gives setup +0.353 ns and hold
-       +0.044 ns (build/checks/flat/summary.txt).
+       final netlists and parasitics, gives setup +0.413 ns and hold
+       +0.080 ns (build/checks/flat/summary.txt).
    * - Capture
      - Only func (``scan_en`` and ``test_mode`` low) and shift (both high)
        are constrained, so capture with ``test_mode`` high and ``scan_en``
@@ -677,3 +672,7 @@ build/signoff/slc_part/report.json) also note what their checks left out.
      - The router's checker held the trunk nets to the LEF's spacing, not to
        the doubled spacing of the rule. The trunk report measures the doubled
        spacing itself and finds no trunk too close at either level.
+   * - Port budgets
+     - The mode constraints compute the budgets with the sign-off command's
+       helper (``/opt/signoff/sdc.tcl``). Without it, replace those lines
+       with fixed input and output delays.
