@@ -8,6 +8,7 @@ include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/breakdown.mk
 
 .PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
 
@@ -19,6 +20,7 @@ help:
 	@echo "make top-place    top level through global placement"
 	@echo "make signoff      every level rebuilt to GDS, signed off and checked"
 	@echo "make handoff      hand-off views of both levels, read back, in build/handoff"
+	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
 
 # Reference model, cases and schedule
 model:
