@@ -6,22 +6,24 @@ at placement are at the slow corner with the grade's derates and the clock
 uncertainty, with ideal clocks, and the hold figure is at the fast corner
 before any hold repair. Area is the standard-cell area without the SRAMs.
 
-==========================  ==============  ========  =======  =======  ==========  =====  ==============
-Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow    DRC    Cell area
-==========================  ==============  ========  =======  =======  ==========  =====  ==============
-`part-lanes`_ (6 lanes)     synthesis       -0.82     -79.0    n/a      n/a         n/a    0.708 mm2
-`part-lanes`_ (8 lanes)     synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
-`part-place`_               placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
-`top-place`_                global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
-`part-backend`_             sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
-`top-backend`_              GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
-`outline-54`_ (partition)   sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
-`outline-54`_ (top)         sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
-`corner-parasitics`_ (top)  GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
-`top-trunks`_               sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
-`release-1.0`_ (partition)  release         +0.910    0.00     +0.081   0           0      0.570 mm2
-`release-1.0`_ (top)        release         +0.388    0.00     +0.080   0           0      0.814 mm2
-==========================  ==============  ========  =======  =======  ==========  =====  ==============
+=============================  ==============  ========  =======  =======  ==========  =====  ==============
+Run                            Stage reached   WNS (ns)  TNS      Hold     Overflow    DRC    Cell area
+=============================  ==============  ========  =======  =======  ==========  =====  ==============
+`part-lanes`_ (6 lanes)        synthesis       -0.82     -79.0    n/a      n/a         n/a    0.708 mm2
+`part-lanes`_ (8 lanes)        synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
+`part-place`_                  placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
+`top-place`_                   global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
+`part-backend`_                sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
+`top-backend`_                 GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
+`outline-54`_ (partition)      sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
+`outline-54`_ (top)            sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
+`corner-parasitics`_ (top)     GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
+`top-trunks`_                  sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
+`release-1.0`_ (partition)     release         +0.910    0.00     +0.081   0           0      0.570 mm2
+`release-1.0`_ (top)           release         +0.388    0.00     +0.080   0           0      0.814 mm2
+`cell-breakdown`_ (partition)  release         n/a       n/a      n/a      n/a         n/a    30,961 cells
+`cell-breakdown`_ (top)        release         n/a       n/a      n/a      n/a         n/a    36,933 cells
+=============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
 at the fast corner, and the router's violations. The synthesis slack comes from ideal clocks and fan-out wire loads before any
@@ -37,6 +39,7 @@ with no global-route cell over its physical tracks.
 .. _corner-parasitics: corner_parasitics.rst
 .. _top-trunks: top_trunks.rst
 .. _release-1.0: release_1_0.rst
+.. _cell-breakdown: cell_breakdown.rst
 
 RTL freeze
 ----------
