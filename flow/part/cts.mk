@@ -16,10 +16,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLC_ROOT)/flow/part/post_cts.tcl
 export SLC_CLOCK_PIN_BUFFER = sg13g2_buf_8
 
-# Leave hold margin into the SRAMs
-# A margin of 0.1 ns left 15 ps at the SRAM data inputs once the sign-off run
-# had extracted the layout at the fast corner. The SRAM clock pins get 0.05 ns
-# of hold uncertainty more for the repairs, which pads only those paths.
-export HOLD_SLACK_MARGIN = 0.1
+# Setup margin of the repairs
+# The slow corner's extracted parasitics read the worst path 0.18 ns later
+# than the global route's estimate did in release 1.0.
+export SETUP_SLACK_MARGIN = 0.25
+
+# Hold margin of the repairs
+# The global route's estimate read hold at most 0.048 ns better than sign-off
+# on the worst endpoints of release 1.0, and the SRAM data input 0.091 ns
+# better, so the SRAM clock pins get 0.04 ns of hold uncertainty more for the
+# repairs (physical design, Hold margin).
+export HOLD_SLACK_MARGIN = 0.07
 export SLC_REPAIR_MARGINS_TCL = $(SLC_ROOT)/flow/part/sram_hold.tcl
-export SLC_SRAM_HOLD_UNCERTAINTY = 0.1
+export SLC_SRAM_HOLD_UNCERTAINTY = 0.09

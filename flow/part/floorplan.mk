@@ -14,6 +14,11 @@ export SLC_BACKEND_GROWTH = 0.10
 export SLC_MIN_LOGIC_HEIGHT = 120
 export SLC_CORE_MARGIN = 3.84 3.78
 
+# Synthesis buffers
+# Remove them at the floorplan without repairing timing there, since a repair
+# on ideal wires only adds buffers that global placement takes out again.
+export REMOVE_ABC_BUFFERS = 1
+
 # Tracks and global routing layers
 export MAKE_TRACKS = $(SLC_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(SLC_ROOT)/flow/common/fastroute.tcl

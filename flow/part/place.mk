@@ -8,4 +8,10 @@ export SLC_SYNC_FIRST_STAGE = *stage1*
 # Global placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+
+# Keep no repairs of the timing-driven placement
+# Its repairs time estimated wires with ideal clocks, and release 1.0 kept
+# 4% of cell area in buffers from them although the partition met setup by
+# 0.9 ns. Timing is repaired behind the tree and on the global routes.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -22,9 +22,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew and load, then setup and hold at both corners
+# Repair slew and load
 repair_design
+
+# Repair setup in the functional mode
+# The layout's constraints leave the test ports free, so that shift paths get
+# their hold repair. Timed at the functional clock, scan_en and test_mode
+# paths then missed setup by up to 1.1 ns, though the functional mode holds
+# both ports low and shift runs at 40 ns. Setup is repaired with the
+# functional mode's own case analysis, and hold without it.
+set_case_analysis 0 [get_ports $::env(SLC_TEST_PORTS)]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_case_analysis [get_ports $::env(SLC_TEST_PORTS)]
+
+# Repair hold in every mode
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Pad the cells that drive and take the clock trunks

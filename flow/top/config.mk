@@ -38,6 +38,11 @@ export CORNERS = slow fast
 export DIE_AREA = $(shell tclsh $(SLC_TOP_FLOW)/outline.tcl $(TOP_PART_LEF) die)
 export CORE_AREA = $(shell tclsh $(SLC_TOP_FLOW)/outline.tcl $(TOP_PART_LEF) core)
 
+# Synthesis buffers
+# Remove them at the floorplan without repairing timing there, since a repair
+# on ideal wires only adds buffers that global placement takes out again.
+export REMOVE_ABC_BUFFERS = 1
+
 # Tracks and routing layers
 # The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
 export MAKE_TRACKS = $(SLC_ROOT)/flow/common/tracks.tcl
@@ -77,7 +82,15 @@ export SLC_SYNC_FIRST_STAGE = *stage1*
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export TNS_END_PERCENT = 100
+
+# Keep no repairs of the timing-driven placement
+# Its repairs time estimated wires under ideal clocks. In release 1.0 they
+# kept 6,516 buffers, over 3,000 of them in the region above the spine, away
+# from the spine's long wires. Setup is repaired behind the tree and on the
+# global routes, where the wires and the clock are known.
+export GPL_KEEP_OVERFLOW = 0
+
+# Slew and load repair after placement
 export POST_DETAIL_PLACE_TCL = $(SLC_TOP_FLOW)/repair_place.tcl
 
 # Clock tree, routing and finishing

@@ -18,5 +18,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLC_TOP_FLOW)/clock_repair.tcl
 export SLC_GATE_ROW_REGIONS = link_fifo
 export SLC_SDC_FILE = $(SDC_FILE)
+# Setup is repaired with the test ports held as in the functional mode. The
+# hold margin covers the most that the global route's estimate read hold
+# better than sign-off on the worst endpoints of release 1.0 (physical
+# design, Hold margin).
+export SLC_TEST_PORTS = scan_en test_mode
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.12

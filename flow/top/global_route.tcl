@@ -17,6 +17,3 @@ if {[info exists ::env(SLC_TRUNK_LAYERS_TCL)] && $::env(SLC_TRUNK_LAYERS_TCL) ne
 } else {
     puts "global_route: no trunk layer hook, the grade's clock layer range alone applies"
 }
-
-# Add the antenna diodes at the partitions
-source [file join [file dirname [info script]] antennas.tcl]

@@ -6,16 +6,17 @@ export SLC_GRT_METAL2 = 0.35
 export SLC_GRT_METAL3 = 0.1
 export SLC_GRT_UPPER = 0.0
 
-# Antenna diodes beside the partitions' pins, before global routing
-# The partition's abstract states no gate or diffusion area behind its pins,
-# so the router's antenna check cannot see those nets' faults.
-export SLC_ANTENNA_CELL = sg13g2_antennanp
-export SLC_PARTITION = slc_part
-
-# Global route, then antenna repair on its routes
+# Global route, then timing and antenna repair on its routes
+# The stage's own repair is left out, since the hook repairs setup and hold
+# in their modes. The partition's abstract states the gate and diffusion area
+# and the antenna ratios behind each of its pins, so the router's antenna
+# check sees the nets that cross its edge, and diodes go only where that
+# check asks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(SLC_TOP_FLOW)/antenna_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLC_TOP_FLOW)/route_repair.tcl
+export SLC_ANTENNA_CELL = sg13g2_antennanp
 export SLC_ANTENNA_MARGIN = 30
 
 # Detailed route, with further antenna repair where it leaves faults
