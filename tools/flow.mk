@@ -150,6 +150,7 @@ $(PART_BUILD)/reports/cts.txt: $(PART_BUILD)/keys/cts.key
 
 # Global route, antenna repair and repair on routed estimates
 PART_GRT_INPUTS = $(PART_BUILD)/keys/cts.key flow/part/route.mk flow/part/pre_global_route.tcl \
+    flow/part/post_global_route.tcl \
     flow/part/port_diodes.tcl tools/trunk_layers.tcl
 
 part-grt: $(PART_BUILD)/reports/grt.txt

@@ -171,8 +171,7 @@ $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb,flow/top/cts.mk \
     flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb,flow/top/route.mk flow/top/global_route.tcl \
     flow/top/route_reserves.tcl tools/trunk_layers.tcl \
-    flow/top/antennas.tcl \
-    flow/top/antenna_repair.tcl))
+    flow/top/route_repair.tcl))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,flow/top/route.mk flow/top/trunk_reroute.tcl \
     scripts/trunk_rule.tcl))
 $(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb,flow/top/route.mk))
