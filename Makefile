@@ -8,6 +8,7 @@ include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/hold.mk
 
 .PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
 
