@@ -403,6 +403,71 @@ south of the two top SRAMs.
 side of the link FIFO and the ``in_*`` registers, which stand beside its pin.
 In shift mode both clocks run at 25 MHz, and no scan chain mixes them.
 
+Hold margin
+~~~~~~~~~~~
+
+Each level repairs hold for the last time after the global route, on
+estimated wires, and sign-off times the extracted layout. The estimate gives
+the clock nets too little resistance (a quarter of the trunks' and half of the
+leaves'), so every clock arrives early. At an endpoint that is critical for
+hold the capture clock arrives after the launch clock, and the estimate
+shrinks that skew, so the layout sees more hold slack there than sign-off
+does. The derates, the libraries, the partition views and the SRAM views are
+the same in both timers, which agree to 0.003 ns when they are given the same
+wires and constraints (run record Hold margin).
+
+The margin is the largest difference between the layout's slack and
+sign-off's, over the endpoints that the repair holds near its margin, plus an
+allowance of two standard deviations of that difference. The differences come
+from the release 1.0 layouts, over the endpoints whose global-route slack lay
+within 0.05 ns of the margin then in force.
+
+===========================  ==========  =========  ========  ==========  =========
+Endpoints                    Largest     Standard   Margin    Setting     In 1.0
+                             difference  deviation
+===========================  ==========  =========  ========  ==========  =========
+``slc_top``                  0.083 ns    0.018 ns   0.12 ns   hold        0.15 ns
+                                                              margin
+``slc_part`` registers and   0.048 ns    0.010 ns   0.07 ns   hold        0.10 ns
+ports                                                         margin
+``slc_part`` SRAM data pins  0.091 ns    0.010 ns   0.11 ns   0.09 ns     0.10 ns
+                                                              hold
+                                                              uncertainty
+                                                              at the
+                                                              SRAM clock
+                                                              pins
+===========================  ==========  =========  ========  ==========  =========
+
+The SRAM pins need 0.04 ns more than the partition's margin, which the clock
+pins' hold uncertainty adds on top of the clock's own 0.05 ns. Their
+difference of 0.091 ns comes from the one SRAM pin among the partition's 100
+worst endpoints, which is the largest of the 22 near the margin.
+
+If you want the layout to time hold as sign-off does, rather than cover the
+difference with a margin, you have these settings:
+
+* Cut resistance. The platform's RC script stores a tenth of the LEF's cut
+  resistance, and the estimates use it. Setting the LEF's values again with
+  ``set_layer_rc -via`` (Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
+  2.2 ohm), as the corner extraction does, lowered the top's largest
+  difference from 0.083 to 0.069 ns, but it made some endpoints pessimistic by
+  up to 0.031 ns. A fast-corner capacitance of 0.88 times the layer values
+  made the difference larger.
+* Extracted wires. With sign-off's own extraction (the kit's nominal rules,
+  the LEF's cut resistance and 0.88 of the capacitance at the fast corner)
+  the layout tool reproduces sign-off's hold slack to 0.003 ns. A hold repair
+  on such an extraction after detailed routing would need no margin beyond
+  the allowance, but it has not been tried.
+* Port budgets. The partition's written constraints keep the reference pin
+  that the clock tree stage chose for its port budgets, and sign-off chooses
+  it again on the final layout. The layout is 0.016 ns more pessimistic on
+  every port path for it.
+
+Note that the top's global-route stage routes every net again after its hold
+repair, for the antenna repair. The worst hold slack that the layout saw fell
+from 0.150 to 0.066 ns there, at an endpoint that sign-off does not count
+among its 100 worst. The margin acts on the wires before that route.
+
 Power
 -----
 
