@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/breakdown.mk
+include tools/hold.mk
 
 .PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
 
