@@ -9,7 +9,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/handoff.mk
 
-.PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
+.PHONY: help ci model sim bench-check early pictures part-check-final top-feed top-feed-check own-checks signoff
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -17,6 +17,7 @@ help:
 	@echo "make sim          every testbench run in the simulator"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
+	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
 	@echo "make signoff      every level rebuilt to GDS, signed off and checked"
 	@echo "make handoff      hand-off views of both levels, read back, in build/handoff"
 
@@ -52,6 +53,15 @@ pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion
 part-check-final: $(PART_BUILD)/final/slc_part.def
 	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	    SLC_DEF=$(abspath $<) SLC_CHAINS=$(abspath $(PART_BUILD))/scan_chains.txt
+
+# Feed points of the top's IR check, at the ends of its TopMetal2 straps
+TOP_FEED_DEF ?= $(TOP_BUILD)/final/slc_top.def
+
+top-feed: $(TOP_FEED_DEF)
+	python3 scripts/supply_feed.py $< signoff/slc_top.toml
+
+top-feed-check: $(TOP_FEED_DEF)
+	python3 scripts/supply_feed.py --check $< signoff/slc_top.toml
 
 # Project checks beside the sign-off command, each run even after a failure
 OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks \
