@@ -84,7 +84,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory part-final part-views || exit 1; \
 	signoff run signoff/slc_part.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part || failed="$$failed slc_part"; \
-	$(MAKE) --no-print-directory top-final || exit 1; \
+	$(MAKE) --no-print-directory top-final top-feed-check || exit 1; \
 	signoff run signoff/slc_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_top || failed="$$failed slc_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
