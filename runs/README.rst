@@ -21,12 +21,15 @@ Run                         Stage reached   WNS (ns)  TNS      Hold     Overflow
 `top-trunks`_               sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
 `release-1.0`_ (partition)  release         +0.910    0.00     +0.081   0           0      0.570 mm2
 `release-1.0`_ (top)        release         +0.388    0.00     +0.080   0           0      0.814 mm2
+`top-ir-feed`_               IR check        n/a       n/a      n/a      n/a         n/a    n/a
 ==========================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
 at the fast corner, and the router's violations. The synthesis slack comes from ideal clocks and fan-out wire loads before any
 repair. "res." marks overflow against the reserved routing capacity only,
-with no global-route cell over its physical tracks.
+with no global-route cell over its physical tracks. The IR check row judges
+the release 1.0 layout again with the straps fed at their ends and gives only
+the drop.
 
 .. _part-lanes: part_lanes.rst
 .. _part-place: part_place.rst
@@ -37,6 +40,7 @@ with no global-route cell over its physical tracks.
 .. _corner-parasitics: corner_parasitics.rst
 .. _top-trunks: top_trunks.rst
 .. _release-1.0: release_1_0.rst
+.. _top-ir-feed: top_ir_feed.rst
 
 RTL freeze
 ----------
