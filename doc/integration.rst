@@ -223,23 +223,32 @@ their drops add. The shares are the ``ir_drop_pct`` limits of
 signoff/slc_top.limits.toml and signoff/slc_part.limits.toml.
 
 =============  =======  =========  ==========================================
-Level          Share    At 1.20 V  Measured by the sign-off run, worst rail
+Level          Share    At 1.20 V  Measured, worst rail
 =============  =======  =========  ==========================================
-``slc_top``    1.0%     12 mV      0.045% (0.53 mV, ``VDD``)
+``slc_top``    1.0%     12 mV      0.169% (2.02 mV, ``VSS``), straps fed at
+                                   both ends
 ``slc_part``   1.5%     18 mV      0.039% (0.46 mV, ``VSS``)
 Per rail       2.5%     30 mV
 =============  =======  =========  ==========================================
 
-Each level is measured from its own supply pins with an ideal supply on every
-pin shape, the top along the whole length of each TopMetal2 strap. Any drop
-in the chip's grid ahead of the straps therefore adds to these figures.
+The partition's figure comes from its release 1.0 sign-off run, with an ideal
+supply on every pin shape. The top's comes from the IR check of its sign-off
+configuration on the release 1.0 layout (Strawberry-SLC run record Top IR
+drop with the straps fed at their ends, section Results). That check puts an
+ideal supply at the two ends of each TopMetal2 strap, at x = 20.16 um in the
+west and at x = 5,208.96 um in the band or 3,135.76 um in the leg, beside the
+notch. The release 1.0 sign-off run fed the straps along their whole length
+and gave 0.045% (0.53 mV, ``VDD``). Any drop in the chip's grid ahead of the
+feed points adds to these figures.
 
 The physical plan expects the chip to feed the straps only at the block's
-west and east edges, and it estimates that a 5.3 mm strap of this width and
-pitch fed at both ends drops about 15 mV at its middle (Strawberry-SLC
-physical plan, section IR drop). That is more than the top's 12 mV, and no
-sign-off run has checked such a feed. Include the block in the chip's IR
-analysis with the straps fed as your grid feeds them.
+west and east edges. At the measured 107.7 mW it estimates that a 5.3 mm strap
+of this width and pitch fed at both ends drops about 4 mV at its middle
+(Strawberry-SLC physical plan, section IR drop), and the IR check above gives
+2.02 mV. With the leg's straps fed from the west alone, because the notch is
+left to the link deserializer, the same run record gives 2.44 mV (0.204%).
+Include the block in the chip's IR analysis with the straps fed as your grid
+feeds them.
 
 The block draws 107.7 mW on the testbench workload at the typical corner,
 about 90 mA at 1.20 V. Each partition counts with the 22.5 mW of its own run.
@@ -653,8 +662,10 @@ build/signoff/slc_part/report.json) also note what their checks left out.
        The partition passed its own DRC and LVS, and the merged GDS has not
        been checked as a whole.
    * - Supply feed
-     - The IR check feeds every TopMetal2 strap along its length. A feed at
-       the strap ends only has not been checked (see IR drop).
+     - The IR check feeds each TopMetal2 strap at its two ends. The release
+       1.0 sign-off run still fed the straps along their whole length, and
+       the feed at the ends has been checked on its layout by the IR check
+       alone (see IR drop). Current density is not judged.
    * - Timing across the hierarchy
      - The sign-off run times the top with the partition's Liberty views.
        The project's flat timing of the top with its four partitions, on the

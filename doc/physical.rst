@@ -462,21 +462,28 @@ Level          Cells        SRAM accesses a cycle   Power    At 1.20 V
 Whole block    84,000                               420 mW   350 mA
 =============  ===========  ======================  =======  ================
 
-Inside the partition the Metal1 rails between TopMetal1 stripes 50 um apart
-drop well under 1 mV at this current. The partition's grid therefore meets its
-18 mV with a wide margin, and you can choose its stripe pitch for routing
-rather than for drop.
+The release 1.0 sign-off run measured 107.7 mW for the whole block on the
+testbench workload at the typical corner, about 90 mA at 1.20 V, with 22.5 mW
+in each partition. That is about a quarter of the first estimate.
 
-The top's TopMetal2 straps carry the whole block's current. The sign-off
-check feeds them along their length, because they are the top's pins, but the
-chip may feed them only at the block's west and east edges. With each strap
-fed at both ends, the drop at the middle of a 5.3 mm strap is about 2.6 mV
-times P / w, where P is the pitch of one net's straps and w their width. The
-12 mV budget then needs P / w at 4.6 or less. Straps 10 um wide at a pitch of
-60 um give P / w = 6 and about 15 mV. Straps 15 um wide with 10 um between VDD
-and VSS give P / w = 3.3 (about 9 mV) at 60% density and keep the spacing
-rule. These figures are estimates, and the IR check of each level's sign-off
-run replaces them.
+Inside the partition the Metal1 rails between TopMetal1 stripes 50 um apart
+drop well under 1 mV at the first estimate's current. The partition's grid
+therefore meets its 18 mV with a wide margin, and you can choose its stripe
+pitch for routing rather than for drop.
+
+The top's TopMetal2 straps carry the whole block's current, and the chip may
+feed them only at the block's west and east edges. With each strap fed at both
+ends, the drop at the middle of a 5.3 mm strap is about 0.67 mV times P / w at
+the measured 107.7 mW, where P is the pitch of one net's straps and w their
+width. The 12 mV budget then needs P / w at 18 or less. Straps 10 um wide at
+a pitch of 60 um give P / w = 6 and about 4 mV. At the first estimate's
+420 mW the same straps would drop about 15 mV.
+
+The top's IR check feeds each strap at its two ends, as the chip will. On the
+release 1.0 layout it gives 2.02 mV (0.169%, ``VSS``) at worst, where the
+release 1.0 sign-off run, with the straps fed along their whole length, gave
+0.53 mV (Strawberry-SLC run record Top IR drop with the straps fed at their
+ends, section Results).
 
 Long-life grade
 ---------------
