@@ -11,7 +11,7 @@ include tools/handoff.mk
 include tools/breakdown.mk
 include tools/hold.mk
 
-.PHONY: help ci model sim bench-check early pictures part-check-final own-checks signoff
+.PHONY: help ci model sim bench-check early pictures part-check-final top-feed top-feed-check own-checks signoff
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -19,6 +19,7 @@ help:
 	@echo "make sim          every testbench run in the simulator"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
+	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
 	@echo "make signoff      every level rebuilt to GDS, signed off and checked"
 	@echo "make handoff      hand-off views of both levels, read back, in build/handoff"
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
@@ -56,6 +57,15 @@ part-check-final: $(PART_BUILD)/final/slc_part.def
 	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	    SLC_DEF=$(abspath $<) SLC_CHAINS=$(abspath $(PART_BUILD))/scan_chains.txt
 
+# Feed points of the top's IR check, at the ends of its TopMetal2 straps
+TOP_FEED_DEF ?= $(TOP_BUILD)/final/slc_top.def
+
+top-feed: $(TOP_FEED_DEF)
+	python3 scripts/supply_feed.py $< signoff/slc_top.toml
+
+top-feed-check: $(TOP_FEED_DEF)
+	python3 scripts/supply_feed.py --check $< signoff/slc_top.toml
+
 # Project checks beside the sign-off command, each run even after a failure
 OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks \
     flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
@@ -77,7 +87,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory part-final part-views || exit 1; \
 	signoff run signoff/slc_part.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part || failed="$$failed slc_part"; \
-	$(MAKE) --no-print-directory top-final || exit 1; \
+	$(MAKE) --no-print-directory top-final top-feed-check || exit 1; \
 	signoff run signoff/slc_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_top || failed="$$failed slc_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

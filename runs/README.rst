@@ -24,6 +24,7 @@ Run                            Stage reached   WNS (ns)  TNS      Hold     Overf
 `cell-breakdown`_ (partition)  release         n/a       n/a      n/a      n/a         n/a    30,961 cells
 `cell-breakdown`_ (top)        release         n/a       n/a      n/a      n/a         n/a    36,933 cells
 `hold-margin`_                 timing only     n/a       n/a      n/a      n/a         n/a    n/a
+`top-ir-feed`_                 IR check        n/a       n/a      n/a      n/a         n/a    n/a
 =============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -32,6 +33,8 @@ repair. "res." marks overflow against the reserved routing capacity only,
 with no global-route cell over its physical tracks.
 The hold-margin row times the release 1.0 layouts again, endpoint by
 endpoint against sign-off, and builds nothing.
+The IR check row judges the release 1.0 layout again with the straps fed
+at their ends and gives only the drop.
 
 .. _part-lanes: part_lanes.rst
 .. _part-place: part_place.rst
@@ -44,6 +47,7 @@ endpoint against sign-off, and builds nothing.
 .. _release-1.0: release_1_0.rst
 .. _cell-breakdown: cell_breakdown.rst
 .. _hold-margin: hold_margin.rst
+.. _top-ir-feed: top_ir_feed.rst
 
 RTL freeze
 ----------
