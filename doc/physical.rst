@@ -422,21 +422,18 @@ allowance of two standard deviations of that difference. The differences come
 from the release 1.0 layouts, over the endpoints whose global-route slack lay
 within 0.05 ns of the margin then in force.
 
-===========================  ==========  =========  ========  ==========  =========
-Endpoints                    Largest     Standard   Margin    Setting     In 1.0
+===========================  ==========  =========  ========  =================  =======
+Endpoints                    Largest     Standard   Margin    Setting            In 1.0
                              difference  deviation
-===========================  ==========  =========  ========  ==========  =========
-``slc_top``                  0.083 ns    0.018 ns   0.12 ns   hold        0.15 ns
-                                                              margin
-``slc_part`` registers and   0.048 ns    0.010 ns   0.07 ns   hold        0.10 ns
-ports                                                         margin
-``slc_part`` SRAM data pins  0.091 ns    0.010 ns   0.11 ns   0.09 ns     0.10 ns
-                                                              hold
-                                                              uncertainty
-                                                              at the
-                                                              SRAM clock
+===========================  ==========  =========  ========  =================  =======
+``slc_top``                  0.083 ns    0.018 ns   0.12 ns   hold margin        0.15 ns
+``slc_part`` registers and   0.048 ns    0.010 ns   0.07 ns   hold margin        0.10 ns
+ports
+``slc_part`` SRAM data pins  0.091 ns    0.010 ns   0.11 ns   0.09 ns of hold    0.10 ns
+                                                              uncertainty at
+                                                              the SRAM clock
                                                               pins
-===========================  ==========  =========  ========  ==========  =========
+===========================  ==========  =========  ========  =================  =======
 
 The SRAM pins need 0.04 ns more than the partition's margin, which the clock
 pins' hold uncertainty adds on top of the clock's own 0.05 ns. Their
