@@ -8,7 +8,7 @@ HANDOFF_REPORT_LOGS = $(addprefix $(PART_LOGS)/,trunk_report.log clock_slew_*.lo
 
 .PHONY: handoff
 
-# Views, reports, read-back and manifest
+# Views, reports, mode constraints, read-back and manifest
 # A report can end in FAIL and still belong in the hand-off. Each report
 # target therefore only has to run, and scripts/handoff.sh then fails the
 # hand-off if a report stopped before its verdict. The old report logs go first, so that none can stand in for a
@@ -24,5 +24,5 @@ handoff:
 	    $(MAKE) --no-print-directory $$report > $(HANDOFF_CHECKS)/$$report.log 2>&1 \
 	        || echo "handoff: $$report ended with a failing verdict or an error, judged below"; \
 	done
-	PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) SLC_VIEWER=$(SLC_VIEWER) SLC_THREADS=$(SLC_THREADS) \
-	    scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)
+	PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) SLC_VIEWER=$(SLC_VIEWER) SLC_PNR=$(SLC_PNR) \
+	    SLC_THREADS=$(SLC_THREADS) scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)
