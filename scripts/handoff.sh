@@ -48,11 +48,16 @@ for corner in $corners; do
     copy "$top/final/slc_top_$corner.spef" "$handoff/slc_top/slc_top_$corner.spef"
 done
 
-# Mode constraints with the files they source, and the trunk report with its rule
-for file in grade.tcl slc_part.sdc slc_part_func.sdc slc_part_shift.sdc slc_top.sdc slc_top_func.sdc \
-    slc_top_shift.sdc; do
-    copy "constraints/$file" "$handoff/constraints/$file"
-done
+# Mode constraints with the port budgets resolved
+# The project's constraints take their port budgets from the sign-off
+# command's helper, which the integrator lacks. Each mode is written as the
+# helper resolves it on the final layout, then timed against the project's.
+echo "handoff: mode constraints"
+scripts/mode_sdc.sh write "$handoff/constraints" "$checks" || fail "the mode constraints were not written"
+scripts/mode_sdc.sh check "$handoff/constraints" "$checks" \
+    || fail "the written mode constraints do not time as the project's"
+
+# Trunk report with its rule
 copy scripts/trunk_report.tcl "$handoff/scripts/trunk_report.tcl"
 copy scripts/trunk_rule.tcl "$handoff/scripts/trunk_rule.tcl"
 
@@ -128,7 +133,7 @@ fi
     echo "Strawberry-SLC hand-off"
     echo "commit: $commit"
     echo "written: $(date -u +%Y-%m-%dT%H:%M:%SZ)"
-    echo "constraints: read from this folder; the port budgets need /opt/signoff/sdc.tcl"
+    echo "constraints: port budgets resolved on this layout, every mode timed as by the project's constraints"
     printf 'report: %s\n' "${verdicts[@]}"
     echo
     printf '%-64s  %12s  %s\n' sha256 bytes file

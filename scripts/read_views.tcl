@@ -4,7 +4,7 @@
 # READ_CHECK=views the LEF and the Liberty of every corner are read and their
 # pins compared. With READ_CHECK=timing the netlist is linked against the
 # corner's Liberty, the corner's SPEF read and one mode's constraints timed
-# from the hand-off folder, where their relative paths point.
+# as they stand in the hand-off folder, without the port-budget helper.
 set level $::env(READ_LEVEL)
 set folder [file normalize $::env(READ_FOLDER)]
 set check $::env(READ_CHECK)
@@ -138,10 +138,19 @@ puts "read_views: $level.v linked, [llength [get_cells -hierarchical *]] instanc
     $unannotated drivers without parasitics, tie cells or unloaded"
 
 # Time the mode from the hand-off folder
-cd $folder
-set ::clock_tree_built 1
-read_sdc [handoff_file constraints/${level}_$mode.sdc]
-set_propagated_clock [all_clocks]
+read_sdc [handoff_file $folder/constraints/${level}_$mode.sdc]
+if {[info procs at_mean_arrival] ne "" || [info procs mean_clock_arrival] ne ""} {
+    fail "${level}_$mode.sdc loaded the port-budget helper"
+}
+
+# Refuse ideal clocks
+# The constraints must propagate every clock themselves, as the layout's
+# timing does.
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        fail "${level}_$mode.sdc leaves [get_name $clock] ideal"
+    }
+}
 puts [format "read_views: %s %s %s setup %+.3f ns, hold %+.3f ns" $level $mode $corner \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 puts "read_views: PASS $level $mode $corner"
