@@ -57,7 +57,8 @@ scripts/mode_sdc.sh write "$handoff/constraints" "$checks" || fail "the mode con
 scripts/mode_sdc.sh check "$handoff/constraints" "$checks" \
     || fail "the written mode constraints do not time as the project's"
 
-# Trunk report with its rule
+# Grade script, and the trunk report with its rule
+copy constraints/grade.tcl "$handoff/constraints/grade.tcl"
 copy scripts/trunk_report.tcl "$handoff/scripts/trunk_report.tcl"
 copy scripts/trunk_rule.tcl "$handoff/scripts/trunk_rule.tcl"
 
