@@ -343,7 +343,9 @@ Port budgets
 A budget is the time allowed outside the block. It counts from the mean
 arrival of the port's clock at the block's port registers, because the
 constraints take as reference the register nearest that mean once the clock
-tree stands (``at_mean_arrival``). The minimum delay of every port is 0 ns.
+tree stands (``at_mean_arrival``). In the hand-off's mode constraints that
+register is fixed, and each file names it at its head (section Hand-off
+files). The minimum delay of every port is 0 ns.
 Every input, the clocks included, is driven by an ``sg13g2_buf_4``, and every
 output drives 25 fF.
 
@@ -501,13 +503,9 @@ limits.
    set ::grade_trunks 1
    read_sdc $::env(SDC_FILE)
 
-The block's mode constraints source the script by the relative path
-constraints/grade.tcl and read ``at_mean_arrival`` from the sign-off command's
-/opt/signoff/sdc.tcl. Run a timing session on them from a folder that holds
-constraints/, on a machine where that file is installed. On a routed netlist,
-set ``::clock_tree_built`` to 1 before the constraints are read, as
-scripts/clock_slew.tcl does. Without it the budgets count from the clock edge
-at the pin.
+The project's own mode constraints source this script. The hand-off's mode
+constraints carry its derates and transition limits themselves, so you need
+the script only for your own constraints and your clock-tree stage.
 
 Clock trunk report
 ------------------
@@ -598,10 +596,42 @@ technology LEF's via resistances (tools/README.rst). Each corner's Liberty
 view is written from that corner's SPEF alone. Views of the kit's standard
 cells and SRAMs are not part of the set.
 
-The mode constraints compute the port budgets from the layout's mean clock
-arrival with the sign-off command's helper (``/opt/signoff/sdc.tcl``). Where
-that helper is not installed, replace those lines with fixed input and output
-delays.
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+The hand-off holds one SDC file for each level and mode in constraints/:
+``slc_part_func.sdc``, ``slc_part_shift.sdc``, ``slc_top_func.sdc`` and
+``slc_top_shift.sdc``. Each file sources nothing, and you can read it with
+``read_sdc`` after you link the level's netlist, at any corner.
+
+The project's mode constraints take every port budget from the sign-off
+command's port-budget helper, which measures the clock tree of the layout in
+the session. ``make handoff`` sources them on the final layout with the SPEF
+of all three corners and writes what they resolve to. Each written file holds:
+
+* the mode's clocks, with their uncertainty and propagation
+* the case analysis on ``scan_en`` and ``test_mode``
+* the crossing and reset exceptions of ``slc_top``
+* the port drivers and loads
+* the grade's derates and transition limits
+* every input and output delay as a number, with its clock and reference pin
+
+The file's head names the constraints it was written from and the reference
+pin of each clock. That pin is the register clock pin nearest the mean arrival
+of its clock over the slow, typ and fast corners, and the port delays count
+from the clock's arrival there. The clock trunk rule of the grade is a routing
+rule and is not part of the file.
+
+Before the files are handed off, each is timed on the final layout at all
+three corners in a session of its own, and so are the project's constraints.
+The two must give exactly the same worst setup and hold slack and worst check
+of each kind at every corner, the same count of unconstrained endpoints, and
+the same setup and hold slack at every port. Otherwise ``make handoff`` fails.
+
+A session that sources the project's constraints with one corner loaded lets
+the helper choose its register from that corner alone, so its worst slack can
+differ from the hand-off's by a few picoseconds (run record Hand-off mode
+constraints, section Read-back).
 
 What is not signed off
 ----------------------
