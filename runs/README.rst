@@ -28,6 +28,9 @@ at the fast corner, and the router's violations. The synthesis slack comes from 
 repair. "res." marks overflow against the reserved routing capacity only,
 with no global-route cell over its physical tracks.
 
+The hand-off's mode constraints were written and checked on release 1.0's
+layout in `handoff-constraints`_, which built no layout.
+
 .. _part-lanes: part_lanes.rst
 .. _part-place: part_place.rst
 .. _top-place: top_place.rst
@@ -37,6 +40,7 @@ with no global-route cell over its physical tracks.
 .. _corner-parasitics: corner_parasitics.rst
 .. _top-trunks: top_trunks.rst
 .. _release-1.0: release_1_0.rst
+.. _handoff-constraints: handoff_constraints.rst
 
 RTL freeze
 ----------
