@@ -36,6 +36,9 @@ endpoint against sign-off, and builds nothing.
 The IR check row judges the release 1.0 layout again with the straps fed
 at their ends and gives only the drop.
 
+The hand-off's mode constraints were written and checked on release 1.0's
+layout in `handoff-constraints`_, which built no layout.
+
 .. _part-lanes: part_lanes.rst
 .. _part-place: part_place.rst
 .. _top-place: top_place.rst
@@ -48,6 +51,7 @@ at their ends and gives only the drop.
 .. _cell-breakdown: cell_breakdown.rst
 .. _hold-margin: hold_margin.rst
 .. _top-ir-feed: top_ir_feed.rst
+.. _handoff-constraints: handoff_constraints.rst
 
 RTL freeze
 ----------
