@@ -139,6 +139,25 @@ def main():
         print(f"corner_rules: {corner} rules against the nominal rules")
         failed += compare(corner, written, nominal_rows, corner == "slow")
 
+    # Scale the nominal capacitance alone for the repairs on routed wires
+    # The sign-off extraction reads its slow and fast corners as the nominal
+    # rules with 1.12 and 0.88 times their capacitance, so the hold repair
+    # after routing extracts with the same scaling.
+    for corner, factor in (("slow", 1.12), ("fast", 0.88)):
+        lines = list(nominal_lines)
+        for key, table in nominal_rows.items():
+            if key[0][1] == "RESOVER":
+                continue
+            for index, _, nominal in table:
+                words = lines[index].split()
+                lines[index] = " ".join(words[:1] + [f"{nominal[column] * factor:.6g}" for column in (1, 2)]
+                                        + [words[3]])
+        path = out / f"repair_{corner}.rules"
+        path.write_text("\n".join(lines) + "\n")
+        print(f"corner_rules: wrote {path}, the nominal capacitance times {factor}")
+        _, written = read_rules(path)
+        failed += compare(f"repair_{corner}", written, nominal_rows, corner == "slow")
+
     if failed:
         print(f"corner_rules: FAIL, {failed} rows of the corner rules lie on the wrong side of nominal")
         return 1

@@ -12,6 +12,14 @@ if {[info exists ::env(SLC_REPAIR_MARGINS_TCL)]} {
     source $::env(SLC_REPAIR_MARGINS_TCL)
 }
 
-# Repair against them
-repair_timing_helper
+# Repair setup only where it misses the margin
+# The repair otherwise also sizes and buffers paths that meet it, for a few
+# picoseconds more.
+estimate_parasitics -placement
+if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+
+# Repair hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -18,14 +18,16 @@ export SLC_CLOCK_PIN_BUFFER = sg13g2_buf_8
 
 # Setup margin of the repairs
 # The slow corner's extracted parasitics read the worst path 0.18 ns later
-# than the global route's estimate did in release 1.0.
+# than the global route's estimate did in release 1.0 (physical design, Setup
+# margin).
 export SETUP_SLACK_MARGIN = 0.25
 
-# Hold margin of the repairs
-# The global route's estimate read hold at most 0.048 ns better than sign-off
-# on the worst endpoints of release 1.0, and the SRAM data input 0.091 ns
-# better, so the SRAM clock pins get 0.04 ns of hold uncertainty more for the
-# repairs (physical design, Hold margin).
-export HOLD_SLACK_MARGIN = 0.07
-export SLC_REPAIR_MARGINS_TCL = $(SLC_ROOT)/flow/part/sram_hold.tcl
+# Hold before routing
+# The repairs on estimated wires mend only what misses hold, without padding
+# the endpoints that just meet it, and the hold repair on the extracted routes
+# keeps the margin (physical design, Hold margin). The SRAM data inputs, whose
+# hold the estimate read up to 0.091 ns better than sign-off, get 0.04 ns of
+# hold uncertainty more so that their delay cells come in before routing.
+export HOLD_SLACK_MARGIN = -0.001
+export SLC_REPAIR_MARGINS_TCL = $(SLC_ROOT)/flow/common/sram_hold.tcl
 export SLC_SRAM_HOLD_UNCERTAINTY = 0.09

@@ -3,8 +3,18 @@
 # Input diodes and trunk layers, set before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLC_ROOT)/flow/part/pre_global_route.tcl
 
-# Power recovery on the global routes
+# Repair and power recovery on the global routes
+# The stage's own repair is left out, since the hook repairs setup only where
+# it misses the margin.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SLC_ROOT)/flow/part/post_global_route.tcl
+
+# Hold repair on the extracted routes
+# The margin comes on top of the constraints' hold uncertainty (physical
+# design, Hold margin).
+export POST_DETAIL_ROUTE_TCL = $(SLC_ROOT)/flow/common/hold_eco.tcl
+export SLC_HOLD_UNCERTAINTY = 0.05
+export SLC_ECO_HOLD_MARGIN = 0.03
 
 # Fill cells only
 # Decap cells break the kit's Metal1 spacing rule M1.b.

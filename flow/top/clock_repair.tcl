@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set ::grade_trunks 1
 read_sdc $::env(SLC_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(SLC_ROOT)/flow/common/sram_hold.tcl
 
 # Spread the gated trees over their loads
 source [file join [file dirname [info script]] gated_trees.tcl]
@@ -25,15 +26,14 @@ report_tns
 # Repair slew and load
 repair_design
 
-# Repair setup in the functional mode
+# Repair setup with the test ports held as in each mode
 # The layout's constraints leave the test ports free, so that shift paths get
 # their hold repair. Timed at the functional clock, scan_en and test_mode
 # paths then missed setup by up to 1.1 ns, though the functional mode holds
-# both ports low and shift runs at 40 ns. Setup is repaired with the
-# functional mode's own case analysis, and hold without it.
-set_case_analysis 0 [get_ports $::env(SLC_TEST_PORTS)]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-unset_case_analysis [get_ports $::env(SLC_TEST_PORTS)]
+# both ports low and the shift mode holds both high. Setup is repaired with
+# each mode's case analysis in turn, and hold without it. The shift mode's
+# clocks stay at the functional period here, which only tightens its paths.
+source $::env(SLC_TOP_FLOW)/mode_setup.tcl
 
 # Repair hold in every mode
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -18,10 +18,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLC_TOP_FLOW)/clock_repair.tcl
 export SLC_GATE_ROW_REGIONS = link_fifo
 export SLC_SDC_FILE = $(SDC_FILE)
-# Setup is repaired with the test ports held as in the functional mode. The
-# hold margin covers the most that the global route's estimate read hold
-# better than sign-off on the worst endpoints of release 1.0 (physical
-# design, Hold margin).
+# Setup is repaired with the test ports held as in the functional mode, to a
+# margin that covers the slow corner's extraction (physical design, Setup
+# margin). Before routing, hold repair mends only what misses, without
+# padding the endpoints that just meet it, and the hold repair on the
+# extracted routes keeps the margin (physical design, Hold margin).
 export SLC_TEST_PORTS = scan_en test_mode
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.12
+export SETUP_SLACK_MARGIN = 0.25
+export HOLD_SLACK_MARGIN = -0.001
+
+# Hold uncertainty at the SRAM clock pins for the repairs
+# Sign-off read hold into the aux buffer's SRAM 0.044 ns worse than the
+# layout's own extraction did, which is more than at any register.
+export SLC_SRAM_HOLD_UNCERTAINTY = 0.10

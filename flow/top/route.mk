@@ -22,8 +22,12 @@ export SLC_ANTENNA_MARGIN = 30
 # Detailed route, with further antenna repair where it leaves faults
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Trunks off the grade's rule routed again after detailed routing
-export POST_DETAIL_ROUTE_TCL = $(SLC_TOP_FLOW)/trunk_reroute.tcl
+# Hold repair on the extracted routes, then trunks off the grade's rule
+# routed again. The margin comes on top of the constraints' hold uncertainty
+# (physical design, Hold margin).
+export SLC_HOLD_UNCERTAINTY = 0.05
+export SLC_ECO_HOLD_MARGIN = 0.03
+export POST_DETAIL_ROUTE_TCL = $(SLC_TOP_FLOW)/post_route.tcl
 export SLC_TRUNK_REROUTE_ROUNDS = 3
 
 # Fill cells

@@ -5,12 +5,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 
-# Repair setup in the functional mode
-# As behind the clock tree, setup goes by the functional mode's case analysis
-# and hold by the layout's constraints, which time the shift paths too.
-set_case_analysis 0 [get_ports $::env(SLC_TEST_PORTS)]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-unset_case_analysis [get_ports $::env(SLC_TEST_PORTS)]
+# Repair setup with the test ports held as in each mode
+# As behind the clock tree, setup goes by each mode's case analysis and hold
+# by the layout's constraints, which time the shift paths too.
+source $::env(SLC_TOP_FLOW)/mode_setup.tcl
 detailed_placement
 global_route -end_incremental
 

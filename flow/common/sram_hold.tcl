@@ -6,7 +6,10 @@
 set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend sram_clocks [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
+        set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
+        if {[llength $pin]} {
+            lappend sram_clocks $pin
+        }
     }
 }
 set_clock_uncertainty -hold $::env(SLC_SRAM_HOLD_UNCERTAINTY) $sram_clocks

@@ -1,0 +1,95 @@
+# Hold repair on the extracted routes
+
+# Extract both corners
+# The repairs before routing time hold on estimated wires, which read the
+# clock early and hold better than sign-off. This repair times hold on the
+# routes themselves, with the nominal rules at 1.12 and 0.88 times their
+# capacitance and the LEF's cut resistances, as sign-off extracts them, and
+# needs only a small margin.
+set block [ord::get_db_block]
+source [file join $::env(SLC_ROOT) flow common cut_resistance.tcl]
+foreach entry $::env(SLC_ECO_RULES) {
+    set corner [lindex [split $entry :] 0]
+    set rules [join [lrange [split $entry :] 1 end] :]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/hold_eco_$corner.spef
+}
+foreach entry $::env(SLC_ECO_RULES) {
+    set corner [lindex [split $entry :] 0]
+    read_spef -corner $corner $::env(RESULTS_DIR)/hold_eco_$corner.spef
+}
+# Drop the SRAM clock pins' extra hold uncertainty
+# It covers the estimates' error before routing, which the extraction has not.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
+        if {[llength $pin]} {
+            unset_clock_uncertainty -hold $pin
+        }
+    }
+}
+puts "hold_eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Note every cell's place before the repair
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# Repair hold with the margin as hold uncertainty, and legalize
+# A margin at or above zero also pads the endpoints that just meet it, so the
+# margin is added to the clocks' hold uncertainty and the repair aims just
+# below zero.
+global_route -start_incremental
+set_clock_uncertainty -hold [expr {$::env(SLC_HOLD_UNCERTAINTY) + $::env(SLC_ECO_HOLD_MARGIN)}] [all_clocks]
+repair_timing -hold -hold_margin -0.001
+set_clock_uncertainty -hold $::env(SLC_HOLD_UNCERTAINTY) [all_clocks]
+detailed_placement
+
+# Take the wires off every net of a new or moved cell
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "hold_eco: [expr {[llength [$block getInsts]] - [dict size $places]}] cells added,\
+    [dict size $changed] nets routed again"
+
+# Route the changed nets
+if {[dict size $changed] > 0} {
+    uplevel #0 {detailed_route {*}$all_args}
+    if {[check_antennas]} {
+        repair_antennas
+        uplevel #0 {detailed_route {*}$all_args}
+    }
+}
+
+# Time the routes again
+foreach entry $::env(SLC_ECO_RULES) {
+    set corner [lindex [split $entry :] 0]
+    set rules [join [lrange [split $entry :] 1 end] :]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/hold_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/hold_eco_$corner.spef
+}
+puts "hold_eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
