@@ -10,6 +10,8 @@ SLC_THREADS = 4
 SLC_TIME = /usr/bin/time -v -o
 FLOW_HOME ?= /opt/orfs/flow
 SLC_KEY = flow/common/stage_key.sh
+SLC_RCX_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+SLC_RCX = build/rcx
 
 # Partition sources and build folder
 PART_BUILD ?= build/part
@@ -23,7 +25,7 @@ PART_LOGS = $(PART_BUILD)/logs
 ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk SLC_ROOT=$(CURDIR) \
     WORK_HOME=$(abspath $(PART_BUILD))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
-    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
 
 .PHONY: part-synth part-floorplan part-place part-check part-early part-lanes FORCE \
     part-cts part-grt part-route part-final part-views part-clock-slew part-trunks part-signoff
@@ -130,7 +132,7 @@ PART_REPORT = $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
 PART_ODB = $(abspath $(PART_RESULTS))
 
 # Clock tree, then repair against the grade and the port budgets
-PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/part/sram_hold.tcl \
+PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/common/sram_hold.tcl \
     flow/common/cts_grade.tcl constraints/slc_part.sdc constraints/grade.tcl flow/common/report_stage.tcl
 
 part-cts: $(PART_BUILD)/reports/cts.txt
@@ -171,8 +173,10 @@ $(PART_BUILD)/reports/grt.txt: $(PART_BUILD)/keys/grt.key
 # Detailed route and fill cells
 part-route: $(PART_BUILD)/reports/route.txt
 
-$(PART_BUILD)/keys/route.key: $(PART_BUILD)/reports/grt.txt FORCE
-	@$(SLC_KEY) $@ $(PART_BUILD)/keys/grt.key
+$(PART_BUILD)/keys/route.key: $(PART_BUILD)/reports/grt.txt $(SLC_RCX)/repair_slow.rules \
+    $(SLC_RCX)/repair_fast.rules FORCE
+	@$(SLC_KEY) $@ $(PART_BUILD)/keys/grt.key flow/common/hold_eco.tcl flow/common/cut_resistance.tcl \
+	    $(SLC_RCX)/repair_slow.rules $(SLC_RCX)/repair_fast.rules
 
 $(PART_BUILD)/reports/route.txt: $(PART_BUILD)/keys/route.key
 	@echo "part: detailed route and fill cells"
@@ -187,15 +191,16 @@ $(PART_BUILD)/reports/route.txt: $(PART_BUILD)/keys/route.key
 # give two to three times the capacitance of the nominal rules, so they cannot
 # be used as corners of these. The slow and fast rules instead scale every
 # entry of the nominal rules by the kit's max-to-nom or min-to-nom ratio of
-# that entry (tools/README.rst, Parasitics).
-SLC_RCX_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-SLC_RCX = build/rcx
+# that entry (tools/README.rst, Parasitics). The hold repair after routing
+# extracts with the nominal rules at 1.12 and 0.88 times their capacitance.
 SLC_RCX_INPUTS = $(addprefix $(SLC_RCX_KIT)/,IHP_rcx_patterns.rules ihp-sg13g2.nom.magic.rules \
     ihp-sg13g2.max.magic.rules ihp-sg13g2.min.magic.rules)
 SLC_CORNER_RULES = slow:$(abspath $(SLC_RCX))/slow.rules typ:$(SLC_RCX_KIT)/IHP_rcx_patterns.rules \
     fast:$(abspath $(SLC_RCX))/fast.rules
+SLC_ECO_RULES = slow:$(abspath $(SLC_RCX))/repair_slow.rules fast:$(abspath $(SLC_RCX))/repair_fast.rules
 
-$(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules &: flow/common/corner_rules.py $(SLC_RCX_INPUTS)
+$(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules $(SLC_RCX)/repair_slow.rules $(SLC_RCX)/repair_fast.rules &: \
+    flow/common/corner_rules.py $(SLC_RCX_INPUTS)
 	@mkdir -p $(SLC_RCX)
 	python3 flow/common/corner_rules.py $(SLC_RCX_KIT) $(SLC_RCX) > $(SLC_RCX)/corner_rules.log 2>&1 \
 	    || (cat $(SLC_RCX)/corner_rules.log; exit 1)
@@ -208,7 +213,7 @@ part-final: $(PART_BUILD)/reports/final.txt
 
 $(PART_BUILD)/keys/final.key: $(PART_BUILD)/reports/route.txt $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules FORCE
 	@$(SLC_KEY) $@ $(PART_BUILD)/keys/route.key flow/common/report_stage.tcl flow/common/gds_dates.py \
-	    flow/common/extract.tcl $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
+	    flow/common/extract.tcl flow/common/cut_resistance.tcl $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
 
 $(PART_BUILD)/reports/final.txt: $(PART_BUILD)/keys/final.key
 	@mkdir -p $(PART_FINAL)

@@ -38,7 +38,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     TOP_PART_SLOW_LIB=$(abspath $(TOP_PART_DIR))/slc_part_slow.lib \
     TOP_PART_FAST_LIB=$(abspath $(TOP_PART_DIR))/slc_part_fast.lib \
     SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) \
-    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
 
 .PHONY: top-views top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
     top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
@@ -168,11 +168,14 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
 # config.mk includes the settings of these stages, and each step's key holds
 # those of its own stage.
 $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb,flow/top/cts.mk \
-    flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl))
+    flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl flow/common/sram_hold.tcl \
+    flow/top/mode_setup.tcl))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb,flow/top/route.mk flow/top/global_route.tcl \
     flow/top/route_reserves.tcl tools/trunk_layers.tcl \
-    flow/top/route_repair.tcl))
+    flow/top/route_repair.tcl flow/top/mode_setup.tcl))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,flow/top/route.mk flow/top/trunk_reroute.tcl \
+    flow/top/post_route.tcl flow/common/hold_eco.tcl flow/common/cut_resistance.tcl \
+    $(SLC_RCX)/repair_slow.rules $(SLC_RCX)/repair_fast.rules \
     scripts/trunk_rule.tcl))
 $(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb,flow/top/route.mk))
 
@@ -250,7 +253,8 @@ $(TOP_FINAL)/slc_top.gds: $(TOP_RESULTS)/6_final.def $(TOP_PART_GDS)
 
 # Parasitics at each corner, with the rules of tools/flow.mk
 $(TOP_KEYS)/parasitics.key: $(TOP_RESULTS)/6_final.def $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules TOP_FORCE
-	@$(SLC_KEY) $@ $(TOP_RESULTS)/6_final.odb flow/common/extract.tcl $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
+	@$(SLC_KEY) $@ $(TOP_RESULTS)/6_final.odb flow/common/extract.tcl flow/common/cut_resistance.tcl \
+	    $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
 
 $(TOP_SPEF) &: $(TOP_KEYS)/parasitics.key
 	@mkdir -p $(TOP_FINAL) $(TOP_LOGS)
