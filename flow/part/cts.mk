@@ -18,14 +18,14 @@ export SLC_CLOCK_PIN_BUFFER = sg13g2_buf_8
 
 # Setup margin of the repairs
 # The slow corner's extracted parasitics read the worst path 0.18 ns later
-# than the global route's estimate did in release 1.0 (physical design, Setup
+# than the global route's estimate did in release 1.0 (physical plan, Setup
 # margin).
 export SETUP_SLACK_MARGIN = 0.25
 
 # Hold before routing
 # The repairs on estimated wires mend only what misses hold, without padding
 # the endpoints that just meet it, and the hold repair on the extracted routes
-# keeps the margin (physical design, Hold margin). The SRAM data inputs, whose
+# keeps the margin (physical plan, Hold margin). The SRAM data inputs, whose
 # hold the estimate read up to 0.091 ns better than sign-off, get 0.04 ns of
 # hold uncertainty more so that their delay cells come in before routing.
 export HOLD_SLACK_MARGIN = -0.001

@@ -9,12 +9,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLC_ROOT)/flow/part/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SLC_ROOT)/flow/part/post_global_route.tcl
 
-# Hold repair on the extracted routes
-# The margin comes on top of the constraints' hold uncertainty (physical
-# design, Hold margin).
-export POST_DETAIL_ROUTE_TCL = $(SLC_ROOT)/flow/common/hold_eco.tcl
+# Setup and hold repair on the extracted routes
+# The hold margin comes on top of the constraints' hold uncertainty (physical
+# plan, Repair margins).
+export POST_DETAIL_ROUTE_TCL = $(SLC_ROOT)/flow/common/route_eco.tcl
 export SLC_HOLD_UNCERTAINTY = 0.05
 export SLC_ECO_HOLD_MARGIN = 0.03
+export SLC_ECO_SETUP_MARGIN = 0.05
 
 # Fill cells only
 # Decap cells break the kit's Metal1 spacing rule M1.b.

@@ -27,13 +27,11 @@ report_tns
 repair_design
 
 # Repair setup with the test ports held as in each mode
-# The layout's constraints leave the test ports free, so that shift paths get
-# their hold repair. Timed at the functional clock, scan_en and test_mode
-# paths then missed setup by up to 1.1 ns, though the functional mode holds
-# both ports low and the shift mode holds both high. Setup is repaired with
-# each mode's case analysis in turn, and hold without it. The shift mode's
-# clocks stay at the functional period here, which only tightens its paths.
-source $::env(SLC_TOP_FLOW)/mode_setup.tcl
+# Timed at the functional clock with the ports free, scan_en and test_mode
+# paths missed setup by up to 1.1 ns. The shift mode's clocks stay at the
+# functional period here, which only tightens its paths.
+set ::slc_setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(SLC_ROOT)/flow/common/mode_setup.tcl
 
 # Repair hold in every mode
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

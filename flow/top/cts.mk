@@ -19,10 +19,10 @@ export POST_CTS_TCL = $(SLC_TOP_FLOW)/clock_repair.tcl
 export SLC_GATE_ROW_REGIONS = link_fifo
 export SLC_SDC_FILE = $(SDC_FILE)
 # Setup is repaired with the test ports held as in the functional mode, to a
-# margin that covers the slow corner's extraction (physical design, Setup
+# margin that covers the slow corner's extraction (physical plan, Setup
 # margin). Before routing, hold repair mends only what misses, without
 # padding the endpoints that just meet it, and the hold repair on the
-# extracted routes keeps the margin (physical design, Hold margin).
+# extracted routes keeps the margin (physical plan, Hold margin).
 export SLC_TEST_PORTS = scan_en test_mode
 export SETUP_SLACK_MARGIN = 0.25
 export HOLD_SLACK_MARGIN = -0.001

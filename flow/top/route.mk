@@ -22,13 +22,14 @@ export SLC_ANTENNA_MARGIN = 30
 # Detailed route, with further antenna repair where it leaves faults
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Hold repair on the extracted routes, then trunks off the grade's rule
-# routed again. The margin comes on top of the constraints' hold uncertainty
-# (physical design, Hold margin).
+# Setup and hold repair on the extracted routes, then trunks off the grade's
+# rule routed again. The hold margin comes on top of the constraints' hold
+# uncertainty (physical plan, Repair margins).
 export SLC_HOLD_UNCERTAINTY = 0.05
 export SLC_ECO_HOLD_MARGIN = 0.03
+export SLC_ECO_SETUP_MARGIN = 0.05
 export POST_DETAIL_ROUTE_TCL = $(SLC_TOP_FLOW)/post_route.tcl
-export SLC_TRUNK_REROUTE_ROUNDS = 3
+export SLC_TRUNK_REROUTE_ROUNDS = 6
 
 # Fill cells
 # Decap cells break rule M1.b of the kit's deck, so the rows get plain fill.

@@ -7,8 +7,11 @@ repair_design
 
 # Repair setup with the test ports held as in each mode
 # As behind the clock tree, setup goes by each mode's case analysis and hold
-# by the layout's constraints, which time the shift paths too.
-source $::env(SLC_TOP_FLOW)/mode_setup.tcl
+# by the layout's constraints, which time the shift paths too. The top gives
+# no slack back for power: recovery there left a scan output 0.42 ns late
+# and ten data pins at 1.37 ns of slew after routing, for 0.07 mW.
+set ::slc_setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(SLC_ROOT)/flow/common/mode_setup.tcl
 detailed_placement
 global_route -end_incremental
 

@@ -31,6 +31,50 @@ proc nets_near {boxes reach} {
     return $found
 }
 
+# Return the boxes on a layer near a box, of every net but one
+# Wires and supply shapes count on the layer itself, vias where they land on
+# it.
+proc shapes_near {layer skip x0 y0 x1 y1 reach} {
+    set found {}
+    set shape [odb::dbShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {$net eq $skip} {
+            continue
+        }
+        set boxes {}
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $layer} {
+                        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        } elseif {[$net getWire] ne "NULL"} {
+            set shapes [odb::dbWireShapeItr]
+            $shapes begin [$net getWire]
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || ([$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer)} {
+                        continue
+                    }
+                } elseif {[$shape getTechLayer] ne $layer} {
+                    continue
+                }
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx1 > $x0 - $reach && $bx0 < $x1 + $reach && $by1 > $y0 - $reach && $by0 < $y1 + $reach} {
+                lappend found $box
+            }
+        }
+    }
+    return $found
+}
+
 # Return the box around a net's pins
 proc pin_span {net} {
     set boxes {}
@@ -130,6 +174,31 @@ for {set round 1} {$round <= $::env(SLC_TRUNK_REROUTE_ROUNDS) && $count > 0} {in
         set blockage [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
         $blockage setExceptPGNetsObstruction
         lappend blockages $blockage
+    }
+
+    # Close the tracks beside other shapes at a fault that a round has not mended
+    # A trunk that passes a via landing or a supply fill shape closer than the
+    # rule's spacing tapers to the minimum width beside it however often it
+    # is routed. A blockage of half a trunk's width and the rule's spacing
+    # round each shape on the fault's layer within 2 um sends it to a
+    # track that is clear.
+    foreach fault $::faults {
+        set name [lindex $fault 0]
+        if {$name ni $earlier_faults} {
+            continue
+        }
+        set layer [[ord::get_db_tech] findLayer [lindex $fault 1]]
+        lassign [lindex $fault 5] x0 y0 x1 y1
+        set clearance [expr {round($::width_factor * [$layer getWidth] / 2.0
+            + $::spacing_factor * [$layer getSpacing])}]
+        set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+        foreach box [shapes_near $layer [$block findNet $name] $x0 $y0 $x1 $y1 $reach] {
+            lassign $box bx0 by0 bx1 by1
+            set blockage [odb::dbObstruction_create $block $layer [expr {$bx0 - $clearance}] \
+                [expr {$by0 - $clearance}] [expr {$bx1 + $clearance}] [expr {$by1 + $clearance}]]
+            $blockage setExceptPGNetsObstruction
+            lappend blockages $blockage
+        }
     }
     set earlier_faults [lmap fault $::faults {lindex $fault 0}]
 

@@ -1,9 +1,9 @@
-# Hold repair on the extracted routes
+# Setup and hold repair on the extracted routes
 
 # Extract both corners
 # The repairs before routing time hold on estimated wires, which read the
-# clock early and hold better than sign-off. This repair times hold on the
-# routes themselves, with the nominal rules at 1.12 and 0.88 times their
+# clock early and hold better than sign-off. This repair times the routes
+# themselves, with the nominal rules at 1.12 and 0.88 times their
 # capacitance and the LEF's cut resistances, as sign-off extracts them, and
 # needs only a small margin.
 set block [ord::get_db_block]
@@ -13,11 +13,11 @@ foreach entry $::env(SLC_ECO_RULES) {
     set rules [join [lrange [split $entry :] 1 end] :]
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
-    write_spef $::env(RESULTS_DIR)/hold_eco_$corner.spef
+    write_spef $::env(RESULTS_DIR)/route_eco_$corner.spef
 }
 foreach entry $::env(SLC_ECO_RULES) {
     set corner [lindex [split $entry :] 0]
-    read_spef -corner $corner $::env(RESULTS_DIR)/hold_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/route_eco_$corner.spef
 }
 # Drop the SRAM clock pins' extra hold uncertainty
 # It covers the estimates' error before routing, which the extraction has not.
@@ -29,31 +29,54 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "hold_eco: before repair"
+puts "route_eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# Note every cell's place before the repair
+# Note every cell's place and size before the repair
 set places [dict create]
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair hold with the margin as hold uncertainty, and legalize
+# Repair with the hold margin as hold uncertainty, and legalize
 # A margin at or above zero also pads the endpoints that just meet it, so the
 # margin is added to the clocks' hold uncertainty and the repair aims just
 # below zero.
 global_route -start_incremental
+
+# Repair setup where a mode misses the margin
+set ::slc_setup_margin $::env(SLC_ECO_SETUP_MARGIN)
+source [file join $::env(SLC_ROOT) flow common mode_setup.tcl]
+
+# Repair hold
 set_clock_uncertainty -hold [expr {$::env(SLC_HOLD_UNCERTAINTY) + $::env(SLC_ECO_HOLD_MARGIN)}] [all_clocks]
 repair_timing -hold -hold_margin -0.001
 set_clock_uncertainty -hold $::env(SLC_HOLD_UNCERTAINTY) [all_clocks]
-detailed_placement
 
-# Take the wires off every net of a new or moved cell
+# Legalize the new and resized cells alone
+# Cells that kept their place and size are locked, so that their wires, the
+# clock trunks among them, stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net of a new, moved or resized cell
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $now} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -69,7 +92,7 @@ dict for {name net} $changed {
     }
 }
 global_route -end_incremental
-puts "hold_eco: [expr {[llength [$block getInsts]] - [dict size $places]}] cells added,\
+puts "route_eco: [expr {[llength [$block getInsts]] - [dict size $places]}] cells added,\
     [dict size $changed] nets routed again"
 
 # Route the changed nets
@@ -87,9 +110,9 @@ foreach entry $::env(SLC_ECO_RULES) {
     set rules [join [lrange [split $entry :] 1 end] :]
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
-    write_spef $::env(RESULTS_DIR)/hold_eco_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/hold_eco_$corner.spef
+    write_spef $::env(RESULTS_DIR)/route_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/route_eco_$corner.spef
 }
-puts "hold_eco: after repair"
+puts "route_eco: after repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,27 @@
+# Setup repair in each mode
+
+# Repair only where a mode misses the margin
+# The layout's constraints leave the test ports free, so that shift paths get
+# their hold repair, and time scan_en and test_mode paths at the functional
+# clock, which neither mode has. Where SLC_TEST_PORTS names the ports, setup
+# is judged with them held low and then high, as in the functional and the
+# shift mode. The repair otherwise also sizes and buffers paths that meet the
+# margin, for a few picoseconds more.
+set levels {none}
+if {[info exists ::env(SLC_TEST_PORTS)]} {
+    set levels {0 1}
+}
+foreach level $levels {
+    if {$level ne "none"} {
+        set_case_analysis $level [get_ports $::env(SLC_TEST_PORTS)]
+    }
+    set slack [sta::worst_slack -max]
+    puts [format "mode_setup: test ports at %s, worst setup slack %.3f ns, margin %.3f ns" \
+        $level $slack $::slc_setup_margin]
+    if {$slack < $::slc_setup_margin} {
+        repair_timing -setup -setup_margin $::slc_setup_margin
+    }
+    if {$level ne "none"} {
+        unset_case_analysis [get_ports $::env(SLC_TEST_PORTS)]
+    }
+}
