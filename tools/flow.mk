@@ -175,7 +175,7 @@ part-route: $(PART_BUILD)/reports/route.txt
 
 $(PART_BUILD)/keys/route.key: $(PART_BUILD)/reports/grt.txt $(SLC_RCX)/repair_slow.rules \
     $(SLC_RCX)/repair_fast.rules FORCE
-	@$(SLC_KEY) $@ $(PART_BUILD)/keys/grt.key flow/common/hold_eco.tcl flow/common/cut_resistance.tcl \
+	@$(SLC_KEY) $@ $(PART_BUILD)/keys/grt.key flow/common/route_eco.tcl flow/common/mode_setup.tcl flow/common/cut_resistance.tcl \
 	    $(SLC_RCX)/repair_slow.rules $(SLC_RCX)/repair_fast.rules
 
 $(PART_BUILD)/reports/route.txt: $(PART_BUILD)/keys/route.key

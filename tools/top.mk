@@ -169,12 +169,12 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
 # those of its own stage.
 $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb,flow/top/cts.mk \
     flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl flow/common/sram_hold.tcl \
-    flow/top/mode_setup.tcl))
+    flow/common/mode_setup.tcl))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb,flow/top/route.mk flow/top/global_route.tcl \
     flow/top/route_reserves.tcl tools/trunk_layers.tcl \
-    flow/top/route_repair.tcl flow/top/mode_setup.tcl))
+    flow/top/route_repair.tcl flow/common/mode_setup.tcl))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb,flow/top/route.mk flow/top/trunk_reroute.tcl \
-    flow/top/post_route.tcl flow/common/hold_eco.tcl flow/common/cut_resistance.tcl \
+    flow/top/post_route.tcl flow/common/route_eco.tcl flow/common/mode_setup.tcl flow/common/cut_resistance.tcl \
     $(SLC_RCX)/repair_slow.rules $(SLC_RCX)/repair_fast.rules \
     scripts/trunk_rule.tcl))
 $(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb,flow/top/route.mk))
