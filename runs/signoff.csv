@@ -8,18 +8,18 @@ slc_part,bench_latency_cycles,5656
 slc_part,bench_leak90_mean_suppression_db,50.9
 slc_part,bench_leak90_suppression_db,48.79
 slc_part,bench_max_timer_hold_cycles,3494
-slc_part,cell_area_um2,569834
+slc_part,cell_area_um2,566394
 slc_part,core_area_um2,1.54777e+06
 slc_part,die_area_um2,1.56765e+06
 slc_part,excepted_endpoints,0
 slc_part,exceptions,4
-slc_part,hold_slack_ns,0.080905
+slc_part,hold_slack_ns,0.044451
 slc_part,period_ns,8.695
-slc_part,power_mw,22.4978
-slc_part,setup_slack_ns,0.91011
+slc_part,power_mw,22.4244
+slc_part,setup_slack_ns,0.527152
 slc_part,synth_cells,25233
 slc_part,timed_endpoints,21694
-slc_part,wire_length_um,1.62775e+06
+slc_part,wire_length_um,1.59395e+06
 slc_top,beam_rate_ksps_per_lane,299.5
 slc_top,bench_beam_rate_ksps,1797
 slc_top,bench_cycles,30480
@@ -30,16 +30,16 @@ slc_top,bench_latency_cycles,5656
 slc_top,bench_leak90_mean_suppression_db,50.9
 slc_top,bench_leak90_suppression_db,48.79
 slc_top,bench_max_timer_hold_cycles,3494
-slc_top,cell_area_um2,814497
+slc_top,cell_area_um2,770374
 slc_top,core_area_um2,1.0611e+07
 slc_top,die_area_um2,1.09306e+07
-slc_top,excepted_endpoints,1122
+slc_top,excepted_endpoints,1114
 slc_top,exceptions,16
-slc_top,hold_slack_ns,0.08015
+slc_top,hold_slack_ns,0.014334
 slc_top,max_delays_ns,8.695
 slc_top,period_ns,8.695
-slc_top,power_mw,107.677
-slc_top,setup_slack_ns,0.387502
-slc_top,synth_cells,22132
-slc_top,timed_endpoints,37616
-slc_top,wire_length_um,4.11566e+06
+slc_top,power_mw,107.602
+slc_top,setup_slack_ns,0.23838
+slc_top,synth_cells,22122
+slc_top,timed_endpoints,37612
+slc_top,wire_length_um,3.77126e+06
