@@ -225,20 +225,20 @@ signoff/slc_top.limits.toml and signoff/slc_part.limits.toml.
 =============  =======  =========  ==========================================
 Level          Share    At 1.20 V  Measured, worst rail
 =============  =======  =========  ==========================================
-``slc_top``    1.0%     12 mV      0.169% (2.02 mV, ``VSS``), straps fed at
-                                   both ends
-``slc_part``   1.5%     18 mV      0.039% (0.46 mV, ``VSS``)
+``slc_top``    1.0%     12 mV      0.167% (2.00 mV), straps fed at both
+                                   ends
+``slc_part``   1.5%     18 mV      0.051% (0.62 mV)
 Per rail       2.5%     30 mV
 =============  =======  =========  ==========================================
 
-The partition's figure comes from its release 1.0 sign-off run, with an ideal
-supply on every pin shape. The top's comes from the IR check of its sign-off
-configuration on the release 1.0 layout (Strawberry-SLC run record Top IR
-drop with the straps fed at their ends, section Results). That check puts an
+Both figures come from the release 1.1 sign-off runs (Strawberry-SLC run
+record Release 1.1), the partition's with an ideal supply on every pin shape.
+The top's sign-off configuration puts an
 ideal supply at the two ends of each TopMetal2 strap, at x = 20.16 um in the
 west and at x = 5,208.96 um in the band or 3,135.76 um in the leg, beside the
-notch. The release 1.0 sign-off run fed the straps along their whole length
-and gave 0.045% (0.53 mV, ``VDD``). Any drop in the chip's grid ahead of the
+notch. Fed along their whole length, the release 1.0 layout gave 0.045%
+(0.53 mV, ``VDD``), and at their ends 0.169% (run record Top IR drop with the
+straps fed at their ends). Any drop in the chip's grid ahead of the
 feed points adds to these figures.
 
 The physical plan expects the chip to feed the straps only at the block's
@@ -250,8 +250,8 @@ left to the link deserializer, the same run record gives 2.44 mV (0.204%).
 Include the block in the chip's IR analysis with the straps fed as your grid
 feeds them.
 
-The block draws 107.7 mW on the testbench workload at the typical corner,
-about 90 mA at 1.20 V. Each partition counts with the 22.5 mW of its own run.
+The block draws 107.6 mW on the testbench workload at the typical corner,
+about 90 mA at 1.20 V. Each partition counts with the 22.4 mW of its own run.
 Glitch power is left out, because the activity comes from a run without cell
 delays.
 
@@ -291,21 +291,20 @@ balances the four partitions' clock pins against each partition's own
 insertion delay.
 
 The insertion delay below is the mean clock arrival at the block's registers
-in the sign-off run of release 1.0.
+in the sign-off run of release 1.1.
 
 =================  ============  ============
 Corner             ``core_clk``  ``link_clk``
 =================  ============  ============
-slow_1p08V_125C    2.52 ns       0.99 ns
-typ_1p20V_25C      1.64 ns       0.63 ns
-fast_1p32V_m40C    1.13 ns       0.43 ns
+slow_1p08V_125C    3.03 ns       1.16 ns
+typ_1p20V_25C      1.94 ns       0.75 ns
+fast_1p32V_m40C    1.32 ns       0.51 ns
 =================  ============  ============
 
-At the slow corner every port register lies within 0.187 ns of that mean for
-``core_clk`` and within 0.027 ns for ``link_clk``. The slew at the register
-clock pins is at most 91.2 ps at the typical corner, where the sign-off run
-allows 150 ps, and the whole clock
-path stays within 0.334 ns at the slow corner against the grade's 0.6 ns.
+At the slow corner every port register lies within 0.143 ns of that mean. The
+slew at the register clock pins is at most 94.2 ps at the typical corner,
+where the sign-off run allows 150 ps, and the whole clock path stays within
+0.335 ns at the slow corner against the grade's 0.6 ns.
 
 Resets
 ------
@@ -555,13 +554,13 @@ itself stops with an error, because its Liberty cells have no
 
 The report prints the trunk and pin-access wire by layer and width, lists the
 faults and ends with its verdict. It sources scripts/trunk_rule.tcl from its
-own folder. On the top's final layout of release 1.0 its summary lines read
+own folder. On the top's final layout of release 1.1 its summary lines read
 as follows:
 
 .. code-block:: text
 
-   trunk_report: 636 trunk nets, width factor 2.0, spacing factor 2.0, stub reach 4.00 um
-   trunk_report: 11 narrow pieces covered by wide wire, 0.0 um of trunk over macros
+   trunk_report: 607 trunk nets, width factor 2.0, spacing factor 2.0, stub reach 4.00 um
+   trunk_report: 4 narrow pieces covered by wide wire, 0.0 um of trunk over macros
    trunk_report: 0 trunk segments closer than 2.0 times the minimum spacing
    trunk_report: PASS
 
@@ -645,8 +644,9 @@ constraints, section Read-back).
 What is not signed off
 ----------------------
 
-Release 1.0 gives SIGNOFF PASS on both levels under the release bars, and
-every project check passes (README.rst, Targets). The items below are
+Release 1.1 gives SIGNOFF PASS on both levels under the release bars, and
+every project check passes (README.rst, Targets). Its missed targets of cell
+count and the top's own power concern neither the views nor their use. The items below are
 weaknesses of the design and its verification that remain open.
 
 .. list-table::
@@ -692,15 +692,13 @@ build/signoff/slc_part/report.json) also note what their checks left out.
        The partition passed its own DRC and LVS, and the merged GDS has not
        been checked as a whole.
    * - Supply feed
-     - The IR check feeds each TopMetal2 strap at its two ends. The release
-       1.0 sign-off run still fed the straps along their whole length, and
-       the feed at the ends has been checked on its layout by the IR check
-       alone (see IR drop). Current density is not judged.
+     - The IR check feeds each TopMetal2 strap at its two ends (see IR
+       drop). Current density is not judged.
    * - Timing across the hierarchy
      - The sign-off run times the top with the partition's Liberty views.
        The project's flat timing of the top with its four partitions, on the
-       final netlists and parasitics, gives setup +0.413 ns and hold
-       +0.080 ns (build/checks/flat/summary.txt).
+       final netlists and parasitics, gives setup +0.236 ns and hold
+       +0.014 ns (build/checks/flat/summary.txt).
    * - Capture
      - Only func (``scan_en`` and ``test_mode`` low) and shift (both high)
        are constrained, so capture with ``test_mode`` high and ``scan_en``

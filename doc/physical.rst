@@ -74,7 +74,7 @@ below it.
      - 1,699.68 x 922.32 um
      - floorplan run
    * - Utilization
-     - 50.6% at the floorplan, 53.6% final
+     - 50.6% at the floorplan, 53.6% final (53.4% in release 1.1)
      - floorplan check
 
 The plan's estimate of 18,000 cells (0.340 mm2) gave a core of 657.72 um
@@ -85,7 +85,9 @@ which came out 57.2% utilized on a core sized without them. The floorplan
 script therefore counts 10% of growth, so the core height is (1.10 x 0.523 +
 0.260) mm2 / (0.54 x 1,692 um) = 913 um, rounded up to 242 rows (914.76 um).
 The macros and the width stay as they are. The die is 1,567,649 um2
-(``die_area_um2`` of ``slc_part``).
+(``die_area_um2`` of ``slc_part``). Release 1.1's repairs add 8.3% (0.566 mm2
+of cells on the final layout), which leaves the utilization within the
+floorplan check's band of 54% +- 3, so the outline stays.
 
 Macros
 ~~~~~~
@@ -403,67 +405,62 @@ south of the two top SRAMs.
 side of the link FIFO and the ``in_*`` registers, which stand beside its pin.
 In shift mode both clocks run at 25 MHz, and no scan chain mixes them.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Both levels repair setup behind the clock tree and on the global routes, where
+the wires and the clock latencies are known, and repair hold for the last time
+on the extracted routes. Nothing is repaired at the floorplan, where the wires
+are ideal, and global placement keeps none of the buffers of its timing-driven
+passes. The top times its test ports in each mode's case analysis for setup
+(``scan_en`` and ``test_mode`` low, then high), so that it no longer buffers
+paths from those ports at the functional clock, which neither mode has. Hold
+is repaired with the ports free, so the shift paths are covered.
+
+Setup margin
+^^^^^^^^^^^^
+
+The repairs aim at 0.25 ns of setup slack at both levels, and repair only
+where a mode misses that. The margin covers the difference between the global
+route's estimate and the slow corner's extraction. On release 1.0's partition
+the estimate gave +0.936 ns and the corner extraction of the hand-off +0.753
+ns on the worst path, 0.18 ns less, and sign-off +0.910 ns. The margin adds
+0.07 ns to that. The partition gives any slack beyond the margin back for
+power and area on the global routes. The top does not, because a scan output
+that the recovery had left on a weak driver came out 0.42 ns late after
+routing.
+
 Hold margin
-~~~~~~~~~~~
+^^^^^^^^^^^
 
-Each level repairs hold for the last time after the global route, on
-estimated wires, and sign-off times the extracted layout. The estimate gives
-the clock nets too little resistance (a quarter of the trunks' and half of the
-leaves'), so every clock arrives early. At an endpoint that is critical for
-hold the capture clock arrives after the launch clock, and the estimate
-shrinks that skew, so the layout sees more hold slack there than sign-off
-does. The derates, the libraries, the partition views and the SRAM views are
-the same in both timers, which agree to 0.003 ns when they are given the same
-wires and constraints (run record Hold margin).
+Hold is repaired in two steps.
 
-The margin is the largest difference between the layout's slack and
-sign-off's, over the endpoints that the repair holds near its margin, plus an
-allowance of two standard deviations of that difference. The differences come
-from the release 1.0 layouts, over the endpoints whose global-route slack lay
-within 0.05 ns of the margin then in force.
+* Before routing, on estimated wires, the repairs mend only the endpoints that
+  miss hold. Their margin is just below zero, because a margin at or above
+  zero also pads endpoints that meet it narrowly, which cost 250 to 800 cells
+  in trial runs. The SRAM clock pins get more hold uncertainty in these
+  repairs (0.04 ns in the partition and 0.05 ns at the top), so that the
+  SRAM data inputs, which need the longest delay chains, get them before
+  routing.
+* After detailed routing, both corners are extracted in the routing session as
+  the sign-off command extracts them, with the nominal rules at 1.12 and 0.88
+  times their capacitance and the LEF's cut resistances (Tools, section
+  Parasitics). The repair adds 0.03 ns to the constraints' hold uncertainty of
+  0.05 ns, mends every endpoint below that and routes the changed nets again.
 
-===========================  ==========  =========  ========  =================  =======
-Endpoints                    Largest     Standard   Margin    Setting            In 1.0
-                             difference  deviation
-===========================  ==========  =========  ========  =================  =======
-``slc_top``                  0.083 ns    0.018 ns   0.12 ns   hold margin        0.15 ns
-``slc_part`` registers and   0.048 ns    0.010 ns   0.07 ns   hold margin        0.10 ns
-ports
-``slc_part`` SRAM data pins  0.091 ns    0.010 ns   0.11 ns   0.09 ns of hold    0.10 ns
-                                                              uncertainty at
-                                                              the SRAM clock
-                                                              pins
-===========================  ==========  =========  ========  =================  =======
-
-The SRAM pins need 0.04 ns more than the partition's margin, which the clock
-pins' hold uncertainty adds on top of the clock's own 0.05 ns. Their
-difference of 0.091 ns comes from the one SRAM pin among the partition's 100
-worst endpoints, which is the largest of the 22 near the margin.
-
-If you want the layout to time hold as sign-off does, rather than cover the
-difference with a margin, you have these settings:
-
-* Cut resistance. The platform's RC script stores a tenth of the LEF's cut
-  resistance, and the estimates use it. Setting the LEF's values again with
-  ``set_layer_rc -via`` (Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
-  2.2 ohm), as the corner extraction does, lowered the top's largest
-  difference from 0.083 to 0.069 ns, but it made some endpoints pessimistic by
-  up to 0.031 ns. A fast-corner capacitance of 0.88 times the layer values
-  made the difference larger.
-* Extracted wires. With sign-off's own extraction (the kit's nominal rules,
-  the LEF's cut resistance and 0.88 of the capacitance at the fast corner)
-  the layout tool reproduces sign-off's hold slack to 0.003 ns. A hold repair
-  on such an extraction after detailed routing would need no margin beyond
-  the allowance, but it has not been tried.
-* Port budgets. The partition's written constraints keep the reference pin
-  that the clock tree stage chose for its port budgets, and sign-off chooses
-  it again on the final layout. The layout is 0.016 ns more pessimistic on
-  every port path for it.
-
-Note that the top's global-route stage routes every net again after its hold
-repair, for the antenna repair. The worst hold slack that the layout saw fell
-from 0.150 to 0.066 ns there, at an endpoint that sign-off does not count
-among its 100 worst. The margin acts on the wires before that route.
+The estimates cannot carry the margin themselves. They give the clock nets
+too little resistance (a quarter of the trunks' and half of the leaves'), so
+every clock arrives early, and at an endpoint that is critical for hold the
+capture clock arrives after the launch clock. On release 1.0's 100 worst hold
+endpoints of each level, the global route's estimate read hold up to 0.083 ns
+better than sign-off at the top and up to 0.048 ns in the partition (0.091 ns
+at an SRAM data input), with standard deviations of 0.018 and 0.010 ns. With
+sign-off's own extraction the layout tool reproduced sign-off's slack to
+0.003 ns (run record Hold margin). A margin on the estimates that covers the
+largest difference and two standard deviations would be 0.12 ns at the top
+and 0.07 ns in the partition. The 0.03 ns on the extracted routes covers the
+remaining difference between the two extractions, which release 1.1's sign-off
+run measures (run record Release 1.1).
 
 Power
 -----

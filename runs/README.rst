@@ -25,6 +25,8 @@ Run                            Stage reached   WNS (ns)  TNS      Hold     Overf
 `cell-breakdown`_ (top)        release         n/a       n/a      n/a      n/a         n/a    36,933 cells
 `hold-margin`_                 timing only     n/a       n/a      n/a      n/a         n/a    n/a
 `top-ir-feed`_                 IR check        n/a       n/a      n/a      n/a         n/a    n/a
+`release-1.1`_ (partition)     release         +0.527    0.00     +0.044   0           0      0.566 mm2
+`release-1.1`_ (top)           release         +0.238    0.00     +0.014   0           0      0.770 mm2
 =============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -51,6 +53,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _cell-breakdown: cell_breakdown.rst
 .. _hold-margin: hold_margin.rst
 .. _top-ir-feed: top_ir_feed.rst
+.. _release-1.1: release_1_1.rst
 .. _handoff-constraints: handoff_constraints.rst
 
 RTL freeze
