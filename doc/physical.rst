@@ -459,8 +459,11 @@ sign-off's own extraction the layout tool reproduced sign-off's slack to
 0.003 ns (run record Hold margin). A margin on the estimates that covers the
 largest difference and two standard deviations would be 0.12 ns at the top
 and 0.07 ns in the partition. The 0.03 ns on the extracted routes covers the
-remaining difference between the two extractions, which release 1.1's sign-off
-run measures (run record Release 1.1).
+remaining difference between the layout's extraction and sign-off's. In the
+release 1.1 run, sign-off's worst hold was +0.044 ns in the partition and
++0.014 ns at the top, so the two extractions differed by 0.014 ns one way and
+0.016 ns the other on the endpoints that the repair held at its margin, and
+hold kept at least 0.014 ns at sign-off (run record Release 1.1).
 
 Power
 -----
