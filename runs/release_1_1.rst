@@ -9,7 +9,10 @@ empty build folder, in one run of::
 
 The run rebuilt the partition and the top to GDS, signed off each level under
 the sign-off command's release bars, ran the project checks and built the
-hand-off views. It took 35 minutes. Both levels gave SIGNOFF PASS, every project check passed and the hand-off target passed.
+hand-off views. It took 35 minutes. Both levels gave SIGNOFF PASS, every project check passed and the hand-off target passed. A second clean run of
+the same kind at commit ``bf43157``, which adds only documents and the
+wording of the pending rows, gave the same verdicts and the same placed cells,
+slack and power at both levels in 36 minutes.
 
 Release 1.1 recovers the area and power that the layout's repairs spent
 beyond what sign-off needs. The RTL, the testbench and the outlines are those
