@@ -30,6 +30,13 @@ model:
 	python3 model/make_cases.py
 	python3 model/schedule.py
 
+# Patched copy of the project for the release 1.2 change
+ECO_TREE = build/eco/tree
+
+.PHONY: eco-tree
+eco-tree:
+	scripts/eco_tree.sh $(ECO_TREE)
+
 # Testbench runs
 sim:
 	scripts/run_bench.sh
