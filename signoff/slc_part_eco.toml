@@ -1,0 +1,80 @@
+# Strawberry-SLC partition, release 1.2 ECO: sign-off configuration
+# Run from the patched copy (make eco-tree), whose tests/cases the patched
+# model writes: cd build/eco/tree && signoff run signoff/slc_part_eco.toml
+name = "slc_part-eco"
+include = "signoff/slc_part.limits.toml"
+design = "designs/slc_part.json"
+patience = 3
+
+[files]
+synth = "build/eco/part/synth/slc_part.v"
+def = "build/eco/part/final/slc_part.def"
+gds = "build/eco/part/final/slc_part.gds"
+
+# design.json's bench holds at most twelve runs, so later runs stand here.
+# They count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "slc_tb"
+files = ["rtl/top/*.v", "tb/slc_tb.sv"]
+plusargs = ["+test=gap_middle"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_part_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# The ECO is patched into release 1.1's routed partition, so its ports, pins,
+# outline, clock tree and placement stay as they were. The names below are
+# matched against the names that the check prints, which carry the flop's
+# cell suffix ($_DFFE_PP0P_ and the like), hence the trailing wildcard.
+#   u_detector.pending     new flops (clock_tree), the detector's restart
+#                          request for each beam, on the scan chains
+#   u_cross_cov.restart    new flops (clock_tree), the fold's restart bit for
+#                          each beam, on the scan chains
+#   removed cone cells     the old fan-in of wdata_q in u_cross_cov, the
+#                          quarter-step blend, replaced by the half-step blend
+#                          and removed by the ECO (placement)
+[frozen]
+start = "build/part/final/slc_part.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_detector.pending[*]*", "u_cross_cov.restart[*]*"]
+reason = "release 1.2 adds the pending and restart flops of the avg_r restart (clock_tree) and replaces the fold's blend cone in u_cross_cov, whose old cells the ECO removes (placement)"
+
+# Only new and resized cells may move
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# partition ports: the first budget of 4.0 ns outside, set by the copy at the
+# far end of the band
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+# scan shift at 25 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
