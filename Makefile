@@ -11,7 +11,8 @@ include tools/handoff.mk
 include tools/breakdown.mk
 include tools/hold.mk
 
-.PHONY: help ci model sim bench-check early pictures part-check-final top-feed top-feed-check own-checks signoff
+.PHONY: help ci model sim bench-check early pictures part-check-final top-feed top-feed-check own-checks \
+    own-checks-eco signoff
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -74,17 +75,26 @@ top-feed-check: $(TOP_FEED_DEF)
 	python3 scripts/supply_feed.py --check $< signoff/slc_top.toml
 
 # Project checks beside the sign-off command, each run even after a failure
+# OWN_CHECK_LEVELS points every check at other level builds.
 OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks \
     flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
+OWN_CHECK_LEVELS ?=
 
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own-checks: $$check"; \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check $(OWN_CHECK_LEVELS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
+
+# The same checks on the ECO'd levels and their sign-off runs
+own-checks-eco:
+	@echo "own-checks: ECO'd levels in $(ECO_PART_BUILD) and $(ECO_TOP_BUILD)"
+	@mkdir -p $(ECO_PART_BUILD)/logs $(ECO_TOP_BUILD)/logs
+	$(MAKE) --no-print-directory top-abstract $(ECO_CHECK_LEVELS)
+	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LEVELS="$(ECO_CHECK_LEVELS)"
 
 # Every level rebuilt to GDS and signed off, then the project checks
 # SIGNOFF_FLAGS=--release holds both levels to the release bars.
