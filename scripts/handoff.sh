@@ -133,6 +133,7 @@ fi
 {
     echo "Strawberry-SLC hand-off"
     echo "commit: $commit"
+    echo "levels: $part and $top"
     echo "written: $(date -u +%Y-%m-%dT%H:%M:%SZ)"
     echo "constraints: port budgets resolved on this layout, every mode timed as by the project's constraints"
     printf 'report: %s\n' "${verdicts[@]}"

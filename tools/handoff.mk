@@ -6,23 +6,65 @@ HANDOFF_REPORTS = part-trunks top-trunks part-clock-slew top-clock-slew
 HANDOFF_REPORT_LOGS = $(addprefix $(PART_LOGS)/,trunk_report.log clock_slew_*.log) \
     $(addprefix $(TOP_LOGS)/,trunk_report.log clock_slew_*.log)
 
-.PHONY: handoff
+# What a hand-off builds, and the level settings of its reports
+HANDOFF_VIEWS = part-final part-views top-final top-views
+HANDOFF_LEVELS =
+PART_LAYOUT = $(PART_RESULTS)/6_final.odb
+TOP_LAYOUT = $(TOP_RESULTS)/6_final.odb
+
+.PHONY: handoff handoff-frozen handoff-levels eco-views
+
+# Release 1.2, the ECO'd levels
+handoff:
+	@$(MAKE) --no-print-directory handoff-levels $(ECO_CHECK_LEVELS) HANDOFF_VIEWS=eco-views \
+	    HANDOFF_LEVELS="$(ECO_CHECK_LEVELS)" PART_LAYOUT=$(ECO_PART_BUILD)/final/slc_part.odb \
+	    TOP_LAYOUT=$(ECO_TOP_BUILD)/final/slc_top.odb
+
+# Release 1.1, the frozen levels, in a folder of their own
+handoff-frozen:
+	@$(MAKE) --no-print-directory handoff-levels HANDOFF=build/handoff-1.1 HANDOFF_CHECKS=build/handoff-1.1_checks
 
 # Views, reports, mode constraints, read-back and manifest
 # A report can end in FAIL and still belong in the hand-off. Each report
 # target therefore only has to run, and scripts/handoff.sh then fails the
 # hand-off if a report stopped before its verdict. The old report logs go first, so that none can stand in for a
 # report that did not run.
-handoff:
+handoff-levels:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
-	@mkdir -p $(HANDOFF_CHECKS)
-	@echo "handoff: views of both levels"
-	$(MAKE) --no-print-directory part-final part-views top-final top-views
+	@mkdir -p $(HANDOFF_CHECKS) $(PART_LOGS) $(TOP_LOGS)
+	@echo "handoff: views of both levels from $(PART_BUILD) and $(TOP_BUILD)"
+	$(MAKE) --no-print-directory $(HANDOFF_VIEWS) $(HANDOFF_LEVELS)
 	rm -f $(HANDOFF_REPORT_LOGS)
 	@for report in $(HANDOFF_REPORTS); do \
 	    echo "handoff: $$report"; \
-	    $(MAKE) --no-print-directory $$report > $(HANDOFF_CHECKS)/$$report.log 2>&1 \
+	    $(MAKE) --no-print-directory $$report $(HANDOFF_LEVELS) > $(HANDOFF_CHECKS)/$$report.log 2>&1 \
 	        || echo "handoff: $$report ended with a failing verdict or an error, judged below"; \
 	done
-	PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) SLC_VIEWER=$(SLC_VIEWER) SLC_PNR=$(SLC_PNR) \
-	    SLC_THREADS=$(SLC_THREADS) scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)
+	PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) PART_LAYOUT=$(PART_LAYOUT) TOP_LAYOUT=$(TOP_LAYOUT) \
+	    SLC_VIEWER=$(SLC_VIEWER) SLC_PNR=$(SLC_PNR) SLC_THREADS=$(SLC_THREADS) \
+	    scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)
+
+# Views of the ECO'd levels
+# The ECO writes the partition's timing views and abstract, and its final
+# databases stand outside the flow's stages. The partition's netlist view is
+# written here, and the top's views by the flow's own rule, which reads the
+# final database and constraints under the stage names that ECO_TOP_STAGE
+# links to.
+ECO_TOP_STAGE = $(ECO_TOP_BUILD)/views/final_stage
+
+eco-views: $(ECO_PART_BUILD)/views/slc_part.v
+	$(MAKE) --no-print-directory top-abstract $(ECO_CHECK_LEVELS)
+	@mkdir -p $(ECO_TOP_STAGE)
+	ln -sfn $(abspath $(ECO_TOP_BUILD))/final/slc_top.odb $(ECO_TOP_STAGE)/6_final.odb
+	ln -sfn $(abspath $(ECO_TOP_BUILD))/final/slc_top.sdc $(ECO_TOP_STAGE)/6_final.sdc
+	$(MAKE) --no-print-directory top-views $(ECO_CHECK_LEVELS) TOP_RESULTS=$(ECO_TOP_STAGE) \
+	    -o $(ECO_PART_BUILD)/views/slc_part.lef
+
+$(ECO_PART_BUILD)/views/slc_part.v: PART_BUILD = $(ECO_PART_BUILD)
+$(ECO_PART_BUILD)/views/slc_part.v: $(ECO_PART_BUILD)/final/slc_part.odb flow/common/write_netlist.tcl
+	@mkdir -p $(PART_LOGS)
+	@echo "part: netlist view of the ECO'd partition"
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	    SLC_ODB=$(abspath $<) SLC_NETLIST=$(abspath $@) \
+	    > $(PART_LOGS)/views_netlist.log 2>&1 || { tail -20 $(PART_LOGS)/views_netlist.log; exit 1; }
+	@grep -h "^write_netlist:" $(PART_LOGS)/views_netlist.log
