@@ -11,8 +11,8 @@ include tools/handoff.mk
 include tools/breakdown.mk
 include tools/hold.mk
 
-.PHONY: help ci model sim bench-check early pictures part-check-final top-feed top-feed-check own-checks \
-    own-checks-eco signoff
+.PHONY: help ci model sim bench-check eco-bench-check early pictures part-check-final top-feed top-feed-check \
+    own-checks own-checks-eco signoff signoff-frozen
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -21,8 +21,10 @@ help:
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
-	@echo "make signoff      every level rebuilt to GDS, signed off and checked"
-	@echo "make handoff      hand-off views of both levels, read back, in build/handoff"
+	@echo "make signoff      release 1.2: frozen levels rebuilt, ECO'd, signed off and checked"
+	@echo "make signoff-frozen  release 1.1: every level rebuilt to GDS, signed off and checked"
+	@echo "make handoff      hand-off views of both ECO'd levels, read back, in build/handoff"
+	@echo "make handoff-frozen  the same for release 1.1's levels, in build/handoff-1.1"
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
 
 # Reference model, cases and schedule
@@ -46,6 +48,12 @@ sim:
 bench-check:
 	signoff run signoff/slc_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench
 
+# The same for the ECO, from the patched copy and the cases its model writes
+eco-bench-check:
+	$(MAKE) --no-print-directory eco-tree $(ECO_MODEL)
+	cd $(ECO_TREE) && signoff run signoff/slc_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_bench_eco
+
 # Early sign-off of both levels
 early: part-early top-early
 
@@ -67,12 +75,13 @@ part-check-final: $(PART_BUILD)/final/slc_part.def
 
 # Feed points of the top's IR check, at the ends of its TopMetal2 straps
 TOP_FEED_DEF ?= $(TOP_BUILD)/final/slc_top.def
+TOP_FEED_CONFIG ?= signoff/slc_top.toml
 
 top-feed: $(TOP_FEED_DEF)
-	python3 scripts/supply_feed.py $< signoff/slc_top.toml
+	python3 scripts/supply_feed.py $< $(TOP_FEED_CONFIG)
 
 top-feed-check: $(TOP_FEED_DEF)
-	python3 scripts/supply_feed.py --check $< signoff/slc_top.toml
+	python3 scripts/supply_feed.py --check $< $(TOP_FEED_CONFIG)
 
 # Project checks beside the sign-off command, each run even after a failure
 # OWN_CHECK_LEVELS points every check at other level builds.
@@ -96,11 +105,33 @@ own-checks-eco:
 	$(MAKE) --no-print-directory top-abstract $(ECO_CHECK_LEVELS)
 	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LEVELS="$(ECO_CHECK_LEVELS)"
 
-# Every level rebuilt to GDS and signed off, then the project checks
-# SIGNOFF_FLAGS=--release holds both levels to the release bars.
+# Release 1.2: the ECO on release 1.1's layouts, signed off from the patched copy
+# SIGNOFF_FLAGS=--release holds both levels to the release bars. The layout
+# ECO's rules give ECO_LAYOUT, and the patched model's ECO_MODEL. The copy
+# has no locked files to compare, so the lock is checked in the checkout.
 SIGNOFF_FLAGS ?=
+ECO_LAYOUT ?= eco-part eco-top
+ECO_MODEL ?= eco-model eco-check
 
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory part-final part-views top-final || exit 1; \
+	$(MAKE) --no-print-directory eco-tree $(ECO_LAYOUT) $(ECO_MODEL) || exit 1; \
+	$(MAKE) --no-print-directory top-feed-check TOP_FEED_DEF=$(ECO_TOP_BUILD)/final/slc_top.def \
+	    TOP_FEED_CONFIG=signoff/slc_top_eco.toml || exit 1; \
+	signoff lock || failed="$$failed lock"; \
+	cd $(ECO_TREE) || exit 1; \
+	signoff run signoff/slc_part_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_PART) \
+	    || failed="$$failed slc_part-eco"; \
+	signoff run signoff/slc_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_TOP) \
+	    || failed="$$failed slc_top-eco"; \
+	cd $(CURDIR) || exit 1; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both ECO'd levels and every check passed"
+
+# Release 1.1: every level rebuilt to GDS and signed off, then the project checks
+signoff-frozen:
 	@failed=""; \
 	$(MAKE) --no-print-directory part-final part-views || exit 1; \
 	signoff run signoff/slc_part.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part || failed="$$failed slc_part"; \
