@@ -98,12 +98,23 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
-# The same checks on the ECO'd levels and their sign-off runs
-own-checks-eco:
+# The same checks on the ECO'd levels and their sign-off runs, all of them or
+# one (make eco-flat-timing, for example)
+ECO_OWN_CHECKS = $(addprefix eco-,$(OWN_CHECKS))
+
+.PHONY: eco-levels $(ECO_OWN_CHECKS)
+
+own-checks-eco: eco-levels
+	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LEVELS="$(ECO_CHECK_LEVELS)"
+
+$(ECO_OWN_CHECKS): eco-levels
+	@$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_CHECK_LEVELS)
+
+# Prepare the log folders and the top's copy of the ECO'd partition views
+eco-levels:
 	@echo "own-checks: ECO'd levels in $(ECO_PART_BUILD) and $(ECO_TOP_BUILD)"
 	@mkdir -p $(ECO_PART_BUILD)/logs $(ECO_TOP_BUILD)/logs
-	$(MAKE) --no-print-directory top-abstract $(ECO_CHECK_LEVELS)
-	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LEVELS="$(ECO_CHECK_LEVELS)"
+	@$(MAKE) --no-print-directory top-abstract $(ECO_CHECK_LEVELS)
 
 # Release 1.2: the ECO on release 1.1's layouts, signed off from the patched copy
 # SIGNOFF_FLAGS=--release holds both levels to the release bars. The layout
