@@ -50,9 +50,9 @@ ECO_CHECKS_BUILD ?= build/checks/eco
 # to rebuild them here, where the flow's rules would start a new layout in the
 # ECO's folders. The top's copy of the partition views comes from the ECO'd
 # partition (make top-abstract with these settings).
+ECO_KEEP = $(ECO_PART_BUILD)/reports/final.txt $(ECO_PART_BUILD)/views/slc_part.lef $(ECO_TOP_BUILD)/placed.def \
+    $(addprefix $(ECO_TOP_BUILD)/final/,slc_top.def slc_top_slow.spef slc_top_typ.spef slc_top_fast.spef)
 ECO_CHECK_LEVELS = PART_BUILD=$(ECO_PART_BUILD) TOP_BUILD=$(ECO_TOP_BUILD) \
     TOP_PART_FINAL_VIEWS=$(ECO_PART_BUILD)/views TOP_PART_FINAL_GDS=$(ECO_PART_BUILD)/final/slc_part.gds \
     SIGNOFF_PART=$(ECO_SIGNOFF_PART) SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
-    CHECKS_BUILD=$(ECO_CHECKS_BUILD) XCHECK_TREE=$(ECO_TREE) \
-    $(addprefix -o ,$(ECO_PART_BUILD)/reports/final.txt $(ECO_TOP_BUILD)/placed.def \
-        $(addprefix $(ECO_TOP_BUILD)/final/,slc_top.def slc_top_slow.spef slc_top_typ.spef slc_top_fast.spef))
+    CHECKS_BUILD=$(ECO_CHECKS_BUILD) XCHECK_TREE=$(ECO_TREE) $(addprefix -o ,$(ECO_KEEP))

@@ -45,11 +45,10 @@ handoff-levels:
 	    scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)
 
 # Views of the ECO'd levels
-# The ECO writes the partition's timing views and abstract, and its final
-# databases stand outside the flow's stages. The partition's netlist view is
-# written here, and the top's views by the flow's own rule, which reads the
-# final database and constraints under the stage names that ECO_TOP_STAGE
-# links to.
+# The ECO writes the partition's views, and its final databases stand outside
+# the flow's stages. The top's views are written by the flow's own rule, which
+# reads the final database and constraints under the stage names that
+# ECO_TOP_STAGE links to.
 ECO_TOP_STAGE = $(ECO_TOP_BUILD)/views/final_stage
 
 eco-views: $(ECO_PART_BUILD)/views/slc_part.v
@@ -57,14 +56,4 @@ eco-views: $(ECO_PART_BUILD)/views/slc_part.v
 	@mkdir -p $(ECO_TOP_STAGE)
 	ln -sfn $(abspath $(ECO_TOP_BUILD))/final/slc_top.odb $(ECO_TOP_STAGE)/6_final.odb
 	ln -sfn $(abspath $(ECO_TOP_BUILD))/final/slc_top.sdc $(ECO_TOP_STAGE)/6_final.sdc
-	$(MAKE) --no-print-directory top-views $(ECO_CHECK_LEVELS) TOP_RESULTS=$(ECO_TOP_STAGE) \
-	    -o $(ECO_PART_BUILD)/views/slc_part.lef
-
-$(ECO_PART_BUILD)/views/slc_part.v: PART_BUILD = $(ECO_PART_BUILD)
-$(ECO_PART_BUILD)/views/slc_part.v: $(ECO_PART_BUILD)/final/slc_part.odb flow/common/write_netlist.tcl
-	@mkdir -p $(PART_LOGS)
-	@echo "part: netlist view of the ECO'd partition"
-	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
-	    SLC_ODB=$(abspath $<) SLC_NETLIST=$(abspath $@) \
-	    > $(PART_LOGS)/views_netlist.log 2>&1 || { tail -20 $(PART_LOGS)/views_netlist.log; exit 1; }
-	@grep -h "^write_netlist:" $(PART_LOGS)/views_netlist.log
+	$(MAKE) --no-print-directory top-views $(ECO_CHECK_LEVELS) TOP_RESULTS=$(ECO_TOP_STAGE)
