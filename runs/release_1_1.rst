@@ -259,9 +259,9 @@ Hold repair
     in the partition and from 3,587 to 526 at the top. A margin at or
     above zero pads endpoints that just meet it: that cost 251 cells in a
     partition trial and 787 in a top trial, so the repairs aim just below zero
-    and carry the margin as hold uncertainty. Sign-off's worst hold of
-    +0.044 ns and +0.014 ns lies 0.014 ns above and 0.016 ns below below or above the 0.03 ns that the
-    repair aimed at.
+    and carry the margin as hold uncertainty. Sign-off's worst hold in the
+    partition, +0.044 ns, lies 0.014 ns above the 0.03 ns that the repair
+    aimed at. At the top, +0.014 ns lies 0.016 ns below it.
 
 Antenna diodes at the top
     Release 1.0 placed a diode at every partition input and beside every gate
@@ -325,7 +325,9 @@ Each stands in signoff/pending with its best figure.
     and fanout buffers that came 1.4 mW more. The top's tree reaches its
     registers 0.5 ns later on average at the slow corner (3.03 against
     2.52 ns) and so has more stages. Why the tree builder made it longer on
-    this placement was not found.
+    this placement was not found. None of the three attempts addressed that
+    cause: each changed the repairs or the buffers, and the tree was left as
+    built.
 
 Review findings
 ---------------
