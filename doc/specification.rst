@@ -194,14 +194,41 @@ For each slot and each auxiliary beam ``k``, over the two samples of the beat:
    cur_r[b][k] = (frame == 0 ? 0 : cur_r[b][k]) + (pr >>> 7, pi >>> 7)
 
 ``cur_r`` holds a real and an imaginary part of 32 bits each. In frame 31, the
-beam's last slot of the block, the finished sum is folded into the average and
-the current entry is not written:
+beam's last slot of the block, the finished sum is folded into the average with
+a step of one half, and the current entry is not written:
 
 .. code-block:: text
 
    sum = cur_r[b][k] + (pr >>> 7, pi >>> 7)
-   avg_r[b][k] = r_valid[b] ? avg_r[b][k] + ((sum - avg_r[b][k]) >>> 2) : sum
+   avg_r[b][k] = (r_valid[b] and not restart[b]) ? avg_r[b][k] + ((sum - avg_r[b][k]) >>> 1) : sum
    r_valid[b] = 1
+
+The average of a beam restarts from the block's sum, as after reset, when the
+block before was complete and the beam was enabled and not flagged in it. That
+is the block in which the beam's noise estimate was updated (see Detector), so
+the first flagged block of an echo that the auxiliary beams already carried
+adapts to a cross-covariance that holds half of the echo or more. Two bits of
+each local beam carry the decision:
+
+=============  ===========================================================
+Bit            Written
+=============  ===========================================================
+``pending[b]`` At the detector's decision for beam ``b`` in frame 31, to
+               ``enable[b] and complete and not above``, where ``above`` is
+               the threshold test of the flag
+``restart[b]`` At the last fold entry of beam ``b`` (auxiliary beam 3), from
+               ``pending[b]``, after that entry has read the old value
+=============  ===========================================================
+
+The detector decides a beam at offsets 7 to 8 of its slot in frame 31, and the
+fold of the same beam writes at offsets 25 to 31 (6 lanes) or 21 to 27 (8
+lanes). A bit written at the decision is therefore read by the fold of the
+next block only, through ``restart``. ``core_rst_n`` clears both bits, and
+``r_valid`` as well, so the first fold after a reset takes the sum.
+
+Release 1.1 folded both averages with a step of one quarter,
+``avg + ((sum - avg) >>> 2)``, and never restarted ``avg_r``. The half step
+tracks a changed echo sooner and averages a steady one less deeply.
 
 Auxiliary covariance
 ~~~~~~~~~~~~~~~~~~~~
@@ -215,7 +242,9 @@ the same way with ``a_l`` in place of ``x``:
    pi = sum over t of (aQ_k(t) * aI_l(t) - aI_k(t) * aQ_l(t))
    cur_R[k][l] = (frame == 0 ? 0 : cur_R[k][l]) + (pr >>> 7, pi >>> 7)
 
-At the end of the block, ``avg_R`` is folded exactly as ``avg_r``. The trace
+At the end of the block, ``avg_R`` is folded with the same half step as
+``avg_r``, ``avg_R + ((sum - avg_R) >>> 1)``, from its sum on the first fold
+after reset. It has no restart bits. The trace
 ``tr`` is the sum of the four real diagonal entries of ``avg_R``. ``e`` is the
 position of its leading one (0 when ``tr`` is 0), ``s = max(e - 14, 0)``, and
 the normalised entries are ``Rn[k][l] = sat16(avg_R[k][l] >>> s)`` for each
