@@ -13,10 +13,19 @@ git -C "$root" ls-files -z | while IFS= read -r -d '' file; do
     [ -e "$root/$file" ] && printf '%s\0' "$file"
 done | rsync -a --from0 --files-from=- "$root/" "$stage/"
 
-# Apply the change in the order of its patches
+# Apply the patches in the order that eco/series lists
+# The model's patch must follow the RTL's, so name order is not used, and a
+# patch left out of the series stops the copy rather than being skipped.
+mapfile -t series < <(grep -v -e '^#' -e '^[[:space:]]*$' "$root/eco/series")
 for patch in "$root"/eco/*.patch; do
-    echo "eco_tree: applying ${patch#$root/}"
-    patch -d "$stage" -p1 --forward --no-backup-if-mismatch -s < "$patch"
+    if ! printf '%s\n' "${series[@]}" | grep -qxF "$(basename "$patch")"; then
+        echo "eco_tree: ${patch#$root/} is not listed in eco/series"
+        exit 1
+    fi
+done
+for name in "${series[@]}"; do
+    echo "eco_tree: applying eco/$name"
+    patch -d "$stage" -p1 --forward --no-backup-if-mismatch -s < "$root/eco/$name"
 done
 
 # Update the copy where its content changed, so that dates follow content
