@@ -17,6 +17,7 @@ help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        reference model tests, test cases and schedule check"
 	@echo "make sim          every testbench run in the simulator"
+	@echo "make eco          the release 1.2 change: model, cases, checks and bench in build/eco/tree"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
@@ -33,9 +34,42 @@ model:
 # Patched copy of the project for the release 1.2 change
 ECO_TREE = build/eco/tree
 
-.PHONY: eco-tree
+.PHONY: eco-tree eco-model eco-check eco-check-demo eco-sim eco-frozen eco-figures eco
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE)
+
+# Model tests, cases and schedule check of the copy
+# The schedule check must fail with the pending write moved after the fold.
+eco-model: eco-tree
+	cd $(ECO_TREE) && python3 model/test_model.py
+	cd $(ECO_TREE) && python3 model/make_cases.py
+	cd $(ECO_TREE) && python3 model/schedule.py
+	@echo "eco-model: the schedule check with the pending write at offset 31 must fail"
+	cd $(ECO_TREE) && ! python3 model/schedule.py --pending-offset 31 > /dev/null
+
+# Testbench and limits of the copy against the checkout, and the check seen to fail
+eco-check: eco-tree
+	scripts/eco_check.sh $(ECO_TREE)
+
+eco-check-demo: eco-tree
+	scripts/eco_check_demo.sh $(ECO_TREE)
+
+# Every testbench run on the patched RTL and cases, with the frozen rate and latency
+eco-sim: eco-model sim
+	cd $(ECO_TREE) && BENCH_BUILD=build/eco/bench scripts/run_bench.sh
+	scripts/eco_same_figures.sh build/bench build/eco/bench
+
+# The patched cases on the frozen RTL, where every changed case must fail
+eco-frozen: eco-model
+	scripts/eco_frozen_bench.sh $(ECO_TREE)
+
+# Suppression figures of both models, and the one-bit restart seen to miss the targets
+eco-figures: eco-model
+	python3 scripts/eco_figures.py --out build/eco/figures.rst
+	@echo "eco-figures: the one-bit restart must miss the targets"
+	! python3 scripts/eco_figures.py --restart-fault one_bit > build/eco/figures_one_bit.rst
+
+eco: eco-model eco-check eco-check-demo eco-sim eco-frozen eco-figures
 
 # Testbench runs
 sim:
@@ -49,7 +83,7 @@ bench-check:
 early: part-early top-early
 
 # Continuous integration
-ci: sim bench-check part-place part-check part-equivalence early
+ci: sim eco bench-check part-place part-check part-equivalence early
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png
