@@ -34,7 +34,7 @@ model:
 # Patched copy of the project for the release 1.2 change
 ECO_TREE = build/eco/tree
 
-.PHONY: eco-tree eco-model eco-check eco-check-demo eco-sim eco-frozen eco-figures eco
+.PHONY: eco-tree eco-model eco-check eco-check-demo eco-sim eco-frozen eco-mutants eco-figures eco
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE)
 
@@ -63,13 +63,17 @@ eco-sim: eco-model sim
 eco-frozen: eco-model
 	scripts/eco_frozen_bench.sh $(ECO_TREE)
 
+# Restart mutants of the patched RTL, each caught by the bench run that the model names
+eco-mutants: eco-model
+	scripts/eco_mutants.sh $(ECO_TREE)
+
 # Suppression figures of both models, and the one-bit restart seen to miss the targets
 eco-figures: eco-model
 	python3 scripts/eco_figures.py --out build/eco/figures.rst
 	@echo "eco-figures: the one-bit restart must miss the targets"
 	! python3 scripts/eco_figures.py --restart-fault one_bit > build/eco/figures_one_bit.rst
 
-eco: eco-model eco-check eco-check-demo eco-sim eco-frozen eco-figures
+eco: eco-model eco-check eco-check-demo eco-sim eco-frozen eco-mutants eco-figures
 
 # Testbench runs
 sim:

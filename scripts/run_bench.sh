@@ -23,6 +23,22 @@ runs=(
     "+test=reset_both +seed=7"
 )
 
+# Keep only the runs that BENCH_RUNS names, for example "config gap_middle"
+if [ -n "${BENCH_RUNS:-}" ]; then
+    chosen=()
+    for run in "${runs[@]}"; do
+        name=${run%% *}
+        if printf '%s\n' $BENCH_RUNS | grep -qxF "${name#+test=}"; then
+            chosen+=("$run")
+        fi
+    done
+    if [ "${#chosen[@]}" -eq 0 ]; then
+        echo "bench: no run is named $BENCH_RUNS"
+        exit 1
+    fi
+    runs=("${chosen[@]}")
+fi
+
 # Build the bench with Verilator
 # Split output follows the sign-off build, which has shown code generation
 # faults that a plain build does not. The sign-off build uses -O1. This one
