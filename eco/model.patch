@@ -70,7 +70,7 @@ index 5626c90..08162a3 100644
  -----------------------------
  
 diff --git a/model/make_cases.py b/model/make_cases.py
-index db95a82..829f02e 100644
+index db95a82..0ea83b3 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -325,12 +325,19 @@ def case_workload():
@@ -248,6 +248,17 @@ index db95a82..829f02e 100644
      ]
      return Case("gap_middle", "gap frames inside blocks and a pause after a header", stream, run,
                  description, figures, holds)
+@@ -1095,7 +1155,9 @@ def write_readme(root, cases):
+               "``first_block`` lists such faults with the number of output beats that each",
+               "changes, and ``make_cases.py`` fails when one of them no longer changes the",
+               "output. In ``first_block`` every noise fault is confined to partition 0 or one",
+-              "of its beams, so that the case covers the estimates of a single partition.", "",
++              "of its beams, so that the case covers the estimates of a single partition.",
++              "The ``info.txt`` of ``config`` and ``gap_middle`` lists the restart faults of",
++              "the average of ``r`` in the same way.", "",
+               "File format", "-----------", "",
+               "Every file begins with a ``//`` comment line (``#`` in ``info.txt``), which",
+               "``$readmemh`` skips.", "",
 diff --git a/model/schedule.py b/model/schedule.py
 index 5f7ae29..ff1f56f 100644
 --- a/model/schedule.py
@@ -550,7 +561,7 @@ index d9ad7e5..370f5db 100644
  
      if arguments.output:
 diff --git a/model/test_model.py b/model/test_model.py
-index f32b0b1..2402e21 100644
+index f32b0b1..ae2b390 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -146,8 +146,8 @@ def test_random_block_numpy():
@@ -625,7 +636,7 @@ index f32b0b1..2402e21 100644
 +
 +def restart_run(middle, gaps=(), packet_frame=10, restart_fault=None):
 +    # Beam 5 is (0, 100) in block 0, middle in block 1 and (0, 200) in block 2
-+    # Per beat pi = -2000 m >>> 7, so the blocks sum -50016, 0 or -50016 and -100000.
++    # Per beat pi = -2000 m >>> 7, so the blocks sum -50016, then 0 or -50016, then -100000.
 +    frames = constant_frames(32, (1000, 0), 5, (0, 100))
 +    frames += constant_frames(32 - len(gaps), (1000, 0), 5, middle)
 +    frames += constant_frames(32, (1000, 0), 5, (0, 200))
@@ -642,8 +653,8 @@ index f32b0b1..2402e21 100644
 +
 +
 +def test_restart_after_unflagged():
-+    # Block 1 is quiet, so N = 16384 - 2048 and pending is set; block 1 blends to
-+    # -50016 + (50016 >>> 1) = -25008, and block 2 restarts from its own sum
++    # Block 1 is quiet, so N = 16384 - 2048 and the pending bit is set. Block 1
++    # blends to -50016 + (50016 >>> 1) = -25008, and block 2 restarts from its sum.
 +    result = restart_run((0, 0))
 +    show_restart(result, -100000)
 +    block1, block2 = result.blocks[1:3]
@@ -665,7 +676,7 @@ index f32b0b1..2402e21 100644
 +
 +
 +def test_flagged_then_flagged_blends():
-+    # Block 1 is flagged on -50016 and leaves N0; block 2 blends
++    # Block 1 is flagged on -50016 and leaves N0, so block 2 blends to
 +    # -50016 + (-49984 >>> 1) = -75008
 +    result = restart_run((0, 100))
 +    show_restart(result, -75008)
@@ -680,8 +691,8 @@ index f32b0b1..2402e21 100644
 +
 +
 +def test_incomplete_then_flagged_blends():
-+    # A gap in timer frame 40 leaves block 1 quiet but incomplete, so it sets no
-+    # pending bit and updates no estimate; block 2 blends -25008 to -62504
++    # A gap in timer frame 40 leaves block 1 quiet but incomplete. It sets no
++    # pending bit and updates no estimate, and block 2 blends -25008 to -62504.
 +    result = restart_run((0, 0), gaps=[40])
 +    show_restart(result, -62504)
 +    block1, block2 = result.blocks[1:3]
@@ -708,7 +719,7 @@ index f32b0b1..2402e21 100644
 +
 +
 +def test_reset_clears_restart():
-+    # A new core stands for core_rst_n: both bits clear, and the first fold takes the sum
++    # Take a new core as a core reset, which clears both bits before the first fold
 +    frames = constant_frames(32, (1000, 0), 5, (0, 0))
 +    chunk = frames[:slc.FRAMES_PER_BLOCK]
 +    core = slc.Core()
