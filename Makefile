@@ -67,8 +67,9 @@ eco-frozen: eco-model
 eco-mutants: eco-model
 	scripts/eco_mutants.sh $(ECO_TREE)
 
-# Suppression figures of both models, and the one-bit restart seen to miss the targets
-eco-figures: eco-model
+# Suppression figures of both models with the bench's rate and latency, and the one-bit
+# restart seen to miss the targets
+eco-figures: eco-sim
 	python3 scripts/eco_figures.py --out build/eco/figures.rst
 	@echo "eco-figures: the one-bit restart must miss the targets"
 	! python3 scripts/eco_figures.py --restart-fault one_bit > build/eco/figures_one_bit.rst
