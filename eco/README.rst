@@ -75,5 +75,6 @@ Figures
 ``scripts/eco_figures.py`` runs the frozen model (``model/``) and the patched
 one (``build/eco/tree/model``) on the streams that the patched generator
 writes, and splits each fall of more than 1 dB between the half step and the
-restart. ``runs/eco_model_figures.rst`` holds its output, and
-``runs/eco_bench.rst`` records the bench runs of the change.
+restart. Its output is the run record Release 1.2 model figures, and the run
+record Release 1.2 change on the model and the testbench holds the bench runs
+of the change.

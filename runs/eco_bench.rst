@@ -4,9 +4,10 @@ Release 1.2 change on the model and the testbench
 The release 1.2 change folds both covariance averages with a step of one half
 and restarts the average of ``r`` of a beam after a block that updated its
 noise estimate. It was applied to a copy of the project with ``make eco``
-(see ``eco/README.rst``), which ran the patched model, wrote the cases with it
+(see Release 1.2 change), which ran the patched model, wrote the cases with it
 and ran every testbench run on the patched RTL and on the frozen one. The
-figures of the model before and after are in ``eco_model_figures.rst``.
+figures of the model before and after are in the run record Release 1.2 model
+figures.
 
 Model
 -----
