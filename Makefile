@@ -88,8 +88,7 @@ bench-check:
 	signoff run signoff/slc_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench
 
 # The same for the ECO, from the patched copy and the cases its model writes
-eco-bench-check:
-	$(MAKE) --no-print-directory eco-tree $(ECO_MODEL)
+eco-bench-check: eco-model
 	cd $(ECO_TREE) && signoff run signoff/slc_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
 	    --out build/signoff/ci_bench_eco
 
