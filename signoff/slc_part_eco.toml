@@ -46,9 +46,9 @@ reason = "scan chains are stitched after the first global placement"
 #                          request for each beam, on the scan chains
 #   u_cross_cov.restart    new flops (clock_tree), the fold's restart bit for
 #                          each beam, on the scan chains
-#   removed cone cells     the old fan-in of wdata_q in u_cross_cov, the
-#                          quarter-step blend, replaced by the half-step blend
-#                          and removed by the ECO (placement)
+# The ECO also removes the old fan-in of wdata_q in u_cross_cov, the
+# quarter-step blend, which fails placement until those cells are listed. The
+# check prints only the first five names of a longer list.
 [frozen]
 start = "build/part/final/slc_part.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
