@@ -15,7 +15,10 @@ TOP_LAYOUT = $(TOP_RESULTS)/6_final.odb
 .PHONY: handoff handoff-frozen handoff-levels eco-views
 
 # Release 1.2, the ECO'd levels
+# The ECO runs with the checkout's own level settings first, since its rules
+# read the frozen levels from them.
 handoff:
+	$(if $(ECO_LAYOUT),$(MAKE) --no-print-directory $(ECO_LAYOUT))
 	@$(MAKE) --no-print-directory handoff-levels $(ECO_CHECK_LEVELS) HANDOFF_VIEWS=eco-views \
 	    HANDOFF_LEVELS="$(ECO_CHECK_LEVELS)" PART_LAYOUT=$(ECO_PART_BUILD)/final/slc_part.odb \
 	    TOP_LAYOUT=$(ECO_TOP_BUILD)/final/slc_top.odb
