@@ -121,6 +121,21 @@ top-feed: $(TOP_FEED_DEF)
 top-feed-check: $(TOP_FEED_DEF)
 	python3 scripts/supply_feed.py --check $< $(TOP_FEED_CONFIG)
 
+# Cells that the layout ECO removed, listed under frozen.except of both ECO
+# configurations from the ECO's own lists
+ECO_PART_REMOVED ?= $(ECO_PART_BUILD)/orfs/reports/ihp-sg13g2/slc_part/base/eco_removed.txt
+ECO_TOP_REMOVED ?= $(ECO_TOP_BUILD)/orfs/reports/ihp-sg13g2/slc_top/base/eco_removed.txt
+
+.PHONY: eco-except eco-except-check
+
+eco-except:
+	python3 scripts/eco_except.py $(ECO_PART_REMOVED) signoff/slc_part_eco.toml
+	python3 scripts/eco_except.py $(ECO_TOP_REMOVED) signoff/slc_top_eco.toml
+
+eco-except-check:
+	python3 scripts/eco_except.py --check $(ECO_PART_REMOVED) signoff/slc_part_eco.toml
+	python3 scripts/eco_except.py --check $(ECO_TOP_REMOVED) signoff/slc_top_eco.toml
+
 # Project checks beside the sign-off command, each run even after a failure
 # OWN_CHECK_LEVELS points every check at other level builds.
 OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks \
@@ -166,7 +181,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory part-final part-views top-final || exit 1; \
 	$(MAKE) --no-print-directory eco-tree $(ECO_LAYOUT) $(ECO_MODEL) || exit 1; \
-	$(MAKE) --no-print-directory top-feed-check TOP_FEED_DEF=$(ECO_TOP_BUILD)/final/slc_top.def \
+	$(MAKE) --no-print-directory eco-except-check top-feed-check TOP_FEED_DEF=$(ECO_TOP_BUILD)/final/slc_top.def \
 	    TOP_FEED_CONFIG=signoff/slc_top_eco.toml || exit 1; \
 	signoff lock || failed="$$failed lock"; \
 	cd $(ECO_TREE) || exit 1; \

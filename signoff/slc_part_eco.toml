@@ -39,21 +39,30 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # The ECO is patched into release 1.1's routed partition, so its ports, pins,
-# outline, clock tree and placement stay as they were. The names below are
-# matched against the names that the check prints, which carry the flop's
-# cell suffix ($_DFFE_PP0P_ and the like), hence the trailing wildcard.
-#   u_detector.pending     new flops (clock_tree), the detector's restart
-#                          request for each beam, on the scan chains
-#   u_cross_cov.restart    new flops (clock_tree), the fold's restart bit for
-#                          each beam, on the scan chains
-# The ECO also removes the old fan-in of wdata_q in u_cross_cov, the
-# quarter-step blend, which fails placement until those cells are listed. The
-# check prints only the first five names of a longer list.
+# outline, clock tree and placement stay as they were, but for these:
+#   u_detector.pending     new flops, the detector's restart request for each
+#                          beam, on the scan chains
+#   u_cross_cov.restart    new flops, the fold's restart bit for each beam, on
+#                          the scan chains
+#   eco_leaf_buffer_*      clock buffers that the ECO adds beside a leaf of the
+#                          tree to clock the new flops
+#   removed cells          the old fan-in of wdata_q in u_cross_cov, the
+#                          quarter-step blend, which the ECO removes
+# The names are matched against those that the check prints, whose flops carry
+# the cell suffix ($_DFFE_PP0P_), hence the trailing wildcards. The check
+# prints only the first few removed cells, so make eco-except lists them from
+# the ECO's own list and make eco-except-check fails when they differ.
 [frozen]
 start = "build/part/final/slc_part.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_detector.pending[*]*", "u_cross_cov.restart[*]*"]
-reason = "release 1.2 adds the pending and restart flops of the avg_r restart (clock_tree) and replaces the fold's blend cone in u_cross_cov, whose old cells the ECO removes (placement)"
+except = [
+    "u_detector.pending[*]*",
+    "u_cross_cov.restart[*]*",
+    "eco_leaf_buffer_*",
+    # begin removed cells, written by scripts/eco_except.py from the ECO's list
+    # end removed cells
+]
+reason = "release 1.2 adds the pending and restart flops of the avg_r restart and the leaf buffers that clock them (clock_tree), and replaces the fold's blend cone in u_cross_cov, whose old cells the ECO removes (placement)"
 
 # Only new and resized cells may move
 [[goal]]
