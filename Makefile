@@ -165,7 +165,7 @@ $(ECO_OWN_CHECKS): eco-levels
 
 # Prepare the log folders and the top's copy of the ECO'd partition views
 eco-levels:
-	@echo "own-checks: ECO'd levels in $(ECO_PART_BUILD) and $(ECO_TOP_BUILD)"
+	@echo "eco: levels in $(ECO_PART_BUILD) and $(ECO_TOP_BUILD)"
 	@mkdir -p $(ECO_PART_BUILD)/logs $(ECO_TOP_BUILD)/logs
 	@$(MAKE) --no-print-directory top-abstract $(ECO_CHECK_LEVELS)
 

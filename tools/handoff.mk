@@ -12,14 +12,14 @@ HANDOFF_LEVELS =
 PART_LAYOUT = $(PART_RESULTS)/6_final.odb
 TOP_LAYOUT = $(TOP_RESULTS)/6_final.odb
 
-.PHONY: handoff handoff-frozen handoff-levels eco-views
+.PHONY: handoff handoff-frozen handoff-levels
 
 # Release 1.2, the ECO'd levels
-# The ECO runs with the checkout's own level settings first, since its rules
-# read the frozen levels from them.
+# The layout ECO writes the views of both levels. It runs with the checkout's
+# own level settings, since its rules read the frozen levels from them.
 handoff:
 	$(if $(ECO_LAYOUT),$(MAKE) --no-print-directory $(ECO_LAYOUT))
-	@$(MAKE) --no-print-directory handoff-levels $(ECO_CHECK_LEVELS) HANDOFF_VIEWS=eco-views \
+	@$(MAKE) --no-print-directory handoff-levels $(ECO_CHECK_LEVELS) HANDOFF_VIEWS=eco-levels \
 	    HANDOFF_LEVELS="$(ECO_CHECK_LEVELS)" PART_LAYOUT=$(ECO_PART_BUILD)/final/slc_part.odb \
 	    TOP_LAYOUT=$(ECO_TOP_BUILD)/final/slc_top.odb
 
@@ -36,7 +36,7 @@ handoff-levels:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
 	@mkdir -p $(HANDOFF_CHECKS) $(PART_LOGS) $(TOP_LOGS)
 	@echo "handoff: views of both levels from $(PART_BUILD) and $(TOP_BUILD)"
-	$(MAKE) --no-print-directory $(HANDOFF_VIEWS) $(HANDOFF_LEVELS)
+	$(if $(HANDOFF_VIEWS),$(MAKE) --no-print-directory $(HANDOFF_VIEWS))
 	rm -f $(HANDOFF_REPORT_LOGS)
 	@for report in $(HANDOFF_REPORTS); do \
 	    echo "handoff: $$report"; \
@@ -46,17 +46,3 @@ handoff-levels:
 	PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) PART_LAYOUT=$(PART_LAYOUT) TOP_LAYOUT=$(TOP_LAYOUT) \
 	    SLC_VIEWER=$(SLC_VIEWER) SLC_PNR=$(SLC_PNR) SLC_THREADS=$(SLC_THREADS) \
 	    scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)
-
-# Views of the ECO'd levels
-# The ECO writes the partition's views, and its final databases stand outside
-# the flow's stages. The top's views are written by the flow's own rule, which
-# reads the final database and constraints under the stage names that
-# ECO_TOP_STAGE links to.
-ECO_TOP_STAGE = $(ECO_TOP_BUILD)/views/final_stage
-
-eco-views: $(ECO_PART_BUILD)/views/slc_part.v
-	$(MAKE) --no-print-directory top-abstract $(ECO_CHECK_LEVELS)
-	@mkdir -p $(ECO_TOP_STAGE)
-	ln -sfn $(abspath $(ECO_TOP_BUILD))/final/slc_top.odb $(ECO_TOP_STAGE)/6_final.odb
-	ln -sfn $(abspath $(ECO_TOP_BUILD))/final/slc_top.sdc $(ECO_TOP_STAGE)/6_final.sdc
-	$(MAKE) --no-print-directory top-views $(ECO_CHECK_LEVELS) TOP_RESULTS=$(ECO_TOP_STAGE)
