@@ -152,8 +152,8 @@ own-checks:
 	echo "own-checks: all passed"
 
 # The same checks on the ECO'd levels and their sign-off runs, all of them or
-# one (make eco-flat-timing, for example)
-ECO_OWN_CHECKS = $(addprefix eco-,$(OWN_CHECKS))
+# one (make flat-timing-eco, for example)
+ECO_OWN_CHECKS = $(addsuffix -eco,$(OWN_CHECKS))
 
 .PHONY: eco-levels $(ECO_OWN_CHECKS)
 
@@ -161,7 +161,7 @@ own-checks-eco: eco-levels
 	@$(MAKE) --no-print-directory own-checks OWN_CHECK_LEVELS="$(ECO_CHECK_LEVELS)"
 
 $(ECO_OWN_CHECKS): eco-levels
-	@$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_CHECK_LEVELS)
+	@$(MAKE) --no-print-directory $(@:%-eco=%) $(ECO_CHECK_LEVELS)
 
 # Prepare the log folders and the top's copy of the ECO'd partition views
 eco-levels:
