@@ -173,26 +173,31 @@ eco-levels:
 # SIGNOFF_FLAGS=--release holds both levels to the release bars. The layout
 # ECO's rules give ECO_LAYOUT, and the patched model's ECO_MODEL. The copy
 # has no locked files to compare, so the lock is checked in the checkout.
+# Every step after the ECO runs even after a failure (-k). No recipe line
+# holds both make and a sign-off run, since make -n runs every line that calls
+# make.
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT ?= eco-part eco-top
 ECO_MODEL ?= eco-model eco-check
 
+.PHONY: signoff-lock signoff-part-eco signoff-top-eco
+
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory part-final part-views top-final || exit 1; \
-	$(MAKE) --no-print-directory eco-tree $(ECO_LAYOUT) $(ECO_MODEL) || exit 1; \
-	$(MAKE) --no-print-directory eco-except-check top-feed-check TOP_FEED_DEF=$(ECO_TOP_BUILD)/final/slc_top.def \
-	    TOP_FEED_CONFIG=signoff/slc_top_eco.toml || exit 1; \
-	signoff lock || failed="$$failed lock"; \
-	cd $(ECO_TREE) || exit 1; \
-	signoff run signoff/slc_part_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_PART) \
-	    || failed="$$failed slc_part-eco"; \
-	signoff run signoff/slc_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_TOP) \
-	    || failed="$$failed slc_top-eco"; \
-	cd $(CURDIR) || exit 1; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both ECO'd levels and every check passed"
+	@$(MAKE) --no-print-directory part-final part-views top-final
+	@$(MAKE) --no-print-directory eco-tree $(ECO_LAYOUT) $(ECO_MODEL)
+	@$(MAKE) --no-print-directory eco-except-check top-feed-check TOP_FEED_DEF=$(ECO_TOP_BUILD)/final/slc_top.def \
+	    TOP_FEED_CONFIG=signoff/slc_top_eco.toml
+	@$(MAKE) --no-print-directory -j1 -k signoff-lock signoff-part-eco signoff-top-eco own-checks-eco
+	@echo "signoff: both ECO'd levels and every check passed"
+
+signoff-lock:
+	signoff lock
+
+signoff-part-eco:
+	cd $(ECO_TREE) && signoff run signoff/slc_part_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_PART)
+
+signoff-top-eco:
+	cd $(ECO_TREE) && signoff run signoff/slc_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_TOP)
 
 # Release 1.1: every level rebuilt to GDS and signed off, then the project checks
 signoff-frozen:
