@@ -10,6 +10,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/breakdown.mk
 include tools/hold.mk
+include tools/eco_layout.mk
 
 .PHONY: help ci model sim bench-check early pictures part-check-final top-feed top-feed-check own-checks signoff
 

@@ -1,0 +1,158 @@
+# Release 1.2 layout ECO on the frozen routed databases
+
+ECO_BUILD = build/eco
+ECO_PART = $(ECO_BUILD)/part
+ECO_PART_RESULTS = $(ECO_PART)/orfs/results/ihp-sg13g2/slc_part/base
+ECO_PART_LOGS = $(ECO_PART)/logs
+ECO_PART_KEYS = $(ECO_PART)/keys
+ECO_PART_FINAL = $(ECO_PART)/final
+ECO_PART_VIEWS = $(ECO_PART)/views
+ECO_PART_REPORTS = $(ECO_PART)/reports
+ECO_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ECO_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ECO_SLOW_LIBS = $(ECO_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(ECO_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(ECO_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+ECO_FANOUT_LIMIT = 8
+ECO_SETUP_MARGIN = 0.3
+ECO_CLOCK_REACH = 60
+ECO_TREE_REACH = 150
+ECO_MODES = func shift
+ECO_CORNERS = slow typ fast
+
+# Registers whose next state the change rewrites, besides the new ones
+ECO_PART_CHANGED = u_cross_cov.wdata_q[*]
+
+ORFS_ECO_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk SLC_ROOT=$(CURDIR) \
+    WORK_HOME=$(abspath $(ECO_PART))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
+
+.PHONY: eco-part-synth eco-part-patch eco-part eco-part-timing eco-part-lef-check
+
+# Patched synthesis
+# The patched copy of the project runs its own synthesis rule, so that the
+# netlist comes from the frozen script and flow exactly as in release 1.1.
+eco-part-synth:
+	scripts/eco_tree.sh $(ECO_TREE)
+	$(MAKE) --no-print-directory -C $(ECO_TREE) part-synth PART_BUILD=$(ECO_PART)
+
+$(ECO_PART)/synth/slc_part.v:
+	$(MAKE) --no-print-directory eco-part-synth
+
+# Cone patch
+ECO_PART_PATCH_INPUTS = $(ECO_PART)/synth/slc_part.v $(PART_FINAL)/slc_part.v flow/eco/cone_patch.py
+
+eco-part-patch: $(ECO_PART)/patch/edits.tcl
+
+$(ECO_PART_KEYS)/patch.key: $(ECO_PART)/synth/slc_part.v FORCE
+	@$(SLC_KEY) $@ $(ECO_PART_PATCH_INPUTS)
+
+$(ECO_PART)/patch/edits.tcl: $(ECO_PART_KEYS)/patch.key
+	@mkdir -p $(@D) $(ECO_PART_LOGS)
+	@echo "eco part: cone patch"
+	python3 flow/eco/cone_patch.py --new $(ECO_PART)/synth/slc_part.v --layout $(PART_FINAL)/slc_part.v \
+	    $(addprefix --lib ,$(ECO_SLOW_LIBS)) $(addprefix --changed ,'$(ECO_PART_CHANGED)') \
+	    --twins "$(ECO_SCAN_TWINS)" --out $@ > $(ECO_PART_LOGS)/patch.log 2>&1 \
+	    || (cat $(ECO_PART_LOGS)/patch.log; exit 1)
+	@cat $(ECO_PART_LOGS)/patch.log
+
+# Layout ECO on the frozen routed database
+# The stage writes 5_route.odb of its own flow folder, which then runs the
+# frozen flow's final steps.
+ECO_PART_INPUTS = $(ECO_PART)/patch/edits.tcl $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.sdc \
+    $(PART_BUILD)/scan_chains.txt flow/eco/eco.tcl flow/part/config.mk flow/part/route.mk
+
+$(ECO_PART_KEYS)/layout.key: $(ECO_PART)/patch/edits.tcl FORCE
+	@$(SLC_KEY) $@ $(ECO_PART_INPUTS)
+
+$(ECO_PART_RESULTS)/5_route.odb: $(ECO_PART_KEYS)/layout.key
+	@mkdir -p $(ECO_PART_RESULTS) $(ECO_PART_LOGS)
+	@echo "eco part: layout ECO"
+	$(SLC_TIME) $(ECO_PART_LOGS)/eco.time $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco SLC_PATCH_START=$(abspath $(PART_RESULTS))/6_final.odb \
+	    SLC_PATCH_SDC=$(abspath $(PART_RESULTS))/6_final.sdc SLC_PATCH_EDITS=$(abspath $(ECO_PART))/patch/edits.tcl \
+	    SLC_PATCH_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) SLC_PATCH_CLOCK_PIN=CLK SLC_PATCH_CLOCK_REACH=$(ECO_CLOCK_REACH) \
+	    SLC_PATCH_TREE_REACH=$(ECO_TREE_REACH) \
+	    SLC_PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    SLC_PATCH_CHAINS=$(abspath $(PART_BUILD))/scan_chains.txt \
+	    SLC_PATCH_CHAINS_OUT=$(abspath $(ECO_PART))/scan_chains.txt > $(ECO_PART_LOGS)/eco.log 2>&1 \
+	    || (tail -30 $(ECO_PART_LOGS)/eco.log; exit 1)
+	cp $(PART_RESULTS)/6_final.sdc $(ECO_PART_RESULTS)/5_route.sdc
+	@grep -h "^eco: [^u]" $(ECO_PART_LOGS)/eco.log
+
+# Final database, GDS, parasitics and views, as the frozen flow writes them
+eco-part: $(ECO_PART_VIEWS)/slc_part_fast.lib eco-part-lef-check
+
+$(ECO_PART_FINAL)/slc_part.odb: $(ECO_PART_RESULTS)/5_route.odb $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
+	@mkdir -p $(ECO_PART_FINAL)
+	@echo "eco part: final database and GDS"
+	$(SLC_TIME) $(ECO_PART_LOGS)/final.time $(ORFS_ECO_PART) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	    > $(ECO_PART_LOGS)/final.log 2>&1 || (tail -30 $(ECO_PART_LOGS)/final.log; exit 1)
+	$(SLC_TIME) $(ECO_PART_LOGS)/gds.time $(ORFS_ECO_PART) do-gds > $(ECO_PART_LOGS)/gds.log 2>&1 \
+	    || (tail -30 $(ECO_PART_LOGS)/gds.log; exit 1)
+	klayout -b -r flow/common/gds_dates.py -rd gds=$(ECO_PART_RESULTS)/6_final.gds >> $(ECO_PART_LOGS)/gds.log 2>&1
+	cp $(ECO_PART_RESULTS)/6_final.def $(ECO_PART_FINAL)/slc_part.def
+	cp $(ECO_PART_RESULTS)/6_final.gds $(ECO_PART_FINAL)/slc_part.gds
+	cp $(ECO_PART_RESULTS)/6_final.v $(ECO_PART_FINAL)/slc_part.v
+	cp $(ECO_PART_RESULTS)/6_final.sdc $(ECO_PART_FINAL)/slc_part.sdc
+	@for entry in $(SLC_CORNER_RULES); do \
+	    corner=$${entry%%:*}; \
+	    echo "eco part: $$corner parasitics"; \
+	    $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_$$corner \
+	        SLC_CORNER=$$corner SLC_RULES=$${entry#*:} SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb \
+	        SLC_SPEF=$(abspath $(ECO_PART_FINAL))/slc_part_$$corner.spef \
+	        > $(ECO_PART_LOGS)/extract_$$corner.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/extract_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_PART_RESULTS)/6_final.odb $@
+
+# Each corner's view is written in a session with that corner's libraries
+# alone, from the final constraints without driving cells.
+$(ECO_PART_VIEWS)/slc_part_fast.lib: $(ECO_PART_FINAL)/slc_part.odb flow/common/write_views.tcl
+	@mkdir -p $(ECO_PART_VIEWS)
+	grep -v -e "^set_driving_cell" -e "^set_clock_uncertainty .*get_pins" $(ECO_PART_FINAL)/slc_part.sdc \
+	    > $(ECO_PART_VIEWS)/slc_part_views.sdc
+	@for corner in $(ECO_CORNERS); do \
+	    echo "eco part: $$corner view"; \
+	    $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        SLC_CORNER=$$corner SLC_ODB=$(abspath $(ECO_PART_FINAL))/slc_part.odb \
+	        SLC_SDC=$(abspath $(ECO_PART_VIEWS))/slc_part_views.sdc \
+	        SLC_SPEF=$(abspath $(ECO_PART_FINAL))/slc_part_$$corner.spef \
+	        SLC_LIB=$(abspath $(ECO_PART_VIEWS))/slc_part_$$corner.lib \
+	        > $(ECO_PART_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	    SLC_ODB=$(abspath $(ECO_PART_FINAL))/slc_part.odb SLC_NETLIST=$(abspath $(ECO_PART_VIEWS))/slc_part.v \
+	    > $(ECO_PART_LOGS)/views_netlist.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/views_netlist.log; exit 1; }
+	@grep -h "^write_views:\|^write_netlist:" $(ECO_PART_LOGS)/views_*.log
+
+# The abstract stays the frozen one, and the ECO's own must equal it
+eco-part-lef-check: $(ECO_PART_FINAL)/slc_part.odb
+	@mkdir -p $(ECO_PART_VIEWS) $(ECO_PART_REPORTS)
+	cp $(PART_VIEWS)/slc_part.lef $(ECO_PART_VIEWS)/slc_part.lef
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
+	    SLC_ODB=$(abspath $(ECO_PART_FINAL))/slc_part.odb SLC_LEF=$(abspath $(ECO_PART))/reports/slc_part.lef \
+	    > $(ECO_PART_LOGS)/views_lef.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/views_lef.log; exit 1; }
+	@cmp $(ECO_PART_VIEWS)/slc_part.lef $(ECO_PART)/reports/slc_part.lef \
+	    && echo "eco part: the ECO's abstract equals the frozen LEF" \
+	    || (echo "eco part: the ECO's abstract differs from the frozen LEF"; exit 1)
+
+# Timing of every mode and corner on the ECO's parasitics
+eco-part-timing: $(ECO_PART_FINAL)/slc_part.odb
+	@mkdir -p $(ECO_PART_REPORTS)
+	@failed=0; for mode in $(ECO_MODES); do \
+	    for corner in $(ECO_CORNERS); do \
+	        report=$(ECO_PART_REPORTS)/timing_$${mode}_$$corner.txt; \
+	        $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_timing.tcl RUN_LOG_NAME_STEM=timing \
+	            SLC_CORNER=$$corner SLC_MODE=$$mode SLC_ODB=$(abspath $(ECO_PART_FINAL))/slc_part.odb \
+	            SLC_MODE_SDC=constraints/slc_part_$$mode.sdc \
+	            SLC_SPEF=$(abspath $(ECO_PART_FINAL))/slc_part_$$corner.spef \
+	            SLC_PATCH_ADDED=$(abspath $(ECO_PART))/orfs/reports/ihp-sg13g2/slc_part/base/eco_added.txt \
+	            > $$report 2>&1 || { tail -20 $$report; failed=1; }; \
+	        grep -h "^eco_timing:" $$report | grep -v "new logic" ; \
+	        grep -h "^eco_timing:.*new logic" $$report | head -2; \
+	    done; \
+	done | tee $(ECO_PART_REPORTS)/timing.txt; \
+	! grep -q "setup -\|hold -" $(ECO_PART_REPORTS)/timing.txt
