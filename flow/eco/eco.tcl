@@ -567,6 +567,7 @@ foreach inst [$block getInsts] {
     }
 }
 lock_start
+set_opt_config -area_per_period $::env(SLC_PATCH_AREA_PER_PERIOD)
 repair_design
 repair_timing -setup -setup_margin $::env(SLC_PATCH_SETUP_MARGIN) -skip_cell_moves
 unlock_start

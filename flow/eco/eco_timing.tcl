@@ -20,7 +20,10 @@ puts [format "eco_timing: %s %s setup %.3f ns, hold %.3f ns" $mode $corner $setu
 # Worst paths through the new cells
 # The cells that the ECO added are listed in its report, one name a line.
 set block [ord::get_db_block]
-set names [split [string trim [read [open $::env(SLC_PATCH_ADDED)]]] \n]
+set names {}
+if {[info exists ::env(SLC_PATCH_ADDED)]} {
+    set names [split [string trim [read [open $::env(SLC_PATCH_ADDED)]]] \n]
+}
 set pins {}
 foreach name $names {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
