@@ -16,7 +16,8 @@ ECO_SLOW_LIBS = $(ECO_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 ECO_SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 ECO_FANOUT_LIMIT = 8
-ECO_SETUP_MARGIN = 0.3
+ECO_SETUP_MARGIN = 0.5
+ECO_AREA_PER_PERIOD = 20
 ECO_CLOCK_REACH = 60
 ECO_TREE_REACH = 150
 ECO_MODES = func shift
@@ -76,7 +77,7 @@ $(ECO_PART_RESULTS)/5_route.odb: $(ECO_PART_KEYS)/layout.key
 	    SLC_PATCH_SDC=$(abspath $(PART_RESULTS))/6_final.sdc SLC_PATCH_EDITS=$(abspath $(ECO_PART))/patch/edits.tcl \
 	    SLC_PATCH_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) SLC_PATCH_CLOCK_PIN=CLK SLC_PATCH_CLOCK_REACH=$(ECO_CLOCK_REACH) \
 	    SLC_PATCH_TREE_REACH=$(ECO_TREE_REACH) \
-	    SLC_PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    SLC_PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLC_PATCH_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
 	    SLC_PATCH_CHAINS=$(abspath $(PART_BUILD))/scan_chains.txt \
 	    SLC_PATCH_CHAINS_OUT=$(abspath $(ECO_PART))/scan_chains.txt > $(ECO_PART_LOGS)/eco.log 2>&1 \
 	    || (tail -30 $(ECO_PART_LOGS)/eco.log; exit 1)
@@ -140,19 +141,50 @@ eco-part-lef-check: $(ECO_PART_FINAL)/slc_part.odb
 	    || (echo "eco part: the ECO's abstract differs from the frozen LEF"; exit 1)
 
 # Timing of every mode and corner on the ECO's parasitics
-eco-part-timing: $(ECO_PART_FINAL)/slc_part.odb
-	@mkdir -p $(ECO_PART_REPORTS)
-	@failed=0; for mode in $(ECO_MODES); do \
+# eco-part-timing-start times the frozen database the same way, for the
+# figures before the ECO.
+define eco_timing
+	@mkdir -p $(2)
+	@for mode in $(ECO_MODES); do \
 	    for corner in $(ECO_CORNERS); do \
-	        report=$(ECO_PART_REPORTS)/timing_$${mode}_$$corner.txt; \
+	        report=$(2)/timing_$${mode}_$$corner.txt; \
 	        $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_timing.tcl RUN_LOG_NAME_STEM=timing \
-	            SLC_CORNER=$$corner SLC_MODE=$$mode SLC_ODB=$(abspath $(ECO_PART_FINAL))/slc_part.odb \
-	            SLC_MODE_SDC=constraints/slc_part_$$mode.sdc \
-	            SLC_SPEF=$(abspath $(ECO_PART_FINAL))/slc_part_$$corner.spef \
-	            SLC_PATCH_ADDED=$(abspath $(ECO_PART))/orfs/reports/ihp-sg13g2/slc_part/base/eco_added.txt \
-	            > $$report 2>&1 || { tail -20 $$report; failed=1; }; \
-	        grep -h "^eco_timing:" $$report | grep -v "new logic" ; \
-	        grep -h "^eco_timing:.*new logic" $$report | head -2; \
+	            SLC_CORNER=$$corner SLC_MODE=$$mode SLC_ODB=$(abspath $(1)) \
+	            SLC_MODE_SDC=constraints/slc_part_$$mode.sdc SLC_SPEF=$(abspath $(3))_$$corner.spef \
+	            $(if $(4),SLC_PATCH_ADDED=$(abspath $(4))) > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
+	        grep -h "^eco_timing:" $$report | grep -v "new logic" || { echo "no timing in $$report"; exit 1; }; \
 	    done; \
-	done | tee $(ECO_PART_REPORTS)/timing.txt; \
-	! grep -q "setup -\|hold -" $(ECO_PART_REPORTS)/timing.txt
+	done > $(2)/timing.txt
+	@cat $(2)/timing.txt
+	@! grep -q "setup -\|hold -" $(2)/timing.txt
+endef
+
+.PHONY: eco-part-timing-start
+
+eco-part-timing: $(ECO_PART_FINAL)/slc_part.odb
+	$(call eco_timing,$(ECO_PART_FINAL)/slc_part.odb,$(ECO_PART_REPORTS),$(ECO_PART_FINAL)/slc_part,$(ECO_PART)/orfs/reports/ihp-sg13g2/slc_part/base/eco_added.txt)
+
+eco-part-timing-start:
+	$(call eco_timing,$(PART_RESULTS)/6_final.odb,$(ECO_PART)/reports_start,$(PART_FINAL)/slc_part)
+
+# Equivalence of the ECO's netlist with the patched RTL
+# The check runs in the patched copy, so that the reference is written from
+# its RTL, with the patched synthesis stages as hints.
+.PHONY: eco-part-equivalence
+
+eco-part-equivalence: $(ECO_PART_FINAL)/slc_part.odb
+	@echo "eco part: equivalence of the ECO netlist with the patched RTL"
+	cd $(ECO_TREE) && FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(abspath $(ECO_PART_FINAL))/slc_part.v \
+	    EQ_WORK=$(abspath $(EQ_BUILD))/eco_part EQ_STAGES=$(abspath $(ECO_PART))/synth/stages \
+	    EQ_SOURCES="$(PART_RTL)" EQ_INCLUDE="$(PART_INCLUDE)" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS) \
+	    tools/eqcheck_part.sh
+
+# Floorplan and scan checks on the ECO's layout and chain table
+.PHONY: eco-part-check eco-part-scan
+
+eco-part-check: $(ECO_PART_FINAL)/slc_part.odb
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    SLC_DEF=$(abspath $(ECO_PART_FINAL))/slc_part.def SLC_CHAINS=$(abspath $(ECO_PART))/scan_chains.txt
+
+eco-part-scan: $(ECO_PART_FINAL)/slc_part.odb
+	scripts/scan_shift.sh part $(ECO_PART_FINAL)/slc_part.v $(ECO_PART)/scan_chains.txt $(CHECKS_BUILD)/eco_scan_part
