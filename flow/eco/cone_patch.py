@@ -8,9 +8,9 @@ from collections import defaultdict
 
 
 # Liberty pin directions
-def read_liberty(paths):
+def read_liberty(paths, macro_paths=()):
     cells = {}
-    for path in paths:
+    for path in list(paths) + list(macro_paths):
         text = open(path).read()
         for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
             name = match.group(1)
@@ -26,7 +26,7 @@ def read_liberty(paths):
             for pin in re.finditer(r'\b(pin|bus)\s*\(\s*"?([\w$\[\]]+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)', body):
                 pins[pin.group(2)] = pin.group(3)
             sequential = bool(re.search(r'\b(ff|latch|statetable|ff_bank)\s*\(', body)) \
-                or 'clock_gating_integrated_cell' in body or 'memory' in body
+                or 'clock_gating_integrated_cell' in body or 'memory' in body or path in macro_paths
             cells[name] = {'pins': pins, 'sequential': sequential}
     return cells
 
@@ -150,6 +150,8 @@ def main():
     parser.add_argument('--new', required=True, help='resynthesized netlist')
     parser.add_argument('--layout', required=True, help='netlist of the routed database')
     parser.add_argument('--lib', action='append', required=True)
+    parser.add_argument('--macro-lib', action='append', default=[],
+                        help='views of blocks, whose outputs end a cone')
     parser.add_argument('--changed', action='append', default=[],
                         help='registers whose next state changed, as netlist names with * wildcards')
     parser.add_argument('--twins', default='', help='plain flop and scan twin pairs')
@@ -159,7 +161,7 @@ def main():
     parser.add_argument('--out', required=True, help='Tcl edit list')
     args = parser.parse_args()
 
-    library = read_liberty(args.lib)
+    library = read_liberty(args.lib, args.macro_lib)
     new = Netlist(args.new)
     layout = Netlist(args.layout)
     new.connect(library)
@@ -324,7 +326,7 @@ def main():
             if source is None:
                 continue
             if is_tie(new, library, source):
-                links.append((name, pin, tie_net(layout, library, new, source)))
+                links.append((name, pin, map_net(source)))
                 continue
             sharing = [load[0] for load in new.loads[source] if load[0] in matched and load[1] == pin]
             if not sharing:
@@ -383,14 +385,6 @@ def is_tie(netlist, library, net):
     if not driver or driver[0] == 'PORT':
         return False
     return netlist.insts[driver[0]][0].startswith('sg13g2_tie')
-
-
-def tie_net(layout, library, new, net):
-    master = new.insts[new.driver[net][0]][0]
-    for name, (layout_master, pins) in layout.insts.items():
-        if layout_master == master:
-            return next(iter(v for p, v in pins.items() if library[master]['pins'].get(p) == 'output'))
-    raise SystemExit(f'cone_patch: no {master} in the layout')
 
 
 if __name__ == '__main__':

@@ -501,38 +501,74 @@ proc escaped {name} {
 set chains [read_chains $::env(SLC_PATCH_CHAINS)]
 lassign [tree_root [[$block findBTerm scan_en] getNet]] scan_net scan_parity
 set scan_root [list $scan_net $scan_parity -1]
+proc find_flop {name} {
+    set inst [$::block findInst [escaped $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
+    return $inst
+}
+
+# The clock port behind a register, through the tree and its clock gates
+# A new flop joins only a chain of its own clock, which keeps the link_clk
+# chain apart.
+set clock_sources [dict create]
+proc clock_source {inst} {
+    set net [[$inst findITerm $::clock_pin] getNet]
+    set seen {}
+    while {![dict exists $::clock_sources [$net getName]]} {
+        lappend seen [$net getName]
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            set source [$net getName]
+            break
+        }
+        set input [expr {[tree_cell $driver] ? "A" : "CLK"}]
+        if {[$driver findITerm $input] eq "NULL"} {
+            set source [$driver getName]
+            break
+        }
+        set net [[$driver findITerm $input] getNet]
+    }
+    if {![info exists source]} {
+        set source [dict get $::clock_sources [$net getName]]
+    }
+    foreach name $seen {
+        dict set ::clock_sources $name $source
+    }
+    return $source
+}
+
 foreach inst $new_flops {
-    lassign [pin_point [$inst findITerm CLK]] x y
+    lassign [pin_point [$inst findITerm $clock_pin]] x y
+    set source [clock_source $inst]
     set best ""
-    foreach chain $chains {
-        set members [lindex $chain 3]
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set members [lindex $chains $index 3]
         for {set position 0} {$position < [llength $members] - 1} {incr position} {
-            set other [$block findInst [escaped [lindex $members $position]]]
-            if {$other eq "NULL"} {
-                set other [$block findInst [lindex $members $position]]
-            }
-            lassign [pin_point [$other findITerm CLK]] ox oy
+            set other [find_flop [lindex $members $position]]
+            lassign [pin_point [$other findITerm $clock_pin]] ox oy
             set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$best eq "" || $distance < [lindex $best 2]} {
-                set best [list [lindex $chain 0] $position $distance]
+            if {($best eq "" || $distance < [lindex $best 2]) && [clock_source $other] eq $source} {
+                set best [list $index $position $distance]
             }
         }
     }
-    lassign $best chain_index position distance
-    set chain [lindex $chains $chain_index]
-    set members [lindex $chain 3]
-    set next [$block findInst [escaped [lindex $members [expr {$position + 1}]]]]
-    if {$next eq "NULL"} {
-        set next [$block findInst [lindex $members [expr {$position + 1}]]]
+    if {$best eq ""} {
+        error "eco: no chain of [$inst getName]'s clock $source"
     }
+    lassign $best index position distance
+    set chain [lindex $chains $index]
+    set members [lindex $chain 3]
+    set next [find_flop [lindex $members [expr {$position + 1}]]]
     set link [[$next findITerm SCD] getNet]
     connect [$inst findITerm SCD] $link
     connect [$next findITerm SCD] [[$inst findITerm Q] getNet]
     hook $inst SCE $scan_root {*}[pin_point [$inst findITerm SCE]] $tree_reach
     set name [string map {\\ {}} [$inst getName]]
     lset chain 3 [linsert $members [expr {$position + 1}] $name]
-    lset chains $chain_index $chain
-    puts [format "eco: %s in chain %d after %s, %.1f um away" $name $chain_index \
+    lset chains $index $chain
+    puts [format "eco: %s in chain %d after %s, %.1f um away" $name [lindex $chain 0] \
         [lindex $members $position] [expr {$distance / $dbu}]]
 }
 set file [open $::env(SLC_PATCH_CHAINS_OUT) w]
@@ -545,72 +581,119 @@ foreach chain $chains {
 }
 close $file
 
-# Repair the new logic on placement estimates
-# Every cell and net of the start is marked dont_touch and its cells locked
-# for the repair, so that only new cells are sized and only new nets buffered. The nets of the start
-# that the cones now load stay free, since the new loads can take them over
-# the fanout limit. The marks are taken off again before the database is
+# Protect the start for a repair
+# Every cell and net of the start is marked dont_touch and its cells locked,
+# so that only new cells are sized and only new nets buffered. The nets of
+# the start that the cones now load stay free, since the new loads can take
+# them over the fanout limit. The marks are taken off before the database is
 # written.
-estimate_parasitics -placement
-puts "eco: before repair, setup [format %.3f [sta::worst_slack -max]] ns,\
-    hold [format %.3f [sta::worst_slack -min]] ns on placement estimates"
-set start_nets {}
-foreach net [$block getNets] {
-    if {[dict exists $start_net_names [$net getName]] && ![dict exists $leaf_nets [$net getName]]} {
-        lappend start_nets $net
-        $net setDoNotTouch 1
+proc protect_start {on} {
+    global block places start_net_names leaf_nets
+    foreach net [$block getNets] {
+        if {[dict exists $start_net_names [$net getName]] && ![dict exists $leaf_nets [$net getName]]} {
+            $net setDoNotTouch $on
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $places [$inst getName]]} {
+            $inst setDoNotTouch $on
+        }
+    }
+    if {$on} {
+        lock_start
+    } else {
+        unlock_start
     }
 }
-foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
-lock_start
-set_opt_config -area_per_period $::env(SLC_PATCH_AREA_PER_PERIOD)
-repair_design
-repair_timing -setup -setup_margin $::env(SLC_PATCH_SETUP_MARGIN) -skip_cell_moves
-unlock_start
-foreach net $start_nets {
-    $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-set moved [expr {$moved + [legalize]}]
-puts "eco: after repair, setup [format %.3f [sta::worst_slack -max]] ns,\
-    hold [format %.3f [sta::worst_slack -min]] ns on placement estimates ([elapsed])"
 
-# Note the nets of the cells that the repair added or changed
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]} {
-        continue
+# Note every cell's master, place and nets, to find what a repair changed
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            touch $net
+    return $cells
+}
+proc touch_changed {before} {
+    set after [snapshot]
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            foreach net [lindex $state 2] {
+                touch [$::block findNet $net]
+            }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach net [lindex $state 2] {
+                touch [$::block findNet $net]
+            }
         }
     }
 }
 
-# Take the wires off every net whose pins changed
-set rerouted 0
-dict for {name value} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
+# Slack of the whole level and of the paths through new cells
+proc new_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::places [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend pins [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
     }
-    incr rerouted
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    concat {*}$pins
+}
+proc new_slack {delay} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -through [new_pins] -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+proc report_slack {label} {
+    functional 1
+    set setup [sta::worst_slack -max]
+    set new_setup [new_slack max]
+    functional 0
+    puts [format "eco: %s, setup %.3f ns, hold %.3f ns; new logic setup %.3f ns, hold %.3f ns (%s)" $label \
+        $setup [sta::worst_slack -min] $new_setup [new_slack min] [elapsed]]
+}
+
+# Hold the test ports low for setup
+# The layout's constraints leave them free, so that shift paths get their
+# hold repair, and then time scan_en and test_mode paths at the functional
+# clock, which neither mode has. Setup is judged and repaired in the
+# functional mode where SLC_TEST_PORTS names the ports.
+proc functional {on} {
+    if {![info exists ::env(SLC_TEST_PORTS)]} {
+        return
+    }
+    if {$on} {
+        set_case_analysis 0 [get_ports $::env(SLC_TEST_PORTS)]
+    } else {
+        unset_case_analysis [get_ports $::env(SLC_TEST_PORTS)]
     }
 }
-global_route -end_incremental
-puts "eco: $rerouted nets to route ([elapsed])"
+proc repair_setup {margin} {
+    functional 1
+    repair_timing -setup -setup_margin $margin -skip_cell_moves
+    functional 0
+}
 
-# Route the changed nets
+# Route the nets whose pins changed
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -621,13 +704,101 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $route_args -verbose 1]
-detailed_route {*}$route_args
-puts "eco: routed ([elapsed])"
-
-# Repair antennas, up to three rounds
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
+set rerouted [dict create]
+proc route_changed {} {
+    global block touched rerouted route_args
+    dict for {name value} $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        dict set rerouted $name 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets to route ([elapsed])"
+    set touched [dict create]
+    global_route -end_incremental
     detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    puts "eco: routed ([elapsed])"
+}
+
+# Extract the routes as sign-off does
+# The nominal rules at 1.12 and 0.88 times their capacitance, with the LEF's
+# cut resistances, as the release 1.1 repair after routing.
+proc extract_corners {} {
+    foreach entry $::env(SLC_ECO_RULES) {
+        set corner [lindex [split $entry :] 0]
+        set rules [join [lrange [split $entry :] 1 end] :]
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(RESULTS_DIR)/eco_$corner.spef
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+    }
+}
+
+# Repair the new logic on placement estimates
+# The copied cones come unsized from synthesis. Repairing them before the
+# route, with a margin for the wires to come, leaves little for the repair
+# after it.
+estimate_parasitics -placement
+report_slack "before repair on placement estimates"
+set before [snapshot]
+protect_start 1
+set_opt_config -area_per_period $::env(SLC_PATCH_AREA_PER_PERIOD)
+repair_design
+repair_setup $::env(SLC_PATCH_SETUP_MARGIN)
+protect_start 0
+set moved [expr {$moved + [legalize]}]
+touch_changed $before
+report_slack "after repair on placement estimates"
+
+# Route, and extract
+route_changed
+source $::env(SLC_ROOT)/flow/common/cut_resistance.tcl
+extract_corners
+
+# Drop the SRAM clock pins' extra hold uncertainty
+# It covers the estimates' error before routing, which the extraction has not.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [get_pins -quiet -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "name == A_CLK"]
+        if {[llength $pin]} {
+            unset_clock_uncertainty -hold $pin
+        }
+    }
+}
+report_slack "routed"
+
+# Repair the new logic on the routes where it misses a margin
+# The hold margin goes into the clocks' hold uncertainty, as in the release
+# 1.1 repair after routing.
+set setup_margin $::env(SLC_ECO_SETUP_MARGIN)
+set hold_margin $::env(SLC_ECO_HOLD_MARGIN)
+functional 1
+set new_setup [new_slack max]
+functional 0
+if {$new_setup < $setup_margin || [new_slack min] < $hold_margin} {
+    global_route -start_incremental
+    set before [snapshot]
+    protect_start 1
+    set_opt_config -area_per_period $::env(SLC_PATCH_AREA_PER_PERIOD)
+    repair_design
+    repair_setup $setup_margin
+    set_clock_uncertainty -hold [expr {$::env(SLC_HOLD_UNCERTAINTY) + $hold_margin}] [all_clocks]
+    repair_timing -hold -hold_margin -0.001 -skip_cell_moves
+    set_clock_uncertainty -hold $::env(SLC_HOLD_UNCERTAINTY) [all_clocks]
+    protect_start 0
+    set moved [expr {$moved + [legalize]}]
+    touch_changed $before
+    route_changed
+    extract_corners
+    report_slack "after repair on the routes"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -663,7 +834,8 @@ dict for {name value} $places {
         incr removed
     }
 }
-puts "eco: cells added $added, removed $removed, resized $resized, moved $moved, nets rerouted $rerouted"
+puts "eco: cells added $added, removed $removed, resized $resized, moved $moved,\
+    nets rerouted [dict size $rerouted]"
 set swept_file [open $::env(REPORTS_DIR)/eco_removed.txt w]
 puts $swept_file [join [lmap name $swept {string map {\\ {}} $name}] \n]
 close $swept_file
