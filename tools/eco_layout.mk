@@ -36,19 +36,18 @@ ORFS_ECO_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Patched synthesis
 # The patched copy of the project runs its own synthesis rule, so that the
 # netlist comes from the frozen script and flow exactly as in release 1.1.
+# The rule runs every time, and its stage key leaves the netlist alone when
+# the patched sources are unchanged.
 eco-part-synth:
 	scripts/eco_tree.sh $(ECO_TREE)
 	$(MAKE) --no-print-directory -C $(ECO_TREE) part-synth PART_BUILD=$(ECO_PART)
-
-$(ECO_PART)/synth/slc_part.v:
-	$(MAKE) --no-print-directory eco-part-synth
 
 # Cone patch
 ECO_PART_PATCH_INPUTS = $(ECO_PART)/synth/slc_part.v $(PART_FINAL)/slc_part.v flow/eco/cone_patch.py
 
 eco-part-patch: $(ECO_PART)/patch/edits.tcl
 
-$(ECO_PART_KEYS)/patch.key: $(ECO_PART)/synth/slc_part.v FORCE
+$(ECO_PART_KEYS)/patch.key: eco-part-synth
 	@$(SLC_KEY) $@ $(ECO_PART_PATCH_INPUTS)
 
 $(ECO_PART)/patch/edits.tcl: $(ECO_PART_KEYS)/patch.key
@@ -148,24 +147,24 @@ define eco_timing
 	@for mode in $(ECO_MODES); do \
 	    for corner in $(ECO_CORNERS); do \
 	        report=$(2)/timing_$${mode}_$$corner.txt; \
-	        $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_timing.tcl RUN_LOG_NAME_STEM=timing \
+	        $(5) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_timing.tcl RUN_LOG_NAME_STEM=timing \
 	            SLC_CORNER=$$corner SLC_MODE=$$mode SLC_ODB=$(abspath $(1)) \
-	            SLC_MODE_SDC=constraints/slc_part_$$mode.sdc SLC_SPEF=$(abspath $(3))_$$corner.spef \
+	            SLC_MODE_SDC=constraints/$(6)_$$mode.sdc SLC_SPEF=$(abspath $(3))_$$corner.spef \
 	            $(if $(4),SLC_PATCH_ADDED=$(abspath $(4))) > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
 	        grep -h "^eco_timing:" $$report | grep -v "new logic" || { echo "no timing in $$report"; exit 1; }; \
 	    done; \
 	done > $(2)/timing.txt
 	@cat $(2)/timing.txt
-	@! grep -q "setup -\|hold -" $(2)/timing.txt
+	@! grep -q "setup -\\|hold -" $(2)/timing.txt
 endef
 
 .PHONY: eco-part-timing-start
 
 eco-part-timing: $(ECO_PART_FINAL)/slc_part.odb
-	$(call eco_timing,$(ECO_PART_FINAL)/slc_part.odb,$(ECO_PART_REPORTS),$(ECO_PART_FINAL)/slc_part,$(ECO_PART)/orfs/reports/ihp-sg13g2/slc_part/base/eco_added.txt)
+	$(call eco_timing,$(ECO_PART_FINAL)/slc_part.odb,$(ECO_PART_REPORTS),$(ECO_PART_FINAL)/slc_part,$(ECO_PART)/orfs/reports/ihp-sg13g2/slc_part/base/eco_added.txt,$(ORFS_ECO_PART),slc_part)
 
 eco-part-timing-start:
-	$(call eco_timing,$(PART_RESULTS)/6_final.odb,$(ECO_PART)/reports_start,$(PART_FINAL)/slc_part)
+	$(call eco_timing,$(PART_RESULTS)/6_final.odb,$(ECO_PART)/reports_start,$(PART_FINAL)/slc_part,,$(ORFS_ECO_PART),slc_part)
 
 # Equivalence of the ECO's netlist with the patched RTL
 # The check runs in the patched copy, so that the reference is written from
@@ -188,3 +187,134 @@ eco-part-check: $(ECO_PART_FINAL)/slc_part.odb
 
 eco-part-scan: $(ECO_PART_FINAL)/slc_part.odb
 	scripts/scan_shift.sh part $(ECO_PART_FINAL)/slc_part.v $(ECO_PART)/scan_chains.txt $(CHECKS_BUILD)/eco_scan_part
+
+# Top level
+# The top takes the ECO'd partition's views and GDS in place of the frozen
+# ones. The change adds bit 1 of u_aux_cov's two differences, which the
+# quarter step left unread, so the top gets two new flops as well.
+ECO_TOP = $(ECO_BUILD)/top
+ECO_TOP_RESULTS = $(ECO_TOP)/orfs/results/ihp-sg13g2/slc_top/base
+ECO_TOP_LOGS = $(ECO_TOP)/logs
+ECO_TOP_KEYS = $(ECO_TOP)/keys
+ECO_TOP_FINAL = $(ECO_TOP)/final
+ECO_TOP_VIEWS = $(ECO_TOP)/views
+ECO_TOP_REPORTS = $(ECO_TOP)/reports
+ECO_TOP_PART = $(ECO_TOP)/part
+ECO_TOP_CHANGED = u_aux_cov.ram_wdata[*]
+ECO_TOP_TYP_LIBS = $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(ECO_SRAM_LIB)/$(m)_typ_1p20V_25C.lib) \
+    $(abspath $(ECO_PART_VIEWS))/slc_part_typ.lib
+
+ORFS_ECO_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk SLC_ROOT=$(CURDIR) \
+    WORK_HOME=$(abspath $(ECO_TOP))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
+    TOP_PART_LEF=$(abspath $(ECO_TOP_PART))/slc_part.lef \
+    TOP_PART_SLOW_LIB=$(abspath $(ECO_TOP_PART))/slc_part_slow.lib \
+    TOP_PART_FAST_LIB=$(abspath $(ECO_TOP_PART))/slc_part_fast.lib \
+    SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(ECO_PART_FINAL))/slc_part.gds \
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
+
+.PHONY: eco-top-synth eco-top-patch eco-top eco-top-views eco-top-timing eco-top-timing-start
+
+# Patched synthesis against the ECO'd partition's views
+eco-top-synth: $(ECO_PART_VIEWS)/slc_part_fast.lib eco-part-lef-check
+	scripts/eco_tree.sh $(ECO_TREE)
+	$(MAKE) --no-print-directory -C $(ECO_TREE) top-synth TOP_BUILD=$(ECO_TOP) \
+	    TOP_PART_FINAL_VIEWS=$(ECO_PART_VIEWS) TOP_PART_FINAL_GDS=$(ECO_PART_FINAL)/slc_part.gds
+
+# Cone patch
+ECO_TOP_PATCH_INPUTS = $(ECO_TOP)/synth/slc_top.v $(TOP_RESULTS)/6_final.v $(ECO_TOP_PART)/slc_part_slow.lib \
+    flow/eco/cone_patch.py
+
+eco-top-patch: $(ECO_TOP)/patch/edits.tcl
+
+$(ECO_TOP_KEYS)/patch.key: eco-top-synth
+	@$(SLC_KEY) $@ $(ECO_TOP_PATCH_INPUTS)
+
+$(ECO_TOP)/patch/edits.tcl: $(ECO_TOP_KEYS)/patch.key
+	@mkdir -p $(@D) $(ECO_TOP_LOGS)
+	@echo "eco top: cone patch"
+	python3 flow/eco/cone_patch.py --new $(ECO_TOP)/synth/slc_top.v --layout $(TOP_RESULTS)/6_final.v \
+	    $(addprefix --lib ,$(ECO_SLOW_LIBS)) --macro-lib $(ECO_TOP_PART)/slc_part_slow.lib \
+	    $(addprefix --changed ,'$(ECO_TOP_CHANGED)') --twins "$(ECO_SCAN_TWINS)" --out $@ \
+	    > $(ECO_TOP_LOGS)/patch.log 2>&1 || (cat $(ECO_TOP_LOGS)/patch.log; exit 1)
+	@cat $(ECO_TOP_LOGS)/patch.log
+
+# Layout ECO on the frozen routed database
+ECO_TOP_INPUTS = $(ECO_TOP)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
+    $(TOP_BUILD)/scan_chains.txt $(addprefix $(ECO_TOP_PART)/,slc_part.lef slc_part_slow.lib slc_part_fast.lib) \
+    flow/eco/eco.tcl flow/top/config.mk flow/top/route.mk $(TOP_CONSTRAINTS)
+
+$(ECO_TOP_KEYS)/layout.key: $(ECO_TOP)/patch/edits.tcl FORCE
+	@$(SLC_KEY) $@ $(ECO_TOP_INPUTS)
+
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_KEYS)/layout.key
+	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	@echo "eco top: layout ECO"
+	$(SLC_TIME) $(ECO_TOP_LOGS)/eco.time $(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco SLC_PATCH_START=$(abspath $(TOP_RESULTS))/6_final.odb \
+	    SLC_PATCH_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc SLC_PATCH_EDITS=$(abspath $(ECO_TOP))/patch/edits.tcl \
+	    SLC_PATCH_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) SLC_PATCH_CLOCK_PIN=CLK SLC_PATCH_CLOCK_REACH=$(ECO_CLOCK_REACH) \
+	    SLC_PATCH_TREE_REACH=$(ECO_TREE_REACH) \
+	    SLC_PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLC_PATCH_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
+	    SLC_PATCH_CHAINS=$(abspath $(TOP_BUILD))/scan_chains.txt \
+	    SLC_PATCH_CHAINS_OUT=$(abspath $(ECO_TOP))/scan_chains.txt > $(ECO_TOP_LOGS)/eco.log 2>&1 \
+	    || (tail -30 $(ECO_TOP_LOGS)/eco.log; exit 1)
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	@grep -h "^eco: [^u]" $(ECO_TOP_LOGS)/eco.log
+
+# Final database, merged GDS and parasitics, as the frozen top flow writes them
+eco-top: $(ECO_TOP_VIEWS)/slc_top.lef
+
+$(ECO_TOP_FINAL)/slc_top.odb: $(ECO_TOP_RESULTS)/5_route.odb $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
+	@mkdir -p $(ECO_TOP_FINAL)
+	@echo "eco top: final database and merged GDS"
+	$(SLC_TIME) $(ECO_TOP_LOGS)/final.time $(ORFS_ECO_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	    > $(ECO_TOP_LOGS)/final.log 2>&1 || (tail -30 $(ECO_TOP_LOGS)/final.log; exit 1)
+	$(SLC_TIME) $(ECO_TOP_LOGS)/gds.time $(ORFS_ECO_TOP) do-gds > $(ECO_TOP_LOGS)/gds.log 2>&1 \
+	    || (tail -30 $(ECO_TOP_LOGS)/gds.log; exit 1)
+	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_FINAL)/slc_top.def
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/slc_top.gds
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_FINAL)/slc_top.v
+	cp $(ECO_TOP_RESULTS)/6_final.sdc $(ECO_TOP_FINAL)/slc_top.sdc
+	@for entry in $(SLC_CORNER_RULES); do \
+	    corner=$${entry%%:*}; \
+	    echo "eco top: $$corner parasitics"; \
+	    $(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_$$corner \
+	        SLC_CORNER=$$corner SLC_RULES=$${entry#*:} SLC_ODB=$(abspath $(ECO_TOP_RESULTS))/6_final.odb \
+	        SLC_SPEF=$(abspath $(ECO_TOP_FINAL))/slc_top_$$corner.spef \
+	        > $(ECO_TOP_LOGS)/extract_$$corner.log 2>&1 || { tail -20 $(ECO_TOP_LOGS)/extract_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_TOP_RESULTS)/6_final.odb $@
+
+# Abstract, timing model and netlist of the whole top, as tools/top.mk
+# writes them, with the ECO'd partition's views of each corner
+$(ECO_TOP_VIEWS)/slc_top.lef: $(ECO_TOP_FINAL)/slc_top.odb flow/common/write_views.tcl flow/common/write_netlist.tcl
+	@mkdir -p $(ECO_TOP_VIEWS)
+	grep -v -e "^set_driving_cell" -e "^set_clock_uncertainty .*get_pins" $(ECO_TOP_FINAL)/slc_top.sdc \
+	    > $(ECO_TOP_VIEWS)/slc_top_views.sdc
+	@for corner in $(ECO_CORNERS); do \
+	    echo "eco top: $$corner view"; \
+	    $(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        ADDITIONAL_TYP_LIBS="$(ECO_TOP_TYP_LIBS)" SLC_CORNER=$$corner \
+	        SLC_ODB=$(abspath $(ECO_TOP_FINAL))/slc_top.odb SLC_SDC=$(abspath $(ECO_TOP_VIEWS))/slc_top_views.sdc \
+	        SLC_SPEF=$(abspath $(ECO_TOP_FINAL))/slc_top_$$corner.spef \
+	        SLC_LIB=$(abspath $(ECO_TOP_VIEWS))/slc_top_$$corner.lib \
+	        > $(ECO_TOP_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(ECO_TOP_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	$(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	    SLC_ODB=$(abspath $(ECO_TOP_FINAL))/slc_top.odb SLC_NETLIST=$(abspath $(ECO_TOP_VIEWS))/slc_top.v \
+	    > $(ECO_TOP_LOGS)/views_netlist.log 2>&1 || { tail -20 $(ECO_TOP_LOGS)/views_netlist.log; exit 1; }
+	$(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
+	    SLC_ODB=$(abspath $(ECO_TOP_FINAL))/slc_top.odb SLC_LEF=$(abspath $@) > $(ECO_TOP_LOGS)/views_lef.log 2>&1 \
+	    || { tail -20 $(ECO_TOP_LOGS)/views_lef.log; exit 1; }
+	@grep -h "^write_views:\|^write_netlist:" $(ECO_TOP_LOGS)/views_*.log
+
+eco-top-views: $(ECO_TOP_VIEWS)/slc_top.lef
+
+# Timing of every mode and corner, after the ECO and on the frozen top with
+# the frozen partition's views
+eco-top-timing: $(ECO_TOP_FINAL)/slc_top.odb
+	$(call eco_timing,$(ECO_TOP_FINAL)/slc_top.odb,$(ECO_TOP_REPORTS),$(ECO_TOP_FINAL)/slc_top,$(ECO_TOP)/orfs/reports/ihp-sg13g2/slc_top/base/eco_added.txt,$(ORFS_ECO_TOP) ADDITIONAL_TYP_LIBS="$(ECO_TOP_TYP_LIBS)",slc_top)
+
+eco-top-timing-start:
+	$(call eco_timing,$(TOP_RESULTS)/6_final.odb,$(ECO_TOP)/reports_start,$(TOP_FINAL)/slc_top,,$(ORFS_TOP) WORK_HOME=$(abspath $(ECO_TOP))/orfs_start ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)",slc_top)
