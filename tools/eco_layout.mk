@@ -176,7 +176,7 @@ eco-part-equivalence: $(ECO_PART_FINAL)/slc_part.odb
 	cd $(ECO_TREE) && FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(abspath $(ECO_PART_FINAL))/slc_part.v \
 	    EQ_WORK=$(abspath $(EQ_BUILD))/eco_part EQ_STAGES=$(abspath $(ECO_PART))/synth/stages \
 	    EQ_SOURCES="$(PART_RTL)" EQ_INCLUDE="$(PART_INCLUDE)" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS) \
-	    tools/eqcheck_part.sh
+	    $(CURDIR)/tools/eqcheck_part.sh
 
 # Floorplan and scan checks on the ECO's layout and chain table
 .PHONY: eco-part-check eco-part-scan
@@ -214,6 +214,10 @@ ORFS_ECO_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
 
 .PHONY: eco-top-synth eco-top-patch eco-top eco-top-views eco-top-timing eco-top-timing-start
+
+# The patched copy builds its top synthesis with TOP_BUILD set to the ECO's
+# folder, where the rules below would stand in for the flow's own.
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(ECO_TOP)))
 
 # Patched synthesis against the ECO'd partition's views
 eco-top-synth: $(ECO_PART_VIEWS)/slc_part_fast.lib eco-part-lef-check
@@ -318,3 +322,32 @@ eco-top-timing: $(ECO_TOP_FINAL)/slc_top.odb
 
 eco-top-timing-start:
 	$(call eco_timing,$(TOP_RESULTS)/6_final.odb,$(ECO_TOP)/reports_start,$(TOP_FINAL)/slc_top,,$(ORFS_TOP) WORK_HOME=$(abspath $(ECO_TOP))/orfs_start ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)",slc_top)
+
+# Equivalence of the ECO's top netlist with the patched RTL, the partitions
+# compared at their pins
+.PHONY: eco-top-equivalence
+
+eco-top-equivalence: $(ECO_TOP_FINAL)/slc_top.odb
+	@echo "eco top: equivalence of the ECO netlist with the patched RTL"
+	cd $(ECO_TREE) && FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(abspath $(ECO_TOP_FINAL))/slc_top.v \
+	    EQ_WORK=$(abspath $(EQ_BUILD))/eco_top EQ_STAGES=$(abspath $(ECO_TOP))/synth/stages \
+	    EQ_PART_LIB=$(abspath $(ECO_TOP_PART))/slc_part_slow.lib \
+	    EQ_SOURCES="$(TOP_RTL)" EQ_INCLUDE="rtl" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS) \
+	    $(CURDIR)/tools/eqcheck_top.sh
+
+# Scan shift through every chain of the ECO'd top and partitions, and the
+# top's own layout checks
+.PHONY: eco-top-scan eco-top-checks
+
+eco-top-scan: $(ECO_TOP_FINAL)/slc_top.odb $(ECO_PART_FINAL)/slc_part.odb
+	scripts/scan_shift.sh top $(ECO_TOP_FINAL)/slc_top.v $(ECO_TOP)/scan_chains.txt \
+	    $(ECO_PART_FINAL)/slc_part.v $(ECO_PART)/scan_chains.txt $(CHECKS_BUILD)/eco_scan_top
+
+eco-top-checks: $(ECO_TOP_FINAL)/slc_top.odb
+	@failed=0; for check in $(TOP_CHECKS); do \
+	    $(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/$$check.tcl RUN_LOG_NAME_STEM=$$check \
+	        SLC_DEF=$(abspath $(ECO_TOP_FINAL))/slc_top.def > $(ECO_TOP_LOGS)/$$check.log 2>&1 || failed=1; \
+	    grep -h "^$$check:" $(ECO_TOP_LOGS)/$$check.log; \
+	done; exit $$failed
+
+endif
