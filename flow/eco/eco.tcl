@@ -478,8 +478,10 @@ foreach entry $eco_trees {
 }
 
 # Insert the new flops into the scan chains
-# Each goes behind the chain's nearest flop. Its scan enable comes from a leaf
-# of the scan_en tree and its scan input from the link it cuts.
+# Each goes behind the nearest flop of the shortest chain that passes within
+# reach of the nearest one, which keeps the chains' lengths even. Its scan
+# enable comes from a leaf of the scan_en tree and its scan input from the
+# link it cuts.
 proc read_chains {path} {
     set chains {}
     set file [open $path]
@@ -501,6 +503,7 @@ proc escaped {name} {
 set chains [read_chains $::env(SLC_PATCH_CHAINS)]
 lassign [tree_root [[$block findBTerm scan_en] getNet]] scan_net scan_parity
 set scan_root [list $scan_net $scan_parity -1]
+set chain_reach $::env(SLC_PATCH_CHAIN_REACH)
 proc find_flop {name} {
     set inst [$::block findInst [escaped $name]]
     if {$inst eq "NULL"} {
@@ -542,20 +545,32 @@ proc clock_source {inst} {
 foreach inst $new_flops {
     lassign [pin_point [$inst findITerm $clock_pin]] x y
     set source [clock_source $inst]
-    set best ""
+    set nearest {}
     for {set index 0} {$index < [llength $chains]} {incr index} {
         set members [lindex $chains $index 3]
+        set best ""
         for {set position 0} {$position < [llength $members] - 1} {incr position} {
             set other [find_flop [lindex $members $position]]
             lassign [pin_point [$other findITerm $clock_pin]] ox oy
             set distance [expr {abs($ox - $x) + abs($oy - $y)}]
             if {($best eq "" || $distance < [lindex $best 2]) && [clock_source $other] eq $source} {
-                set best [list $index $position $distance]
+                set best [list $index $position $distance [llength $members]]
             }
         }
+        if {$best ne ""} {
+            lappend nearest $best
+        }
     }
-    if {$best eq ""} {
+    if {![llength $nearest]} {
         error "eco: no chain of [$inst getName]'s clock $source"
+    }
+    set closest [lindex [lsort -real -index 2 $nearest] 0 2]
+    set best ""
+    foreach candidate [lsort -real -index 2 $nearest] {
+        if {[lindex $candidate 2] <= $closest + $chain_reach * $dbu
+            && ($best eq "" || [lindex $candidate 3] < [lindex $best 3])} {
+            set best $candidate
+        }
     }
     lassign $best index position distance
     set chain [lindex $chains $index]
