@@ -20,6 +20,7 @@ ECO_SETUP_MARGIN = 0.5
 ECO_AREA_PER_PERIOD = 20
 ECO_CLOCK_REACH = 60
 ECO_TREE_REACH = 150
+ECO_CHAIN_REACH = 250
 ECO_MODES = func shift
 ECO_CORNERS = slow typ fast
 
@@ -63,7 +64,7 @@ $(ECO_PART)/patch/edits.tcl: $(ECO_PART_KEYS)/patch.key
 # The stage writes 5_route.odb of its own flow folder, which then runs the
 # frozen flow's final steps.
 ECO_PART_INPUTS = $(ECO_PART)/patch/edits.tcl $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.sdc \
-    $(PART_BUILD)/scan_chains.txt flow/eco/eco.tcl flow/part/config.mk flow/part/route.mk
+    $(PART_BUILD)/scan_chains.txt flow/eco/eco.tcl flow/part/config.mk flow/part/route.mk tools/eco_layout.mk
 
 $(ECO_PART_KEYS)/layout.key: $(ECO_PART)/patch/edits.tcl FORCE
 	@$(SLC_KEY) $@ $(ECO_PART_INPUTS)
@@ -75,7 +76,7 @@ $(ECO_PART_RESULTS)/5_route.odb: $(ECO_PART_KEYS)/layout.key
 	    RUN_LOG_NAME_STEM=eco SLC_PATCH_START=$(abspath $(PART_RESULTS))/6_final.odb \
 	    SLC_PATCH_SDC=$(abspath $(PART_RESULTS))/6_final.sdc SLC_PATCH_EDITS=$(abspath $(ECO_PART))/patch/edits.tcl \
 	    SLC_PATCH_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) SLC_PATCH_CLOCK_PIN=CLK SLC_PATCH_CLOCK_REACH=$(ECO_CLOCK_REACH) \
-	    SLC_PATCH_TREE_REACH=$(ECO_TREE_REACH) \
+	    SLC_PATCH_TREE_REACH=$(ECO_TREE_REACH) SLC_PATCH_CHAIN_REACH=$(ECO_CHAIN_REACH) \
 	    SLC_PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLC_PATCH_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
 	    SLC_PATCH_CHAINS=$(abspath $(PART_BUILD))/scan_chains.txt \
 	    SLC_PATCH_CHAINS_OUT=$(abspath $(ECO_PART))/scan_chains.txt > $(ECO_PART_LOGS)/eco.log 2>&1 \
@@ -265,7 +266,7 @@ $(ECO_TOP)/patch/edits.tcl: $(ECO_TOP_KEYS)/patch.key
 # Layout ECO on the frozen routed database
 ECO_TOP_INPUTS = $(ECO_TOP)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
     $(TOP_BUILD)/scan_chains.txt $(addprefix $(ECO_TOP_PART)/,slc_part.lef slc_part_slow.lib slc_part_fast.lib) \
-    flow/eco/eco.tcl flow/top/config.mk flow/top/route.mk $(TOP_CONSTRAINTS)
+    flow/eco/eco.tcl flow/top/config.mk flow/top/route.mk $(TOP_CONSTRAINTS) tools/eco_layout.mk
 
 $(ECO_TOP_KEYS)/layout.key: $(ECO_TOP)/patch/edits.tcl FORCE
 	@$(SLC_KEY) $@ $(ECO_TOP_INPUTS)
@@ -277,7 +278,7 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_KEYS)/layout.key
 	    RUN_LOG_NAME_STEM=eco SLC_PATCH_START=$(abspath $(TOP_RESULTS))/6_final.odb \
 	    SLC_PATCH_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc SLC_PATCH_EDITS=$(abspath $(ECO_TOP))/patch/edits.tcl \
 	    SLC_PATCH_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) SLC_PATCH_CLOCK_PIN=CLK SLC_PATCH_CLOCK_REACH=$(ECO_CLOCK_REACH) \
-	    SLC_PATCH_TREE_REACH=$(ECO_TREE_REACH) \
+	    SLC_PATCH_TREE_REACH=$(ECO_TREE_REACH) SLC_PATCH_CHAIN_REACH=$(ECO_CHAIN_REACH) \
 	    SLC_PATCH_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLC_PATCH_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
 	    SLC_PATCH_CHAINS=$(abspath $(TOP_BUILD))/scan_chains.txt \
 	    SLC_PATCH_CHAINS_OUT=$(abspath $(ECO_TOP))/scan_chains.txt > $(ECO_TOP_LOGS)/eco.log 2>&1 \
