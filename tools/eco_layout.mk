@@ -24,6 +24,16 @@ ECO_CHAIN_REACH = 250
 ECO_MODES = func shift
 ECO_CORNERS = slow typ fast
 
+# The settings above, kept in a file whose content keys the ECO stages
+ECO_SETTINGS = $(ECO_BUILD)/settings.txt
+ECO_SETTING_VALUES = fanout $(ECO_FANOUT_LIMIT) setup $(ECO_SETUP_MARGIN) area $(ECO_AREA_PER_PERIOD) \
+    clock $(ECO_CLOCK_REACH) tree $(ECO_TREE_REACH) chain $(ECO_CHAIN_REACH)
+
+$(ECO_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_SETTING_VALUES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Registers whose next state the change rewrites, besides the new ones
 ECO_PART_CHANGED = u_cross_cov.wdata_q[*]
 
@@ -64,9 +74,9 @@ $(ECO_PART)/patch/edits.tcl: $(ECO_PART_KEYS)/patch.key
 # The stage writes 5_route.odb of its own flow folder, which then runs the
 # frozen flow's final steps.
 ECO_PART_INPUTS = $(ECO_PART)/patch/edits.tcl $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.sdc \
-    $(PART_BUILD)/scan_chains.txt flow/eco/eco.tcl flow/part/config.mk flow/part/route.mk tools/eco_layout.mk
+    $(PART_BUILD)/scan_chains.txt flow/eco/eco.tcl flow/part/config.mk flow/part/route.mk $(ECO_SETTINGS)
 
-$(ECO_PART_KEYS)/layout.key: $(ECO_PART)/patch/edits.tcl FORCE
+$(ECO_PART_KEYS)/layout.key: $(ECO_PART)/patch/edits.tcl $(ECO_SETTINGS) FORCE
 	@$(SLC_KEY) $@ $(ECO_PART_INPUTS)
 
 $(ECO_PART_RESULTS)/5_route.odb: $(ECO_PART_KEYS)/layout.key
@@ -189,6 +199,24 @@ eco-part-check: $(ECO_PART_FINAL)/slc_part.odb
 eco-part-scan: $(ECO_PART_FINAL)/slc_part.odb
 	scripts/scan_shift.sh part $(ECO_PART_FINAL)/slc_part.v $(ECO_PART)/scan_chains.txt $(CHECKS_BUILD)/eco_scan_part
 
+# Clock-path slew of the ECO'd partition
+# The flow's own target would rebuild the frozen stages whose keys see the
+# ECO's files, so the check runs the script directly.
+.PHONY: eco-part-clock-slew
+
+eco-part-clock-slew: $(ECO_PART_FINAL)/slc_part.odb
+	@failed=0; \
+	for mode in $(ECO_MODES); do \
+	    for corner in $(ECO_CORNERS); do \
+	        $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew \
+	            SLC_DEF=$(abspath $(ECO_PART_FINAL))/slc_part.def SLC_MODE=$$mode SLC_CORNER=$$corner \
+	            SLC_MODE_SDC=constraints/slc_part_$$mode.sdc \
+	            SLC_SPEF=$(abspath $(ECO_PART_FINAL))/slc_part_$$corner.spef \
+	            > $(ECO_PART_LOGS)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep -h "^clock_slew:" $(ECO_PART_LOGS)/clock_slew_$${mode}_$$corner.log | tail -2; \
+	    done; \
+	done; exit $$failed
+
 # Sign-off configuration of the ECO'd partition
 # The release configuration with the ECO's files and a frozen table that
 # starts from the frozen final DEF and excepts the new flops, their clock
@@ -266,9 +294,9 @@ $(ECO_TOP)/patch/edits.tcl: $(ECO_TOP_KEYS)/patch.key
 # Layout ECO on the frozen routed database
 ECO_TOP_INPUTS = $(ECO_TOP)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
     $(TOP_BUILD)/scan_chains.txt $(addprefix $(ECO_TOP_PART)/,slc_part.lef slc_part_slow.lib slc_part_fast.lib) \
-    flow/eco/eco.tcl flow/top/config.mk flow/top/route.mk $(TOP_CONSTRAINTS) tools/eco_layout.mk
+    flow/eco/eco.tcl flow/top/config.mk flow/top/route.mk $(TOP_CONSTRAINTS) $(ECO_SETTINGS)
 
-$(ECO_TOP_KEYS)/layout.key: $(ECO_TOP)/patch/edits.tcl FORCE
+$(ECO_TOP_KEYS)/layout.key: $(ECO_TOP)/patch/edits.tcl $(ECO_SETTINGS) FORCE
 	@$(SLC_KEY) $@ $(ECO_TOP_INPUTS)
 
 $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_KEYS)/layout.key
@@ -386,5 +414,22 @@ eco-top-signoff-config: $(ECO_TOP_FINAL)/slc_top.odb
 	    --path build/part/views/slc_part.lef=$(ECO_PART_VIEWS)/slc_part.lef \
 	    --path build/part/final/slc_part.gds=$(ECO_PART_FINAL)/slc_part.gds \
 	    $(foreach corner,slow typ fast,--path build/part/views/slc_part_$(corner).lib=$(ECO_PART_VIEWS)/slc_part_$(corner).lib)
+
+# Clock-path slew at every mode and corner, as the release checks take it
+.PHONY: eco-top-clock-slew
+
+eco-top-clock-slew: $(ECO_TOP_FINAL)/slc_top.odb
+	@failed=0; \
+	for mode in $(ECO_MODES); do \
+	    for corner in $(ECO_CORNERS); do \
+	        $(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew \
+	            ADDITIONAL_TYP_LIBS="$(ECO_TOP_TYP_LIBS)" \
+	            SLC_DEF=$(abspath $(ECO_TOP_FINAL))/slc_top.def SLC_MODE=$$mode SLC_CORNER=$$corner \
+	            SLC_MODE_SDC=constraints/slc_top_$$mode.sdc \
+	            SLC_SPEF=$(abspath $(ECO_TOP_FINAL))/slc_top_$$corner.spef \
+	            > $(ECO_TOP_LOGS)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep -h "^clock_slew:" $(ECO_TOP_LOGS)/clock_slew_$${mode}_$$corner.log | tail -2; \
+	    done; \
+	done; exit $$failed
 
 endif
