@@ -6,31 +6,34 @@ at placement are at the slow corner with the grade's derates and the clock
 uncertainty, with ideal clocks, and the hold figure is at the fast corner
 before any hold repair. Area is the standard-cell area without the SRAMs.
 
-=============================  ==============  ========  =======  =======  ==========  =====  ==============
-Run                            Stage reached   WNS (ns)  TNS      Hold     Overflow    DRC    Cell area
-=============================  ==============  ========  =======  =======  ==========  =====  ==============
-`part-lanes`_ (6 lanes)        synthesis       -0.82     -79.0    n/a      n/a         n/a    0.708 mm2
-`part-lanes`_ (8 lanes)        synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
-`part-place`_                  placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
-`top-place`_                   global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
-`part-backend`_                sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
-`top-backend`_                 GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
-`outline-54`_ (partition)      sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
-`outline-54`_ (top)            sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
-`corner-parasitics`_ (top)     GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
-`top-trunks`_                  sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
-`release-1.0`_ (partition)     release         +0.910    0.00     +0.081   0           0      0.570 mm2
-`release-1.0`_ (top)           release         +0.388    0.00     +0.080   0           0      0.814 mm2
-`cell-breakdown`_ (partition)  release         n/a       n/a      n/a      n/a         n/a    30,961 cells
-`cell-breakdown`_ (top)        release         n/a       n/a      n/a      n/a         n/a    36,933 cells
-`hold-margin`_                 timing only     n/a       n/a      n/a      n/a         n/a    n/a
-`top-ir-feed`_                 IR check        n/a       n/a      n/a      n/a         n/a    n/a
-`release-1.1`_ (partition)     release         +0.527    0.00     +0.044   0           0      0.566 mm2
-`release-1.1`_ (top)           release         +0.238    0.00     +0.014   0           0      0.770 mm2
-=============================  ==============  ========  =======  =======  ==========  =====  ==============
+===============================  ==============  ========  =======  =======  ==========  =====  ==============
+Run                              Stage reached   WNS (ns)  TNS      Hold     Overflow    DRC    Cell area
+===============================  ==============  ========  =======  =======  ==========  =====  ==============
+`part-lanes`_ (6 lanes)          synthesis       -0.82     -79.0    n/a      n/a         n/a    0.708 mm2
+`part-lanes`_ (8 lanes)          synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
+`part-place`_                    placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
+`top-place`_                     global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
+`part-backend`_                  sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
+`top-backend`_                   GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
+`outline-54`_ (partition)        sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
+`outline-54`_ (top)              sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
+`corner-parasitics`_ (top)       GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
+`top-trunks`_                    sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
+`release-1.0`_ (partition)       release         +0.910    0.00     +0.081   0           0      0.570 mm2
+`release-1.0`_ (top)             release         +0.388    0.00     +0.080   0           0      0.814 mm2
+`cell-breakdown`_ (partition)    release         n/a       n/a      n/a      n/a         n/a    30,961 cells
+`cell-breakdown`_ (top)          release         n/a       n/a      n/a      n/a         n/a    36,933 cells
+`hold-margin`_                   timing only     n/a       n/a      n/a      n/a         n/a    n/a
+`top-ir-feed`_                   IR check        n/a       n/a      n/a      n/a         n/a    n/a
+`release-1.1`_ (partition)       release         +0.527    0.00     +0.044   0           0      0.566 mm2
+`release-1.1`_ (top)             release         +0.238    0.00     +0.014   0           0      0.770 mm2
+`release-1.2-eco`_ (partition)   layout ECO      +0.472    0.00     +0.044   n/a         0      n/a
+`release-1.2-eco`_ (top)         layout ECO      +0.239    0.00     +0.014   n/a         0      n/a
+===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
-at the fast corner, and the router's violations. The synthesis slack comes from ideal clocks and fan-out wire loads before any
+at the fast corner, and the router's violations. The layout ECO rows give the
+same from checks run with ``--only`` on the ECO'd layouts. The synthesis slack comes from ideal clocks and fan-out wire loads before any
 repair. "res." marks overflow against the reserved routing capacity only,
 with no global-route cell over its physical tracks.
 The hold-margin row times the release 1.0 layouts again, endpoint by
@@ -54,6 +57,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _hold-margin: hold_margin.rst
 .. _top-ir-feed: top_ir_feed.rst
 .. _release-1.1: release_1_1.rst
+.. _release-1.2-eco: release_1_2_eco.rst
 .. _handoff-constraints: handoff_constraints.rst
 
 RTL freeze
