@@ -20,7 +20,6 @@ You need the frozen build of release 1.1 in ``build/`` (``build/part`` and
 
    make eco-part eco-part-timing eco-part-equivalence eco-part-check eco-part-scan
    make eco-top eco-top-timing eco-top-equivalence eco-top-checks eco-top-scan
-   make eco-part-signoff-config eco-top-signoff-config
 
 The whole sequence took 4 minutes 41 seconds. A second run into another
 build folder (``ECO_BUILD`` and ``ECO_TREE`` set on the command line) gave

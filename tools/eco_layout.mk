@@ -222,20 +222,6 @@ eco-part-clock-slew: $(ECO_PART_FINAL)/slc_part.odb
 # starts from the frozen final DEF and excepts the new flops, their clock
 # leaf buffers and the swept cells. Run it from the patched copy, whose RTL
 # the design checks read.
-ECO_SIGNOFF = $(ECO_BUILD)/signoff
-ECO_PART_ORFS_REPORTS = $(ECO_PART)/orfs/reports/ihp-sg13g2/slc_part/base
-
-.PHONY: eco-part-signoff-config
-
-eco-part-signoff-config: $(ECO_PART_FINAL)/slc_part.odb
-	@mkdir -p $(ECO_SIGNOFF)
-	python3 scripts/eco_signoff_config.py signoff/slc_part.toml $(ECO_SIGNOFF)/slc_part.toml \
-	    --start $(PART_FINAL)/slc_part.def --edits $(ECO_PART)/patch/edits.tcl \
-	    --removed $(ECO_PART_ORFS_REPORTS)/eco_removed.txt --added 'eco_leaf_buffer_*' \
-	    --path build/part/synth/slc_part.v=$(ECO_PART)/synth/slc_part.v \
-	    --path build/part/final/slc_part.def=$(ECO_PART_FINAL)/slc_part.def \
-	    --path build/part/final/slc_part.gds=$(ECO_PART_FINAL)/slc_part.gds
-
 # Top level
 # The top takes the ECO'd partition's views and GDS in place of the frozen
 # ones. The change adds bit 1 of u_aux_cov's two differences, which the
@@ -397,23 +383,6 @@ eco-top-checks: $(ECO_TOP_FINAL)/slc_top.odb
 	        SLC_DEF=$(abspath $(ECO_TOP_FINAL))/slc_top.def > $(ECO_TOP_LOGS)/$$check.log 2>&1 || failed=1; \
 	    grep -h "^$$check:" $(ECO_TOP_LOGS)/$$check.log; \
 	done; exit $$failed
-
-# Sign-off configuration of the ECO'd top, with the ECO'd partition's views
-ECO_TOP_ORFS_REPORTS = $(ECO_TOP)/orfs/reports/ihp-sg13g2/slc_top/base
-
-.PHONY: eco-top-signoff-config
-
-eco-top-signoff-config: $(ECO_TOP_FINAL)/slc_top.odb
-	@mkdir -p $(ECO_SIGNOFF)
-	python3 scripts/eco_signoff_config.py signoff/slc_top.toml $(ECO_SIGNOFF)/slc_top.toml \
-	    --start $(TOP_FINAL)/slc_top.def --edits $(ECO_TOP)/patch/edits.tcl \
-	    --removed $(ECO_TOP_ORFS_REPORTS)/eco_removed.txt --added 'eco_leaf_buffer_*' \
-	    --path build/top/synth/slc_top.v=$(ECO_TOP)/synth/slc_top.v \
-	    --path build/top/final/slc_top.def=$(ECO_TOP_FINAL)/slc_top.def \
-	    --path build/top/final/slc_top.gds=$(ECO_TOP_FINAL)/slc_top.gds \
-	    --path build/part/views/slc_part.lef=$(ECO_PART_VIEWS)/slc_part.lef \
-	    --path build/part/final/slc_part.gds=$(ECO_PART_FINAL)/slc_part.gds \
-	    $(foreach corner,slow typ fast,--path build/part/views/slc_part_$(corner).lib=$(ECO_PART_VIEWS)/slc_part_$(corner).lib)
 
 # Clock-path slew at every mode and corner, as the release checks take it
 .PHONY: eco-top-clock-slew
