@@ -37,7 +37,6 @@ File                                 Contents
 ``build/eco/part/views/``            Timing view of each corner, netlist and the frozen LEF
 ``build/eco/top/views/``             The top's LEF, timing view of each corner and netlist
 ``build/eco/LEVEL/scan_chains.txt``  Chain table with the new flops in place
-``build/eco/signoff/LEVEL.toml``     Sign-off configuration with the frozen table
 ===================================  ===========================================================
 
 Each sign-off configuration is the release one with the ECO's files and a
