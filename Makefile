@@ -97,7 +97,7 @@ eco-bench-check: eco-model
 early: part-early top-early
 
 # Continuous integration
-ci: sim eco bench-check part-place part-check part-equivalence early
+ci: sim eco eco-bench-check bench-check part-place part-check part-equivalence early
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png
