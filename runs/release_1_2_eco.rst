@@ -111,6 +111,31 @@ leaf buffer in the same way. Each new flop goes into the shortest chain that
 passes within 250 um of its nearest chain, behind that chain's nearest flop
 of the same clock.
 
+The change asked for the new flops on existing leaves with room, so that only
+the flops and the swept cells would stand under the frozen table's
+exceptions. Three ways were tried on the partition's frozen database, and
+none gave such a leaf near the flops:
+
+* The nearest leaf at the neighbours' depth and polarity within 60 um: none
+  has room, as above.
+* The same search over the whole partition (a reach of 1,000 um): one leaf
+  at that depth has room, ``clknet_leaf_131_core_clk`` with 7 loads, 777 um
+  from the fold's flops. The flops would have hung on it one at a time.
+* Any leaf of the ungated core_clk tree, at any depth, within 300 um: of the
+  partition's 719 leaf nets over all its trees, 486 drive 8 loads. The
+  core_clk leaves with room near the neighbours lie 187 to 284 um from them
+  and have one to four free loads each. The other leaves with room belong to
+  gated trees, whose enables the new flops do not share.
+
+A clock wire of 200 um or more to each flop, on leaves of other depths, would
+have given the new flops a skew that the tree was never balanced for, so the
+ECO keeps the leaf buffers, and both ECO configurations list them
+(``eco_leaf_buffer_*``) beside the flops under ``frozen.except``, with the
+reason. Two buffers are added in the partition and two inverters at the top,
+each a copy of a leaf driver on that leaf's parent net. The frozen check
+passes with them, and every other cell of the tree keeps its place and its
+sinks.
+
 =================  ===================================================  ======================
 Hookup             Net                                                  Loads before and after
 =================  ===================================================  ======================
@@ -244,10 +269,9 @@ seconds.
 Open items
 ----------
 
-The whole sign-off of both levels, with the bench, coverage, mutants, IR drop
-and the rest, is left to the sign-off run. The flat timing across the
-hierarchy and the hand-off were not run on the ECO'd layouts. The DRC of both
-levels left density unchecked, as its note says, and the top's ran without the
-kit's extra rules, as its configuration sets. The partition's DRC took 36
-minutes with the extra rules, against 6 minutes in the release run, while
-another session ran the same decks on the machine.
+Both levels were then signed off whole from the patched copy, and the
+project's own checks and the hand-off were run on the ECO'd layouts (run
+record Release 1.2). Outside a release, the partition's DRC runs the kit's
+extra rules as well. On the ECO'd partition they passed and took 42 minutes of
+a 42-minute run, so the release's DRC, which leaves them out at this size,
+is much shorter. The top's configuration leaves them out on every run.
