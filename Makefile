@@ -183,8 +183,11 @@ ECO_MODEL ?= eco-model eco-check
 
 .PHONY: signoff-lock signoff-part-eco signoff-top-eco
 
+# The top's make reads at start whether the partition's views exist, so the
+# partition is built in a make of its own first.
 signoff:
-	@$(MAKE) --no-print-directory part-final part-views top-final
+	@$(MAKE) --no-print-directory part-final part-views
+	@$(MAKE) --no-print-directory top-final
 	@$(MAKE) --no-print-directory eco-tree $(ECO_LAYOUT) $(ECO_MODEL)
 	@$(MAKE) --no-print-directory eco-except-check top-feed-check TOP_FEED_DEF=$(ECO_TOP_BUILD)/final/slc_top.def \
 	    TOP_FEED_CONFIG=signoff/slc_top_eco.toml

@@ -29,11 +29,17 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `release-1.1`_ (top)             release         +0.238    0.00     +0.014   0           0      0.770 mm2
 `release-1.2-eco`_ (partition)   layout ECO      +0.472    0.00     +0.044   n/a         0      n/a
 `release-1.2-eco`_ (top)         layout ECO      +0.239    0.00     +0.014   n/a         0      n/a
+`release-1.2`_ (partition)       release         +0.472    0.00     +0.044   n/a         0      0.568 mm2
+`release-1.2`_ (top)             release         +0.239    0.00     +0.014   n/a         0      0.771 mm2
+`eco-bench`_                     testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`eco-model-figures`_             model           n/a       n/a      n/a      n/a         n/a    n/a
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
 at the fast corner, and the router's violations. The layout ECO rows give the
-same from checks run with ``--only`` on the ECO'd layouts. The synthesis slack comes from ideal clocks and fan-out wire loads before any
+same from checks run with ``--only`` on the ECO'd layouts, and the release
+1.2 rows those of the whole sign-off runs of ``slc_part-eco`` and
+``slc_top-eco``. The testbench and model rows of the change hold no layout. The synthesis slack comes from ideal clocks and fan-out wire loads before any
 repair. "res." marks overflow against the reserved routing capacity only,
 with no global-route cell over its physical tracks.
 The hold-margin row times the release 1.0 layouts again, endpoint by
@@ -58,6 +64,9 @@ layout in `handoff-constraints`_, which built no layout.
 .. _top-ir-feed: top_ir_feed.rst
 .. _release-1.1: release_1_1.rst
 .. _release-1.2-eco: release_1_2_eco.rst
+.. _release-1.2: release_1_2.rst
+.. _eco-bench: eco_bench.rst
+.. _eco-model-figures: eco_model_figures.rst
 .. _handoff-constraints: handoff_constraints.rst
 
 RTL freeze

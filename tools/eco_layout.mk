@@ -282,7 +282,7 @@ ECO_TOP_INPUTS = $(ECO_TOP)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb $(TOP_RES
     $(TOP_BUILD)/scan_chains.txt $(addprefix $(ECO_TOP_PART)/,slc_part.lef slc_part_slow.lib slc_part_fast.lib) \
     flow/eco/eco.tcl flow/top/config.mk flow/top/route.mk $(TOP_CONSTRAINTS) $(ECO_SETTINGS)
 
-$(ECO_TOP_KEYS)/layout.key: $(ECO_TOP)/patch/edits.tcl $(ECO_SETTINGS) FORCE
+$(ECO_TOP_KEYS)/layout.key: $(ECO_TOP)/patch/edits.tcl $(ECO_SETTINGS) $(TOP_BUILD)/placed.def FORCE
 	@$(SLC_KEY) $@ $(ECO_TOP_INPUTS)
 
 $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_KEYS)/layout.key
