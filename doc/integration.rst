@@ -225,14 +225,15 @@ signoff/slc_top.limits.toml and signoff/slc_part.limits.toml.
 =============  =======  =========  ==========================================
 Level          Share    At 1.20 V  Measured, worst rail
 =============  =======  =========  ==========================================
-``slc_top``    1.0%     12 mV      0.167% (2.00 mV), straps fed at both
+``slc_top``    1.0%     12 mV      0.168% (2.01 mV), straps fed at both
                                    ends
 ``slc_part``   1.5%     18 mV      0.051% (0.62 mV)
 Per rail       2.5%     30 mV
 =============  =======  =========  ==========================================
 
-Both figures come from the release 1.1 sign-off runs (Strawberry-SLC run
-record Release 1.1), the partition's with an ideal supply on every pin shape.
+Both figures come from the release 1.2 sign-off runs of the ECO'd levels
+(Strawberry-SLC run record Release 1.2), the partition's with an ideal supply
+on every pin shape. Release 1.1 gave 0.167% and 0.051%.
 The top's sign-off configuration puts an
 ideal supply at the two ends of each TopMetal2 strap, at x = 20.16 um in the
 west and at x = 5,208.96 um in the band or 3,135.76 um in the leg, beside the
@@ -291,7 +292,7 @@ balances the four partitions' clock pins against each partition's own
 insertion delay.
 
 The insertion delay below is the mean clock arrival at the block's registers
-in the sign-off run of release 1.1.
+in the sign-off run of release 1.2, the same as in release 1.1.
 
 =================  ============  ============
 Corner             ``core_clk``  ``link_clk``
@@ -644,8 +645,10 @@ constraints, section Read-back).
 What is not signed off
 ----------------------
 
-Release 1.1 gives SIGNOFF PASS on both levels under the release bars, and
-every project check passes (README.rst, Targets). Its missed targets of cell
+Release 1.2 gives SIGNOFF PASS on both ECO'd levels under the release bars,
+and every project check passes on them (README.rst, Targets). Its ECO added
+four clock leaf buffers beside the new flops, which the frozen comparison
+lists as exceptions. Its missed targets of cell
 count and the top's own power concern neither the views nor their use. The items below are
 weaknesses of the design and its verification that remain open.
 

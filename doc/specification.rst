@@ -210,15 +210,16 @@ the first flagged block of an echo that the auxiliary beams already carried
 adapts to a cross-covariance that holds half of the echo or more. Two bits of
 each local beam carry the decision:
 
-=============  ===========================================================
-Bit            Written
-=============  ===========================================================
-``pending[b]`` At the detector's decision for beam ``b`` in frame 31, to
-               ``enable[b] and complete and not above``, where ``above`` is
-               the threshold test of the flag
-``restart[b]`` At the last fold entry of beam ``b`` (auxiliary beam 3), from
-               ``pending[b]``, after that entry has read the old value
-=============  ===========================================================
+==============  ==========================================================
+Bit             Written
+==============  ==========================================================
+``pending[b]``  At the detector's decision for beam ``b`` in frame 31, to
+                ``enable[b] and complete and not above``, where ``above``
+                is the threshold test of the flag
+``restart[b]``  At the last fold entry of beam ``b`` (auxiliary beam 3),
+                from ``pending[b]``, after that entry has read the old
+                value
+==============  ==========================================================
 
 The detector decides a beam at offsets 7 to 8 of its slot in frame 31, and the
 fold of the same beam writes at offsets 25 to 31 (6 lanes) or 21 to 27 (8
@@ -340,17 +341,17 @@ high and the bit mask to all ones, and registers the read data at the macro.
 A read issued in cycle ``c`` returns its data in the register in cycle
 ``c + 2``. SRAM contents are not cleared by reset.
 
-==================  ===========  ===========  =====================================
-Memory              Macro        Addresses    Contents
-==================  ===========  ===========  =====================================
-Sample buffer       512x32, 2    beam, sample One block each, by block parity
-Cross-covariance    64x64        0-31, 32-63  ``cur_r`` and ``avg_r``, ``8k + b``
-Weights             64x64        bank, beam,  Two banks of 32 weights, 16-bit parts
-                                 aux          in bits 31:0
-Auxiliary samples   512x32       block, aux,  Two blocks of the four auxiliary beams
+==================  ===========  ============  =====================================
+Memory              Macro        Addresses     Contents
+==================  ===========  ============  =====================================
+Sample buffer       512x32, 2    beam, sample  One block each, by block parity
+Cross-covariance    64x64        0-31, 32-63   ``cur_r`` and ``avg_r``, ``8k + b``
+Weights             64x64        bank, beam,   Two banks of 32 weights, 16-bit parts
+                                 aux           in bits 31:0
+Auxiliary samples   512x32       block, aux,   Two blocks of the four auxiliary beams
                                  sample
-Auxiliary cov.      64x64        bank, entry  Two current banks and the average
-==================  ===========  ===========  =====================================
+Auxiliary cov.      64x64        bank, entry   Two current banks and the average
+==================  ===========  ============  =====================================
 
 Port schedule per slot
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 was built from a clean checkout of commit ``RELCOMMIT`` with an
+Release 1.2 was built from a clean checkout of commit ``04c1fbe`` with an
 empty build folder, in one run of::
 
     make signoff SIGNOFF_FLAGS=--release
@@ -12,7 +12,9 @@ applied the change to a copy of the project (``make eco-tree``), ran the
 patched model and the copy's checks, laid the change into both routed
 databases, signed off ``slc_part-eco`` and then ``slc_top-eco`` from the copy
 under the release bars, ran the project's checks on the ECO'd layouts and
-handed off the ECO'd design. It took RELTIME. RELVERDICT
+handed off the ECO'd design. It took 39 minutes. Both ECO'd levels gave
+SIGNOFF PASS, every project check passed, ``signoff lock`` passed in the
+checkout, and the hand-off target passed.
 
 The change folds both covariance averages with a step of one half and
 restarts the averaged cross-covariance of a beam after a block that updated
@@ -24,15 +26,11 @@ Release 1.2 model figures.
 Rebuilt frozen levels
 ---------------------
 
-The frozen levels that the run rebuilt match release 1.1's release run:
-
-==========================  ================  ===============
-Figure                      ``slc_part``      ``slc_top``
-==========================  ================  ===============
-Placed cells                FROZEN_CELLS
-Setup and hold, worst       FROZEN_SLACK
-Final DEF                   FROZEN_DEF
-==========================  ================  ===============
+The run rebuilt release 1.1's levels from the locked sources before the ECO.
+Their final DEFs are byte for byte those of release 1.1's release run (SHA-256
+of the partition's and the top's DEF equal), so their cells, slack and power
+are release 1.1's. The ECO'd DEFs of both levels are likewise byte for byte
+those of the working build from which runs/signoff.csv was recorded.
 
 Sign-off of both levels
 -----------------------
@@ -40,7 +38,7 @@ Sign-off of both levels
 ====================  ================  ====================  ===============  ===================
 Check                 ``slc_part`` 1.1  ``slc_part-eco`` 1.2  ``slc_top`` 1.1  ``slc_top-eco`` 1.2
 ====================  ================  ====================  ===============  ===================
-Verdict               PASS, 30 checks   PART_V                PASS, 31 checks  TOP_V
+Verdict               PASS, 30 checks   PASS, 30 checks       PASS, 31 checks  PASS, 31 checks
 Setup, worst          +0.527 ns         +0.472 ns             +0.238 ns        +0.239 ns
 Hold, worst           +0.044 ns         +0.044 ns             +0.014 ns        +0.014 ns
 Power, typical        22.42 mW          22.62 mW              107.60 mW        108.39 mW
@@ -72,7 +70,29 @@ mutants of the restart logic are each caught by the testbench run whose case
 the model says they change (``make eco-mutants``, run record Release 1.2
 change on the model and the testbench).
 
-RUN_LINES
+Lines from the partition's run::
+
+    PASS  frozen       7 of 7 items passed, 138 s
+    PASS  lvs          11 of 11 items passed, 436 s
+    PASS  drc          3 of 3 items passed, 482 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS slc_part-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Lines from the top's run::
+
+    PASS  frozen       7 of 7 items passed, 212 s
+    PASS  ir           2 of 2 items passed, 664 s
+            note: static, with ideal supplies: VDD at the 68 points of power.sources; VSS at the 68 points of power.sources
+    PASS  lvs          12 of 12 items passed, 702 s
+    PASS  drc          3 of 3 items passed, 854 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS slc_top-eco: 31 passed; not applicable: lock, rebuilt, faults
+
+The lock check is not applicable in the copy, which has no locked files beside
+it. ``make signoff`` runs ``signoff lock`` in the checkout, which gave LOCK
+PASS in the same run.
 
 Both levels ran with the three rows of signoff/pending, which name missed
 targets of release 1.1 and no check of the sign-off command.
@@ -96,9 +116,9 @@ Hold, before and after     +0.044, +0.044 ns         +0.014, +0.014 ns
 Worst new-logic setup      +0.300 ns, ``tick_line``  +0.621 ns,
                            to ``wdata_q[63]``        ``real_average[1]`` to
                                                      ``ram_wdata[31]``
-Worst new-logic hold       +0.161 ns, ``pending[5]`` +0.188 ns,
-                           to a scan input           ``imag_diff[1]`` to a
-                                                     scan input
+Worst new-logic hold       +0.161 ns,                +0.188 ns,
+                           ``pending[5]`` to a scan  ``imag_diff[1]`` to a
+                           input                     scan input
 =========================  ========================  ========================
 
 Cells, nets and the slack before and after are the sign-off command's figures
@@ -138,7 +158,18 @@ Equivalence, own           Pass: each ECO'd netlist against the patched RTL
 Hand-off
 --------
 
-HANDOFF_TEXT
+``make handoff`` wrote 39 files into build/handoff with a manifest of commit
+``04c1fbe388304fc643112d7a4fbf5a06d17c99ff`` and read every view of both
+ECO'd levels back. The read-back timed each netlist with its own
+corner-extracted SPEF::
+
+    read_views: slc_part func slow setup +0.300 ns, hold +0.145 ns
+    read_views: slc_part func fast setup +3.746 ns, hold +0.041 ns
+    read_views: slc_top func slow setup +0.116 ns, hold +0.084 ns
+    read_views: slc_top func fast setup +3.343 ns, hold +0.041 ns
+
+The partition's slow setup is +0.300 ns against +0.363 ns in release 1.1, the
+path through the new fold cone. The top's is unchanged.
 
 Targets of release 1.2
 ----------------------
@@ -156,13 +187,13 @@ Every case's own checks, bench bit-exact on the        pass                    p
 patched RTL, files.synth and both ECO'd netlists
 Per-beam rate and fixed latency                        1,797 ksps, 5,656       1,797 ksps, 5,656       met
                                                        cycles                  cycles
-SIGNOFF PASS of ``slc_part-eco`` and ``slc_top-eco``                           PART_V2, TOP_V2         met
+SIGNOFF PASS of ``slc_part-eco`` and ``slc_top-eco``                           PASS, PASS              met
 [frozen] kept, with only the listed exceptions                                 kept                    met
 Cells moved                                                                    0 and 0                 met
 Setup and hold, both levels and flat                   +0.527 / +0.044,        +0.472 / +0.044,        met
                                                        +0.238 / +0.014,        +0.239 / +0.014,
                                                        flat +0.236 / +0.014    flat +0.236 / +0.014
-Hand-off read-back, corner-extracted                   +0.116 ns               HANDOFF_SHORT           met
+Hand-off read-back, corner-extracted                   +0.116 ns               +0.116 ns               met
 Mutants and coverage on the patched RTL                30/30, 20/20 top;       30/30, 20/20 top;       met
                                                        30/30, 18/20            30/30, 18/20
                                                        partition               partition; restart
