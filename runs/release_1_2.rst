@@ -32,6 +32,12 @@ of the partition's and the top's DEF equal), so their cells, slack and power
 are release 1.1's. The ECO'd DEFs of both levels are likewise byte for byte
 those of the working build from which runs/signoff.csv was recorded.
 
+Release 1.1's configurations were then signed off again in the same build
+folder, on the rebuilt frozen databases, with ``make signoff-frozen
+SIGNOFF_FLAGS=--release`` (26 minutes). ``slc_part`` and ``slc_top`` gave
+SIGNOFF PASS with 30 and 31 checks, and every project check of release 1.1
+passed.
+
 Sign-off of both levels
 -----------------------
 
@@ -235,5 +241,15 @@ What was not checked
 * The release leaves out the kit's extra DRC rules at this size. They passed
   on the ECO'd partition in a whole run outside a release (42 minutes). The
   top's configuration leaves them out on every run. Density is not checked.
-* Release 1.1's configurations were not signed off again in this run. Their
-  sources and frozen databases are those of release 1.1's release run.
+
+What failed first
+-----------------
+
+A first clean run at commit ``1c34cbb`` stopped before the sign-off, after 6
+minutes. ``make signoff`` built the partition and the top in one make, whose
+top rules decide at start between the partition's views and a stand-in, so
+the frozen top was built on the stand-in (118,336 components against release
+1.1's 140,963). The top ECO then stopped at the top's chain table, which only
+the placed DEF's rule writes. Commit ``04c1fbe`` builds the partition in a
+make of its own and lets the top ECO make the table, and the release run
+above then rebuilt release 1.1's top byte for byte.
