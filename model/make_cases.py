@@ -325,12 +325,19 @@ def case_workload():
     check(all(last.noise_valid >> beam & 1 for beam in first_flagged),
           "a beam first flagged in block 5 has no noise estimate of its own")
     mean_suppression = sum(suppression(scene, beam, 5, last.weights[beam]) for beam in range(slc.MAIN_BEAMS)) / 32
+    restarted_last = [beam for beam in range(slc.MAIN_BEAMS) if last.restarted >> beam & 1]
+    check(restarted_last == [beam for beam in range(slc.MAIN_BEAMS) if not run.blocks[4].flagged(beam)],
+          f"block 5 restarts beams {slc.beam_list(last.restarted)}")
     figures.append(f"block 5  every beam, {mean_suppression:.1f} on average")
 
     excised = sum(1 for tag, beat in run.output if tag & slc.TAG_EXCISED)
-    figures += ["", "An echo that starts on a main beam after the auxiliary beams already carry it",
-                "is suppressed little at first, because the average of r holds only a quarter of",
-                "the new sum while the average of R holds the whole echo."]
+    figures += ["", f"Beams whose average of r restarts from the block's sum in block 5: "
+                f"{len(restarted_last)} of 32.",
+                "A beam that was enabled and unflagged in a complete block restarts its average",
+                "of r in the next block, so an echo that starts on it after the auxiliary beams",
+                "already carry it is cancelled from its first flagged block. A beam flagged in",
+                "the block before blends half of the new sum into the old echo's average, as",
+                "beams 6, 17, 22 and 31 do in block 5."]
     figures += ["", f"Detector margin P / (T Nu) in block 5: {min(margins):.1f} to {max(margins):.1f}.",
                 f"{len(first_flagged)} beams are flagged for the first time in block 5, after four blocks",
                 "of noise alone."]
@@ -614,8 +621,9 @@ def case_first_block():
     for beam in (9, 14, 27, 28):
         figures.append(f"Beam {beam} echo suppression in block 1: "
                        f"{suppression(scene, beam, 1, block1.weights[beam]):.1f} dB.")
-    figures += ["Beams 14, 27 and 28 gain little in block 1 because their echo starts there, and the",
-                "average of r holds a quarter of it while the average of R holds all of it."]
+    figures += ["Beams 14, 27 and 28 gain less in block 1 because their echo starts there. Block 0",
+                "ran with every beam disabled and set no pending restart, so the average of r",
+                "holds half of the new echo while the average of R holds all of it."]
 
     description = [
         "Review finding DR-3. Block 0 runs with the reset configuration, and beam 9 carries an echo",
@@ -689,6 +697,22 @@ def case_config():
         differs += wrong != run.output[frame * slc.MAIN_BEAMS + 5][1]
     check(differs > 0, "the output of block 3 does not show where beam 5 started")
 
+    # Quiet enabled blocks restart avg_r in the next block, flagged or disabled ones do not
+    expected_restarts = [[], [], [13], [5], [13]]
+    for block, beams in zip(run.blocks, expected_restarts):
+        check(block.restarted == mask(beams), f"block {block.index} restarts {slc.beam_list(block.restarted)}")
+    restart_faults = [("no restart", "never", [2, 3]),
+                      ("one bit per beam, read by the same block's fold", "one_bit", [2, 3]),
+                      ("pending set in flagged blocks", "flagged", [4]),
+                      ("pending set for disabled beams", "disabled", [3])]
+    restart_counts = []
+    for label, fault, shown in restart_faults:
+        other = slc.run(stream, restart_fault=fault)
+        per_block = [differing_beats(run, other, block) for block in range(1, 5)]
+        check(all(per_block[block - 1] > 0 for block in shown),
+              f"blocks {shown} are the same with {label}")
+        restart_counts.append((label, per_block))
+
     figures = ["Flags by block: 0 none, 1 beam 5, 2 beam 13, 3 beams 5 and 21, 4 beam 5.", "",
                "Weights of beam 5 (auxiliary beams 32 to 35):",
                f"  after block 1:  {block1.weights[5]}",
@@ -698,7 +722,17 @@ def case_config():
                f"{restarted:.1f} dB if the engine started from zero, and {differs} of 64 output beats",
                "of beam 5 in block 3 differ between the two.",
                f"Beam 13 echo suppression in block 2: {suppression(scene, 13, 2, run.blocks[2].weights[13]):.1f} dB.",
-               f"Beam 21 echo suppression in block 3: {suppression(scene, 21, 3, block3.weights[21]):.1f} dB."]
+               f"Beam 21 echo suppression in block 3: {suppression(scene, 21, 3, block3.weights[21]):.1f} dB.",
+               "",
+               "The average of r restarts from the block's sum for beam 13 in blocks 2 and 4 and",
+               "for beam 5 in block 3, each after a complete block in which the beam was enabled",
+               "and not flagged. Beam 5 blends in block 4 after its flagged block 3, and beam 21",
+               "blends in block 3 because it was disabled in block 2.",
+               "",
+               "Output beats of blocks 1 to 4 that change with a restart fault (of 1024 each):"]
+    width = max(len(label) for label, _ in restart_counts)
+    figures += [f"  {label.ljust(width)}  {' '.join(f'{count:4d}' for count in per_block)}"
+                for label, per_block in restart_counts]
 
     description = [
         "Configuration packets and weight banks. Noise has sigma 200 per part, and one",
@@ -718,6 +752,10 @@ def case_config():
         "Beam 5 is flagged in block 1, not in block 2 while beam 13 of the same",
         "partition is, and again in block 3, where it must continue from its own",
         "block 1 weights.",
+        "Review finding DR-13: beam 13 is quiet in block 1 and flagged in block 2, and",
+        "beam 5 is quiet in block 2 and flagged in block 3, so both restart their",
+        "average of r. Beam 5 is flagged in blocks 3 and 4 and blends in block 4, and",
+        "beam 21, enabled at the boundary of block 3, blends there.",
     ]
     return Case("config", "configuration timing and weight banks", stream, run, description, figures)
 
@@ -893,7 +931,7 @@ def case_gap_frame():
         figures.append(f"Beam {beam} echo suppression in block 3: "
                        f"{suppression(scene, beam, 3, block3.weights[beam]):.1f} dB.")
     figures.append("Beam 19 gains little because its echo starts in block 3, where the average of r")
-    figures.append("holds a quarter of it.")
+    figures.append("holds half of it. Block 2 was incomplete and set no pending restart.")
 
     description = [
         "Review finding R2-4, and a pause inside a packet from R2-5. Timer frames 64 and 95,",
@@ -929,7 +967,8 @@ def case_gap_middle():
                      leaks={3: (polar(0.4, 20), [1, 2, 3, 4]),
                             14: (polar(0.3, -70), [1, 2, 3, 4]),
                             25: (polar(0.45, 130), [1, 2, 3, 4]),
-                            8: (polar(0.025, 45), [4])})
+                            8: (polar(0.025, 45), [4]),
+                            22: (polar(0.1, 100), [4])})
     timer = scene.build()
     check(scene.clipped == 0, f"{scene.clipped} samples clipped")
     frames = [beats for index, beats in enumerate(timer) if index not in gaps]
@@ -959,7 +998,7 @@ def case_gap_middle():
           "a gap falls on the first or last frame of a block")
     check(run.configs == [slc.RESET_CONFIG, first, first, first, second], f"configurations per block are {run.configs}")
     check(run.packet_blocks == [1, 4], f"the packets take effect at blocks {run.packet_blocks}")
-    expected_flags = [[], [3, 14, 25], [], [], [3, 8, 14, 25]]
+    expected_flags = [[], [3, 14, 25], [], [], [3, 8, 14, 22, 25]]
     for block, beams in zip(run.blocks, expected_flags):
         check(block.flags == mask(beams), f"block {block.index} flags {slc.beam_list(block.flags)}")
     block1 = run.blocks[1]
@@ -997,8 +1036,22 @@ def case_gap_middle():
         check(sum(per_block) > 0, f"the output is the same with {label}")
         counts.append((label, per_block, [slc.beam_list(block.flags) for block in other.blocks[2:]]))
 
+    # Block 1 sets the pending restart of beam 22, and the incomplete blocks clear it
+    check(block1.pending >> 22 & 1 and run.blocks[2].restarted >> 22 & 1, "beam 22 does not restart in block 2")
+    check(not run.blocks[3].pending >> 22 & 1 and not block4.restarted >> 22 & 1,
+          "beam 22 restarts in block 4 after incomplete block 3")
+    check(block4.restarted & block4.flags == 0, f"block 4 restarts flagged beams {slc.beam_list(block4.restarted)}")
+    restart_counts = []
+    for label, fault in (("pending set in incomplete blocks", "incomplete"),
+                         ("one bit per beam, read by the same block's fold", "one_bit")):
+        other = slc.run(stream, gaps=gaps, restart_fault=fault)
+        count = differing_beats(run, other, 4)
+        check(count > 0, f"block 4 is the same with {label}")
+        restart_counts.append((label, count))
+    restart_width = max(len(label) for label, _ in restart_counts)
+
     figures = ["Flags by block: 0 none, 1 beams 3, 14 and 25, 2 and 3 none (incomplete), 4",
-               "beams 3, 8, 14 and 25.", ""]
+               "beams 3, 8, 14, 22 and 25.", ""]
     for block in run.blocks[2:4]:
         figures.append(f"Detector margin P / (T Nu) in block {block.index}, where no beam may be flagged: "
                        + ", ".join(f"beam {beam} {threshold_ratio(block, beam):.0f}" for beam in (3, 14, 25))
@@ -1014,17 +1067,21 @@ def case_gap_middle():
     figures += ["", "Weights of beam 25 (auxiliary beams 32 to 35):",
                 f"  after block 1:  {block1.weights[25]}",
                 f"  after block 4:  {block4.weights[25]}"]
-    for beam in (3, 8, 14, 25):
+    for beam in (3, 8, 14, 22, 25):
         figures.append(f"Beam {beam} echo suppression in block 4: "
                        f"{suppression(scene, beam, 4, block4.weights[beam]):.1f} dB.")
     figures.append("Beam 8 gains little because its echo starts in block 4, where the average of r")
-    figures.append("holds a quarter of it.")
+    figures.append("holds half of it. Beam 8 was disabled until then, and block 3 was incomplete.")
+    figures += ["", "Beam 22 is enabled and quiet in blocks 1 to 3 and flagged in block 4. Block 1",
+                "set its pending restart, but incomplete blocks 2 and 3 cleared it, so block 4",
+                "blends. Output beats of block 4 that change with a restart fault (of 1024):"]
+    figures += [f"  {label.ljust(restart_width)}  {count:4d}" for label, count in restart_counts]
 
     description = [
         "Review findings R2-4 and R2-5: gap frames inside a block, and a pause right",
         "after a packet's header. Noise has sigma 200 per part, and one echo",
         "(amplitude 10000) reaches the auxiliary beams in blocks 1 to 4. It leaks into",
-        "beams 3, 14 and 25 in blocks 1 to 4, and weakly into beam 8 in block 4.",
+        "beams 3, 14 and 25 in blocks 1 to 4, and weakly into beams 8 and 22 in block 4.",
         "Timer frames 65 and 94, frames 1 and 30 of block 2, run as gaps because the",
         "testbench holds a frame header, and timer frames 111 and 112, frames 15 and",
         "16 of block 3, because it holds the first payload beat of a packet until",
@@ -1040,6 +1097,9 @@ def case_gap_middle():
         "sums take zeros for the gap frames, and the weights and the output of block 4",
         "depend on those sums. Beam 8 is flagged in block 4 only with the new N0, and",
         "beam 5 would be flagged with N0 of 0.",
+        "Review finding DR-13: beam 22 is enabled and quiet in complete block 1 and in",
+        "the incomplete blocks 2 and 3, and flagged in block 4. Its average of r must",
+        "blend there, because only a complete block sets the pending restart.",
     ]
     return Case("gap_middle", "gap frames inside blocks and a pause after a header", stream, run,
                 description, figures, holds)
@@ -1095,7 +1155,9 @@ def write_readme(root, cases):
               "``first_block`` lists such faults with the number of output beats that each",
               "changes, and ``make_cases.py`` fails when one of them no longer changes the",
               "output. In ``first_block`` every noise fault is confined to partition 0 or one",
-              "of its beams, so that the case covers the estimates of a single partition.", "",
+              "of its beams, so that the case covers the estimates of a single partition.",
+              "The ``info.txt`` of ``config`` and ``gap_middle`` lists the restart faults of",
+              "the average of ``r`` in the same way.", "",
               "File format", "-----------", "",
               "Every file begins with a ``//`` comment line (``#`` in ``info.txt``), which",
               "``$readmemh`` skips.", "",

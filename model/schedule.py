@@ -3,7 +3,9 @@
 
 import argparse
 import math
+import os
 import random
+import re
 import sys
 
 CORE_MHZ = 115.0
@@ -33,6 +35,31 @@ STEP_ALLOWANCE = 7
 ENGINE_START = 3
 
 FLAGGED_BEAMS = 8
+
+# Cross-covariance reads of avg_r after CC_BASE, one per auxiliary beam, and
+# the fold that writes each entry two cycles after its read
+AVG_READS = (2, 4, 7, 8)
+FOLD_DELAY = 2
+
+# Detector decision, five cycles after the power feed
+DECISION_DELAY = 5
+
+SCHEDULE_HEADER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "part", "slc_schedule.vh")
+
+
+def slot_offsets(lanes, path=SCHEDULE_HEADER):
+    # Evaluate the partition's slot offsets from the RTL header for this lane count
+    names = {"LANES": lanes}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*localparam\s+integer\s+(\w+)\s*=\s*([^;]+);", line)
+            if match:
+                expression = match.group(2).replace("/", "//")
+                try:
+                    names[match.group(1)] = eval(expression, {"__builtins__": {}}, dict(names))
+                except NameError:
+                    continue
+    return names
 
 
 class Budget:
@@ -92,7 +119,25 @@ def smallest_depth(slot, delay):
     return None
 
 
-def check_lanes(lanes, k_frames, delay):
+def check_restart(budget, lanes, pending_offset):
+    # Order the pending write and the restart copy of one beam in frame 31
+    try:
+        offsets = slot_offsets(lanes)
+    except OSError as error:
+        budget.add("slot offsets from the RTL", "missing", str(error), False)
+        return
+    missing = [name for name in ("DET_FEED", "CC_BASE") if name not in offsets]
+    if missing:
+        budget.add("slot offsets from the RTL", "missing", ", ".join(missing), False)
+        return
+    if pending_offset is None:
+        pending_offset = offsets["DET_FEED"] + DECISION_DELAY
+    folds = [offsets["CC_BASE"] + read + FOLD_DELAY for read in AVG_READS]
+    budget.add("pending write before restart copy", f"offset {pending_offset} to {pending_offset + 1}",
+               f"fold {folds[0]} to {max(folds)}, copy at {max(folds)}", pending_offset + 1 <= max(folds))
+
+
+def check_lanes(lanes, k_frames, delay, pending_offset=None):
     budget = Budget()
     slot = SLOT_LANE_CYCLES // lanes
     budget.add("slot", f"{SLOT_LANE_CYCLES / lanes:g} cycles", "96 / LANES whole",
@@ -170,6 +215,7 @@ def check_lanes(lanes, k_frames, delay):
     budget.add("auxiliary samples (assumed)", "8 per slot", f"<= {slot}", 8 <= slot)
     budget.add("auxiliary covariance (assumed)", "40 per frame", f"<= {frame}", 40 <= frame)
     budget.add("top covariance multipliers", "32 cycles", f"<= {frame}", 32 <= frame)
+    check_restart(budget, lanes, pending_offset)
 
     budget.show(f"LANES = {lanes}")
     return budget
@@ -180,12 +226,14 @@ def main():
     parser.add_argument("--lanes", type=int, action="append", help="lane count (repeatable, default 6 and 8)")
     parser.add_argument("--k", type=int, help="output delay K in frames (default from the specification)")
     parser.add_argument("--delay", type=int, default=32, help="output write delay D in cycles")
+    parser.add_argument("--pending-offset", type=int,
+                        help="slot offset of the detector's pending write (default from the RTL header)")
     arguments = parser.parse_args()
 
     failures = 0
     total = 0
     for lanes in arguments.lanes or [6, 8]:
-        budget = check_lanes(lanes, arguments.k, arguments.delay)
+        budget = check_lanes(lanes, arguments.k, arguments.delay, arguments.pending_offset)
         failures += budget.failures()
         total += len(budget.rows)
         print()

@@ -228,7 +228,7 @@ def correlate(first, second):
 def fold(average, valid, total):
     if not valid:
         return list(total)
-    return [average[part] + ((total[part] - average[part]) >> 2) for part in range(2)]
+    return [average[part] + ((total[part] - average[part]) >> 1) for part in range(2)]
 
 
 def leading_one(value):
@@ -303,6 +303,8 @@ class BlockResult:
     steps: dict
     pointer: list
     bank_valid: int
+    pending: int
+    restarted: int
 
     def flagged(self, beam):
         return bool(self.flags >> beam & 1)
@@ -311,19 +313,24 @@ class BlockResult:
 GAP_FAULTS = (None, "carry", "carry_aux", "no_fold", "noise_update", "edge_only", "stale")
 NOISE_FAULTS = (None, "high", "low", "flagged", "frozen")
 NOISE_OFFSETS = {"high": 1, "low": -1}
+RESTART_FAULTS = (None, "never", "one_bit", "flagged", "incomplete", "disabled")
 ALL_BEAMS = (1 << MAIN_BEAMS) - 1
 
 
 class Core:
-    def __init__(self, conjugate_cross=False, gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS):
+    def __init__(self, conjugate_cross=False, gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS,
+                 restart_fault=None):
         if gap_fault not in GAP_FAULTS:
             raise ValueError(f"unknown gap fault {gap_fault}")
         if noise_fault not in NOISE_FAULTS:
             raise ValueError(f"unknown noise fault {noise_fault}")
+        if restart_fault not in RESTART_FAULTS:
+            raise ValueError(f"unknown restart fault {restart_fault}")
         self.conjugate_cross = conjugate_cross
         self.gap_fault = gap_fault
         self.noise_fault = noise_fault
         self.fault_beams = fault_beams
+        self.restart_fault = restart_fault
         self.stored_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
         self.stored_R = [[0, 0] for _ in R_ENTRIES]
         self.avg_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
@@ -332,6 +339,8 @@ class Core:
         self.R_valid = False
         self.noise = [0] * MAIN_BEAMS
         self.noise_valid = [False] * MAIN_BEAMS
+        self.pending = [False] * MAIN_BEAMS
+        self.restart = [False] * MAIN_BEAMS
         zero = [(0, 0)] * AUX_BEAMS
         self.banks = [[list(zero) for _ in range(MAIN_BEAMS)] for _ in range(2)]
         self.pointer = [0] * MAIN_BEAMS
@@ -342,6 +351,18 @@ class Core:
         if not self.bank_valid[beam]:
             return [(0, 0)] * AUX_BEAMS
         return list(self.banks[self.pointer[beam]][beam])
+
+    def pending_bit(self, enabled, complete, above):
+        # Set the pending restart exactly where the noise estimate updates
+        if self.restart_fault == "never":
+            return False
+        if self.restart_fault == "flagged":
+            above = False
+        if self.restart_fault == "incomplete":
+            complete = True
+        if self.restart_fault == "disabled":
+            enabled = True
+        return enabled and complete and not above
 
     def process_block(self, index, frames, config):
         # A gap frame is None and counts as zero samples
@@ -391,25 +412,6 @@ class Core:
                     coherent[beam][0] += sample_i
                     coherent[beam][1] += sample_q
 
-        # Fold the block into the averages
-        skip_fold = (self.gap_fault == "no_fold" and len(frames) == FRAMES_PER_BLOCK
-                     and frames[-1] is None)
-        if not skip_fold:
-            for beam in range(MAIN_BEAMS):
-                for k in range(AUX_BEAMS):
-                    self.avg_r[beam][k] = fold(self.avg_r[beam][k], self.r_valid[beam], cur_r[beam][k])
-                self.r_valid[beam] = True
-        for entry in range(len(R_ENTRIES)):
-            self.avg_R[entry] = fold(self.avg_R[entry], self.R_valid, cur_R[entry])
-        self.R_valid = True
-
-        # Normalise R by its trace
-        trace = sum(self.avg_R[entry][0] for entry in range(AUX_BEAMS))
-        exponent = leading_one(trace)
-        shift = max(exponent - 14, 0)
-        normalised = [(sat16(real >> shift), sat16(imag >> shift)) for real, imag in self.avg_R]
-        matrix = full_matrix(normalised)
-
         # Detect
         updates = complete or (self.gap_fault == "noise_update" and len(frames) == FRAMES_PER_BLOCK)
         powers = []
@@ -421,16 +423,45 @@ class Core:
             power = sn_i * sn_i + sn_q * sn_q
             used = self.noise[beam] if self.noise_valid[beam] else config.noise
             enabled = bool(config.enables >> beam & 1)
-            flagged = enabled and complete and power * 256 > config.threshold * used
+            above = power * 256 > config.threshold * used
+            flagged = enabled and complete and above
             fault = self.noise_fault if self.fault_beams >> beam & 1 else None
             if flagged:
                 flags |= 1 << beam
+            self.pending[beam] = self.pending_bit(enabled, complete, above)
             if enabled and updates and (not flagged or fault == "flagged") and fault != "frozen":
                 limited = min(power, NOISE_LIMIT)
                 self.noise[beam] = used + ((limited - used) >> 3) + NOISE_OFFSETS.get(fault, 0)
                 self.noise_valid[beam] = True
             powers.append(power)
             noise_used.append(used)
+
+        # Fold the block into the averages
+        # The fold reads the restart bit that the block before left, and then
+        # takes this block's pending bit, which the detector set just before.
+        skip_fold = (self.gap_fault == "no_fold" and len(frames) == FRAMES_PER_BLOCK
+                     and frames[-1] is None)
+        restarted = 0
+        if not skip_fold:
+            for beam in range(MAIN_BEAMS):
+                restarting = self.pending[beam] if self.restart_fault == "one_bit" else self.restart[beam]
+                if self.r_valid[beam] and restarting:
+                    restarted |= 1 << beam
+                for k in range(AUX_BEAMS):
+                    self.avg_r[beam][k] = fold(self.avg_r[beam][k], self.r_valid[beam] and not restarting,
+                                               cur_r[beam][k])
+                self.r_valid[beam] = True
+                self.restart[beam] = self.pending[beam]
+        for entry in range(len(R_ENTRIES)):
+            self.avg_R[entry] = fold(self.avg_R[entry], self.R_valid, cur_R[entry])
+        self.R_valid = True
+
+        # Normalise R by its trace
+        trace = sum(self.avg_R[entry][0] for entry in range(AUX_BEAMS))
+        exponent = leading_one(trace)
+        shift = max(exponent - 14, 0)
+        normalised = [(sat16(real >> shift), sat16(imag >> shift)) for real, imag in self.avg_R]
+        matrix = full_matrix(normalised)
 
         # Update weights of flagged beams
         step_shift = config.mu + min(exponent, 14)
@@ -494,6 +525,8 @@ class Core:
             steps=steps,
             pointer=list(self.pointer),
             bank_valid=sum(1 << beam for beam in range(MAIN_BEAMS) if self.bank_valid[beam]),
+            pending=sum(1 << beam for beam in range(MAIN_BEAMS) if self.pending[beam]),
+            restarted=restarted,
         )
         return result, output
 
@@ -508,7 +541,8 @@ class Run:
     output: list
 
 
-def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS):
+def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS,
+        restart_fault=None):
     decoded = decode(stream)
     frames = decoded.frames
 
@@ -527,7 +561,7 @@ def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None
     packet_blocks = [next((block for block in range(blocks) if packet.frames_before <= taken_before[block]),
                           blocks) for packet in decoded.packets]
 
-    core = Core(conjugate_cross, gap_fault, noise_fault, fault_beams)
+    core = Core(conjugate_cross, gap_fault, noise_fault, fault_beams, restart_fault)
     results = []
     output = []
     for block in range(blocks):
@@ -572,7 +606,7 @@ def report(result, beam=None):
     for block in result.blocks:
         print(f"block {block.index}: complete {int(block.complete)}, gaps {block.gaps}, trace {block.trace}, "
               f"e {block.exponent}, s {block.shift}, mu {block.config.mu}, "
-              f"flagged {beam_list(block.flags)}")
+              f"flagged {beam_list(block.flags)}, restarted {beam_list(block.restarted)}")
         if beam is not None:
             print(f"  beam {beam}: S {block.coherent_sum[beam]}, P {block.power[beam]}, "
                   f"Nu {block.noise_used[beam]}, N {block.noise[beam]}, "
@@ -592,12 +626,15 @@ def main():
                         help="mishandle the noise estimates as a faulty core would")
     parser.add_argument("--fault-beams", default="",
                         help="main beams that the noise fault hits, for example 0,4,8 (default all)")
+    parser.add_argument("--restart-fault", choices=[fault for fault in RESTART_FAULTS if fault],
+                        help="restart avg_r as a faulty core would")
     arguments = parser.parse_args()
 
     gaps = [int(frame) for frame in arguments.gaps.split(",") if frame.strip()]
     fault_beams = sum(1 << int(beam) for beam in arguments.fault_beams.split(",") if beam.strip()) or ALL_BEAMS
     result = run(read_hex(arguments.stream), gaps=gaps, gap_fault=arguments.gap_fault,
-                 noise_fault=arguments.noise_fault, fault_beams=fault_beams)
+                 noise_fault=arguments.noise_fault, fault_beams=fault_beams,
+                 restart_fault=arguments.restart_fault)
     report(result, arguments.beam)
 
     if arguments.output:

@@ -146,8 +146,8 @@ def test_random_block_numpy():
     pi = ((a_q * x_i[:, None, :] - a_i * x_q[:, None, :]).sum(axis=2)) >> 7
     sums = [(pr[32 * n:32 * n + 32].sum(axis=0), pi[32 * n:32 * n + 32].sum(axis=0)) for n in range(2)]
     average = [(int(sums[0][0][k]), int(sums[0][1][k])) for k in range(4)]
-    average = [(average[k][0] + ((int(sums[1][0][k]) - average[k][0]) >> 2),
-                average[k][1] + ((int(sums[1][1][k]) - average[k][1]) >> 2)) for k in range(4)]
+    average = [(average[k][0] + ((int(sums[1][0][k]) - average[k][0]) >> 1),
+                average[k][1] + ((int(sums[1][1][k]) - average[k][1]) >> 1)) for k in range(4)]
     assert result.blocks[1].avg_r[beam] == average
 
     # Check r against a complex-valued sum of a x* within the floor error
@@ -164,13 +164,19 @@ def test_random_block_numpy():
                 re = ((a_i[:, row] * a_i[:, column] + a_q[:, row] * a_q[:, column]).sum(axis=1)) >> 7
                 im = ((a_q[:, row] * a_i[:, column] - a_i[:, row] * a_q[:, column]).sum(axis=1)) >> 7
                 matrix[n, row, column] = (re[32 * n:32 * n + 32].sum(), im[32 * n:32 * n + 32].sum())
-    avg_matrix = matrix[0] + ((matrix[1] - matrix[0]) >> 2)
+    avg_matrix = matrix[0] + ((matrix[1] - matrix[0]) >> 1)
     trace = int(sum(avg_matrix[k, k, 0] for k in range(4)))
     exponent = trace.bit_length() - 1
     shift = max(exponent - 14, 0)
     block = result.blocks[1]
     assert (block.trace, block.exponent, block.shift) == (trace, exponent, shift)
     normalised = np.clip(avg_matrix >> shift, -32768, 32767)
+
+    # Fill the lower triangle with the conjugate of the upper one, as the core does
+    # Summed on its own, a lower entry floors the other way and can be one off.
+    for row in range(4):
+        for column in range(row):
+            normalised[row, column] = (normalised[column, row, 0], -normalised[column, row, 1])
 
     # Detector
     s_i = int(x_i[32:64].sum())
@@ -230,18 +236,23 @@ def test_gap_timing():
 
 
 def test_gap_restarts_sum():
-    # Gaps in frames 32 and 63 leave block 1 with 30 frames of pi = -1563 on beam 5
+    # Gaps in frames 32 and 63 leave block 1 with 30 frames of pi = -1563 on beam 5,
+    # so avg_r = -50016 + ((-46890 + 50016) >>> 1). Carried through the gap in
+    # frame 32, the sum starts from 31 frames of block 0: -48453 - 46890 = -95343,
+    # and -50016 + (-45327 >>> 1) = -50016 - 22664.
     frames = constant_frames(63, (1000, 0), 5, (0, 100))
     stream = stream_of(frames)
-    hand = {None: -49235, "carry": -61348, "no_fold": -50016, "stale": -50016}
+    hand = {None: -48453, "carry": -72680, "no_fold": -50016, "stale": -50016}
     for fault, value in hand.items():
         block = slc.run(stream, gaps=[32, 63], gap_fault=fault).blocks[1]
         print(f"    fault {fault}: avg_r[5][0] = {block.avg_r[5][0]}, hand (0, {value})")
         assert block.avg_r[5][0] == (0, value)
 
-    # The auxiliary covariance restarts too: 30 frames of 15625 against 32
+    # The auxiliary covariance restarts too: 30 frames of 15625 against 32, so
+    # avg_R = 500000 + (-31250 >>> 1)
     block = slc.run(stream, gaps=[32, 63]).blocks[1]
-    assert block.avg_R[0] == (500000 + ((468750 - 500000) >> 2), 0)
+    print(f"    avg_R[0] = {block.avg_R[0]}, hand (484375, 0)")
+    assert block.avg_R[0] == (484375, 0)
 
 
 def test_gap_packet_rule():
@@ -263,6 +274,109 @@ def test_gap_limits():
         except ValueError:
             continue
         raise AssertionError(f"gaps {gaps} were accepted")
+
+
+# Restart of avg_r after a block that updated the noise estimate
+
+RESTART_CONFIG = slc.Config(enables=1 << 5, mu=1, threshold=0x1000, noise=0x4000)
+
+
+def restart_run(middle, gaps=(), packet_frame=10, restart_fault=None):
+    # Beam 5 is (0, 100) in block 0, middle in block 1 and (0, 200) in block 2
+    # Per beat pi = -2000 m >>> 7, so the blocks sum -50016, then 0 or -50016, then -100000.
+    frames = constant_frames(32, (1000, 0), 5, (0, 100))
+    frames += constant_frames(32 - len(gaps), (1000, 0), 5, middle)
+    frames += constant_frames(32, (1000, 0), 5, (0, 200))
+    stream = stream_of(frames, packets={packet_frame: [slc.config_packet(RESTART_CONFIG)]})
+    return slc.run(stream, gaps=gaps, restart_fault=restart_fault)
+
+
+def show_restart(result, hand):
+    block1, block2 = result.blocks[1:3]
+    print(f"    block 1: flags {block1.flags:x}, complete {block1.complete}, pending {block1.pending:x}, "
+          f"avg_r[5][0] {block1.avg_r[5][0]}")
+    print(f"    block 2: flags {block2.flags:x}, restarted {block2.restarted:x}, "
+          f"avg_r[5][0] {block2.avg_r[5][0]}, hand (0, {hand})")
+
+
+def test_restart_after_unflagged():
+    # Block 1 is quiet, so N = 16384 - 2048 and the pending bit is set. Block 1
+    # blends to -50016 + (50016 >>> 1) = -25008, and block 2 restarts from its sum.
+    result = restart_run((0, 0))
+    show_restart(result, -100000)
+    block1, block2 = result.blocks[1:3]
+    assert block1.flags == 0 and block1.noise[5] == 14336 and block1.pending == 1 << 5
+    assert block1.avg_r[5][0] == (0, -25008)
+    assert block2.flags == 1 << 5 and block2.restarted == 1 << 5
+    assert block2.avg_r[5][0] == (0, -100000)
+
+    # Without the restart block 2 blends: -25008 + (-74992 >>> 1) = -62504
+    blended = restart_run((0, 0), restart_fault="never").blocks[2]
+    print(f"    without the restart: avg_r[5][0] {blended.avg_r[5][0]}, hand (0, -62504)")
+    assert blended.restarted == 0 and blended.avg_r[5][0] == (0, -62504)
+
+    # One bit rewritten at each decision is read by the fold of the same block,
+    # so quiet block 1 restarts from 0 and flagged block 2 blends to -100000 >>> 1
+    one_bit = restart_run((0, 0), restart_fault="one_bit").blocks[2]
+    print(f"    one bit per beam: avg_r[5][0] {one_bit.avg_r[5][0]}, hand (0, -50000)")
+    assert one_bit.avg_r[5][0] == (0, -50000)
+
+
+def test_flagged_then_flagged_blends():
+    # Block 1 is flagged on -50016 and leaves N0, so block 2 blends to
+    # -50016 + (-49984 >>> 1) = -75008
+    result = restart_run((0, 100))
+    show_restart(result, -75008)
+    block1, block2 = result.blocks[1:3]
+    assert block1.flags == 1 << 5 and block1.pending == 0 and block1.noise_valid == 0
+    assert block2.flags == 1 << 5 and block2.restarted == 0
+    assert block2.avg_r[5][0] == (0, -75008)
+
+    # A core that sets pending on a flagged block restarts from -100000
+    faulty = restart_run((0, 100), restart_fault="flagged").blocks[2]
+    assert faulty.avg_r[5][0] == (0, -100000)
+
+
+def test_incomplete_then_flagged_blends():
+    # A gap in timer frame 40 leaves block 1 quiet but incomplete. It sets no
+    # pending bit and updates no estimate, and block 2 blends -25008 to -62504.
+    result = restart_run((0, 0), gaps=[40])
+    show_restart(result, -62504)
+    block1, block2 = result.blocks[1:3]
+    assert not block1.complete and block1.flags == 0 and block1.pending == 0 and block1.noise_valid == 0
+    assert block1.avg_r[5][0] == (0, -25008)
+    assert block2.complete and block2.flags == 1 << 5 and block2.restarted == 0
+    assert block2.avg_r[5][0] == (0, -62504)
+
+    # A core that ignores the gap restarts from -100000
+    faulty = restart_run((0, 0), gaps=[40], restart_fault="incomplete").blocks[2]
+    assert faulty.avg_r[5][0] == (0, -100000)
+
+
+def test_disabled_then_flagged_blends():
+    # Beam 5 is enabled only from block 2, so quiet block 1 sets no pending bit
+    result = restart_run((0, 0), packet_frame=40)
+    show_restart(result, -62504)
+    block1, block2 = result.blocks[1:3]
+    assert result.configs[1] == slc.RESET_CONFIG and block1.pending == 0
+    assert block2.flags == 1 << 5 and block2.restarted == 0
+    assert block2.avg_r[5][0] == (0, -62504)
+    faulty = restart_run((0, 0), packet_frame=40, restart_fault="disabled").blocks[2]
+    assert faulty.avg_r[5][0] == (0, -100000)
+
+
+def test_reset_clears_restart():
+    # Take a new core as a core reset, which clears both bits before the first fold
+    frames = constant_frames(32, (1000, 0), 5, (0, 0))
+    chunk = frames[:slc.FRAMES_PER_BLOCK]
+    core = slc.Core()
+    core.process_block(0, chunk, RESTART_CONFIG)
+    assert core.pending[5] and core.restart[5]
+    core = slc.Core()
+    assert not any(core.pending) and not any(core.restart)
+    block, _ = core.process_block(0, constant_frames(32, (1000, 0), 5, (0, 100)), RESTART_CONFIG)
+    print(f"    first block after reset: restarted {block.restarted:x}, avg_r[5][0] {block.avg_r[5][0]}")
+    assert block.restarted == 0 and block.avg_r[5][0] == (0, -50016)
 
 
 # Frame lock and packets

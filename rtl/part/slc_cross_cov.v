@@ -10,6 +10,7 @@ module slc_cross_cov (
     input  wire [135:0] cov_imag,
     input  wire         read_request,
     input  wire [5:0]   read_addr,
+    input  wire [7:0]   pending,
     output wire         read_grant,
     output wire [63:0]  rdata
 );
@@ -97,6 +98,7 @@ module slc_cross_cov (
     reg  [5:0]   addr_q;
     reg  [63:0]  wdata_q;
     reg  [7:0]   r_valid;
+    reg  [7:0]   restart;
     reg  [63:0]  sum0;
     reg  [63:0]  sum1;
     wire [53:0]  hold_even;
@@ -111,8 +113,9 @@ module slc_cross_cov (
     wire [63:0]  sum_sel;
     wire         fold;
     wire         folded_before;
-    wire [34:0]  blend_real;
-    wire [34:0]  blend_imag;
+    wire         restarting;
+    wire [32:0]  blend_real;
+    wire [32:0]  blend_imag;
 
     genvar k;
     integer j;
@@ -232,15 +235,17 @@ module slc_cross_cov (
     assign sum_sel       = (fold_tick[1] | fold_tick[3]) ? sum1 : sum0;
     assign fold          = fold_tag[0];
     assign folded_before = r_valid[fold_tag[4:2]];
+    assign restarting    = restart[fold_tag[4:2]];
 
-    // avg + ((sum - avg) >>> 2) equals (sum + 3 avg) >>> 2
-    assign blend_real = {{3{sum_sel[31]}}, sum_sel[31:0]} + {{3{rdata[31]}}, rdata[31:0]} + {{2{rdata[31]}}, rdata[31:0], 1'b0};
-    assign blend_imag = {{3{sum_sel[63]}}, sum_sel[63:32]} + {{3{rdata[63]}}, rdata[63:32]} + {{2{rdata[63]}}, rdata[63:32], 1'b0};
+    // avg + ((sum - avg) >>> 1) equals (sum + avg) >>> 1
+    assign blend_real = {sum_sel[31], sum_sel[31:0]} + {rdata[31], rdata[31:0]};
+    assign blend_imag = {sum_sel[63], sum_sel[63:32]} + {rdata[63], rdata[63:32]};
 
+    // A beam whose noise estimate the block before updated restarts from the sum
     always @(posedge clk)
         if (fold_any) begin
-            if (fold & folded_before)
-                wdata_q <= {blend_imag[33:2], blend_real[33:2]};
+            if (fold & folded_before & ~restarting)
+                wdata_q <= {blend_imag[32:1], blend_real[32:1]};
             else
                 wdata_q <= sum_sel;
         end
@@ -251,5 +256,13 @@ module slc_cross_cov (
             r_valid <= 8'd0;
         else if (fold_tick[3] & fold)
             r_valid[fold_tag[4:2]] <= 1'b1;
+
+    // The detector's pending bit becomes the restart bit of the next block's
+    // fold at the same last entry, after that entry has read the old bit
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            restart <= 8'd0;
+        else if (fold_tick[3] & fold)
+            restart[fold_tag[4:2]] <= pending[fold_tag[4:2]];
 
 endmodule

@@ -19,7 +19,8 @@ module slc_detector (
     output wire [15:0] lane_b0,
     output wire [15:0] lane_a1,
     output wire [15:0] lane_b1,
-    output reg  [7:0]  flags
+    output reg  [7:0]  flags,
+    output reg  [7:0]  pending
 );
 
     `include "slc_params.vh"
@@ -171,6 +172,15 @@ module slc_detector (
             if (frame_last)
                 flags[beam] <= enable[beam] & ~gap_seen & above;
         end
+
+    // Pending restart of avg_r: set where this block updates the beam's noise
+    // estimate, that is enabled, complete and not flagged; written at the
+    // decision in frame 31, before the fold of the same beam reads its bits
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            pending <= 8'd0;
+        else if (tick[DET_FEED+5] & frame_last)
+            pending[beam] <= enable[beam] & ~gap_seen & ~above;
 
     // Noise update N + ((Ps - N) >>> 3)
     assign noise_next = {1'b0, noise_used} + {{3{noise_step[30]}}, noise_step[30:3]};

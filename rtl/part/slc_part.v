@@ -201,6 +201,7 @@ module slc_part (
     wire [15:0]  det_a1;
     wire [15:0]  det_b1;
     wire [7:0]   flags;
+    wire [7:0]   restart_pending;
     wire [7:0]   banks;
     wire         weight_read;
     wire [5:0]   weight_addr;
@@ -242,6 +243,7 @@ module slc_part (
         .cov_imag     (cov_imag),
         .read_request (avg_request),
         .read_addr    (avg_addr),
+        .pending      (restart_pending),
         .read_grant   (avg_grant),
         .rdata        (cov_rdata)
     );
@@ -265,7 +267,8 @@ module slc_part (
         .lane_b0      (det_b0),
         .lane_a1      (det_a1),
         .lane_b1      (det_b1),
-        .flags        (flags)
+        .flags        (flags),
+        .pending      (restart_pending)
     );
 
     slc_weight_engine u_weight_engine (

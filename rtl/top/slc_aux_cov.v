@@ -190,8 +190,8 @@ module slc_aux_cov (
 
     wire signed [32:0] real_average_wide = {real_average[31], real_average};
     wire signed [32:0] imag_average_wide = {imag_average[31], imag_average};
-    wire signed [32:0] real_fold         = real_average_wide + (real_diff >>> 2);
-    wire signed [32:0] imag_fold         = imag_average_wide + (imag_diff >>> 2);
+    wire signed [32:0] real_fold         = real_average_wide + (real_diff >>> 1);
+    wire signed [32:0] imag_fold         = imag_average_wide + (imag_diff >>> 1);
     wire               folding           = last_frame && average_valid;
 
     // Drive the macro requests from registers
