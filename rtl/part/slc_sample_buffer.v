@@ -31,9 +31,13 @@ module slc_sample_buffer (
     wire        high_clk;
 
     reg  [1:0]  enable_q;
-    reg         write_q;
-    reg  [8:0]  addr_q;
-    reg  [31:0] wdata_q;
+    reg  [1:0]  write_q;
+    reg  [8:0]  addr0_q;
+    reg  [8:0]  addr1_q;
+    reg  [31:0] wdata0_q;
+    reg  [31:0] wdata1_q;
+    wire [8:0]  addr;
+    wire [31:0] wdata;
     reg  [31:0] held_low;
     reg  [31:0] held_high;
 
@@ -48,38 +52,48 @@ module slc_sample_buffer (
     assign read_second  = tick[SB_READ];
     assign access       = write_first | write_second | read_first | read_second;
 
+    assign addr  = {beam, (read_first | read_second) ? out_frame : frame, write_second | read_second};
+    assign wdata = write_second ? main_beat[63:32] : main_beat[31:0];
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             enable_q <= 2'b00;
-            write_q  <= 1'b0;
+            write_q  <= 2'b00;
         end else begin
             enable_q[0] <= ((write_first | write_second) & ~block) | ((read_first | read_second) & ~out_block);
             enable_q[1] <= ((write_first | write_second) & block) | ((read_first | read_second) & out_block);
-            write_q     <= write_first | write_second;
+            write_q     <= {2{write_first | write_second}};
         end
 
+    // Register address and data once for each macro
+    // The two macros stand in opposite corners of the partition. One shared
+    // set drove both across the die through four slew buffers a net (run
+    // record Release 1.1, Where the layout spent cells), so each macro has
+    // its own set, placed at its pins.
     always @(posedge clk)
         if (access) begin
-            addr_q  <= {beam, (read_first | read_second) ? out_frame : frame, write_second | read_second};
-            wdata_q <= write_second ? main_beat[63:32] : main_beat[31:0];
+            addr0_q  <= addr;
+            wdata0_q <= wdata;
+            addr1_q  <= addr;
+            wdata1_q <= wdata;
         end
 
     // Macros, one block each
     slc_sram_512x32 u_buffer0 (
         .clk    (clk),
         .enable (enable_q[0]),
-        .write  (write_q),
-        .addr   (addr_q),
-        .wdata  (wdata_q),
+        .write  (write_q[0]),
+        .addr   (addr0_q),
+        .wdata  (wdata0_q),
         .rdata  (rdata0)
     );
 
     slc_sram_512x32 u_buffer1 (
         .clk    (clk),
         .enable (enable_q[1]),
-        .write  (write_q),
-        .addr   (addr_q),
-        .wdata  (wdata_q),
+        .write  (write_q[1]),
+        .addr   (addr1_q),
+        .wdata  (wdata1_q),
         .rdata  (rdata1)
     );
 
