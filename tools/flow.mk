@@ -132,7 +132,7 @@ PART_REPORT = $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
 PART_ODB = $(abspath $(PART_RESULTS))
 
 # Clock tree, then repair against the grade and the port budgets
-PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/common/sram_hold.tcl \
+PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/common/sram_hold.tcl flow/common/sram_clock.tcl \
     flow/common/cts_grade.tcl constraints/slc_part.sdc constraints/grade.tcl flow/common/report_stage.tcl
 
 part-cts: $(PART_BUILD)/reports/cts.txt
