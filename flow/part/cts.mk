@@ -15,6 +15,7 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLC_ROOT)/flow/part/post_cts.tcl
 export SLC_CLOCK_PIN_BUFFER = sg13g2_buf_8
+export SLC_SRAM_CLOCK_CELL = sg13g2_buf_8
 
 # Setup margin of the repairs
 # The slow corner's extracted parasitics read the worst path 0.18 ns later

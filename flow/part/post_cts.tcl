@@ -20,5 +20,8 @@ foreach iterm [$buffer getITerms] {
 detailed_placement
 puts [format "post_cts: %s at (%.2f %.2f) behind the clock pin" [$buffer getName] $x $y]
 
+# Sharpen the SRAM clocks
+source $::env(SLC_ROOT)/flow/common/sram_clock.tcl
+
 # Apply the grade and repair
 source $::env(SLC_ROOT)/flow/common/cts_grade.tcl

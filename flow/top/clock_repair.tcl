@@ -10,6 +10,9 @@ read_sdc $::env(SLC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(SLC_ROOT)/flow/common/sram_hold.tcl
 
+# Sharpen the SRAM clocks
+source $::env(SLC_ROOT)/flow/common/sram_clock.tcl
+
 # Spread the gated trees over their loads
 source [file join [file dirname [info script]] gated_trees.tcl]
 detailed_placement
