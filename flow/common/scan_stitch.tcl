@@ -81,16 +81,34 @@ proc has_reset {inst} {
     }
     return 1
 }
+# Of those, take the one nearest the chain's scan output pin
+# In the functional mode scan_out is timed like any output, and at 130 MHz a
+# tail in the middle of the partition left too little of the period for the
+# top's wire to its port (placed timing of u_part2/scan_out[0] to
+# scan_out[8]). Shift runs at 40 ns, so the one long hop that the move makes
+# inside the chain costs nothing.
 set sync_pattern $::env(SLC_SYNC_FIRST_STAGE)
 set index 0
 foreach chain $chains {
-    set position [expr {[llength $chain] - 1}]
-    while {$position >= 0} {
-        set inst [lindex $chain $position]
-        if {![string match $sync_pattern [$inst getName]] && [has_reset $inst]} {
-            break
+    set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+    if {$port eq "NULL"} {
+        error "scan_stitch: scan_out\[$index\] is missing"
+    }
+    set port_box [$port getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set position -1
+    set nearest 0
+    for {set candidate 0} {$candidate < [llength $chain]} {incr candidate} {
+        set inst [lindex $chain $candidate]
+        if {[string match $sync_pattern [$inst getName]] || ![has_reset $inst]} {
+            continue
         }
-        incr position -1
+        set distance [expr {abs([center_x $inst] - $port_x) + abs([center_y $inst] - $port_y)}]
+        if {$position < 0 || $distance < $nearest} {
+            set position $candidate
+            set nearest $distance
+        }
     }
     if {$position < 0} {
         error "scan_stitch: chain $index has no flop with a reset that is not a synchronizer first stage"
