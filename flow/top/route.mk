@@ -29,7 +29,11 @@ export SLC_HOLD_UNCERTAINTY = 0.05
 export SLC_ECO_HOLD_MARGIN = 0.03
 export SLC_ECO_SETUP_MARGIN = 0.05
 export POST_DETAIL_ROUTE_TCL = $(SLC_TOP_FLOW)/post_route.tcl
-export SLC_TRUNK_REROUTE_ROUNDS = 6
+
+# Trunk reroute rounds
+# Each round after the first grew the router's memory by about 11 GB, and six
+# rounds at 130 MHz ran out of the machine's 48 GB.
+export SLC_TRUNK_REROUTE_ROUNDS = 3
 
 # Fill cells
 # Decap cells break rule M1.b of the kit's deck, so the rows get plain fill.
