@@ -27,7 +27,7 @@ ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(abspath $(PART_BUILD))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
 
-.PHONY: part-synth part-floorplan part-place part-check part-early part-lanes FORCE \
+.PHONY: part-path-classes part-synth part-floorplan part-place part-check part-early part-lanes FORCE \
     part-cts part-grt part-route part-final part-views part-clock-slew part-trunks part-signoff
 FORCE:
 
@@ -106,6 +106,24 @@ $(PART_BUILD)/reports/place.txt: $(PART_BUILD)/keys/report.key
 	    SLC_DEF=$(abspath $(PART_BUILD))/placed.def SLC_IMAGE=$(abspath $(PART_BUILD))/placed.png \
 	    > $(PART_LOGS)/picture.log 2>&1
 	@grep -h -E "^(wns|tns|Design area|Percentage drop)" $@
+
+# Worst paths by class on the placement and the global routes
+# Each database is read in the layout constraints, with the test inputs free,
+# and in the functional view, with them held low.
+PATH_CLASSES = flow/common/path_classes.tcl
+PATH_CLASS_WINDOW ?= 2
+
+part-path-classes: $(PART_BUILD)/reports/grt.txt
+	@for view in 0 1; do \
+	    $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/$(PATH_CLASSES) RUN_LOG_NAME_STEM=path_classes \
+	        SLC_ODB=$(PART_ODB)/3_place.odb SLC_SDC=$(PART_ODB)/3_place.sdc SLC_FUNC=$$view \
+	        SLC_WINDOW=$(PATH_CLASS_WINDOW) > $(PART_BUILD)/reports/classes_place_$$view.txt 2>&1 || exit 1; \
+	    $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/$(PATH_CLASSES) RUN_LOG_NAME_STEM=path_classes \
+	        SLC_ODB=$(PART_ODB)/5_1_grt.odb SLC_SDC=$(PART_ODB)/5_1_grt.sdc SLC_FUNC=$$view SLC_PROPAGATED=1 \
+	        SLC_PARASITICS=global_routing SLC_WINDOW=$(PATH_CLASS_WINDOW) \
+	        > $(PART_BUILD)/reports/classes_grt_$$view.txt 2>&1 || exit 1; \
+	done
+	@grep -h "^path_classes:" $(PART_BUILD)/reports/classes_*.txt
 
 # Floorplan and scan check
 part-check: $(PART_BUILD)/placed.def

@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
 
-.PHONY: top-views top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
+.PHONY: top-path-classes top-views top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
     top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
 TOP_FORCE:
 
@@ -353,6 +353,20 @@ $(TOP_BUILD)/spine_congestion.png: $(TOP_RESULTS)/3_grt.odb $(TOP_BUILD)/placed.
 	    SLC_IMAGE=$(abspath $@) > $(TOP_LOGS)/congestion_picture.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/congestion_picture.log; exit 1)
 	@echo "top: congestion picture in $@"
+
+# Worst paths by class on the placement and the global routes
+top-path-classes: $(TOP_RESULTS)/5_1_grt.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	@for view in 0 1; do \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(PATH_CLASSES) RUN_LOG_NAME_STEM=path_classes \
+	        SLC_ODB=$(abspath $(TOP_RESULTS))/3_place.odb SLC_SDC=$(abspath $(TOP_RESULTS))/3_place.sdc \
+	        SLC_FUNC=$$view SLC_WINDOW=$(PATH_CLASS_WINDOW) > $(TOP_BUILD)/reports/classes_place_$$view.txt 2>&1 || exit 1; \
+	    $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(PATH_CLASSES) RUN_LOG_NAME_STEM=path_classes \
+	        SLC_ODB=$(abspath $(TOP_RESULTS))/5_1_grt.odb SLC_SDC=$(abspath $(TOP_RESULTS))/5_1_grt.sdc \
+	        SLC_FUNC=$$view SLC_PROPAGATED=1 SLC_PARASITICS=global_routing SLC_WINDOW=$(PATH_CLASS_WINDOW) \
+	        > $(TOP_BUILD)/reports/classes_grt_$$view.txt 2>&1 || exit 1; \
+	done
+	@grep -h "^path_classes:" $(TOP_BUILD)/reports/classes_*.txt
 
 # Early sign-off on the placed DEF
 top-early: $(TOP_BUILD)/placed.def
