@@ -11,9 +11,20 @@ set levels {none}
 if {[info exists ::env(SLC_TEST_PORTS)]} {
     set levels {0 1}
 }
+# In the shift mode the tester holds the resets inactive, and so do the
+# shift constraints by case analysis, so where SLC_SHIFT_RESETS names the
+# reset pins they are held high with the test ports. The path from a reset pin
+# through the test multiplexers to every register then needs no buffers.
+set shift_resets {}
+if {[info exists ::env(SLC_SHIFT_RESETS)]} {
+    set shift_resets [get_ports $::env(SLC_SHIFT_RESETS)]
+}
 foreach level $levels {
     if {$level ne "none"} {
         set_case_analysis $level [get_ports $::env(SLC_TEST_PORTS)]
+    }
+    if {$level eq "1" && [llength $shift_resets]} {
+        set_case_analysis 1 $shift_resets
     }
     set slack [sta::worst_slack -max]
     puts [format "mode_setup: test ports at %s, worst setup slack %.3f ns, margin %.3f ns" \
@@ -23,5 +34,8 @@ foreach level $levels {
     }
     if {$level ne "none"} {
         unset_case_analysis [get_ports $::env(SLC_TEST_PORTS)]
+    }
+    if {$level eq "1" && [llength $shift_resets]} {
+        unset_case_analysis $shift_resets
     }
 }

@@ -25,6 +25,7 @@ export SLC_SDC_FILE = $(SDC_FILE)
 # padding the endpoints that just meet it, and the hold repair on the
 # extracted routes keeps the margin (physical plan, Hold margin).
 export SLC_TEST_PORTS = scan_en test_mode
+export SLC_SHIFT_RESETS = core_rst_n link_rst_n
 export SETUP_SLACK_MARGIN = 0.25
 export HOLD_SLACK_MARGIN = -0.001
 
