@@ -12,13 +12,14 @@ include tools/breakdown.mk
 include tools/hold.mk
 include tools/eco_layout.mk
 
-.PHONY: help ci model sim bench-check eco-bench-check early pictures part-check-final top-feed top-feed-check \
+.PHONY: help ci model sim config-reset bench-check eco-bench-check early pictures part-check-final top-feed top-feed-check \
     own-checks own-checks-eco signoff signoff-frozen
 
 help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        reference model tests, test cases and schedule check"
 	@echo "make sim          every testbench run in the simulator"
+	@echo "make config-reset the configuration's reset values after every core reset, by a probe"
 	@echo "make eco          the release 1.2 change: model, cases, checks and bench in build/eco/tree"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
@@ -84,6 +85,12 @@ eco: eco-model eco-check eco-check-demo eco-sim eco-frozen eco-mutants eco-figur
 sim:
 	scripts/run_bench.sh
 
+# Reset values of the active configuration at the first load after every core
+# reset, read by a probe bound into slc_config
+config-reset:
+	BENCH_BUILD=build/config_reset BENCH_RUNS="config reset_core" BENCH_SOURCES=tests/config_reset_probe.sv \
+	    scripts/run_bench.sh
+
 # Design, bench, coverage and mutants under the sign-off command
 bench-check:
 	signoff run signoff/slc_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench
@@ -97,7 +104,7 @@ eco-bench-check: eco-model
 early: part-early top-early
 
 # Continuous integration
-ci: sim eco eco-bench-check bench-check part-place part-check part-equivalence early
+ci: sim config-reset eco eco-bench-check bench-check part-place part-check part-equivalence early
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png

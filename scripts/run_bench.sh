@@ -39,6 +39,10 @@ if [ -n "${BENCH_RUNS:-}" ]; then
     runs=("${chosen[@]}")
 fi
 
+# Add the sources that BENCH_SOURCES names, for example a probe bound into the design
+# shellcheck disable=SC2206
+extra_sources=(${BENCH_SOURCES:-})
+
 # Build the bench with Verilator
 # Split output follows the sign-off build, which has shown code generation
 # faults that a plain build does not. The sign-off build uses -O1. This one
@@ -55,7 +59,7 @@ if ! verilator --cc --main --exe --timing --timescale 1ns/1ps \
         "$sram_models/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
         "$sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
         "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        tb/sg13g2_slgcp_1.v tb/slc_tb.sv tb/slc_part_checks.sv > "$build/build.log" 2>&1 \
+        tb/sg13g2_slgcp_1.v tb/slc_tb.sv tb/slc_part_checks.sv "${extra_sources[@]}" > "$build/build.log" 2>&1 \
    || ! make -s -C "$build/obj" -f Vslc_tb.mk -j 4 OPT_FAST=-O2 OPT_GLOBAL=-O2 >> "$build/build.log" 2>&1; then
     grep -m 20 -e '%Error' -e 'error:' "$build/build.log"
     echo "bench: build failed, see $build/build.log"
