@@ -69,9 +69,12 @@ module slc_config (
         .gclk    (older_clk)
     );
 
+    // Open the gate in reset too, so that a clock edge applies the reset value
+    // when rst_n has no falling edge, as with a reset held from power-up.
+    // Release 1.2's review found T and N0 at 0 in block 0's configuration.
     slc_clock_gate u_active_gate (
         .clk     (clk),
-        .enable  (apply_newer || apply_older),
+        .enable  (apply_newer || apply_older || !rst_n),
         .scan_en (scan_en),
         .gclk    (active_clk)
     );
