@@ -33,13 +33,15 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `release-1.2`_ (top)             release         +0.239    0.00     +0.014   n/a         0      0.771 mm2
 `eco-bench`_                     testbench       n/a       n/a      n/a      n/a         n/a    n/a
 `eco-model-figures`_             model           n/a       n/a      n/a      n/a         n/a    n/a
+`config-reset`_                  testbench       n/a       n/a      n/a      n/a         n/a    n/a
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
 at the fast corner, and the router's violations. The layout ECO rows give the
 same from checks run with ``--only`` on the ECO'd layouts, and the release
 1.2 rows those of the whole sign-off runs of ``slc_part-eco`` and
-``slc_top-eco``. The testbench and model rows of the change hold no layout. The synthesis slack comes from ideal clocks and fan-out wire loads before any
+``slc_top-eco``. The testbench and model rows of the change hold no layout,
+nor does the configuration reset row. The synthesis slack comes from ideal clocks and fan-out wire loads before any
 repair. "res." marks overflow against the reserved routing capacity only,
 with no global-route cell over its physical tracks.
 The hold-margin row times the release 1.0 layouts again, endpoint by
@@ -67,6 +69,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _release-1.2: release_1_2.rst
 .. _eco-bench: eco_bench.rst
 .. _eco-model-figures: eco_model_figures.rst
+.. _config-reset: config_reset.rst
 .. _handoff-constraints: handoff_constraints.rst
 
 RTL freeze
@@ -80,3 +83,11 @@ doc/physical.rst: ``die_area_um2`` is 1,567,649 for ``slc_part`` and
 8,954,304 for the L of ``slc_top``, whose bounding box (10,930,639 um2) is
 what the sign-off command reports. They follow the partition's resizing for
 its final utilization (outline_54.rst), which changed no RTL.
+
+After the merge of release 1.2's change, ``slc_config`` keeps the gate of
+its active configuration open while the core reset is asserted, so that a
+reset held low from power-up applies the configuration's reset values. The
+reason is release 1.2's review, which found ``T`` and ``N0`` at 0 at block
+0's configuration load after the testbench's first reset
+(run record Configuration reset at block 0). No layout has been built from it
+yet.
