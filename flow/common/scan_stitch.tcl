@@ -81,15 +81,17 @@ proc has_reset {inst} {
     }
     return 1
 }
-# Of those, take the one nearest the chain's scan output pin
-# In the functional mode scan_out is timed like any output, and at 130 MHz a
-# tail in the middle of the partition left too little of the period for the
-# top's wire to its port (placed timing of u_part2/scan_out[0] to
-# scan_out[8]). Shift runs at 40 ns, so the one long hop that the move makes
-# inside the chain costs nothing.
+
+# Of those, take the one nearest the chain's scan output pin, from any chain
+# In the functional mode scan_out is timed like any output. The chains are
+# columns, and a tail taken from its own column stood up to 0.8 mm from the
+# pin, which left the top too little of the period for its wire to the port
+# at 130 MHz (u_part2/scan_out[0] to scan_out[8]). Shift runs at 40 ns, so
+# the long hop to a tail outside the column costs nothing, and the chains
+# differ in length by a flop or two.
 set sync_pattern $::env(SLC_SYNC_FIRST_STAGE)
-set index 0
-foreach chain $chains {
+set taken {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
     set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
     if {$port eq "NULL"} {
         error "scan_stitch: scan_out\[$index\] is missing"
@@ -97,26 +99,34 @@ foreach chain $chains {
     set port_box [$port getBBox]
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    set position -1
+    set best_chain -1
+    set best_position -1
     set nearest 0
-    for {set candidate 0} {$candidate < [llength $chain]} {incr candidate} {
-        set inst [lindex $chain $candidate]
-        if {[string match $sync_pattern [$inst getName]] || ![has_reset $inst]} {
-            continue
-        }
-        set distance [expr {abs([center_x $inst] - $port_x) + abs([center_y $inst] - $port_y)}]
-        if {$position < 0 || $distance < $nearest} {
-            set position $candidate
-            set nearest $distance
+    for {set source 0} {$source < [llength $chains]} {incr source} {
+        set chain [lindex $chains $source]
+        for {set candidate 0} {$candidate < [llength $chain]} {incr candidate} {
+            set inst [lindex $chain $candidate]
+            if {[string match $sync_pattern [$inst getName]] || ![has_reset $inst] || $inst in $taken} {
+                continue
+            }
+            set distance [expr {abs([center_x $inst] - $port_x) + abs([center_y $inst] - $port_y)}]
+            if {$best_chain < 0 || $distance < $nearest} {
+                set best_chain $source
+                set best_position $candidate
+                set nearest $distance
+            }
         }
     }
-    if {$position < 0} {
-        error "scan_stitch: chain $index has no flop with a reset that is not a synchronizer first stage"
+    if {$best_chain < 0} {
+        error "scan_stitch: no flop with a reset that is not a synchronizer first stage is left for chain $index"
     }
-    set tail [lindex $chain $position]
-    set chain [lreplace $chain $position $position]
-    lset chains $index [linsert $chain end $tail]
-    incr index
+    set source_chain [lindex $chains $best_chain]
+    set tail [lindex $source_chain $best_position]
+    lset chains $best_chain [lreplace $source_chain $best_position $best_position]
+    lset chains $index [linsert [lindex $chains $index] end $tail]
+    lappend taken $tail
+    puts [format "scan_stitch: chain %d ends on %s, %.1f um from its scan output" $index [$tail getName] \
+        [expr {double($nearest) / [[ord::get_db_block] getDefUnits]}]]
 }
 
 # Remove a driver whose output no longer reaches anything
