@@ -7,6 +7,10 @@
 # is judged with them held low and then high, as in the functional and the
 # shift mode. The repair otherwise also sizes and buffers paths that meet the
 # margin, for a few picoseconds more.
+#
+# The repair's last pass may close a near miss by adding buffers on the
+# tree's leaves. At 130 MHz that turned 10 leaf nets into trunks off the
+# grade's rule, which the trunk reroute could not mend, so it is left out.
 set levels {none}
 if {[info exists ::env(SLC_TEST_PORTS)]} {
     set levels {0 1}
@@ -30,7 +34,7 @@ foreach level $levels {
     puts [format "mode_setup: test ports at %s, worst setup slack %.3f ns, margin %.3f ns" \
         $level $slack $::slc_setup_margin]
     if {$slack < $::slc_setup_margin} {
-        repair_timing -setup -setup_margin $::slc_setup_margin
+        repair_timing -setup -setup_margin $::slc_setup_margin -skip_last_gasp
     }
     if {$level ne "none"} {
         unset_case_analysis [get_ports $::env(SLC_TEST_PORTS)]
