@@ -1,9 +1,8 @@
-# slc_part functional mode
+# slc_part functional mode, 115 MHz
 
-# Hold the test inputs low
-# Functional mode runs with scan shift off and resets from the registers.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Set the grade
+set slc_core_period 8.695
+set slc_part_budget 4.0
 
-# Clock, grade and port budget
-source constraints/slc_part.sdc
+# Test inputs, clock and port budget
+source constraints/slc_part_func_common.sdc

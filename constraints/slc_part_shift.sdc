@@ -6,24 +6,14 @@
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# core_clk at 25 MHz
-create_clock -name core_clk -period 40.0 [get_ports core_clk]
-set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+# Hold the reset inactive
+# The tester holds both chip resets inactive for the whole of shift
+# (Strawberry-SLC integration guide, section Resets), and the top passes
+# core_rst_n from its pin to this port through its test-mode multiplexer.
+set_case_analysis 1 [get_ports core_rst_n]
 
-# Long-life grade
-source constraints/grade.tcl
-
-# Port drive and load
-set part_inputs [get_ports -filter "direction == input"]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $part_inputs
-set_load 0.025 [all_outputs]
-
-# Port budget
-source /opt/signoff/sdc.tcl
-set part_data_inputs [all_inputs -no_clocks]
-set part_outside [at_mean_arrival core_clk]
-set_input_delay {*}$part_outside -max 10.0 $part_data_inputs
-set_input_delay {*}$part_outside -min 0.0 $part_data_inputs
-set_output_delay {*}$part_outside -max 10.0 [all_outputs]
-set_output_delay {*}$part_outside -min 0.0 [all_outputs]
+# core_clk at 25 MHz with 10 ns outside every port
+# Shift runs alike at every grade.
+set slc_core_period 40.0
+set slc_part_budget 10.0
+source constraints/slc_part_common.sdc

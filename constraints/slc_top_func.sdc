@@ -1,9 +1,7 @@
-# slc_top functional mode
+# slc_top functional mode, 115 MHz
 
-# Hold the test inputs low
-# Functional mode runs with scan shift off and resets from the registers.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Set the grade
+set slc_core_period 8.695
 
-# Clocks, grade, crossings and port budgets
-source constraints/slc_top.sdc
+# Test inputs, clocks, crossings and port budgets
+source constraints/slc_top_func_common.sdc

@@ -13,9 +13,9 @@ export WORK_HOME ?= $(SLC_ROOT)/build/top
 export TOP_PART_LEF ?= $(WORK_HOME)/part/slc_part.lef
 export TOP_PART_SLOW_LIB ?= $(WORK_HOME)/part/slc_part_slow.lib
 export TOP_PART_FAST_LIB ?= $(WORK_HOME)/part/slc_part_fast.lib
-export SDC_FILE ?= $(SLC_ROOT)/constraints/slc_top_func.sdc
+export SDC_FILE ?= $(SLC_ROOT)/constraints/slc_top.sdc
 
-# Input hold repaired 0.1 ns beyond the budget (constraints/slc_top.sdc)
+# Input hold repaired 0.1 ns beyond the budget (constraints/slc_top_common.sdc)
 export SLC_INPUT_HOLD_MARGIN = 0.1
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 
