@@ -96,8 +96,54 @@ eco-bench-check: eco-model
 # Early sign-off of both levels
 early: part-early top-early
 
+# Speed grades
+# One layout, made at 130 MHz, is signed off at 115 and at 130 MHz. GRADE
+# picks the grade whose mode constraints and sign-off runs the project's own
+# checks read, and a grade's files carry _130 in their names.
+GRADE ?= 130
+ifeq ($(filter 115 130,$(GRADE)),)
+$(error GRADE is "$(GRADE)", and must be 115 or 130)
+endif
+GRADE_SUFFIX = $(if $(filter 130,$(GRADE)),_130)
+
+.PHONY: grade-check grade-check-demo bench-check-130 early-130 boundary-paths
+
+# The 130 MHz descriptions and configurations against the 115 MHz ones, and
+# the check seen to fail on planted differences
+grade-check:
+	python3 scripts/grade_check.py
+
+grade-check-demo:
+	scripts/grade_check_demo.sh
+
+# Descriptions and bench at 130 MHz, where the bench runs at 7.692 ns
+bench-check-130:
+	signoff run signoff/slc_part_130.toml --only design,bench -j 8 --out build/signoff/ci_bench_part_130
+	signoff run signoff/slc_top_130.toml --only design,bench -j 8 --out build/signoff/ci_bench_130
+
+# Early sign-off of both levels at 130 MHz
+early-130: $(PART_BUILD)/placed.def $(TOP_BUILD)/placed.def
+	signoff run signoff/slc_part_130.toml --early $(PART_BUILD)/placed.def --out build/signoff/slc_part_130.early
+	signoff run signoff/slc_top_130.toml --early $(TOP_BUILD)/placed.def --out build/signoff/slc_top_130.early
+
+# Partition boundary paths in the grade's functional mode, inside from the
+# partition at global route and outside from the placed top
+boundary-paths:
+	@mkdir -p $(CHECKS_BUILD)
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/boundary_paths.tcl RUN_LOG_NAME_STEM=boundary \
+	    SLC_LEVEL=part SLC_TREE=1 SLC_PARASITICS=global_route SLC_ODB=$(PART_ODB)/5_1_grt.odb \
+	    SLC_SDC=$(CURDIR)/constraints/slc_part$(GRADE_SUFFIX)_func.sdc > $(CHECKS_BUILD)/boundary_part.log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/boundary_part.log; exit 1; }
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/boundary_paths.tcl RUN_LOG_NAME_STEM=boundary \
+	    SLC_LEVEL=top SLC_TREE=0 SLC_PARASITICS=placement SLC_PARTS="u_part0 u_part1 u_part2 u_part3" \
+	    SLC_ODB=$(abspath $(TOP_RESULTS))/3_place.odb SLC_SDC=$(CURDIR)/constraints/slc_top$(GRADE_SUFFIX)_func.sdc \
+	    > $(CHECKS_BUILD)/boundary_top.log 2>&1 || { tail -20 $(CHECKS_BUILD)/boundary_top.log; exit 1; }
+	@grep -h "^boundary:" $(CHECKS_BUILD)/boundary_part.log $(CHECKS_BUILD)/boundary_top.log \
+	    | tee $(CHECKS_BUILD)/boundary$(GRADE_SUFFIX).txt
+
 # Continuous integration
-ci: sim eco eco-bench-check bench-check part-place part-check part-equivalence early
+ci: grade-check grade-check-demo sim eco eco-bench-check bench-check bench-check-130 part-place part-check \
+    part-equivalence early early-130
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png

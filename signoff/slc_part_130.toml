@@ -1,0 +1,56 @@
+# Strawberry-SLC partition at 130 MHz: sign-off configuration
+# The same layout as signoff/slc_part.toml, signed off at the faster grade.
+include = "signoff/slc_part_130.limits.toml"
+design = "designs/slc_part_130.json"
+patience = 3
+
+[files]
+synth = "build/part/synth/slc_part.v"
+def = "build/part/final/slc_part.def"
+gds = "build/part/final/slc_part.gds"
+
+# design.json's bench holds at most twelve runs, so later runs stand here.
+# They count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "slc_tb"
+files = ["rtl/top/*.v", "tb/slc_tb.sv"]
+plusargs = ["+test=gap_middle"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_part_130_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_part_130_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# partition ports: 4.0 ns outside at 130 MHz too, derived in
+# constraints/slc_part_130_func.sdc from the boundary paths of the layout
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+# scan shift at 25 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 25
