@@ -1,22 +1,23 @@
 # Project checks beside the sign-off command
 
-# Final netlists and parasitics as the sign-off runs wrote them
-SIGNOFF_PART ?= build/signoff/slc_part
-SIGNOFF_TOP ?= build/signoff/slc_top
+# Final netlists and parasitics as the sign-off runs of the grade wrote them
+SIGNOFF_PART ?= build/signoff/slc_part$(GRADE_SUFFIX)
+SIGNOFF_TOP ?= build/signoff/slc_top$(GRADE_SUFFIX)
 CHECKS_BUILD ?= build/checks
 XCHECK_TREE ?= .
 
 .PHONY: flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
 
-# Flat timing of the top with its four partitions
+# Flat timing of the top with its four partitions in both modes of the grade
 # Each level takes the parasitics that its hierarchical timing used: the top
 # those of its sign-off run, the partition those its timing views were written
 # from.
 flat-timing:
-	@echo "checks: flat timing"
+	@echo "checks: flat timing at $(GRADE) MHz"
 	FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v FLAT_PART_NETLIST=$(SIGNOFF_PART)/layout/final.v \
 	    FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics FLAT_PART_SPEF=$(PART_BUILD)/final \
-	    FLAT_REPORTS=$(CHECKS_BUILD)/flat \
+	    FLAT_SDC="$(foreach mode,func shift,constraints/slc_top$(GRADE_SUFFIX)_$(mode).sdc)" \
+	    FLAT_REPORTS=$(CHECKS_BUILD)/flat$(GRADE_SUFFIX) \
 	    $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit scripts/flat_timing.tcl
 
 # Scan shift through every chain

@@ -32,8 +32,9 @@ ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FORCE:
 
 # Synthesis
+PART_CONSTRAINTS = constraints/slc_part.sdc constraints/slc_part_common.sdc constraints/grade.tcl
 PART_SYNTH_INPUTS = $(PART_RTL) $(firstword $(PART_INCLUDE))/slc_params.vh $(PART_HEADERS) tools/synth.tcl \
-    constraints/slc_part.sdc constraints/grade.tcl
+    $(PART_CONSTRAINTS)
 
 part-synth: $(PART_BUILD)/synth/slc_part.v
 
@@ -51,7 +52,7 @@ $(PART_BUILD)/synth/slc_part.v: $(PART_BUILD)/keys/synth.key
 	@grep -E "^(cells|registers|area|worst)" $(PART_BUILD)/synth/results.txt
 
 # Floorplan, macros, pins, scan swap and power grid
-PART_FLOORPLAN_INPUTS = $(PART_BUILD)/synth/slc_part.v constraints/slc_part.sdc constraints/grade.tcl \
+PART_FLOORPLAN_INPUTS = $(PART_BUILD)/synth/slc_part.v $(PART_CONSTRAINTS) \
     flow/part/config.mk flow/part/floorplan.mk flow/part/pins.tcl flow/part/macros.tcl \
     flow/part/pdn.tcl flow/part/outline.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
     flow/common/rows.tcl flow/common/scan_swap.tcl
@@ -133,7 +134,7 @@ PART_ODB = $(abspath $(PART_RESULTS))
 
 # Clock tree, then repair against the grade and the port budgets
 PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/common/sram_hold.tcl \
-    flow/common/cts_grade.tcl constraints/slc_part.sdc constraints/grade.tcl flow/common/report_stage.tcl
+    flow/common/cts_grade.tcl $(PART_CONSTRAINTS) flow/common/report_stage.tcl
 
 part-cts: $(PART_BUILD)/reports/cts.txt
 
@@ -276,7 +277,7 @@ $(PART_VIEWS)/slc_part.lef: $(PART_BUILD)/reports/final.txt $(PART_VIEW_SCRIPT) 
 	    > $(PART_LOGS)/views_netlist.log 2>&1 || { tail -20 $(PART_LOGS)/views_netlist.log; exit 1; }
 	@grep -h "^write_views:\|^write_netlist:" $(PART_LOGS)/views_*.log
 
-# Clock-path slew at every corner and mode
+# Clock-path slew at every corner and mode of the grade
 PART_MODES = func shift
 
 part-clock-slew: $(PART_BUILD)/reports/final.txt
@@ -285,7 +286,7 @@ part-clock-slew: $(PART_BUILD)/reports/final.txt
 	    for corner in $(PART_CORNERS); do \
 	        $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew \
 	            SLC_DEF=$(abspath $(PART_FINAL))/slc_part.def SLC_MODE=$$mode SLC_CORNER=$$corner \
-	            SLC_MODE_SDC=constraints/slc_part_$$mode.sdc \
+	            SLC_MODE_SDC=constraints/slc_part$(GRADE_SUFFIX)_$$mode.sdc \
 	            SLC_SPEF=$(abspath $(PART_FINAL))/slc_part_$$corner.spef \
 	            > $(PART_LOGS)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
 	        grep -h "^clock_slew:" $(PART_LOGS)/clock_slew_$${mode}_$$corner.log | tail -3; \
@@ -300,6 +301,6 @@ part-trunks: $(PART_BUILD)/reports/final.txt
 	    || { grep -h "^trunk_report:\|^Metal\|^Layer" $(PART_LOGS)/trunk_report.log; exit 1; }
 	@grep -h "^trunk_report:\|^Metal\|^Layer" $(PART_LOGS)/trunk_report.log
 
-# Whole sign-off run of the partition
+# Whole sign-off run of the partition at the grade
 part-signoff: $(PART_BUILD)/reports/final.txt
-	signoff run signoff/slc_part.toml -j $(SLC_THREADS)
+	signoff run signoff/slc_part$(GRADE_SUFFIX).toml -j $(SLC_THREADS) --out build/signoff/slc_part$(GRADE_SUFFIX)

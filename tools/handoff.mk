@@ -27,7 +27,7 @@ handoff:
 handoff-frozen:
 	@$(MAKE) --no-print-directory handoff-levels HANDOFF=build/handoff-1.1 HANDOFF_CHECKS=build/handoff-1.1_checks
 
-# Views, reports, mode constraints, read-back and manifest
+# Views, reports, mode constraints of the grade, read-back and manifest
 # A report can end in FAIL and still belong in the hand-off. Each report
 # target therefore only has to run, and scripts/handoff.sh then fails the
 # hand-off if a report stopped before its verdict. The old report logs go first, so that none can stand in for a
@@ -35,7 +35,7 @@ handoff-frozen:
 handoff-levels:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
 	@mkdir -p $(HANDOFF_CHECKS) $(PART_LOGS) $(TOP_LOGS)
-	@echo "handoff: views of both levels from $(PART_BUILD) and $(TOP_BUILD)"
+	@echo "handoff: views of both levels from $(PART_BUILD) and $(TOP_BUILD), constraints at $(GRADE) MHz"
 	$(if $(HANDOFF_VIEWS),$(MAKE) --no-print-directory $(HANDOFF_VIEWS))
 	rm -f $(HANDOFF_REPORT_LOGS)
 	@for report in $(HANDOFF_REPORTS); do \
@@ -44,5 +44,5 @@ handoff-levels:
 	        || echo "handoff: $$report ended with a failing verdict or an error, judged below"; \
 	done
 	PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD) PART_LAYOUT=$(PART_LAYOUT) TOP_LAYOUT=$(TOP_LAYOUT) \
-	    SLC_VIEWER=$(SLC_VIEWER) SLC_PNR=$(SLC_PNR) SLC_THREADS=$(SLC_THREADS) \
+	    SLC_VIEWER=$(SLC_VIEWER) SLC_PNR=$(SLC_PNR) SLC_THREADS=$(SLC_THREADS) GRADE=$(GRADE) \
 	    scripts/handoff.sh $(HANDOFF) $(HANDOFF_CHECKS)

@@ -2,7 +2,7 @@
 
 # Build, sign-off and output folders
 # HOLD_BUILD holds the part and top build folders, HOLD_SIGNOFF the sign-off
-# output folders of both levels. Every session runs its flow make in a work
+# output folders of both levels, each named after its grade's configuration. Every session runs its flow make in a work
 # folder below HOLD_OUT, so the build and sign-off folders are only read.
 HOLD_BUILD ?= build
 HOLD_SIGNOFF ?= build/signoff
@@ -36,8 +36,8 @@ hold-tables: hold-table-top hold-table-part
 define hold_table
 hold-table-$(1):
 	@mkdir -p $(HOLD_OUT)
-	@echo "hold: $(2), the $(HOLD_COUNT) worst hold endpoints of $(HOLD_SIGNOFF)/$(2) in each mode"
-	python3 $(HOLD_JOINER) select --signoff $(HOLD_SIGNOFF)/$(2) --modes $(HOLD_MODES) --count $(HOLD_COUNT) \
+	@echo "hold: $(2), the $(HOLD_COUNT) worst hold endpoints of $(HOLD_SIGNOFF)/$(2)$$(GRADE_SUFFIX) in each mode"
+	python3 $(HOLD_JOINER) select --signoff $(HOLD_SIGNOFF)/$(2)$$(GRADE_SUFFIX) --modes $(HOLD_MODES) --count $(HOLD_COUNT) \
 	    --selection $(HOLD_OUT)/$(2)_selection.tsv --endpoints $(HOLD_OUT)/$(2)_endpoints.tsv
 	rm -f $(HOLD_OUT)/$(2)_grt.tsv $(HOLD_OUT)/$(2)_final.tsv
 	@echo "hold: $(2), global route after its repair"
@@ -60,7 +60,7 @@ hold-table-$(1):
 	python3 $(HOLD_JOINER) join --level $(2) --selection $(HOLD_OUT)/$(2)_selection.tsv \
 	    --sessions grt=$(HOLD_OUT)/$(2)_grt.tsv final=$(HOLD_OUT)/$(2)_final.tsv \
 	    --out $(HOLD_OUT) --summary $(HOLD_OUT)/$(2)_summary.txt \
-	    --signoff-reports $(foreach mode,$(HOLD_MODES),$(HOLD_SIGNOFF)/$(2)/timing/$(mode)/fast_1p32V_m40C/hold.rpt) \
+	    --signoff-reports $(foreach mode,$(HOLD_MODES),$(HOLD_SIGNOFF)/$(2)$$(GRADE_SUFFIX)/timing/$(mode)/fast_1p32V_m40C/hold.rpt) \
 	    --layout-paths grt=$(HOLD_OUT)/$(2)_grt_paths.rpt final=$(HOLD_OUT)/$(2)_final_paths.rpt
 endef
 

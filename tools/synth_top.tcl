@@ -52,6 +52,14 @@ puts "synth_top: [llength $gates] clock gates kept"
 # Constrain at the functional clocks
 read_sdc -read_dir /opt/signoff $sdc
 
+# Stop when the constraints made no clock
+# gatesyn reports an SDC line that it cannot run as warning SDC-002 and goes
+# on, so constraints that stopped on their missing grade would pass unseen.
+if {[llength [all_clocks]] == 0} {
+    puts "synth_top: FAIL, $sdc created no clock"
+    exit 1
+}
+
 # Build
 synthesize -stages $out_dir/stages
 

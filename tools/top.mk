@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Sources and build folder
 TOP_BUILD ?= build/top
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
-TOP_SDC ?= constraints/slc_top_func.sdc
+TOP_SDC ?= constraints/slc_top_130_func.sdc
 TOP_LAYOUT_SDC ?= constraints/slc_top.sdc
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/slc_top/base
 TOP_LOGS = $(TOP_BUILD)/logs
@@ -91,8 +91,8 @@ endif
 top-abstract: $(TOP_PART_VIEWS)
 
 # Synthesis with the partitions as boxes
-TOP_SYNTH_INPUTS = $(TOP_RTL) rtl/slc_params.vh tools/synth_top.tcl $(TOP_SDC) constraints/slc_top.sdc \
-    constraints/grade.tcl $(TOP_PART_DIR)/slc_part.lef $(TOP_PART_DIR)/slc_part_slow.lib
+TOP_SYNTH_INPUTS = $(TOP_RTL) rtl/slc_params.vh tools/synth_top.tcl $(TOP_SDC) constraints/slc_top_func_common.sdc \
+    constraints/slc_top_common.sdc constraints/grade.tcl $(TOP_PART_DIR)/slc_part.lef $(TOP_PART_DIR)/slc_part_slow.lib
 
 top-synth: $(TOP_BUILD)/synth/slc_top.v
 
@@ -114,7 +114,7 @@ $(TOP_BUILD)/synth/slc_top.v: $(TOP_KEYS)/synth.key
 # not run again. The databases hold no constraints or partition views, so
 # every key also holds the layout's constraints and the partition's views,
 # which each step times against.
-TOP_CONSTRAINTS = $(TOP_LAYOUT_SDC) constraints/grade.tcl
+TOP_CONSTRAINTS = $(TOP_LAYOUT_SDC) constraints/slc_top_common.sdc constraints/grade.tcl
 
 define top_step
 $(TOP_KEYS)/$(1).key: $(2) $(TOP_PART_VIEWS) TOP_FORCE
@@ -203,11 +203,11 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 	@grep -h -E "^antennas:|GRT-9038|GRT-0096|DRT-.*violations|Total wire length" $(TOP_LOGS)/5_*.log | tail -20
 
-# Timing, limits and area of every stage in both modes
+# Timing, limits and area of every stage in both modes of the grade
 # Each entry is stage, wire model and whether the clock tree stands.
 TOP_STAGES = 3_place:placement:0 4_cts:placement:1 5_1_grt:global_routing:1 5_route:extraction:1 \
     6_final:extraction:1
-TOP_MODES = func:constraints/slc_top_func.sdc shift:constraints/slc_top_shift.sdc
+TOP_MODES = func:constraints/slc_top$(GRADE_SUFFIX)_func.sdc shift:constraints/slc_top$(GRADE_SUFFIX)_shift.sdc
 
 top-stages: $(TOP_RESULTS)/6_final.def
 	@mkdir -p $(TOP_BUILD)/reports
@@ -366,7 +366,7 @@ top-times:
 	        $$(($$(sed -n 's/.*Maximum resident set size (kbytes): //p' $$file) / 1024)); \
 	done
 
-# Clock-path slew at every tree pin, each mode and corner
+# Clock-path slew at every tree pin, each mode of the grade and corner
 # The top flow loads only its slow and fast views, so the typical session gets
 # the kit's typical views and the partition's own typical view here.
 TOP_SLEW_MODES = func shift
@@ -382,7 +382,7 @@ top-clock-slew: $(TOP_BUILD)/final/slc_top.def $(TOP_SPEF)
 	        $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew \
 	            ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" \
 	            SLC_DEF=$(abspath $<) SLC_MODE=$$mode SLC_CORNER=$$corner \
-	            SLC_MODE_SDC=constraints/slc_top_$$mode.sdc \
+	            SLC_MODE_SDC=constraints/slc_top$(GRADE_SUFFIX)_$$mode.sdc \
 	            SLC_SPEF=$(abspath $(TOP_FINAL))/slc_top_$$corner.spef \
 	            > $(TOP_LOGS)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
 	        grep -h "^clock_slew:" $(TOP_LOGS)/clock_slew_$${mode}_$$corner.log | tail -2; \
