@@ -13,7 +13,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_def $::env(SLC_DEF)
 read_spef $::env(SLC_SPEF)
-puts "clock_slew: $::env(SLC_DEF), mode $mode, corner $corner"
+puts "clock_slew: $::env(SLC_DEF), mode $mode from $::env(SLC_MODE_SDC), corner $corner"
 
 # Read the mode's constraints as the sign-off run does, with the tree built
 set ::clock_tree_built 1

@@ -14,6 +14,12 @@ viewer=${SLC_VIEWER:-openroad}
 threads=${SLC_THREADS:-4}
 corners="slow typ fast"
 modes="func shift"
+grade=${GRADE:-130}
+case $grade in
+    115) suffix= ;;
+    130) suffix=_130 ;;
+    *) echo "handoff: FAIL, GRADE is '$grade', not 115 or 130"; exit 1 ;;
+esac
 macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist"
 mkdir -p "$handoff" "$checks"
 
@@ -52,9 +58,9 @@ done
 # The project's constraints take their port budgets from the sign-off
 # command's helper, which the integrator lacks. Each mode is written as the
 # helper resolves it on the final layout, then timed against the project's.
-echo "handoff: mode constraints"
-scripts/mode_sdc.sh write "$handoff/constraints" "$checks" || fail "the mode constraints were not written"
-scripts/mode_sdc.sh check "$handoff/constraints" "$checks" \
+echo "handoff: mode constraints at $grade MHz"
+GRADE=$grade scripts/mode_sdc.sh write "$handoff/constraints" "$checks" || fail "the mode constraints were not written"
+GRADE=$grade scripts/mode_sdc.sh check "$handoff/constraints" "$checks" \
     || fail "the written mode constraints do not time as the project's"
 
 # Grade script, and the trunk report with its rule
@@ -112,7 +118,7 @@ for level in slc_part slc_top; do
     for corner in $corners; do
         for mode in $modes; do
             read_back "timing_${level}_${mode}_$corner" READ_LEVEL=$level READ_FOLDER="$handoff" \
-                READ_CHECK=timing READ_CORNER=$corner READ_MODE=$mode
+                READ_CHECK=timing READ_CORNER=$corner READ_MODE=$mode READ_SDC=$level${suffix}_$mode.sdc
         done
     done
 done
@@ -134,6 +140,7 @@ fi
     echo "Strawberry-SLC hand-off"
     echo "commit: $commit"
     echo "levels: $part and $top"
+    echo "grade: core_clk at $grade MHz, constraints/slc_part${suffix}_MODE.sdc and slc_top${suffix}_MODE.sdc"
     echo "written: $(date -u +%Y-%m-%dT%H:%M:%SZ)"
     echo "constraints: port budgets resolved on this layout, every mode timed as by the project's constraints"
     printf 'report: %s\n' "${verdicts[@]}"

@@ -15,6 +15,12 @@ part_layout=${PART_LAYOUT:-$part/orfs/results/ihp-sg13g2/slc_part/base/6_final.o
 top_layout=${TOP_LAYOUT:-$top/orfs/results/ihp-sg13g2/slc_top/base/6_final.odb}
 threads=${SLC_THREADS:-4}
 modes="func shift"
+grade=${GRADE:-130}
+case $grade in
+    115) suffix= ;;
+    130) suffix=_130 ;;
+    *) echo "mode_sdc: FAIL, GRADE is '$grade', not 115 or 130"; exit 1 ;;
+esac
 if [ -z "${SLC_PNR:-}" ]; then
     echo "mode_sdc: FAIL, SLC_PNR does not give the layout tool"
     exit 1
@@ -27,7 +33,8 @@ run() {
     shift 3
     local build=$part layout=$part_layout
     [ "$level" = slc_top ] && build=$top layout=$top_layout
-    if ! env SDC_LEVEL="$level" SDC_MODE="$mode" SDC_LAYOUT="$layout" SDC_FINAL="$build/final" \
+    if ! env SDC_LEVEL="$level" SDC_MODE="$mode" SDC_PROJECT="constraints/$level${suffix}_$mode.sdc" \
+        SDC_LAYOUT="$layout" SDC_FINAL="$build/final" \
         SDC_PART_VIEWS="$part/views" "$@" \
         "$SLC_PNR" -no_init -no_splash -threads "$threads" -exit scripts/mode_sdc.tcl > "$log" 2>&1; then
         grep "^mode_sdc:\|rror" "$log" | tail -5
@@ -38,14 +45,16 @@ run() {
     return 0
 }
 
-# Write each mode with its port budgets resolved
+# Write each mode of the grade with its port budgets resolved
+# The written files take the names of the project's.
 if [ "$action" = write ]; then
     for level in slc_part slc_top; do
         for mode in $modes; do
             echo "mode_sdc: writing $level $mode"
             run $level $mode "$logs/sdc_write_${level}_$mode.log" SDC_READ=project \
-                SDC_WRITE="$folder/${level}_$mode.sdc"
-            [ -s "$folder/${level}_$mode.sdc" ] || { echo "mode_sdc: FAIL, no $folder/${level}_$mode.sdc"; exit 1; }
+                SDC_WRITE="$folder/$level${suffix}_$mode.sdc"
+            [ -s "$folder/$level${suffix}_$mode.sdc" ] \
+                || { echo "mode_sdc: FAIL, no $folder/$level${suffix}_$mode.sdc"; exit 1; }
             grep -h "port delays from\|^mode_sdc: wrote" "$logs/sdc_write_${level}_$mode.log"
         done
     done
@@ -56,7 +65,7 @@ fi
 failed=""
 for level in slc_part slc_top; do
     for mode in $modes; do
-        sdc=$folder/${level}_$mode.sdc
+        sdc=$folder/$level${suffix}_$mode.sdc
         [ -s "$sdc" ] || { echo "mode_sdc: FAIL, $sdc is missing or empty"; exit 1; }
         if grep -n -E '^\s*source\b|^[^#]*/opt/signoff' "$sdc"; then
             echo "mode_sdc: FAIL, $sdc sources another file"

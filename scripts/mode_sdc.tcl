@@ -91,7 +91,7 @@ puts "mode_sdc: $level, $endpoints endpoints before the constraints"
 # flow's input hold margin is no part of the budget, so it is cleared.
 if {$source eq "project"} {
     unset -nocomplain ::env(SLC_INPUT_HOLD_MARGIN)
-    set project_sdc constraints/${level}_$mode.sdc
+    set project_sdc $::env(SDC_PROJECT)
     input_file $project_sdc
     set sourced {}
     proc note_source {command op} {

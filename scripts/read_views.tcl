@@ -138,9 +138,10 @@ puts "read_views: $level.v linked, [llength [get_cells -hierarchical *]] instanc
     $unannotated drivers without parasitics, tie cells or unloaded"
 
 # Time the mode from the hand-off folder
-read_sdc [handoff_file $folder/constraints/${level}_$mode.sdc]
+set sdc [handoff_file $folder/constraints/$::env(READ_SDC)]
+read_sdc $sdc
 if {[info procs at_mean_arrival] ne "" || [info procs mean_clock_arrival] ne ""} {
-    fail "${level}_$mode.sdc loaded the port-budget helper"
+    fail "[file tail $sdc] loaded the port-budget helper"
 }
 
 # Refuse ideal clocks
@@ -148,10 +149,10 @@ if {[info procs at_mean_arrival] ne "" || [info procs mean_clock_arrival] ne ""}
 # timing does.
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
-        fail "${level}_$mode.sdc leaves [get_name $clock] ideal"
+        fail "[file tail $sdc] leaves [get_name $clock] ideal"
     }
 }
-puts [format "read_views: %s %s %s setup %+.3f ns, hold %+.3f ns" $level $mode $corner \
+puts [format "read_views: %s %s %s %s setup %+.3f ns, hold %+.3f ns" $level $mode $corner [file tail $sdc] \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 puts "read_views: PASS $level $mode $corner"
 exit 0
