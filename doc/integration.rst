@@ -436,6 +436,70 @@ Ports                                          Clock         func     shift
 Every ``slc_part`` port but ``core_clk``       ``core_clk``  4.0 ns   10.0 ns
 =============================================  ============  =======  =======
 
+Speed grades
+------------
+
+The block is signed off at two grades of ``core_clk`` from one layout, which
+was made at the faster grade. The 130 MHz grade raises the sustained rate to
+338.5 ksps for each lane, and the 115 MHz grade keeps the limits of release
+1.2. Time the block at the grade that your chip runs. Uncertainty, derates,
+transition limits, drivers and loads are the same at both grades, and so is
+``link_clk``.
+
+Each grade has its own mode constraints. The files of the 130 MHz grade
+carry ``_130`` in their names (``slc_top_130_func.sdc``), and the 115 MHz
+files keep the names of release 1.2. ``make handoff`` writes the constraints
+of the 130 MHz grade, and ``make handoff GRADE=115`` those of the 115 MHz
+grade, each under the name of the project's file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 14 25 10 16 18
+
+   * - Mode
+     - Grade
+     - Periods (``core_clk``, ``link_clk``)
+     - ``slc_top`` budgets
+     - ``slc_part`` budget
+     - Crossing bound
+     - Case analysis
+   * - func
+     - 115 MHz
+     - 8.695 ns, 10.0 ns
+     - ``in_*`` 4.5 ns, ``out_*`` and every other port 3.5 ns
+     - 4.0 ns
+     - 8.695 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - func
+     - 130 MHz
+     - 7.692 ns, 10.0 ns
+     - ``in_*`` 4.5 ns, ``out_*`` and every other port 3.5 ns
+     - 4.0 ns
+     - 7.692 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - shift
+     - 115 MHz
+     - 40 ns, 40 ns
+     - 10.0 ns at every port
+     - 10.0 ns
+     - 8.695 ns
+     - ``scan_en`` 1, ``test_mode`` 1, ``core_rst_n`` 1, ``link_rst_n`` 1
+   * - shift
+     - 130 MHz
+     - 40 ns, 40 ns
+     - 10.0 ns at every port
+     - 10.0 ns
+     - 7.692 ns
+     - ``scan_en`` 1, ``test_mode`` 1, ``core_rst_n`` 1, ``link_rst_n`` 1
+
+The crossing bound is the ``set_max_delay`` without clock latency on the
+link FIFO crossings in both directions. It is one functional core period of
+the grade in both modes, and in the func mode it also bounds both reset pins.
+The shift mode holds both resets inactive instead, because the tester holds
+them so for the whole of shift and in test mode each reaches the flops
+straight from its pin. The partition's constraints hold its ``core_rst_n``
+in the same way. The minimum delay of every port is 0 ns at both grades.
+
 Scan
 ----
 
