@@ -3,6 +3,8 @@
 module slc_spine_bank (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
+    input  wire        pin_rst_n,
     input  wire        scan_en,
     input  wire        sch_slot,
     input  wire [2:0]  sch_beam,
@@ -47,15 +49,27 @@ module slc_spine_bank (
     output reg         po_excised
 );
 
+    wire reset_n;
     wire slot_clk;
     wire aux_clk;
     wire r_clk;
     wire cfg_clk;
     wire po_clk;
 
+    // Release stage of the bank
+    // It lies inside the bank so that placement keeps it in the bank's region
+    // beside the registers that it resets.
+    slc_reset_stage u_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (pin_rst_n),
+        .stage_rst_n (reset_n)
+    );
+
     // Pass the strobes on every cycle
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
+    always @(posedge clk or negedge reset_n)
+        if (!reset_n) begin
             part_sch_slot     <= 1'b0;
             part_bc_aux_valid <= 1'b0;
             part_bc_r_valid   <= 1'b0;
@@ -104,8 +118,8 @@ module slc_spine_bank (
     );
 
     // Slot markers and the main beat
-    always @(posedge slot_clk or negedge rst_n)
-        if (!rst_n) begin
+    always @(posedge slot_clk or negedge reset_n)
+        if (!reset_n) begin
             part_sch_beam  <= 3'd0;
             part_sch_frame <= 5'd0;
             part_sch_block <= 1'b0;
@@ -142,8 +156,8 @@ module slc_spine_bank (
     end
 
     // Output beat on its way back
-    always @(posedge po_clk or negedge rst_n)
-        if (!rst_n)
+    always @(posedge po_clk or negedge reset_n)
+        if (!reset_n)
             po_excised <= 1'b0;
         else
             po_excised <= part_po_excised;

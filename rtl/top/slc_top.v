@@ -27,6 +27,14 @@ module slc_top (
     wire           core_reset_n;
     wire           read_reset_n;
     wire           link_reset_n;
+    wire           decoder_reset_n;
+    wire           frame_fifo_reset_n;
+    wire           config_reset_n;
+    wire           scheduler_reset_n;
+    wire           aux_path_reset_n;
+    wire           aux_cov_reset_n;
+    wire           merge_reset_n;
+    wire           part_stage_n;
     reg            part_reset_q;
     wire           part_reset_n;
     wire           beat_valid;
@@ -117,11 +125,84 @@ module slc_top (
         .rst_sync_n (link_reset_n)
     );
 
-    // Register the partition reset once here and once more in each
-    // partition, so that a core reset reaches the partitions' flip-flops
-    // two edges after the top's.
+    // Release stages, one for each unit of the top region
+    // Each stage is cleared by core_reset_n and releases its unit one edge
+    // later, as the stage in each spine bank does, so that every core
+    // register of the top leaves reset on the same edge. The read side keeps
+    // read_reset_n without a stage and leaves reset one edge earlier, which
+    // is harmless because the decoder hands nothing on before it has locked.
+    slc_reset_stage u_decoder_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (decoder_reset_n)
+    );
+
+    slc_reset_stage u_frame_fifo_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (frame_fifo_reset_n)
+    );
+
+    slc_reset_stage u_config_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (config_reset_n)
+    );
+
+    slc_reset_stage u_scheduler_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (scheduler_reset_n)
+    );
+
+    slc_reset_stage u_aux_path_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (aux_path_reset_n)
+    );
+
+    slc_reset_stage u_aux_cov_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (aux_cov_reset_n)
+    );
+
+    slc_reset_stage u_merge_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (merge_reset_n)
+    );
+
+    // Partition reset
+    // A stage of the same depth comes first, then a register here and one in
+    // each partition, so that a core reset reaches the partitions' flip-flops
+    // two edges after the top's both when it asserts and when it releases.
+    // The partitions' schedule runs from the slot pulse, which first comes
+    // long after a release, so only the specified order depends on the stage.
+    slc_reset_stage u_part_reset (
+        .clk         (core_clk),
+        .rst_n       (core_reset_n),
+        .test_mode   (test_mode),
+        .pin_rst_n   (core_rst_n),
+        .stage_rst_n (part_stage_n)
+    );
+
     always @(posedge core_clk)
-        part_reset_q <= core_reset_n;
+        part_reset_q <= part_stage_n;
 
     assign part_reset_n = test_mode ? core_rst_n : part_reset_q;
 
@@ -144,7 +225,7 @@ module slc_top (
     slc_decoder u_decoder (
         .clk           (core_clk),
         .read_rst_n    (read_reset_n),
-        .rst_n         (core_reset_n),
+        .rst_n         (decoder_reset_n),
         .beat_valid    (beat_valid),
         .beat          (beat),
         .pop           (pop),
@@ -160,7 +241,7 @@ module slc_top (
 
     slc_frame_fifo u_frame_fifo (
         .clk          (core_clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (frame_fifo_reset_n),
         .scan_en      (scan_en),
         .write_valid  (write_valid),
         .write_last   (write_last),
@@ -180,7 +261,7 @@ module slc_top (
     // Active configuration
     slc_config u_config (
         .clk           (core_clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (config_reset_n),
         .scan_en       (scan_en),
         .packet_done   (packet_done),
         .packet_fields (packet_fields),
@@ -208,7 +289,7 @@ module slc_top (
     // Slot scheduler
     slc_scheduler u_scheduler (
         .clk            (core_clk),
-        .rst_n          (core_reset_n),
+        .rst_n          (scheduler_reset_n),
         .available      (available),
         .room           (room),
         .start_next     (start_next),
@@ -231,7 +312,7 @@ module slc_top (
     // Auxiliary samples and their covariance
     slc_aux_path u_aux_path (
         .clk          (core_clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (aux_path_reset_n),
         .scan_en      (scan_en),
         .live         (aux_beats),
         .slot         (slot),
@@ -244,7 +325,7 @@ module slc_top (
 
     slc_aux_cov u_aux_cov (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (aux_cov_reset_n),
         .scan_en     (scan_en),
         .frame_start (stat_frame),
         .frame       (frame),
@@ -259,7 +340,7 @@ module slc_top (
     // Output merge
     slc_output_merge u_output_merge (
         .clk         (core_clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (merge_reset_n),
         .scan_en     (scan_en),
         .slot_start  (slot_start),
         .tag_enabled (output_enabled),
@@ -282,6 +363,8 @@ module slc_top (
     slc_spine_bank u_spine0 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
+        .pin_rst_n          (core_rst_n),
         .scan_en            (scan_en),
         .sch_slot           (slot_start),
         .sch_beam           (slot),
@@ -329,6 +412,8 @@ module slc_top (
     slc_spine_bank u_spine1 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
+        .pin_rst_n          (core_rst_n),
         .scan_en            (scan_en),
         .sch_slot           (slot_start),
         .sch_beam           (slot),
@@ -376,6 +461,8 @@ module slc_top (
     slc_spine_bank u_spine2 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
+        .pin_rst_n          (core_rst_n),
         .scan_en            (scan_en),
         .sch_slot           (slot_start),
         .sch_beam           (slot),
@@ -423,6 +510,8 @@ module slc_top (
     slc_spine_bank u_spine3 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
+        .pin_rst_n          (core_rst_n),
         .scan_en            (scan_en),
         .sch_slot           (slot_start),
         .sch_beam           (slot),
