@@ -6,7 +6,7 @@ SIGNOFF_TOP ?= build/signoff/slc_top
 CHECKS_BUILD ?= build/checks
 XCHECK_TREE ?= .
 
-.PHONY: flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
+.PHONY: flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist reset-stages reset-stages-demo
 
 # Flat timing of the top with its four partitions
 # Each level takes the parasitics that its hierarchical timing used: the top
@@ -34,6 +34,15 @@ xcheck-rtl:
 
 xcheck-netlist:
 	tools/xcheck.sh netlist $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PART)/layout/final.v $(CHECKS_BUILD)/xcheck_netlist
+
+# Reset release stages in the RTL and in the synthesized top
+reset-stages: $(TOP_BUILD)/synth/slc_top.v
+	tools/reset_stages.sh $(CURDIR) $(CHECKS_BUILD)/reset_stages
+	scripts/reset_netlist.py $<
+
+# The same checks on planted faults, each of which must fail
+reset-stages-demo: $(TOP_BUILD)/synth/slc_top.v
+	scripts/reset_stages_demo.sh $(CHECKS_BUILD)/reset_stages_demo $<
 
 # Release 1.2 ECO
 # The ECO writes its levels outside the flow's stages, into these folders,
