@@ -19,6 +19,7 @@ help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        reference model tests, test cases and schedule check"
 	@echo "make sim          every testbench run in the simulator"
+	@echo "make reset-stages the reset release stages in the RTL and the synthesized top"
 	@echo "make eco          the release 1.2 change: model, cases, checks and bench in build/eco/tree"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
@@ -97,7 +98,7 @@ eco-bench-check: eco-model
 early: part-early top-early
 
 # Continuous integration
-ci: sim eco eco-bench-check bench-check part-place part-check part-equivalence early
+ci: sim reset-stages reset-stages-demo eco eco-bench-check bench-check part-place part-check part-equivalence early
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png

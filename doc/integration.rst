@@ -333,14 +333,24 @@ Reset           Effect when asserted alone
                 the link FIFO is in reset.
 ==============  ==================================================================
 
-A core reset reaches the partitions' flip-flops two ``core_clk`` edges after
-the top's. The constraints time both reset pins as asynchronous inputs,
-bounded to 8.695 ns from the pin without clock latency and with no hold
-check, in both modes.
+Behind the core synchronizer, a release stage in each unit of the top region,
+in each spine bank and on the partitions' path holds the release back by one
+more ``core_clk`` edge. Each stage is cleared asynchronously by the
+synchronizer's output, so ``out_valid`` still falls as soon as ``core_rst_n``
+is asserted. After ``core_rst_n``
+rises, the top's core registers leave reset on the third ``core_clk`` edge
+and the partitions' on the fifth, two edges after the top's as on assertion.
+The release paths inside the block each take one ``core_clk`` period: from
+the synchronizer to the stages, and from each stage to the registers of its
+own unit (specification, Release stages).
+
+The constraints time both reset pins as asynchronous inputs, bounded to
+8.695 ns from the pin without clock latency and with no hold check, in both
+modes.
 
 In ``test_mode`` each reset is taken straight from its pin through a
-multiplexer placed after the last reset register of each level, so shifting
-never toggles a reset. Hold both resets inactive in shift mode, because the
+multiplexer placed after each release stage and after the last reset register
+of each level, so shifting never toggles a reset. Hold both resets inactive in shift mode, because the
 sign-off configuration takes them as static there (signoff/slc_top.toml).
 The testbench pulses each reset alone and both together at the minimum
 length (Top-level testbench, tb/README.rst, sections Timing at the ports and

@@ -395,14 +395,62 @@ Reset           Effect
                 so the core runs gap frames until the decoder locks again.
 ==============  ==================================================================
 
-``in_ready`` is low while either side of the link FIFO is in reset. A core
-reset reaches the partitions' flip-flops two ``core_clk`` edges after it reaches
-the top's. The minimum length of each reset is 8 cycles of the slower of the
-two clocks that it reaches, so 80 ns for either reset with both clocks running.
+``in_ready`` is low while either side of the link FIFO is in reset, and
+``out_valid`` falls as soon as ``core_rst_n`` is asserted, before the next
+``core_clk`` edge. A core reset reaches the partitions' flip-flops two
+``core_clk`` edges after it reaches the top's, both when it is asserted and
+when it is released. The minimum length of each reset is 8 cycles of the
+slower of the two clocks that it reaches, so 80 ns for either reset with both
+clocks running.
+
+Release stages
+~~~~~~~~~~~~~~
+
+The core reset has one synchronizer (``u_core_reset``), and its output drives
+only release stages. A release stage is one register that the synchronized
+reset clears asynchronously and that loads a one on every ``core_clk`` edge,
+followed by the test-mode multiplexer. A core reset is therefore asserted in
+every region at once. Every stage has a depth of one register, and every
+region is released on the same edge, one edge after the synchronizer.
+
+========================  ================================================
+Stage                     Registers that it resets
+========================  ================================================
+``u_decoder_reset``       Decoder's hand-over to the core (write and
+                          packet strobes)
+``u_frame_fifo_reset``    Frame FIFO
+``u_config_reset``        Active configuration, valid bits of the pending
+                          packets
+``u_scheduler_reset``     Slot timer and frame statistics
+``u_aux_path_reset``      Auxiliary sample path
+``u_aux_cov_reset``       Auxiliary covariance
+``u_merge_reset``         Output merge, ``out_valid`` included
+``u_spine<b>.u_reset``    Spine bank ``b`` (0 to 3)
+``u_part_reset``          Partition reset register, which feeds the
+                          partitions' own reset register
+========================  ================================================
+
+The read side of the link FIFO and the decoder's lock have their own
+synchronizer (``u_read_reset``), which both resets reach, and the write side
+has one in the ``link_clk`` domain (``u_link_reset``). Neither has a release
+stage. Counted in ``core_clk`` edges after ``core_rst_n`` rises while
+``link_rst_n`` stays released, the core registers leave reset as follows:
+
+======================================  ============
+Registers                               Edge
+======================================  ============
+Read side of the link FIFO, lock        2nd
+Top region and spine banks              3rd
+Partitions                              5th
+======================================  ============
+
+The decoder hands nothing to the core registers before it has locked on two
+headers, so the read side may leave reset first. The stages add no edge to
+the assertion of a reset, so the minimum length above is unchanged.
 
 In ``test_mode`` every reset is taken straight from its pin through a
-multiplexer placed after the last reset register of each level, so shifting a
-chain never toggles a reset.
+multiplexer placed after each release stage and after the last reset register
+of each level, so shifting a chain never toggles a reset.
 
 Modes
 -----
