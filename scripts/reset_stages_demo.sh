@@ -10,10 +10,13 @@ failed=0
 
 # Each fault must fail the check with its own message
 # sync_clear clears the scheduler's stage on an edge, depth_two puts a second
-# register behind the output merge's stage.
+# register behind the output merge's stage, and test_pin holds the pin input
+# of the configuration's stage high, which no run of the testbench notices
+# because the configuration still holds its reset values in test mode.
 faults=(
     "sync_clear:regions not all 0 1 ps after the synchronized reset asserted"
     "depth_two:regions not all 1 on the first edge after the synchronized reset released"
+    "test_pin:regions not all 0 in test mode"
 )
 for entry in "${faults[@]}"; do
     fault=${entry%%:*}
