@@ -33,6 +33,7 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `release-1.2`_ (top)             release         +0.239    0.00     +0.014   n/a         0      0.771 mm2
 `eco-bench`_                     testbench       n/a       n/a      n/a      n/a         n/a    n/a
 `eco-model-figures`_             model           n/a       n/a      n/a      n/a         n/a    n/a
+`reset-stages`_                  placement       -3.66     -526.35  -0.65    n/a         n/a    n/a
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -46,6 +47,9 @@ The hold-margin row times the release 1.0 layouts again, endpoint by
 endpoint against sign-off, and builds nothing.
 The IR check row judges the release 1.0 layout again with the straps fed
 at their ends and gives only the drop.
+
+The reset stages row places the top on the stand-in partition, so it
+compares only with the placement of the commit before it in its record.
 
 The hand-off's mode constraints were written and checked on release 1.0's
 layout in `handoff-constraints`_, which built no layout.
@@ -68,6 +72,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _eco-bench: eco_bench.rst
 .. _eco-model-figures: eco_model_figures.rst
 .. _handoff-constraints: handoff_constraints.rst
+.. _reset-stages: reset_stages.rst
 
 RTL freeze
 ----------
@@ -80,3 +85,10 @@ doc/physical.rst: ``die_area_um2`` is 1,567,649 for ``slc_part`` and
 8,954,304 for the L of ``slc_top``, whose bounding box (10,930,639 um2) is
 what the sign-off command reports. They follow the partition's resizing for
 its final utilization (outline_54.rst), which changed no RTL.
+
+Commit ``6257540`` changes the RTL after the freeze. It adds a release stage
+behind the core reset's synchronizer for every unit of the top region, every
+spine bank and the partitions' path. Release 1.1's record found every worst
+path before its setup repair in the reset distribution (run record Release
+1.1, section Setup repair), and the record Reset release stages gives the
+change and its runs.
