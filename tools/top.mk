@@ -40,7 +40,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
 
-.PHONY: top-views top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
+.PHONY: top-views top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-reset-timing top-picture top-grt top-early \
     top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
 TOP_FORCE:
 
@@ -316,6 +316,14 @@ top-report: $(TOP_RESULTS)/3_place.odb
 	    SLC_ODB=$(abspath $<) SLC_SDC=$(abspath $(TOP_RESULTS))/3_place.sdc \
 	    > $(TOP_BUILD)/reports/place.txt 2>&1 || (tail -30 $(TOP_BUILD)/reports/place.txt; exit 1)
 	@grep -h -E "^(wns|tns|Design area)|Worst|Average" $(TOP_BUILD)/reports/place.txt
+
+# Reset release paths of the placed top
+top-reset-timing: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/reset_timing.tcl \
+	    SLC_ODB=$(abspath $<) SLC_SDC=$(abspath $(TOP_RESULTS))/3_place.sdc \
+	    > $(TOP_BUILD)/reports/reset_timing.txt 2>&1 || (tail -30 $(TOP_BUILD)/reports/reset_timing.txt; exit 1)
+	@grep -h "^reset_timing:" $(TOP_BUILD)/reports/reset_timing.txt
 
 top-picture: $(TOP_BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen $(ORFS_TOP) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
