@@ -20,6 +20,7 @@ help:
 	@echo "make model        reference model tests, test cases and schedule check"
 	@echo "make sim          every testbench run in the simulator"
 	@echo "make config-reset the configuration's reset values after every core reset, by a probe"
+	@echo "make reset-stages the reset release stages in the RTL and the synthesized top"
 	@echo "make eco          the release 1.2 change: model, cases, checks and bench in build/eco/tree"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
@@ -149,8 +150,8 @@ boundary-paths:
 	    | tee $(CHECKS_BUILD)/boundary$(GRADE_SUFFIX).txt
 
 # Continuous integration
-ci: grade-check grade-check-demo sim config-reset eco eco-bench-check bench-check bench-check-130 part-place \
-    part-check part-equivalence early early-130
+ci: grade-check grade-check-demo sim config-reset reset-stages reset-stages-demo eco eco-bench-check \
+    bench-check bench-check-130 part-place part-check part-equivalence early early-130
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png

@@ -34,6 +34,7 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `eco-bench`_                     testbench       n/a       n/a      n/a      n/a         n/a    n/a
 `eco-model-figures`_             model           n/a       n/a      n/a      n/a         n/a    n/a
 `config-reset`_                  testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`reset-stages`_                  placement       -3.66     -526.35  -0.65    n/a         n/a    n/a
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -48,6 +49,9 @@ The hold-margin row times the release 1.0 layouts again, endpoint by
 endpoint against sign-off, and builds nothing.
 The IR check row judges the release 1.0 layout again with the straps fed
 at their ends and gives only the drop.
+
+The reset stages row places the top on the stand-in partition, so it
+compares only with the placement of the commit before it in its record.
 
 The hand-off's mode constraints were written and checked on release 1.0's
 layout in `handoff-constraints`_, which built no layout.
@@ -71,6 +75,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _eco-model-figures: eco_model_figures.rst
 .. _config-reset: config_reset.rst
 .. _handoff-constraints: handoff_constraints.rst
+.. _reset-stages: reset_stages.rst
 
 RTL freeze
 ----------
@@ -91,3 +96,10 @@ reason is release 1.2's review, which found ``T`` and ``N0`` at 0 at block
 0's configuration load after the testbench's first reset
 (run record Configuration reset at block 0). No layout has been built from it
 yet.
+
+Commit ``6257540`` changes the RTL after the freeze. It adds a release stage
+behind the core reset's synchronizer for every unit of the top region, every
+spine bank and the partitions' path. Release 1.1's record found every worst
+path before its setup repair in the reset distribution (run record Release
+1.1, section Setup repair), and the record Reset release stages gives the
+change and its runs.
