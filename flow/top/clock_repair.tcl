@@ -13,6 +13,9 @@ source $::env(SLC_ROOT)/flow/common/sram_hold.tcl
 # Sharpen the SRAM clocks
 source $::env(SLC_ROOT)/flow/common/sram_clock.tcl
 
+# Split clock ports over the fanout limit
+source $::env(SLC_ROOT)/flow/common/clock_port_fanout.tcl
+
 # Spread the gated trees over their loads
 source [file join [file dirname [info script]] gated_trees.tcl]
 detailed_placement

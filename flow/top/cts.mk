@@ -4,6 +4,7 @@
 export PRE_CTS_TCL = $(SLC_TOP_FLOW)/clock_root.tcl
 export SLC_CLOCK_ROOT_CELL = sg13g2_buf_16
 export SLC_SRAM_CLOCK_CELL = sg13g2_buf_8
+export SLC_CLOCK_PORT_BUFFER = sg13g2_buf_16
 
 # Tree builder
 # Leaf clusters stay within the kit's fanout limit of 8. The builder balances
