@@ -168,7 +168,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
 # config.mk includes the settings of these stages, and each step's key holds
 # those of its own stage.
 $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb,flow/top/cts.mk \
-    flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl flow/common/sram_hold.tcl flow/common/sram_clock.tcl \
+    flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl flow/common/sram_hold.tcl flow/common/sram_clock.tcl flow/common/clock_port_fanout.tcl \
     flow/common/mode_setup.tcl))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb,flow/top/route.mk flow/top/global_route.tcl \
     flow/top/route_reserves.tcl tools/trunk_layers.tcl \
