@@ -19,7 +19,7 @@ set name_kinds {
     hold     {^hold[0-9]+$}
     fanout   {^(fanout|load_slew|max_cap)[0-9]+$}
     port     {^(input|output)[0-9]+$}
-    clock    {^(clkbuf_.*|clock_(pin_buffer|rise|root)[0-9]+)$}
+    clock    {^(clkbuf_.*|clock_(pin_buffer|rise|root|partitions)[0-9]+)$}
 }
 set kinds {rebuffer remap hold fanout port clock diode tie register logic other}
 foreach kind $kinds {

@@ -1,5 +1,28 @@
 # slc_top repair behind the clock tree
 
+# Give the partitions' clock pins a branch of their own
+# They join the clock pin's net again behind a buffer that stands just above
+# the rise buffer, and the builder gives only that buffer's net a tree. The
+# pins then come as early as their distance from the clock pin allows, and the
+# registers' tree keeps its own latency.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_net [[$block findBTerm core_clk] getNet]
+foreach name $::slc_partition_clock_pins {
+    lassign [split $name /] inst_name pin_name
+    [[$block findInst $inst_name] findITerm $pin_name] connect $port_net
+}
+set rise_box [[$block findInst $::slc_clock_rise] getBBox]
+set branch [insert_buffer -net [$port_net getName] -load_pins [get_pins $::slc_partition_clock_pins] \
+    -buffer_cell $::env(SLC_CLOCK_ROOT_CELL) \
+    -location [list [expr {double([$rise_box xMin]) / $dbu}] [expr {double([$rise_box yMax]) / $dbu}]] \
+    -buffer_name clock_partitions -net_name clock_partitions]
+set_dont_touch $branch
+set branch_net [get_full_name [get_nets -of_objects [get_pins -of_objects $branch -filter "direction == output"]]]
+[$block findNet $branch_net] setSigType CLOCK
+clock_tree_synthesis -clk_nets $branch_net {*}$::env(SLC_PARTITION_CTS_ARGS)
+puts "clock_repair: [llength $::slc_partition_clock_pins] partition clock pins on $branch_net"
+
 # Read the constraints again with the tree built
 # Port budgets then count from the mean clock arrival at the port registers,
 # and the grade gives its trunk rule to the nets that drive clock buffers and

@@ -24,6 +24,7 @@ set rise_out [get_nets -of_objects [get_pins -of_objects $rise -filter "directio
 set root [insert_buffer -net [get_full_name $rise_out] -buffer_cell $::env(SLC_CLOCK_ROOT_CELL) \
     -location [list $channel_x $root_y] -buffer_name clock_root -net_name clock_root]
 set_dont_touch [list $rise $root]
+set ::slc_clock_rise [get_full_name $rise]
 
 # Stand the repeater's input straight above the clock pin
 # The trunk then leaves the pin at the grade's width. With the input 8.64 um
@@ -51,3 +52,26 @@ foreach inst [list $rise $root] {
 puts [format "clock_root: %s at (%.1f, %.1f) and %s at (%.1f, %.1f)" [get_full_name $rise] \
     [expr {double($rise_x) / $dbu}] $rise_y \
     [get_full_name $root] $channel_x $root_y]
+
+# Take the partitions' clock pins off the register tree
+# The builder balances the registers against the insertion delay in the
+# partitions' views, so on a shared tree the registers came no earlier than
+# the pins plus that delay, and the pins came wherever the builder hung them.
+# That made the registers 0.6 to 0.8 ns later than a tree of their own (run
+# record Top clock tree). The clock repair gives the pins a branch of their
+# own once the register tree stands.
+set ::slc_partition_clock_pins {}
+set root_output [[$block findInst [get_full_name $root]] findITerm X]
+foreach iterm [[$root_output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(SLC_PARTITION_CELL)} {
+        lappend ::slc_partition_clock_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+if {[llength $::slc_partition_clock_pins] == 0} {
+    error "clock_root: no clock pin of $::env(SLC_PARTITION_CELL) on the tree"
+}
+foreach name $::slc_partition_clock_pins {
+    lassign [split $name /] inst_name pin_name
+    [[$block findInst $inst_name] findITerm $pin_name] disconnect
+}
+puts "clock_root: [llength $::slc_partition_clock_pins] partition clock pins wait for their own branch"

@@ -13,6 +13,14 @@ export SLC_CLOCK_ROOT_CELL = sg13g2_buf_16
 # the builder's own aim from the grade's 0.6 ns missed by a few picoseconds.
 export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.25 -max_slew 0.14
 
+# Partitions' clock branch
+# The partitions' clock pins leave the register tree before it is built and
+# get a branch of their own from the clock pin afterwards. The branch aims at
+# the same slew and keeps the builder's default skew bound, so that the
+# nearer partitions are not held back to the farthest.
+export SLC_PARTITION_CELL = slc_part
+export SLC_PARTITION_CTS_ARGS = -apply_ndr none -max_slew 0.14
+
 # Repair once the grade and the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLC_TOP_FLOW)/clock_repair.tcl
