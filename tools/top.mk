@@ -41,7 +41,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
 
 .PHONY: top-views top-final-picture top-clock-slew top-trunks top-abstract top-synth top-floorplan top-place top-report top-picture top-grt top-early \
-    top-times top-cts top-route top-final top-stages top-checks TOP_FORCE
+    top-times top-cts top-tree top-route top-final top-stages top-checks TOP_FORCE
 TOP_FORCE:
 
 # Partition abstract
@@ -199,6 +199,17 @@ $(TOP_RESULTS)/6_final.def: $(TOP_KEYS)/6_report.key
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 	@grep -h -E "^clock_root:|^clock_repair:|CTS-0901|worst slack|^tns" $(TOP_LOGS)/4_1_cts.log
+
+# Clock tree figures of the tree stage, or of the database in TOP_TREE_ODB
+# The target reads the database as it stands and rebuilds nothing.
+TOP_TREE_ODB ?= $(TOP_RESULTS)/4_cts.odb
+
+top-tree:
+	@mkdir -p $(TOP_BUILD)/reports
+	@$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/tree_report.tcl RUN_LOG_NAME_STEM=tree_report \
+	    SLC_ODB=$(abspath $(TOP_TREE_ODB)) SLC_SDC=$(CURDIR)/$(TOP_LAYOUT_SDC) > $(TOP_BUILD)/reports/tree.txt 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/reports/tree.txt; exit 1; }
+	@grep -h "^tree_report:" $(TOP_BUILD)/reports/tree.txt
 
 top-route: $(TOP_RESULTS)/5_route.odb
 	@grep -h -E "^antennas:|GRT-9038|GRT-0096|DRT-.*violations|Total wire length" $(TOP_LOGS)/5_*.log | tail -20
