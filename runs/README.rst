@@ -33,6 +33,7 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `release-1.2`_ (top)             release         +0.239    0.00     +0.014   n/a         0      0.771 mm2
 `eco-bench`_                     testbench       n/a       n/a      n/a      n/a         n/a    n/a
 `eco-model-figures`_             model           n/a       n/a      n/a      n/a         n/a    n/a
+`top-tree`_ (130 MHz)            global route    +0.160    0.00     +0.047   0           n/a    0.773 mm2
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -46,6 +47,9 @@ The hold-margin row times the release 1.0 layouts again, endpoint by
 endpoint against sign-off, and builds nothing.
 The IR check row judges the release 1.0 layout again with the straps fed
 at their ends and gives only the drop.
+The top-tree row gives the top at a core period of 7.692 ns after the global
+route stage's repair, functional setup at the slow corner and hold at the
+fast one from the flow's stage report.
 
 The hand-off's mode constraints were written and checked on release 1.0's
 layout in `handoff-constraints`_, which built no layout.
@@ -67,6 +71,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _release-1.2: release_1_2.rst
 .. _eco-bench: eco_bench.rst
 .. _eco-model-figures: eco_model_figures.rst
+.. _top-tree: top_tree.rst
 .. _handoff-constraints: handoff_constraints.rst
 
 RTL freeze
