@@ -35,6 +35,7 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `eco-model-figures`_             model           n/a       n/a      n/a      n/a         n/a    n/a
 `config-reset`_                  testbench       n/a       n/a      n/a      n/a         n/a    n/a
 `reset-stages`_                  placement       -3.66     -526.35  -0.65    n/a         n/a    n/a
+`top-tree`_ (130 MHz)            global route    +0.160    0.00     +0.047   0           n/a    0.773 mm2
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -49,6 +50,9 @@ The hold-margin row times the release 1.0 layouts again, endpoint by
 endpoint against sign-off, and builds nothing.
 The IR check row judges the release 1.0 layout again with the straps fed
 at their ends and gives only the drop.
+The top-tree row gives the top at a core period of 7.692 ns after the global
+route stage's repair, functional setup at the slow corner and hold at the
+fast one from the flow's stage report.
 
 The reset stages row places the top on the stand-in partition, so it
 compares only with the placement of the commit before it in its record.
@@ -74,6 +78,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _eco-bench: eco_bench.rst
 .. _eco-model-figures: eco_model_figures.rst
 .. _config-reset: config_reset.rst
+.. _top-tree: top_tree.rst
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
 
