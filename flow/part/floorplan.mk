@@ -7,8 +7,14 @@
 # place. The tree, the hold and slew repairs and the diodes added 9.4% to the
 # cell area between the floorplan and the first routed layout, which came out
 # 57.2% utilized, so the floorplan allows 10% for them.
+#
+# From release 2.0 the outline is held at release 1.0's 1,699.68 x 922.32 um,
+# which the top's floorplan and the die-area goal fix. With release 1.2's
+# change and the SRAMs' own input registers, the target asked for 7.6 um
+# more height, so the layout comes out a point above 54%.
 export PRE_FLOORPLAN_TCL = $(SLC_ROOT)/flow/part/outline.tcl
 export SLC_DIE_WIDTH = 1700
+export SLC_DIE_HEIGHT = 922.32
 export SLC_UTILIZATION = 0.54
 export SLC_BACKEND_GROWTH = 0.10
 export SLC_MIN_LOGIC_HEIGHT = 120

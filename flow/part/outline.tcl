@@ -52,6 +52,19 @@ set needed [expr {($cell_area + $macro_area) / $::env(SLC_UTILIZATION) / $core_w
 set least [expr {$north_height + $south_height + 2 * $halo_y + $::env(SLC_MIN_LOGIC_HEIGHT)}]
 set core_height [expr {ceil(max($needed, $least) / $row_height) * $row_height}]
 
+# Hold the outline where the top places the partitions
+# The target alone grows the outline with every cell that the RTL adds, and
+# the die area of the partition is a fixed goal.
+if {[info exists ::env(SLC_DIE_HEIGHT)] && $::env(SLC_DIE_HEIGHT) ne ""} {
+    set held [expr {$::env(SLC_DIE_HEIGHT) - 2 * $margin_y}]
+    puts [format "outline: the utilization target asks for a core %.2f um high, held at %.2f um" \
+        $core_height $held]
+    if {$held < $least} {
+        error "outline: a core $held um high leaves no logic band between the SRAM rows"
+    }
+    set core_height $held
+}
+
 # Hand the outline to the floorplan step
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
