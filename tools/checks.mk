@@ -4,7 +4,6 @@
 SIGNOFF_PART ?= build/signoff/slc_part
 SIGNOFF_TOP ?= build/signoff/slc_top
 CHECKS_BUILD ?= build/checks
-XCHECK_TREE ?= .
 
 .PHONY: flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
 
@@ -28,31 +27,8 @@ scan-shift-top: $(TOP_BUILD)/placed.def
 	    $(SIGNOFF_PART)/layout/final.v $(PART_BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_top
 
 # Four-state runs from an unknown state
-# The RTL run takes the RTL of XCHECK_TREE, the project or its patched copy.
 xcheck-rtl:
-	$(XCHECK_TREE)/tools/xcheck.sh rtl $(CHECKS_BUILD)/xcheck_rtl
+	tools/xcheck.sh rtl $(CHECKS_BUILD)/xcheck_rtl
 
 xcheck-netlist:
 	tools/xcheck.sh netlist $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PART)/layout/final.v $(CHECKS_BUILD)/xcheck_netlist
-
-# Release 1.2 ECO
-# The ECO writes its levels outside the flow's stages, into these folders,
-# and both ECO configurations run from the patched copy.
-ECO_PART_BUILD ?= build/eco/part
-ECO_TOP_BUILD ?= build/eco/top
-ECO_SIGNOFF_PART ?= build/signoff/slc_part-eco
-ECO_SIGNOFF_TOP ?= build/signoff/slc_top-eco
-ECO_CHECKS_BUILD ?= build/checks/eco
-
-# Level settings that point the project checks at the ECO'd levels
-# The checks of the final layouts depend on products of the flow's stages.
-# The ECO's own make rules write these instead, so make is told with -o never
-# to rebuild them here, where the flow's rules would start a new layout in the
-# ECO's folders. The top's copy of the partition views comes from the ECO'd
-# partition (make top-abstract with these settings).
-ECO_KEEP = $(ECO_PART_BUILD)/reports/final.txt $(ECO_PART_BUILD)/views/slc_part.lef $(ECO_TOP_BUILD)/placed.def \
-    $(addprefix $(ECO_TOP_BUILD)/final/,slc_top.def slc_top_slow.spef slc_top_typ.spef slc_top_fast.spef)
-ECO_CHECK_LEVELS = PART_BUILD=$(ECO_PART_BUILD) TOP_BUILD=$(ECO_TOP_BUILD) \
-    TOP_PART_FINAL_VIEWS=$(ECO_PART_BUILD)/views TOP_PART_FINAL_GDS=$(ECO_PART_BUILD)/final/slc_part.gds \
-    SIGNOFF_PART=$(ECO_SIGNOFF_PART) SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
-    CHECKS_BUILD=$(ECO_CHECKS_BUILD) XCHECK_TREE=$(ECO_TREE) $(addprefix -o ,$(ECO_KEEP))

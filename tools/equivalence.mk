@@ -1,4 +1,4 @@
-# Equivalence check of the placed partition
+# Equivalence checks of the partition and the top
 
 EQ_BUILD ?= build/eqcheck
 EQ_WALL ?= 240
@@ -19,3 +19,17 @@ part-equivalence: $(PART_BUILD)/placed.def
 	FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(EQ_NETLIST) EQ_WORK=$(EQ_BUILD)/part EQ_STAGES=$(PART_BUILD)/synth/stages \
 	    EQ_SOURCES="$(PART_RTL)" EQ_INCLUDE="$(PART_INCLUDE)" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS) \
 	    tools/eqcheck_part.sh
+
+# Equivalence check of the top's final netlist
+# The flow's final netlist of the top is proved against the RTL with the four
+# partitions as boxes, compared at their pins through the partition views that
+# the top was built with. The top's synthesis stages are the hints.
+.PHONY: top-equivalence
+
+top-equivalence: $(TOP_RESULTS)/6_final.def
+	@test -s $(TOP_RESULTS)/6_final.v || (echo "top: no netlist in $(TOP_RESULTS)/6_final.v"; exit 1)
+	@echo "top: equivalence of the final netlist with the RTL"
+	FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(TOP_RESULTS)/6_final.v EQ_WORK=$(EQ_BUILD)/top \
+	    EQ_STAGES=$(TOP_BUILD)/synth/stages EQ_PART_LIB=$(TOP_PART_DIR)/slc_part_slow.lib \
+	    EQ_SOURCES="$(TOP_RTL)" EQ_INCLUDE="rtl" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS) \
+	    tools/eqcheck_top.sh
