@@ -11,8 +11,6 @@ folder=$2
 logs=$3
 part=${PART_BUILD:-build/part}
 top=${TOP_BUILD:-build/top}
-part_layout=${PART_LAYOUT:-$part/orfs/results/ihp-sg13g2/slc_part/base/6_final.odb}
-top_layout=${TOP_LAYOUT:-$top/orfs/results/ihp-sg13g2/slc_top/base/6_final.odb}
 threads=${SLC_THREADS:-4}
 modes="func shift"
 if [ -z "${SLC_PNR:-}" ]; then
@@ -25,9 +23,10 @@ mkdir -p "$folder" "$logs"
 run() {
     local level=$1 mode=$2 log=$3
     shift 3
-    local build=$part layout=$part_layout
-    [ "$level" = slc_top ] && build=$top layout=$top_layout
-    if ! env SDC_LEVEL="$level" SDC_MODE="$mode" SDC_LAYOUT="$layout" SDC_FINAL="$build/final" \
+    local build=$part
+    [ "$level" = slc_top ] && build=$top
+    if ! env SDC_LEVEL="$level" SDC_MODE="$mode" \
+        SDC_LAYOUT="$build/orfs/results/ihp-sg13g2/$level/base/6_final.odb" SDC_FINAL="$build/final" \
         SDC_PART_VIEWS="$part/views" "$@" \
         "$SLC_PNR" -no_init -no_splash -threads "$threads" -exit scripts/mode_sdc.tcl > "$log" 2>&1; then
         grep "^mode_sdc:\|rror" "$log" | tail -5

@@ -1,12 +1,12 @@
 #!/bin/bash
-# Restart mutants of the patched RTL against the patched cases
+# Restart mutants of the RTL against the cases
 set -u
 cd "$(dirname "$0")/.."
 
-tree=${1:-build/eco/tree}
-mutant=build/eco/mutant
+work=build/mutants
+mutant=$work/tree
 
-# Mutant name, file, line of the patched RTL, its replacement, and the runs that must fail
+# Mutant name, file, line of the RTL, its replacement, and the runs that must fail
 mutants=(
     "never|rtl/part/slc_cross_cov.v|assign restarting    = restart[fold_tag[4:2]];|assign restarting    = 1'b0;|config workload"
     "one_bit|rtl/part/slc_cross_cov.v|assign restarting    = restart[fold_tag[4:2]];|assign restarting    = pending[fold_tag[4:2]];|config workload"
@@ -19,12 +19,12 @@ wrong=0
 for entry in "${mutants[@]}"; do
     IFS='|' read -r name file line replacement must_fail <<< "$entry"
 
-    # Copy the patched project and plant the mutant
+    # Copy what the bench reads, as it stands in the working tree, and plant the mutant
     mkdir -p "$mutant"
-    rsync -a --delete --exclude=/build "$tree/" "$mutant/"
+    rsync -a --delete rtl tb tests scripts "$mutant/"
     ln -sfn "$(realpath build)" "$mutant/build"
     if [ "$(grep -cF "$line" "$mutant/$file")" -ne 1 ]; then
-        echo "eco_mutants: $name: the line to replace is not in $file once"
+        echo "restart_mutants: $name: the line to replace is not in $file once"
         wrong=$((wrong + 1))
         continue
     fi
@@ -38,23 +38,23 @@ with open(path, "w") as handle:
 PY
 
     # Run the runs that must fail
-    echo "eco_mutants: $name in $file, runs $must_fail must fail"
-    log=build/eco/mutant_$name.log
-    BENCH_BUILD=build/eco/bench_mutant BENCH_RUNS="$must_fail" "$mutant/scripts/run_bench.sh" > "$log" 2>&1
+    echo "restart_mutants: $name in $file, runs $must_fail must fail"
+    log=$work/mutant_$name.log
+    BENCH_BUILD=$work/bench BENCH_RUNS="$must_fail" "$mutant/scripts/run_bench.sh" > "$log" 2>&1
     for run in $must_fail; do
         verdict=$(awk -v run="test=$run" '$1 == "bench:" && $2 == run { print $3 }' "$log")
         if [ "$verdict" = FAIL ]; then
-            first=$(grep -m 1 '^error' "build/eco/bench_mutant/logs/test=$run.log" | cut -c 1-100)
-            echo "eco_mutants: $name: $run FAIL as expected ($first)"
+            first=$(grep -m 1 '^error' "$work/bench/logs/test=$run.log" | cut -c 1-100)
+            echo "restart_mutants: $name: $run FAIL as expected ($first)"
         else
-            echo "eco_mutants: $name: $run ${verdict:-did not run}, expected FAIL, see $log"
+            echo "restart_mutants: $name: $run ${verdict:-did not run}, expected FAIL, see $log"
             wrong=$((wrong + 1))
         fi
     done
 done
 
 if [ "$wrong" -ne 0 ]; then
-    echo "eco_mutants: FAIL, $wrong mutant runs were not caught"
+    echo "restart_mutants: FAIL, $wrong mutant runs were not caught"
     exit 1
 fi
-echo "eco_mutants: PASS, the bench caught every restart mutant"
+echo "restart_mutants: PASS, the bench caught every restart mutant"
