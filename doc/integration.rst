@@ -231,7 +231,7 @@ Level          Share    At 1.20 V  Measured, worst rail
 Per rail       2.5%     30 mV
 =============  =======  =========  ==========================================
 
-Both figures come from the release 1.2 sign-off runs of the ECO'd levels
+Both figures come from the release 1.2 sign-off runs of both levels
 (Strawberry-SLC run record Release 1.2), the partition's with an ideal supply
 on every pin shape. Release 1.1 gave 0.167% and 0.051%.
 The top's sign-off configuration puts an
@@ -320,7 +320,8 @@ Reset           Effect when asserted alone
 ==============  ==================================================================
 ``core_rst_n``  Resets the whole core, both sides of the link FIFO and the
                 partitions. The slot timer, the configuration, the estimates,
-                the weights' valid bits and the decoder's lock are cleared.
+                the pending and restart bits of the averages, the weights'
+                valid bits and the decoder's lock are cleared.
                 ``in_ready`` and ``out_valid`` are low while it is asserted,
                 and ``out_valid`` stays low until the first frame after the
                 reset reaches the output.
@@ -645,12 +646,11 @@ constraints, section Read-back).
 What is not signed off
 ----------------------
 
-Release 1.2 gives SIGNOFF PASS on both ECO'd levels under the release bars,
-and every project check passes on them (README.rst, Targets). Its ECO added
-four clock leaf buffers beside the new flops, which the frozen comparison
-lists as exceptions. Its missed targets of cell
-count and the top's own power concern neither the views nor their use. The items below are
-weaknesses of the design and its verification that remain open.
+Release 1.2 gave SIGNOFF PASS on both levels under the release bars, and
+every project check passed on them (README.rst, Targets). Its missed targets
+of cell count and the top's own power concern neither the views nor their
+use. The release in progress is not yet signed off (README.rst). The items
+below are weaknesses of the design and its verification that remain open.
 
 .. list-table::
    :header-rows: 1
@@ -658,10 +658,15 @@ weaknesses of the design and its verification that remain open.
 
    * - Open item
      - State
-   * - First weight update
-     - For a beam whose echo the auxiliary beams already carried in earlier
-       blocks, the first update suppresses the echo by only about 2 dB.
-       Later blocks converge.
+   * - Steady echoes
+     - Both averages fold with a step of one half, so a steady echo is
+       averaged less deeply than with a quarter step. The lowest suppression
+       in the test case ``echo_range`` is 12.6 dB against its bound of 10 dB
+       (its ``info.txt``, and the Strawberry-SLC run record Release 1.2 model
+       figures beside the quarter step's).
+   * - Reset during a restart
+     - No testbench run resets the core while a restart bit is set. The
+       model's tests cover the reset of the pending and restart bits.
    * - Gap frames in the testbench
      - Gaps inside a block and a pause right after a packet header are
        compared bit-exactly in ``gap_middle``, which ``make sim`` judges. The

@@ -36,9 +36,10 @@ Auxiliary covariance       top      Covariance ``R`` of the auxiliary beams, its
 Output merge               top      Partition beats into the output FIFO in beam
                                     order
 Sample buffer              part     Two 512x32 macros, one block each
-Detector                   part     Coherent block sum, noise power, excision flag
+Detector                   part     Coherent block sum, noise power, excision flag,
+                                    pending bits of the restart of ``avg_r``
 Cross-covariance           part     ``r = sum of a x*``, current and averaged, in a
-                                    64x64 macro
+                                    64x64 macro, and the restart bits
 Weight engine              part     Four normalised LMS steps per flagged beam,
                                     weights in a 64x64 macro
 Canceller                  part     ``y = x - w^H a`` for flagged blocks
@@ -227,9 +228,8 @@ lanes). A bit written at the decision is therefore read by the fold of the
 next block only, through ``restart``. ``core_rst_n`` clears both bits, and
 ``r_valid`` as well, so the first fold after a reset takes the sum.
 
-Release 1.1 folded both averages with a step of one quarter,
-``avg + ((sum - avg) >>> 2)``, and never restarted ``avg_r``. The half step
-tracks a changed echo sooner and averages a steady one less deeply.
+The half step tracks a changed echo sooner than a quarter step would, and
+averages a steady one less deeply.
 
 Auxiliary covariance
 ~~~~~~~~~~~~~~~~~~~~
@@ -277,6 +277,17 @@ it.
    n_valid[b] = 1
 
 ``T``, ``N0`` and the enables are those in force for the block that ended.
+
+At the same decision the detector writes the beam's pending bit, which is set
+exactly when the noise estimate is updated:
+
+.. code-block:: text
+
+   pending[b] = enable[b] and complete and (P * 256 <= T * Nu)
+
+The cross-covariance copies it into the beam's restart bit at the beam's last
+fold entry, so the average of ``r`` restarts in the next block (see
+Cross-covariance). ``core_rst_n`` clears the pending bits.
 
 Weight engine
 ~~~~~~~~~~~~~
@@ -384,10 +395,11 @@ released through synchronizers in each clock domain.
 Reset           Effect
 ==============  ==================================================================
 ``core_rst_n``  Resets the whole core, both sides of the link FIFO and the
-                partitions. The slot timer, configuration, estimates, weights'
-                valid bits and lock are cleared. ``in_ready`` and ``out_valid``
-                are low while it is asserted. ``out_valid`` stays low until the
-                first frame after the reset reaches the output.
+                partitions. The slot timer, configuration, estimates, pending
+                and restart bits, weights' valid bits and lock are cleared.
+                ``in_ready`` and ``out_valid`` are low while it is asserted.
+                ``out_valid`` stays low until the first frame after the reset
+                reaches the output.
 ``link_rst_n``  Resets the write side of the link FIFO. Its synchronized copy
                 resets the read side and the decoder's lock, frame in progress
                 and packet in progress. Committed frames, the timer, the active
