@@ -80,3 +80,11 @@ doc/physical.rst: ``die_area_um2`` is 1,567,649 for ``slc_part`` and
 8,954,304 for the L of ``slc_top``, whose bounding box (10,930,639 um2) is
 what the sign-off command reports. They follow the partition's resizing for
 its final utilization (outline_54.rst), which changed no RTL.
+
+Releases 1.0 and 1.1 were built from that RTL, and release 1.2 laid its change
+into their layouts from a patched copy (release_1_2_eco.rst). Commit
+``6898d7e`` changed rtl/ for the first time since the freeze: it applied
+release 1.2's change to the sources, whose reason was release 1.1's first
+weight update of an echo that the auxiliary beams already carried, about 2 dB
+of suppression (eco_model_figures.rst; its review is doc/design_review.rst,
+DR-11 to DR-15). The base of release 2.0 is built from it.
