@@ -261,9 +261,10 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
      - The testbench reads ``tests/cases/`` from its root, so from the
        checkout the patched RTL meets the frozen cases and fails every one.
      - medium
-     - The ECO's benches and sign-off run from the patched copy as their
-       root. ``make eco-check`` compares the copy's limits and testbench with
-       the checkout's, and the checkout's lock check covers the checkout.
+     - In release 1.2 the ECO's benches and sign-off ran from the patched
+       copy as their root. ``make eco-check`` compared the copy's limits and
+       testbench with the checkout's, and the checkout's lock check covered
+       the checkout.
      - Release 1.2 only: run record Release 1.2 and runs/eco_bench.rst. The
        RTL and the cases now stand in one checkout, which ``make sim`` and
        ``make bench-check`` (with its lock check) run in CI
@@ -271,7 +272,7 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
      - The model's tests held the quarter step and its hand-worked averages,
        so with the change two of them failed and no cases were written.
      - medium
-     - The patch covers the model's tests, with the half step, new hand
+     - The change covers the model's tests, with the half step, new hand
        values and the three restart rules of DR-11.
      - ``make model`` in CI, 19 tests
    * - DR-14
@@ -289,8 +290,9 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        length from the table of the frozen placement, so a chain with new
        flip-flops comes out longer and both checks fail at both levels.
      - medium
-     - The ECO writes its own chain table, and its scan and floorplan checks
-       read it.
+     - In release 1.2 the ECO wrote its own chain table, and its scan and
+       floorplan checks read it. The flow's placement now writes the table
+       with the new flip-flops in their chains.
      - ``make own-checks`` (``scan-shift-part``, ``scan-shift-top`` and
        ``part-check-final``), which ``make signoff`` runs, and
        ``make part-check`` in CI, all on the chain tables of the flow's own
