@@ -81,13 +81,66 @@ proc has_reset {inst} {
     }
     return 1
 }
-set sync_pattern $::env(SLC_SYNC_FIRST_STAGE)
+proc can_end {inst} {
+    expr {![string match $::env(SLC_SYNC_FIRST_STAGE) [$inst getName]] && [has_reset $inst]}
+}
+proc enders {chain} {
+    set found {}
+    foreach inst $chain {
+        if {[can_end $inst]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Few flops have a reset, and they may all lie outside a column. Such a chain
+# takes the flop that can end it nearest to its last flop from a chain that
+# holds two or more, and appends it.
+proc box_distance {a b} {
+    expr {abs([center_x $a] - [center_x $b]) + abs([center_y $a] - [center_y $b])}
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    if {[llength [enders $chain]] > 0} {
+        continue
+    }
+    set end [lindex $chain end]
+    set best ""
+    for {set donor 0} {$donor < [llength $chains]} {incr donor} {
+        if {$donor == $index} {
+            continue
+        }
+        set candidates [enders [lindex $chains $donor]]
+        if {[llength $candidates] < 2} {
+            continue
+        }
+        foreach inst $candidates {
+            set distance [box_distance $inst $end]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_donor $donor
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: chain $index has no flop with a reset that is not a synchronizer first stage"
+    }
+    set donor_chain [lindex $chains $best_donor]
+    set at [lsearch -exact $donor_chain $best]
+    lset chains $best_donor [lreplace $donor_chain $at $at]
+    lset chains $index [linsert $chain end $best]
+    puts "scan_stitch: chain $index ends on [$best getName] of chain $best_donor,\
+        [format %.1f [expr {double($best_distance) / $dbu}]] um from its last flop"
+}
+
 set index 0
 foreach chain $chains {
     set position [expr {[llength $chain] - 1}]
     while {$position >= 0} {
         set inst [lindex $chain $position]
-        if {![string match $sync_pattern [$inst getName]] && [has_reset $inst]} {
+        if {[can_end $inst]} {
             break
         }
         incr position -1
