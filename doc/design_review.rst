@@ -297,3 +297,57 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        ``part-check-final``), which ``make signoff`` runs, and
        ``make part-check`` in CI, all on the chain tables of the flow's own
        placement
+   * - DR-16
+     - The testbench fixes the latency tighter than the plan allowed: it
+       expects each sample 44 frames after its slot and the first beat 1 to
+       35 cycles after the exit slot starts, so a sample path longer by more
+       than 8 cycles passes D = 32 and the 12-beat output FIFO can lose
+       beats.
+     - high
+     - K stays 12 and D at most 32. No change of release 2.0 adds a stage to
+       the sample path, so the offset stays 24 and the latency 5,656 cycles.
+     - Every testbench run at both grades (latency and ``out_hold``), and
+       the schedule check in ``make model``
+   * - DR-17
+     - Region reset stages that assert synchronously would fail the reset
+       runs, and independent local synchronizers release regions on
+       different edges.
+     - high
+     - One synchronizer stays. Each top unit, each spine bank and the
+       partitions' path has a stage cleared with the synchronized reset and
+       released one edge after it, followed by a test-mode multiplexer
+       (specification, Release stages). The minimum reset length is
+       unchanged.
+     - ``reset_core``, ``reset_link`` and ``reset_both`` at both grades,
+       ``make reset-stages`` with ``make reset-stages-demo`` (four planted
+       faults), ``make xcheck-rtl``, and the scan shift simulation on the
+       final layouts
+   * - DR-18
+     - The 130 MHz configurations would run the bench at 115 MHz, because
+       the sign-off command takes the bench's period from the design
+       description, and the power check would fail on the period.
+     - high
+     - ``designs/slc_part_130.json`` and ``slc_top_130.json`` differ from
+       the 115 MHz descriptions only in ``core_clk``. Each grade has its own
+       mode constraints, and ``slc_top_130`` names ``slc_part_130``'s report.
+     - The bench, power and levels checks of ``slc_part_130`` and
+       ``slc_top_130``, and ``make grade-check`` with ``make
+       grade-check-demo`` (five planted differences) in CI
+   * - DR-19
+     - The weight step takes 39 of its 40 cycles, so a third multiplier
+       stage or a split accumulate would pass 40.
+     - medium
+     - The weight step's loop is unchanged in release 2.0. The partition
+       met 130 MHz without a new stage on it.
+     - The schedule check at 6 and 8 lanes in ``make model``, and the
+       ``workload`` run, whose block 5 flags eight beams in every partition
+   * - DR-20
+     - In shift mode ``core_rst_n`` was timed through the test multiplexers
+       against one core period, release 1.1's worst shift path.
+     - medium
+     - The shift mode holds both resets inactive by case analysis, as the
+       tester does, and the FIFO crossings are bounded at the grade's period
+       in both modes. The layout's shift-mode repairs hold the resets the
+       same way.
+     - The constrained, exceptions and slack checks of all four
+       configurations in shift mode, and the scan shift simulation
