@@ -225,15 +225,18 @@ signoff/slc_top.limits.toml and signoff/slc_part.limits.toml.
 =============  =======  =========  ==========================================
 Level          Share    At 1.20 V  Measured, worst rail
 =============  =======  =========  ==========================================
-``slc_top``    1.0%     12 mV      0.168% (2.01 mV), straps fed at both
+``slc_top``    1.0%     12 mV      0.251% (3.02 mV) at 130 MHz, 0.222%
+                                   (2.67 mV) at 115 MHz, straps fed at both
                                    ends
-``slc_part``   1.5%     18 mV      0.051% (0.62 mV)
+``slc_part``   1.5%     18 mV      0.041% (0.49 mV) at 130 MHz, 0.036%
+                                   (0.43 mV) at 115 MHz
 Per rail       2.5%     30 mV
 =============  =======  =========  ==========================================
 
-Both figures come from the release 1.2 sign-off runs of both levels
-(Strawberry-SLC run record Release 1.2), the partition's with an ideal supply
-on every pin shape. Release 1.1 gave 0.167% and 0.051%.
+The figures come from the release 2.0 sign-off runs of all four
+configurations (Strawberry-SLC run record Release 2.0), the partition's with
+an ideal supply on every pin shape. Release 1.2 gave 0.168% and 0.051% at
+115 MHz.
 The top's sign-off configuration puts an
 ideal supply at the two ends of each TopMetal2 strap, at x = 20.16 um in the
 west and at x = 5,208.96 um in the band or 3,135.76 um in the leg, beside the
@@ -243,7 +246,7 @@ straps fed at their ends). Any drop in the chip's grid ahead of the
 feed points adds to these figures.
 
 The physical plan expects the chip to feed the straps only at the block's
-west and east edges. At the measured 107.7 mW it estimates that a 5.3 mm strap
+west and east edges. At release 1.1's 107.7 mW it estimates that a 5.3 mm strap
 of this width and pitch fed at both ends drops about 4 mV at its middle
 (Strawberry-SLC physical plan, section IR drop), and the IR check above gives
 2.02 mV. With the leg's straps fed from the west alone, because the notch is
@@ -251,8 +254,9 @@ left to the link deserializer, the same run record gives 2.44 mV (0.204%).
 Include the block in the chip's IR analysis with the straps fed as your grid
 feeds them.
 
-The block draws 107.6 mW on the testbench workload at the typical corner,
-about 90 mA at 1.20 V. Each partition counts with the 22.4 mW of its own run.
+The block draws 124.3 mW on the testbench workload at the typical corner at
+130 MHz, about 104 mA at 1.20 V, and 110.0 mW at 115 MHz. Each partition
+counts with the 25.8 mW (130 MHz) or 22.9 mW (115 MHz) of its own run.
 Glitch power is left out, because the activity comes from a run without cell
 delays.
 
@@ -273,39 +277,45 @@ Clocks
 Clock          Pin                                  func        shift       Uncertainty
                                                                             setup, hold
 =============  ===================================  ==========  ==========  ===========
-``core_clk``   South edge, Metal4, x = 3,481.44 um  8.695 ns    40 ns       0.26 ns,
-                                                    (115 MHz)   (25 MHz)    0.05 ns
+``core_clk``   South edge, Metal4, x = 3,481.44 um  7.692 ns    40 ns       0.26 ns,
+                                                    (130 MHz)   (25 MHz)    0.05 ns
+                                                    or
+                                                    8.695 ns
+                                                    (115 MHz)
 ``link_clk``   Notch, Metal3, y = 1,619.10 um       10.0 ns     40 ns       0.26 ns,
                                                     (100 MHz)   (25 MHz)    0.05 ns
 =============  ===================================  ==========  ==========  ===========
 
 The two clocks are asynchronous. They meet only in the link FIFO and its reset
-bridges, where the constraints bound each crossing to 8.695 ns without clock
-latency and check no hold (constraints/slc_top.sdc). ``link_clk`` clocks only
-the write side of the link FIFO and the ``in_*`` registers beside its pin.
-``core_clk`` clocks everything else, the partitions included.
+bridges, where the constraints bound each crossing to the grade's core period
+without clock latency and check no hold (section Speed grades). ``link_clk``
+clocks only the write side of the link FIFO and the ``in_*`` registers beside
+its pin. ``core_clk`` clocks everything else, the partitions included.
 
 Inside the block ``core_clk`` rises from its pin through the output channel to
 a root in the spine. Its first repeater, an ``sg13g2_buf_16``, stands about
-470 um up the channel with its input straight above the pin. The tree
-balances the four partitions' clock pins against each partition's own
-insertion delay.
+470 um up the channel with its input straight above the pin. The four
+partitions' clock pins hang on a small tree of their own beside the root, so
+the registers' tree does not wait for them. ``link_clk``'s port drives two
+buffers, each of which takes half of its tree.
 
 The insertion delay below is the mean clock arrival at the block's registers
-in the sign-off run of release 1.2, the same as in release 1.1.
+in the sign-off runs of release 2.0, the same at both grades.
 
 =================  ============  ============
 Corner             ``core_clk``  ``link_clk``
 =================  ============  ============
-slow_1p08V_125C    3.03 ns       1.16 ns
-typ_1p20V_25C      1.94 ns       0.75 ns
-fast_1p32V_m40C    1.32 ns       0.51 ns
+slow_1p08V_125C    2.25 ns       1.10 ns
+typ_1p20V_25C      1.46 ns       0.70 ns
+fast_1p32V_m40C    1.02 ns       0.48 ns
 =================  ============  ============
 
-At the slow corner every port register lies within 0.143 ns of that mean. The
-slew at the register clock pins is at most 94.2 ps at the typical corner,
-where the sign-off run allows 150 ps, and the whole clock path stays within
-0.335 ns at the slow corner against the grade's 0.6 ns.
+The partitions' registers see ``core_clk`` about 0.23 ns after the top's, by
+the partitions' timing views. At the slow corner every port register lies
+within 0.149 ns of that mean. The slew at the register clock pins is at most
+99.2 ps at the typical corner, where the sign-off run allows 150 ps, and the
+whole clock path stays within 0.320 ns at the slow corner against the
+grade's 0.6 ns.
 
 Resets
 ------
@@ -459,9 +469,10 @@ transition limits, drivers and loads are the same at both grades, and so is
 
 Each grade has its own mode constraints. The files of the 130 MHz grade
 carry ``_130`` in their names (``slc_top_130_func.sdc``), and the 115 MHz
-files keep the names of release 1.2. ``make handoff`` writes the constraints
-of the 130 MHz grade, and ``make handoff GRADE=115`` those of the 115 MHz
-grade, each under the name of the project's file.
+files keep the names of release 1.2. ``make handoff`` writes the views with the
+constraints of the 130 MHz grade into ``build/handoff``, then reads the same
+views back with those of the 115 MHz grade into ``build/handoff-115``, each
+file under the name of the project's file.
 
 .. list-table::
    :header-rows: 1
@@ -720,11 +731,14 @@ constraints, section Read-back).
 What is not signed off
 ----------------------
 
-Release 1.2 gave SIGNOFF PASS on both levels under the release bars, and
-every project check passed on them (README.rst, Targets). Its missed targets
-of cell count and the top's own power concern neither the views nor their
-use. The release in progress is not yet signed off (README.rst). The items
-below are weaknesses of the design and its verification that remain open.
+Release 2.0's one layout gave SIGNOFF PASS at 115 MHz on both levels under
+the release bars, and every project check passed on it (README.rst,
+Targets). At 130 MHz both levels met timing, power, IR drop and every
+physical check, but the sign-off fails on the locked testbench's
+``slow_input`` run, whose stream rate leaves nothing for the run to judge at
+that clock (README.rst, Open items). Its missed targets of cell count and the
+top's own power concern neither the views nor their use. The items below are
+weaknesses of the design and its verification that remain open.
 
 .. list-table::
    :header-rows: 1
@@ -756,9 +770,20 @@ below are weaknesses of the design and its verification that remain open.
        mutant check, because no test at the ports can tell them from the
        design. Assertions inside the partition in ``make sim`` catch both
        (Top-level testbench, section Internal checks).
+   * - Release stage mutant
+     - One mutant of the top's release stages survives (the pin input of a
+       stage's test-mode multiplexer stuck high), because no run at the ports
+       resets the configuration in test mode. The project's reset stage bench
+       catches it.
+   * - 130 MHz testbench
+     - The ``slow_input`` run fails at 7.692 ns on its locked stream rate,
+       so the bench, gate-level, coverage and mutant checks of the 130 MHz
+       configurations fail, and the top's levels and LVS checks behind
+       them. The same RTL and netlists pass every run at 115 MHz.
 
-The sign-off reports (build/signoff/slc_top/report.json and
-build/signoff/slc_part/report.json) also note what their checks left out.
+The sign-off reports (build/signoff/NAME/report.json for ``slc_top``,
+``slc_part``, ``slc_top_130`` and ``slc_part_130``) also note what their
+checks left out.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +804,9 @@ build/signoff/slc_part/report.json) also note what their checks left out.
    * - Timing across the hierarchy
      - The sign-off run times the top with the partition's Liberty views.
        The project's flat timing of the top with its four partitions, on the
-       final netlists and parasitics, gives setup +0.236 ns and hold
-       +0.014 ns (build/checks/flat/summary.txt).
+       final netlists and parasitics, gives setup +0.075 ns and hold
+       +0.020 ns at 130 MHz (build/checks/flat_130/summary.txt), and
+       +1.078 ns and +0.020 ns at 115 MHz (build/checks/flat/summary.txt).
    * - Capture
      - Only func (``scan_en`` and ``test_mode`` low) and shift (both high)
        are constrained, so capture with ``test_mode`` high and ``scan_en``

@@ -11,7 +11,7 @@ slc_top ports
 ==================  ====  =====  =========  ==============================================
 Port                Dir   Width  Clock      Function
 ==================  ====  =====  =========  ==============================================
-``core_clk``        in    1                 Core clock, 115 MHz
+``core_clk``        in    1                 Core clock, 130 or 115 MHz
 ``core_rst_n``      in    1      async      Core reset, active low
 ``link_clk``        in    1                 Link clock, 100 MHz, asynchronous to core
 ``link_rst_n``      in    1      async      Link reset, active low

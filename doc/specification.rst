@@ -7,7 +7,8 @@ auxiliary beams from the beamformer, finds blocks of 64 samples that hold a
 strong echo, adapts four complex weights for each such beam, and subtracts the
 weighted auxiliary beams from the buffered block. Every other block passes
 unchanged, and every sample leaves after the same fixed latency. The block is
-built on IHP SG13G2 at 115 MHz and is signed off at the long-life grade.
+built on IHP SG13G2 and is signed off at the long-life grade at two speed
+grades of ``core_clk``, 130 MHz and 115 MHz, on one layout.
 
 This page is the specification that the RTL, the reference model and the
 testbench are written from. Port tables and configuration fields are in the
@@ -132,6 +133,7 @@ Frame                             128 cycles       96 cycles
 Block                             4,096 cycles     3,072 cycles
 Output delay ``K`` in frames      12               16
 Latency ``(32 + K)`` frames       5,632 cycles     4,608 cycles
+Per-beam rate at 130 MHz          2.031 MS/s       2.708 MS/s
 Per-beam rate at 115 MHz          1.797 MS/s       2.396 MS/s
 Output FIFO                       12 beats         16 beats
 ================================  ===============  ===============
@@ -470,7 +472,7 @@ Modes
 =======  ============================  ==============================
 Mode     Pins                          Clocks
 =======  ============================  ==============================
-func     ``scan_en = 0``,              ``core_clk`` 115 MHz,
+func     ``scan_en = 0``,              ``core_clk`` 130 or 115 MHz,
          ``test_mode = 0``             ``link_clk`` 100 MHz
 shift    ``scan_en = 1``,              both 25 MHz
          ``test_mode = 1``

@@ -36,6 +36,12 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `config-reset`_                  testbench       n/a       n/a      n/a      n/a         n/a    n/a
 `reset-stages`_                  placement       -3.66     -526.35  -0.65    n/a         n/a    n/a
 `top-tree`_ (130 MHz)            global route    +0.160    0.00     +0.047   0           n/a    0.773 mm2
+`speed-130`_ (partition)         global route    +0.017    0.00     n/a      0           n/a    n/a
+`speed-130`_ (top)               global route    +0.209    0.00     n/a      0           n/a    n/a
+`release-2.0`_ (part 130)        release         +0.117    0.00     +0.036   0           0      0.572 mm2
+`release-2.0`_ (part 115)        release         +1.120    0.00     +0.036   0           0      0.572 mm2
+`release-2.0`_ (top 130)         release         +0.076    0.00     +0.020   0           0      0.788 mm2
+`release-2.0`_ (top 115)         release         +1.079    0.00     +0.020   0           0      0.788 mm2
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -50,6 +56,11 @@ The hold-margin row times the release 1.0 layouts again, endpoint by
 endpoint against sign-off, and builds nothing.
 The IR check row judges the release 1.0 layout again with the straps fed
 at their ends and gives only the drop.
+The 130 MHz rows of the starting point give the worst functional slack on
+the global routes after the flow's repairs, by the path-class report, of the
+merged sources laid out with release 1.1's flow. The release 2.0 rows give
+the sign-off command's slack of each configuration on the one final layout,
+made at 130 MHz.
 The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.
@@ -79,6 +90,8 @@ layout in `handoff-constraints`_, which built no layout.
 .. _eco-model-figures: eco_model_figures.rst
 .. _config-reset: config_reset.rst
 .. _top-tree: top_tree.rst
+.. _speed-130: speed_130.rst
+.. _release-2.0: release_2_0.rst
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
 
