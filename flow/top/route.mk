@@ -27,7 +27,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # uncertainty (physical plan, Repair margins).
 export SLC_HOLD_UNCERTAINTY = 0.05
 export SLC_ECO_HOLD_MARGIN = 0.03
-export SLC_ECO_SETUP_MARGIN = 0.05
+export SLC_ECO_SETUP_MARGIN = 0.20
+export SLC_ECO_SKIP_PORTS = scan_out*
+
+# The margin covers the hand-off's parasitics, which the kit's slow corner
+# rules give. At 0.05 ns the read-back at 130 MHz missed by 0.048 ns on a
+# path of u_aux_cov that these parasitics read 0.13 ns slower.
 export POST_DETAIL_ROUTE_TCL = $(SLC_TOP_FLOW)/post_route.tcl
 
 # Trunk reroute rounds
