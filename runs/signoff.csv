@@ -51,7 +51,7 @@ slc_top,bench_latency_cycles,5656
 slc_top,bench_leak90_mean_suppression_db,50.88
 slc_top,bench_leak90_suppression_db,48.74
 slc_top,bench_max_timer_hold_cycles,3494
-slc_top,cell_area_um2,787644
+slc_top,cell_area_um2,787631
 slc_top,core_area_um2,1.0611e+07
 slc_top,die_area_um2,1.09306e+07
 slc_top,excepted_endpoints,344
@@ -59,11 +59,11 @@ slc_top,exceptions,16
 slc_top,hold_slack_ns,0.020048
 slc_top,max_delays_ns,8.695
 slc_top,period_ns,8.695
-slc_top,power_mw,109.992
-slc_top,setup_slack_ns,1.07893
+slc_top,power_mw,109.994
+slc_top,setup_slack_ns,1.20573
 slc_top,synth_cells,22363
 slc_top,timed_endpoints,37271
-slc_top,wire_length_um,3.81042e+06
+slc_top,wire_length_um,3.81036e+06
 slc_top_130,beam_rate_ksps_per_lane,338.55
 slc_top_130,bench_beam_rate_ksps,2031.3
 slc_top_130,bench_cycles,30497
@@ -74,7 +74,7 @@ slc_top_130,bench_latency_cycles,5656
 slc_top_130,bench_leak90_mean_suppression_db,50.88
 slc_top_130,bench_leak90_suppression_db,48.74
 slc_top_130,bench_max_timer_hold_cycles,3494
-slc_top_130,cell_area_um2,787644
+slc_top_130,cell_area_um2,787631
 slc_top_130,core_area_um2,1.0611e+07
 slc_top_130,die_area_um2,1.09306e+07
 slc_top_130,excepted_endpoints,344
@@ -82,8 +82,8 @@ slc_top_130,exceptions,16
 slc_top_130,hold_slack_ns,0.020048
 slc_top_130,max_delays_ns,7.692
 slc_top_130,period_ns,7.692
-slc_top_130,power_mw,124.253
-slc_top_130,setup_slack_ns,0.075932
+slc_top_130,power_mw,124.254
+slc_top_130,setup_slack_ns,0.202729
 slc_top_130,synth_cells,22363
 slc_top_130,timed_endpoints,37271
-slc_top_130,wire_length_um,3.81042e+06
+slc_top_130,wire_length_um,3.81036e+06
