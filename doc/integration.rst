@@ -804,9 +804,9 @@ checks left out.
    * - Timing across the hierarchy
      - The sign-off run times the top with the partition's Liberty views.
        The project's flat timing of the top with its four partitions, on the
-       final netlists and parasitics, gives setup +0.075 ns and hold
+       final netlists and parasitics, gives setup +0.095 ns and hold
        +0.020 ns at 130 MHz (build/checks/flat_130/summary.txt), and
-       +1.078 ns and +0.020 ns at 115 MHz (build/checks/flat/summary.txt).
+       +1.098 ns and +0.020 ns at 115 MHz (build/checks/flat/summary.txt).
    * - Capture
      - Only func (``scan_en`` and ``test_mode`` low) and shift (both high)
        are constrained, so capture with ``test_mode`` high and ``scan_en``

@@ -40,8 +40,8 @@ Run                              Stage reached   WNS (ns)  TNS      Hold     Ove
 `speed-130`_ (top)               global route    +0.209    0.00     n/a      0           n/a    n/a
 `release-2.0`_ (part 130)        release         +0.117    0.00     +0.036   0           0      0.572 mm2
 `release-2.0`_ (part 115)        release         +1.120    0.00     +0.036   0           0      0.572 mm2
-`release-2.0`_ (top 130)         release         +0.076    0.00     +0.020   0           0      0.788 mm2
-`release-2.0`_ (top 115)         release         +1.079    0.00     +0.020   0           0      0.788 mm2
+`release-2.0`_ (top 130)         release         +0.203    0.00     +0.020   0           0      0.788 mm2
+`release-2.0`_ (top 115)         release         +1.206    0.00     +0.020   0           0      0.788 mm2
 ===============================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold

@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 was built from a clean checkout of commit ``9fa6aa6`` with an
+Release 2.0 was built from a clean checkout of commit ``553338a`` with an
 empty build folder, in one run of::
 
     make signoff SIGNOFF_FLAGS=--release
@@ -10,9 +10,16 @@ empty build folder, in one run of::
 The run laid both levels out at 130 MHz, signed off ``slc_part_130``,
 ``slc_part``, ``slc_top_130`` and ``slc_top`` in turn under the release bars,
 ran the project's checks at 130 MHz and flat timing at 115 MHz, and handed
-the design off with the constraints of each grade. It took 65 minutes. ``make signoff`` ended with exit 2 on the two 130 MHz
-configurations alone (``signoff: failed: signoff-part-130 signoff-top-130``),
-and ``make handoff`` passed.
+the design off with the constraints of each grade. It took 59 minutes.
+``make signoff`` ended with exit 2 on the two 130 MHz configurations alone
+(``signoff: failed: signoff-part-130 signoff-top-130``), and ``make handoff``
+passed.
+
+A first release run, at commit ``9fa6aa6``, gave the same verdicts and the
+same partition, but its hand-off read-back missed setup by 0.048 ns on one
+top path at 130 MHz (section Hand-off). Commit ``002b383`` changed the top's
+repair on the extracted routes, and ``553338a`` recorded the top's new
+figures. The partition's final DEF is byte for byte the same in both runs.
 
 Sign-off
 --------
@@ -23,8 +30,8 @@ Configuration       Verdict         Checks  Setup (ns)   Hold (ns)   Power     P
 ==================  ==============  ======  ===========  ==========  ========  =======
 ``slc_part_130``    SIGNOFF FAIL    26      +0.117       +0.036      25.83     31,387
 ``slc_part``        SIGNOFF PASS    30      +1.120       +0.036      22.86     31,387
-``slc_top_130``     SIGNOFF FAIL    25      +0.076       +0.020      124.25    32,774
-``slc_top``         SIGNOFF PASS    31      +1.079       +0.020      109.99    32,774
+``slc_top_130``     SIGNOFF FAIL    25      +0.203       +0.020      124.25    32,774
+``slc_top``         SIGNOFF PASS    31      +1.206       +0.020      109.99    32,774
 ==================  ==============  ======  ===========  ==========  ========  =======
 
 ``slc_part_130`` failed the bench and gate-level checks and could not run
@@ -61,14 +68,16 @@ Level       Mode     Slow setup,     Typical setup,  Fast setup,
 ==========  =======  ==============  ==============  =============
 Partition   func     +0.117, +0.161  +2.681, +0.091  +2.951, +0.036
 Partition   shift    +28.49, +0.161  +28.99, +0.091  +29.26, +0.036
-Top         func     +0.076, +0.186  +1.590, +0.097  +2.299, +0.020
+Top         func     +0.203, +0.186  +1.545, +0.097  +2.290, +0.020
 Top         shift    +4.558, +0.186  +5.856, +0.097  +6.574, +0.020
 ==========  =======  ==============  ==============  =============
 
 The partition's worst setup path is a 512x32 read into its register at the
-data pins, and the top's runs into the auxiliary covariance's multiplier.
-Flat timing across both levels (``make flat-timing``) gave +0.075 ns setup
-and +0.020 ns hold at 130 MHz, and +1.078 ns and +0.020 ns at 115 MHz.
+data pins. The top's is ``u_part2``'s scan output to ``scan_out[10]``, timed
+as an output in the functional mode, and next to it the read of the
+auxiliary path's 512x32 SRAM (+0.203 ns both).
+Flat timing across both levels (``make flat-timing``) gave +0.095 ns setup
+and +0.020 ns hold at 130 MHz, and +1.098 ns and +0.020 ns at 115 MHz.
 
 Project checks
 --------------
@@ -88,8 +97,8 @@ Trunks                         317 partition and 602 top trunk nets, none
                                off the rule
 TopMetal2 spacing and channel  closest wide pair 10.0 um apart, the plain
                                channel 29.76 um
-Flat timing, 130 MHz           setup +0.075 ns, hold +0.020 ns
-Flat timing, 115 MHz           setup +1.078 ns, hold +0.020 ns
+Flat timing, 130 MHz           setup +0.095 ns, hold +0.020 ns
+Flat timing, 115 MHz           setup +1.098 ns, hold +0.020 ns
 Scan shift                     4 partition and 21 top chains, every bit
 Four-state runs                RTL and both final netlists, no control
                                output unknown after reset
@@ -107,21 +116,23 @@ parasitics of the flow and the written mode constraints:
 Grade       Corner   Setup, hold (top)   Setup, hold
                                          (partition)
 ==========  =======  ==================  ==================
-130 MHz     slow     -0.048, +0.160      +0.097, +0.158
-130 MHz     fast     +2.353, +0.038      +2.949, +0.038
-115 MHz     slow     +0.955, +0.160      +1.100, +0.158
-115 MHz     fast     +3.356, +0.038      +3.952, +0.038
+130 MHz     slow     +0.195, +0.160      +0.097, +0.158
+130 MHz     fast     +2.340, +0.038      +2.949, +0.038
+115 MHz     slow     +1.198, +0.160      +1.100, +0.158
+115 MHz     fast     +3.343, +0.038      +3.952, +0.038
 ==========  =======  ==================  ==================
 
-At 130 MHz the read-back misses setup by 0.048 ns on one path of the top,
-``u_aux_cov.real_average[0]`` to ``u_aux_cov.ram_wdata[31]``, which the
-sign-off run reads at +0.080 ns. The flow's final parasitics are extracted
-with the kit's slow corner rules, and the repair on the extracted routes
-times the routes with the nominal rules at 1.12 times their capacitance, as
-sign-off does, so it left 0.13 ns between the two on this path. Raising that
-repair's setup margin from 0.05 to 0.20 ns changed nothing (-0.050 ns), since
-the repair stops at its worst end, the top's ``scan_out`` ports, which it
-cannot mend.
+In the first release run the top read back at -0.048 ns at 130 MHz, on
+``u_aux_cov.real_average[0]`` to ``u_aux_cov.ram_wdata[31]``, which sign-off
+read at +0.080 ns. The flow's final parasitics are extracted with the kit's
+slow corner rules, and the repair on the extracted routes times the routes
+with the nominal rules at 1.12 times their capacitance, as sign-off does, with
+a margin of 0.05 ns, which left 0.13 ns between the two on this path. Raising
+the margin to 0.20 ns alone changed nothing (-0.050 ns), since the repair goes
+by its worst end, the top's ``scan_out`` ports, which it cannot mend. With
+those ports left out of that repair and the margin at 0.20 ns, it sized up 36
+cells and the path read back at +0.195 ns; sign-off's worst setup at
+130 MHz rose from +0.076 to +0.203 ns, with the same placed cells.
 
 Worst paths before and after
 ----------------------------

@@ -125,6 +125,19 @@ Clock ports and the top's tree
     ``slc_top_130``'s slack check rose from +0.095 to +0.203 ns, with hold
     at +0.030 and +0.015 ns.
 
+Repair on the extracted routes
+    The first release run (commit ``9fa6aa6``) read the hand-off back at
+    -0.048 ns setup on one top path, ``u_aux_cov.real_average[0]`` to
+    ``u_aux_cov.ram_wdata[31]``, which sign-off read at +0.080 ns. The
+    hand-off's parasitics come from the kit's slow corner rules, and the
+    repair on the extracted routes times the routes as sign-off does, with a
+    margin of 0.05 ns. A margin of 0.20 ns alone changed nothing (-0.050 ns),
+    because the repair goes by its worst end, the top's ``scan_out`` ports,
+    which read worse on those parasitics than at sign-off and which it cannot
+    mend. With those ports left out of that repair
+    (``flow/common/route_eco.tcl``, ``SLC_ECO_SKIP_PORTS``) and the margin at
+    0.20 ns, 36 cells were sized up and the read-back gave +0.195 ns.
+
 Reset release
     Release 1.1 found every worst path before repair in the reset
     distribution. Each top unit, each spine bank and the partitions' path now
