@@ -16,6 +16,17 @@ top = "slc_tb"
 files = ["rtl/top/*.v", "tb/slc_tb.sv"]
 plusargs = ["+test=gap_middle"]
 
+# Planted faults in the top's gap path, which the slow_input run must catch:
+# a core that sees only the gaps of a block's first and last frame, and one
+# that sees no gap at all and so flags blocks with gaps.
+[[fault]]
+patch = "tests/faults/edge_gaps.patch"
+fails = "bench:run/test=slow_input"
+
+[[fault]]
+patch = "tests/faults/gaps_ignored.patch"
+fails = "bench:run/test=slow_input"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_part_130_func.sdc"]
