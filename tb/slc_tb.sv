@@ -1295,10 +1295,18 @@ module slc_tb;
 
     // Generated stream slower than the core, with every beam enabled at T 0
     task automatic run_slow_input();
+        // Five blocks reach one with both ends taken at every stream phase, at 115 and 130 MHz
+        localparam integer JUDGED_BLOCKS = 5;
         integer block_gaps;
         integer taken_ends;
+        integer taken_edges;
+        bit     first_gap;
+        bit     last_gap;
         source_spacing = 3;
-        watchdog_cycles = 40000;
+
+        // Allow blocks 0 to 5 and frame 192, 2 frames to stop the source, 3 to wait
+        // and 45 to drain the output, with 8 frames for the start and margin
+        watchdog_cycles = (32 * (JUDGED_BLOCKS + 1) + 1 + 2 + 3 + 45 + 8) * 128;
         initial_reset();
 
         // Enable every beam from block 1 on, which leaves only the gap frames to keep blocks unflagged
@@ -1310,28 +1318,38 @@ module slc_tb;
         if (timer_frames - 1 > 28)
             error($sformatf("the packet was accepted in timer frame %0d, too late for block 1", timer_frames - 1));
 
-        wait_taken(50);
+        // Run until the gap flags of the last judged block are known
+        while (timer_frames <= 32 * (JUDGED_BLOCKS + 1))
+            @(negedge core_clk);
         if (gaps_seen < 2)
             error($sformatf("only %0d gap frames with the slow input", gaps_seen));
         note($sformatf("%0d frames taken, %0d gap frames", taken_frames, gaps_seen));
 
-        // Check the whole blocks after the packet
-        // One of them must end on a taken frame, where a core that judged a block by its
-        // last frame alone would flag every beam.
+        // Check the judged blocks
+        // One must end on a taken frame and one must have both ends taken, because a core
+        // that judged a block by those frames alone would flag every beam there.
         taken_ends = 0;
-        for (integer block = 1; 32 * block + 32 <= timer_frames; block++) begin
+        taken_edges = 0;
+        for (integer block = 1; block <= JUDGED_BLOCKS; block++) begin
             block_gaps = 0;
             for (integer frame = 32 * block; frame < 32 * block + 32; frame++)
                 block_gaps = block_gaps + timer_gap[frame];
-            note($sformatf("block %0d has %0d gap frames, its last frame is %s", block, block_gaps,
-                           timer_gap[32 * block + 31] ? "a gap" : "taken"));
+            first_gap = timer_gap[32 * block];
+            last_gap = timer_gap[32 * block + 31];
+            note($sformatf("block %0d has %0d gap frames, its first frame is %s, its last frame is %s",
+                           block, block_gaps, first_gap ? "a gap" : "taken", last_gap ? "a gap" : "taken"));
             if (block_gaps == 0)
                 error($sformatf("block %0d has no gap frame at the slow input rate", block));
-            if (!timer_gap[32 * block + 31])
+            if (!last_gap)
                 taken_ends = taken_ends + 1;
+            if (!first_gap && !last_gap)
+                taken_edges = taken_edges + 1;
         end
         if (taken_ends == 0)
             error("no enabled block ends on a taken frame, so the run cannot show a partial completeness rule");
+        if (taken_edges == 0)
+            error({"no enabled block has both its first and last frame taken, ",
+                   "so the run cannot show a core that judges a block by its edges"});
         drain_and_finish();
     endtask
 
