@@ -178,8 +178,11 @@ test or run that covers the finding.
        carry strong echoes. Neither block may flag a beam or update a noise
        estimate, and block 4's weights and output depend on their sums.
        ``test=slow_input`` enables every beam with ``T`` 0 on an input slower
-       than the timer, so gaps fall in frames 1 to 30 and in a run after the
-       input stops, and no beam may be flagged
+       than the timer and judges blocks 1 to 5 at both grades, so gaps fall
+       inside every judged block and no beam may be flagged. At least one
+       judged block must end on a taken frame and one must have both its
+       first and last frame taken, so a core that judged a block by those
+       frames alone fails the run (planted fault ``edge_gaps``)
    * - R2-5
      - A configuration packet that straddled a block boundary was copied with
        only part of its beats received, so the next block ran on a mixture of
