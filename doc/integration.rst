@@ -731,13 +731,10 @@ constraints, section Read-back).
 What is not signed off
 ----------------------
 
-Release 2.0's one layout gave SIGNOFF PASS at 115 MHz on both levels under
-the release bars, and every project check passed on it (README.rst,
-Targets). At 130 MHz both levels met timing, power, IR drop and every
-physical check, but the sign-off fails on the locked testbench's
-``slow_input`` run, whose stream rate leaves nothing for the run to judge at
-that clock (README.rst, Open items). Its missed targets of cell count and the
-top's own power concern neither the views nor their use. The items below are
+Release 2.0's one layout gave SIGNOFF PASS on both levels at 130 MHz and at
+115 MHz under the release bars, and every project check passed on it
+(README.rst, Targets). Its missed targets of cell count and the top's own
+power concern neither the views nor their use. The items below are
 weaknesses of the design and its verification that remain open.
 
 .. list-table::
@@ -775,11 +772,6 @@ weaknesses of the design and its verification that remain open.
        stage's test-mode multiplexer stuck high), because no run at the ports
        resets the configuration in test mode. The project's reset stage bench
        catches it.
-   * - 130 MHz testbench
-     - The ``slow_input`` run fails at 7.692 ns on its locked stream rate,
-       so the bench, gate-level, coverage and mutant checks of the 130 MHz
-       configurations fail, and the top's levels and LVS checks behind
-       them. The same RTL and netlists pass every run at 115 MHz.
 
 The sign-off reports (build/signoff/NAME/report.json for ``slc_top``,
 ``slc_part``, ``slc_top_130`` and ``slc_part_130``) also note what their

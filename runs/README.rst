@@ -6,43 +6,47 @@ at placement are at the slow corner with the grade's derates and the clock
 uncertainty, with ideal clocks, and the hold figure is at the fast corner
 before any hold repair. Area is the standard-cell area without the SRAMs.
 
-===============================  ==============  ========  =======  =======  ==========  =====  ==============
-Run                              Stage reached   WNS (ns)  TNS      Hold     Overflow    DRC    Cell area
-===============================  ==============  ========  =======  =======  ==========  =====  ==============
-`part-lanes`_ (6 lanes)          synthesis       -0.82     -79.0    n/a      n/a         n/a    0.708 mm2
-`part-lanes`_ (8 lanes)          synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
-`part-place`_                    placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
-`top-place`_                     global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
-`part-backend`_                  sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
-`top-backend`_                   GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
-`outline-54`_ (partition)        sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
-`outline-54`_ (top)              sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
-`corner-parasitics`_ (top)       GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
-`top-trunks`_                    sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
-`release-1.0`_ (partition)       release         +0.910    0.00     +0.081   0           0      0.570 mm2
-`release-1.0`_ (top)             release         +0.388    0.00     +0.080   0           0      0.814 mm2
-`cell-breakdown`_ (partition)    release         n/a       n/a      n/a      n/a         n/a    30,961 cells
-`cell-breakdown`_ (top)          release         n/a       n/a      n/a      n/a         n/a    36,933 cells
-`hold-margin`_                   timing only     n/a       n/a      n/a      n/a         n/a    n/a
-`top-ir-feed`_                   IR check        n/a       n/a      n/a      n/a         n/a    n/a
-`release-1.1`_ (partition)       release         +0.527    0.00     +0.044   0           0      0.566 mm2
-`release-1.1`_ (top)             release         +0.238    0.00     +0.014   0           0      0.770 mm2
-`release-1.2-eco`_ (partition)   layout ECO      +0.472    0.00     +0.044   n/a         0      n/a
-`release-1.2-eco`_ (top)         layout ECO      +0.239    0.00     +0.014   n/a         0      n/a
-`release-1.2`_ (partition)       release         +0.472    0.00     +0.044   n/a         0      0.568 mm2
-`release-1.2`_ (top)             release         +0.239    0.00     +0.014   n/a         0      0.771 mm2
-`eco-bench`_                     testbench       n/a       n/a      n/a      n/a         n/a    n/a
-`eco-model-figures`_             model           n/a       n/a      n/a      n/a         n/a    n/a
-`config-reset`_                  testbench       n/a       n/a      n/a      n/a         n/a    n/a
-`reset-stages`_                  placement       -3.66     -526.35  -0.65    n/a         n/a    n/a
-`top-tree`_ (130 MHz)            global route    +0.160    0.00     +0.047   0           n/a    0.773 mm2
-`speed-130`_ (partition)         global route    +0.017    0.00     n/a      0           n/a    n/a
-`speed-130`_ (top)               global route    +0.209    0.00     n/a      0           n/a    n/a
-`release-2.0`_ (part 130)        release         +0.117    0.00     +0.036   0           0      0.572 mm2
-`release-2.0`_ (part 115)        release         +1.120    0.00     +0.036   0           0      0.572 mm2
-`release-2.0`_ (top 130)         release         +0.203    0.00     +0.020   0           0      0.788 mm2
-`release-2.0`_ (top 115)         release         +1.206    0.00     +0.020   0           0      0.788 mm2
-===============================  ==============  ========  =======  =======  ==========  =====  ==============
+====================================  ==============  ========  =======  =======  ==========  =====  ==============
+Run                                   Stage reached   WNS (ns)  TNS      Hold     Overflow    DRC    Cell area
+====================================  ==============  ========  =======  =======  ==========  =====  ==============
+`part-lanes`_ (6 lanes)               synthesis       -0.82     -79.0    n/a      n/a         n/a    0.708 mm2
+`part-lanes`_ (8 lanes)               synthesis       n/a       n/a      n/a      n/a         n/a    29,071 cells
+`part-place`_                         placement       +0.82     0.00     -0.56    n/a         n/a    0.813 mm2
+`top-place`_                          global route    +0.77     0.00     -0.61    131 (res.)  n/a    0.573 mm2
+`part-backend`_                       sign-off        +0.977    0.00     +0.063   0           0      0.570 mm2
+`top-backend`_                        GDS             +0.498    0.00     +0.021   0           0      0.830 mm2
+`outline-54`_ (partition)             sign-off        +0.910    0.00     +0.081   0           0      0.570 mm2
+`outline-54`_ (top)                   sign-off        +0.354    0.00     +0.074   0           0      0.816 mm2
+`corner-parasitics`_ (top)            GDS             +0.354    0.00     +0.074   n/a         n/a    0.816 mm2
+`top-trunks`_                         sign-off        +0.413    0.00     +0.071   0           0      0.824 mm2
+`release-1.0`_ (partition)            release         +0.910    0.00     +0.081   0           0      0.570 mm2
+`release-1.0`_ (top)                  release         +0.388    0.00     +0.080   0           0      0.814 mm2
+`cell-breakdown`_ (partition)         release         n/a       n/a      n/a      n/a         n/a    30,961 cells
+`cell-breakdown`_ (top)               release         n/a       n/a      n/a      n/a         n/a    36,933 cells
+`hold-margin`_                        timing only     n/a       n/a      n/a      n/a         n/a    n/a
+`top-ir-feed`_                        IR check        n/a       n/a      n/a      n/a         n/a    n/a
+`release-1.1`_ (partition)            release         +0.527    0.00     +0.044   0           0      0.566 mm2
+`release-1.1`_ (top)                  release         +0.238    0.00     +0.014   0           0      0.770 mm2
+`release-1.2-eco`_ (partition)        layout ECO      +0.472    0.00     +0.044   n/a         0      n/a
+`release-1.2-eco`_ (top)              layout ECO      +0.239    0.00     +0.014   n/a         0      n/a
+`release-1.2`_ (partition)            release         +0.472    0.00     +0.044   n/a         0      0.568 mm2
+`release-1.2`_ (top)                  release         +0.239    0.00     +0.014   n/a         0      0.771 mm2
+`eco-bench`_                          testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`eco-model-figures`_                  model           n/a       n/a      n/a      n/a         n/a    n/a
+`config-reset`_                       testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`reset-stages`_                       placement       -3.66     -526.35  -0.65    n/a         n/a    n/a
+`top-tree`_ (130 MHz)                 global route    +0.160    0.00     +0.047   0           n/a    0.773 mm2
+`speed-130`_ (partition)              global route    +0.017    0.00     n/a      0           n/a    n/a
+`speed-130`_ (top)                    global route    +0.209    0.00     n/a      0           n/a    n/a
+`release-2.0`_ (part 130, 553338a)    release         +0.117    0.00     +0.036   0           0      0.572 mm2
+`release-2.0`_ (part 115, 553338a)    release         +1.120    0.00     +0.036   0           0      0.572 mm2
+`release-2.0`_ (top 130, 553338a)     release         +0.203    0.00     +0.020   0           0      0.788 mm2
+`release-2.0`_ (top 115, 553338a)     release         +1.206    0.00     +0.020   0           0      0.788 mm2
+`release-2.0`_ (part 130, 8efc56c)    release         +0.117    0.00     +0.036   0           0      0.572 mm2
+`release-2.0`_ (part 115, 8efc56c)    release         +1.120    0.00     +0.036   0           0      0.572 mm2
+`release-2.0`_ (top 130, 8efc56c)     release         +0.203    0.00     +0.020   0           0      0.788 mm2
+`release-2.0`_ (top 115, 8efc56c)     release         +1.206    0.00     +0.020   0           0      0.788 mm2
+====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
 at the fast corner, and the router's violations. The layout ECO rows give the
@@ -60,7 +64,8 @@ The 130 MHz rows of the starting point give the worst functional slack on
 the global routes after the flow's repairs, by the path-class report, of the
 merged sources laid out with release 1.1's flow. The release 2.0 rows give
 the sign-off command's slack of each configuration on the one final layout,
-made at 130 MHz.
+made at 130 MHz, in the release runs of ``553338a`` and ``8efc56c``, which
+built the same layout.
 The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.

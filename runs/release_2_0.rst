@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 was built from a clean checkout of commit ``553338a`` with an
+Release 2.0 was built from a clean checkout of commit ``8efc56c`` with an
 empty build folder, in one run of::
 
     make signoff SIGNOFF_FLAGS=--release
@@ -10,57 +10,157 @@ empty build folder, in one run of::
 The run laid both levels out at 130 MHz, signed off ``slc_part_130``,
 ``slc_part``, ``slc_top_130`` and ``slc_top`` in turn under the release bars,
 ran the project's checks at 130 MHz and flat timing at 115 MHz, and handed
-the design off with the constraints of each grade. It took 59 minutes.
-``make signoff`` ended with exit 2 on the two 130 MHz configurations alone
-(``signoff: failed: signoff-part-130 signoff-top-130``), and ``make handoff``
-passed.
+the design off with the constraints of each grade. It took 74 minutes.
+All four configurations gave SIGNOFF PASS, ``make signoff`` ended with exit
+0 and ``make handoff`` with exit 0.
 
-A first release run, at commit ``9fa6aa6``, gave the same verdicts and the
-same partition, but its hand-off read-back missed setup by 0.048 ns on one
-top path at 130 MHz (section Hand-off). Commit ``002b383`` changed the top's
-repair on the extracted routes, and ``553338a`` recorded the top's new
-figures. The partition's final DEF is byte for byte the same in both runs.
+An earlier release run, of commit ``553338a``, built the same layout: the
+final DEFs of both levels and the partition's GDS are byte for byte those of
+this run. Its 130 MHz configurations failed on the testbench's
+``slow_input`` run alone (section The slow_input run). The commits between
+the two change that run and its paragraph in the testbench guide, add the
+phase sweep ``scripts/slow_input_phases.py`` and two fault patches in
+``tests/faults``, plant those faults in the sign-off configurations, shorten
+the pending list and update documents. The RTL, constraints, flow and case
+data are those of ``553338a``. A first run, at
+``9fa6aa6``, gave the verdicts of ``553338a``, but its hand-off read-back
+missed setup by 0.048 ns on one top path at 130 MHz (section Hand-off).
 
 Sign-off
 --------
 
-==================  ==============  ======  ===========  ==========  ========  =======
-Configuration       Verdict         Checks  Setup (ns)   Hold (ns)   Power     Placed
-                                    passed                           (mW)      cells
-==================  ==============  ======  ===========  ==========  ========  =======
-``slc_part_130``    SIGNOFF FAIL    26      +0.117       +0.036      25.83     31,387
-``slc_part``        SIGNOFF PASS    30      +1.120       +0.036      22.86     31,387
-``slc_top_130``     SIGNOFF FAIL    25      +0.203       +0.020      124.25    32,774
-``slc_top``         SIGNOFF PASS    31      +1.206       +0.020      109.99    32,774
-==================  ==============  ======  ===========  ==========  ========  =======
+==================  ============  ============  ======  ========  ========  ========  =======  ==========
+Configuration       Verdict at    Verdict at    Checks  Setup     Hold      Power     Placed   Mutants
+                    ``553338a``   ``8efc56c``   passed  (ns)      (ns)      (mW)      cells    caught
+==================  ============  ============  ======  ========  ========  ========  =======  ==========
+``slc_part_130``    FAIL          PASS          31      +0.117    +0.036    25.83     31,387   30 of 30,
+                                                                                               18 of 20
+``slc_part``        PASS          PASS          31      +1.120    +0.036    22.86     31,387   30 of 30,
+                                                                                               18 of 20
+``slc_top_130``     FAIL          PASS          32      +0.203    +0.020    124.25    32,774   29 of 30,
+                                                                                               20 of 20
+``slc_top``         PASS          PASS          32      +1.206    +0.020    109.99    32,774   29 of 30,
+                                                                                               20 of 20
+==================  ============  ============  ======  ========  ========  ========  =======  ==========
 
-``slc_part_130`` failed the bench and gate-level checks and could not run
-coverage and mutants. ``slc_top_130`` failed the same four and, behind the
-partition's verdict, levels and LVS. The figures of every configuration lay
-within 2% of runs/signoff.csv (the record check passed), and the final DEFs
-are byte for byte those of the build from which the record was written.
+The verdict lines of the four sign-off runs, with the testbench, gate-level,
+mutant and faults checks of ``slc_top_130``::
 
-``slc_part`` and ``slc_top`` judge the layout at 115 MHz with every run of
-the testbench. ``slc_part_130`` and ``slc_top_130`` fail under the release
-bars on one cause alone. The locked testbench's ``slow_input`` run offers one
-beat every 4 link cycles, and at 7.692 ns that stream leaves block 1, the
-only whole block that the run judges, ending on a gap frame::
+    SIGNOFF PASS slc_part_130: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS slc_part: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  gatesim      24 of 24 items passed, 785 s
+    PASS  mutants      2 of 2 items passed, 1053 s
+    PASS  faults       2 of 2 items passed, 29 s
+    SIGNOFF PASS slc_top_130: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS slc_top: 32 passed; not applicable: frozen, rebuilt
+
+Setup, hold, power and placed cells are this run's, and equal those of the
+run of ``553338a``. Mutants are counted over all modules and then in control
+logic, against bars of 26 of 30 and 14 of 20. At ``553338a`` the 130 MHz
+configurations could not measure mutants or coverage, and the 115 MHz ones
+caught the same counts as now. Coverage is 98.3% of lines and 92.9% of
+branches in the partition, and 98.4% and 95.0% in the top, at both grades.
+The 115 MHz configurations pass one check more than at ``553338a``: the
+faults check, which plants the two faults of section The slow_input run.
+Every figure lay within 2% of runs/signoff.csv, so the record check passed. No recorded figure
+moved, the testbench's included (``bench_cycles`` stayed at 30,480 at
+115 MHz and 30,497 at 130 MHz), so runs/signoff.csv was not recorded again.
+
+The partition's two control survivors are those of release 1.2 (README.rst,
+Open items). The top's survivor is the test-mode multiplexer's pin input
+stuck high in a reset release stage, which the project's reset stage bench
+catches.
+
+The slow_input run
+------------------
+
+At ``553338a`` the run offered one beat every 4 link cycles and stopped after
+50 taken frames, which left block 1 as the only whole block to judge. At
+7.692 ns that block ended on a gap frame, and the run stopped on its own check
+that some judged block ends on a taken frame::
 
     bench: block 1 has 11 gap frames, its last frame is a gap
     error: 79150.680 ns, core cycle 10290: no enabled block ends on a taken
     frame, so the run cannot show a partial completeness rule
 
-The run fails the bench and the gate-level simulations of both netlists from
-every start state, and the coverage and mutant checks cannot measure, since
-both need every run to pass. Behind the partition's verdict the top's levels
-check and the LVS inside the partition fail as well. Every one of these
-stands in signoff/pending with its reason, and a release allows none open.
-Every other check of both 130 MHz configurations passed, timing included.
+The run failed the bench and the gate-level simulations of both netlists at
+130 MHz, and coverage, mutants, the top's levels check and its LVS inside the
+partition failed behind it. The stream rate was kept. The run now judges
+blocks 1 to 5 at both grades, a length derived from the rate and the phase
+drift per block in the testbench guide (Top-level testbench, Generated
+streams), and fails as well when no judged block has both its first and its
+last frame taken. ``scripts/slow_input_phases.py`` sweeps every phase of the
+stream against the core clock and finds such a block by block 5 at 115 MHz
+and by block 4 at 130 MHz. Only ``run_slow_input`` changed in the testbench::
+
+    $ git diff --stat 690fed5 5e0686c -- tb/
+     tb/README.rst | 88 +++++++++++++++++++++++++++++++++++++++++++++++++----------
+     tb/slc_tb.sv  | 36 ++++++++++++++++++------
+     2 files changed, 101 insertions(+), 23 deletions(-)
+
+The diff of ``tb/slc_tb.sv`` has two hunks, both inside ``run_slow_input``:
+
+* A constant of 5 judged blocks, and a watchdog of 32,128 cycles derived
+  from the run's length, in place of 40,000.
+* A wait until timer frame 192 has started, in place of 50 taken frames.
+* A loop over blocks 1 to 5 in place of every whole block, which notes each
+  block's first and last frame.
+* A new error when no judged block has both its first and last frame taken.
+  Every earlier check stays.
+
+Blocks judged in the release run, the same on the RTL and both netlists of
+both levels:
+
+=====  ======================================  ======================================
+Block  115 MHz (8.695 ns)                      130 MHz (7.692 ns)
+=====  ======================================  ======================================
+1      8 gap frames, first a gap, last taken   11 gap frames, first taken, last a gap
+2      8 gap frames, both taken                10 gap frames, both taken
+3      8 gap frames, both taken                11 gap frames, first a gap, last taken
+4      8 gap frames, both taken                11 gap frames, first taken, last a gap
+5      8 gap frames, both taken                11 gap frames, first taken, last a gap
+=====  ======================================  ======================================
+
+The run takes 31,244 cycles at 115 MHz and 31,293 at 130 MHz, against 15,500
+and 16,701 before. In the release run's sign-off it took 1.0 to 1.6 s of wall
+time on the RTL, 1.3 to 4.8 s on the synthesized netlists, 9.1 to 12.7 s on
+the partition's final netlist and 32.4 to 36.5 s on the top's final netlist
+with the partitions inside it, over the four start states of each
+gate-level run. ``make ci`` on a clean clone of ``8efc56c`` took 886 s, beside the release
+run on the same machine.
+
+The two planted faults are patches in ``tests/faults`` that the faults check
+of every configuration applies to a copy of the project, and each must make
+``bench:run/test=slow_input`` fail. ``edge_gaps`` hands the partitions only
+the gaps of a block's first and last frame, as the copy of the RTL did that
+passed the run before. ``gaps_ignored`` hands them no gap at all, so they
+flag enabled beams in blocks with gaps. Their outcomes, from the sign-off
+command's faults check of ``slc_top`` and ``slc_top_130``:
+
+=================  =======================  =======================  =======================  =======================
+Fault              Old run, 115 MHz         Old run, 130 MHz         New run, 115 MHz         New run, 130 MHz
+=================  =======================  =======================  =======================  =======================
+``edge_gaps``      passes                   fails on its adequacy    fails: output frame 64   fails: output frame 64
+                                            check alone, as without  (block 2) excised        (block 2) excised
+                                            the fault
+``gaps_ignored``   fails: output frame 32   fails: output frame 32   fails: output frame 32   fails: output frame 32
+                   (block 1) excised        (block 1) excised        (block 1) excised        (block 1) excised
+=================  =======================  =======================  =======================  =======================
+
+With the old run the faults check passed ``gaps_ignored`` and failed
+``edge_gaps`` at 115 MHz ("no item of bench:run/test=slow_input went from
+pass to fail"), and failed both at 130 MHz, since the run failed without them.
+With the new run it passed both at both grades, and in the release run at
+all four configurations. A core that flags a block with gaps is shown by
+``gaps_ignored``. The new run passed on the released design at both grades,
+so no design fault was found.
 
 Timing at 130 MHz
 -----------------
 
-Sign-off's worst slack at 130 MHz, derated, by mode and corner, in ns:
+Sign-off's worst slack at 130 MHz, derated, by mode and corner, in ns, the
+same in both release runs:
 
 ==========  =======  ==============  ==============  =============
 Level       Mode     Slow setup,     Typical setup,  Fast setup,
@@ -83,7 +183,7 @@ Project checks
 --------------
 
 ``make own-checks`` at 130 MHz passed every check, and flat timing at
-115 MHz passed:
+115 MHz passed, in both release runs with the same figures:
 
 =============================  ============================================
 Check                          Result
@@ -108,7 +208,8 @@ Hand-off
 --------
 
 ``make handoff`` wrote and read back every view at both grades, 39 files
-each in ``build/handoff`` (130 MHz) and ``build/handoff-115``. The read-back
+each in ``build/handoff`` (130 MHz) and ``build/handoff-115``, with the same
+figures in both release runs. The read-back
 times each level's netlist against its timing views with the corner-extracted
 parasitics of the flow and the written mode constraints:
 
@@ -249,5 +350,6 @@ What was not checked
 
 The extra DRC rules were left out at both levels, as the release bars do for
 designs of this size, and density was not checked. The top's DRC and LVS take
-the partitions and the SRAMs as black boxes. The coverage and mutant figures
-hold at 115 MHz only, since neither check can measure at 130 MHz.
+the partitions and the SRAMs as black boxes. ``gap_middle`` counted for
+coverage and mutants but, as an extra bench, not for the release's bench
+check.
