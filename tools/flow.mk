@@ -74,7 +74,8 @@ $(PART_BUILD)/floorplan.def: $(PART_BUILD)/keys/floorplan.key
 	@grep -h -E "^(outline|macros|pins|scan_swap):" $(PART_LOGS)/floorplan.log
 
 # Scan stitch and global placement
-PART_PLACE_INPUTS = $(PART_BUILD)/keys/floorplan.key flow/part/place.mk flow/common/scan_stitch.tcl
+PART_PLACE_INPUTS = $(PART_BUILD)/keys/floorplan.key flow/part/place.mk flow/common/scan_stitch.tcl \
+    flow/common/spares.mk flow/common/spares.tcl flow/part/spares.tcl
 
 part-place: $(PART_BUILD)/reports/place.txt
 
@@ -88,7 +89,8 @@ $(PART_BUILD)/placed.def: $(PART_BUILD)/keys/place.key
 	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/export_def.tcl \
 	    SLC_ODB=$(abspath $(PART_RESULTS))/3_place.odb SLC_DEF=$(abspath $@) > $(PART_LOGS)/place_def.log 2>&1
 	cp $(PART_RESULTS)/scan_chains.txt $(PART_BUILD)/scan_chains.txt
-	@grep -h "^scan_stitch:" $(PART_LOGS)/place.log
+	cp $(PART_RESULTS)/spares.txt $(PART_BUILD)/spares.txt
+	@grep -h -E "^(scan_stitch|spares):" $(PART_LOGS)/place.log | grep -v "spares: cluster"
 
 # Placed timing, supply drop and picture
 PART_REPORT_INPUTS = $(PART_BUILD)/placed.def flow/common/report_place.tcl flow/common/picture.tcl
@@ -151,7 +153,7 @@ PART_REPORT = $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
 PART_ODB = $(abspath $(PART_RESULTS))
 
 # Clock tree, then repair against the grade and the port budgets
-PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/common/sram_hold.tcl flow/common/sram_clock.tcl \
+PART_CTS_INPUTS = $(PART_BUILD)/keys/place.key flow/part/cts.mk flow/part/post_cts.tcl flow/common/spares_cts.tcl flow/common/sram_hold.tcl flow/common/sram_clock.tcl \
     flow/common/cts_grade.tcl $(PART_CONSTRAINTS) flow/common/report_stage.tcl
 
 part-cts: $(PART_BUILD)/reports/cts.txt

@@ -152,7 +152,8 @@ $(eval $(call top_step,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.
 $(eval $(call top_step,2_4_floorplan_pdn,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,flow/top/pdn.tcl))
 $(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,flow/top/scan_stitch.tcl))
 $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
-$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb))
+$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,$(TOP_OUTLINE) flow/top/spares.tcl \
+    flow/common/spares.tcl flow/common/spares.mk))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb))
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb,flow/top/repair_place.tcl))
 
@@ -168,7 +169,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.odb
 # config.mk includes the settings of these stages, and each step's key holds
 # those of its own stage.
 $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb,flow/top/cts.mk \
-    flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl flow/common/sram_hold.tcl flow/common/sram_clock.tcl flow/common/clock_port_fanout.tcl \
+    flow/top/clock_root.tcl flow/top/clock_repair.tcl flow/top/gated_trees.tcl flow/common/spares_cts.tcl \
+    flow/common/spares.tcl flow/common/sram_hold.tcl flow/common/sram_clock.tcl flow/common/clock_port_fanout.tcl \
     flow/common/mode_setup.tcl))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb,flow/top/route.mk flow/top/global_route.tcl \
     flow/top/route_reserves.tcl tools/trunk_layers.tcl \
@@ -319,7 +321,9 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
 	    SLC_ODB=$(abspath $<) SLC_DEF=$(abspath $@) > $(TOP_LOGS)/place_def.log 2>&1 \
 	    || (tail -30 $(TOP_LOGS)/place_def.log; exit 1)
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
+	cp $(TOP_RESULTS)/spares.txt $(TOP_BUILD)/spares.txt
 	@grep -h "^scan_stitch:" $(TOP_LOGS)/3_1_place_gp_skip_io.log
+	@grep -h "^spares:" $(TOP_LOGS)/3_3_place_gp.log | grep -v "spares: cluster"
 
 top-report: $(TOP_RESULTS)/3_place.odb
 	@mkdir -p $(TOP_BUILD)/reports
