@@ -27,6 +27,8 @@ help:
 	@echo "make signoff      both levels rebuilt to GDS, signed off at 130 and 115 MHz, and checked"
 	@echo "make handoff      hand-off views of both levels, read back at 130 MHz in build/handoff, at 115 in build/handoff-115"
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
+	@echo "make spare-report spares of both levels by kind and cluster, with their distance figures"
+	@echo "make spare-report-demo  the spare report failing on each kind of planted fault"
 
 # Reference model, cases and schedule
 # The schedule check must also fail, at both lane counts, with the detector's
@@ -110,11 +112,14 @@ boundary-paths:
 
 # Continuous integration
 ci: grade-check grade-check-demo model sim config-reset reset-stages reset-stages-demo restart-mutants \
-    bench-check bench-check-130 part-place part-check part-equivalence early early-130
+    bench-check bench-check-130 part-place part-check spare-report-placed spare-report-demo part-equivalence \
+    early early-130
 
 # Pictures for the documents, scaled from the layout pictures of the flow
-pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png
+pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png spare-pictures
 	mkdir -p doc/images
+	magick $(PART_BUILD)/final/spares.png -resize 800x doc/images/slc_part_spares.png
+	magick $(TOP_BUILD)/final/spares.png -resize 800x doc/images/slc_top_spares.png
 	magick $(TOP_BUILD)/final/slc_top.png -resize 800x doc/images/slc_top_routed.png
 	magick $(PART_BUILD)/final/slc_part.png -resize 800x -colors 64 doc/images/slc_part_routed.png
 	magick $(TOP_BUILD)/placed.png -resize 800x doc/images/slc_top_placed.png
@@ -135,9 +140,75 @@ top-feed: $(TOP_FEED_DEF)
 top-feed-check: $(TOP_FEED_DEF)
 	python3 scripts/supply_feed.py --check $< $(TOP_FEED_CONFIG)
 
+# Spare cells of both levels
+# The report gives the spares by kind and cluster and the distance figures,
+# and fails where a spare is missing, moved, resized, connected beyond its
+# ties, in a scan chain, or misplaced, or a figure is over its bound
+# (doc/physical.rst, Spare cells). The placed partition is checked in CI, the
+# final layouts of both levels among the project checks.
+include flow/common/spares.mk
+unexport SLC_SPARE_CELLS SLC_SPARE_RADIUS SLC_SPARE_MIN_CELLS SLC_SPARE_CLOCK SLC_SPARE_TABLE
+# Bounds on the distance from a functional cell to the nearest spare of each
+# kind, in microns: over the spare areas, and for the top's cells inside a
+# keep-out, which holds no spare
+SPARE_BOUND = 320
+SPARE_KEEPOUT_BOUND = 1250
+SPARE_STD_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_SRAM_LEF = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+    RM_IHPSG13_1P_64x64_c2_bm_bist.lef)
+SPARE_ARGS = --cells "$(SLC_SPARE_CELLS)" --clock $(SLC_SPARE_CLOCK) --bound $(SPARE_BOUND)
+SPARE_PART_ARGS = --level part --table $(PART_BUILD)/spares.txt --chains $(PART_BUILD)/scan_chains.txt \
+    --lef $(SPARE_STD_LEF) $(SPARE_SRAM_LEF) --halo "RM_*:20:40" $(SPARE_ARGS)
+SPARE_TOP_ARGS = --level top --table $(TOP_BUILD)/spares.txt --chains $(TOP_BUILD)/scan_chains.txt \
+    --lef $(SPARE_STD_LEF) $(SPARE_SRAM_LEF) $(TOP_PART_DIR)/slc_part.lef \
+    --halo "slc_part:10.08:10.08 RM_*:20.16:20.16" --channels "u_part0:u_part1 u_part1:u_part2" \
+    --keepout-bound $(SPARE_KEEPOUT_BOUND) $(SPARE_ARGS)
+
+.PHONY: spare-report spare-report-part spare-report-top spare-report-placed spare-report-demo spare-pictures
+
+spare-report:
+	@failed=0; for level in part top; do \
+	    $(MAKE) --no-print-directory spare-report-$$level || failed=1; \
+	done; exit $$failed
+
+spare-report-part: $(PART_BUILD)/final/slc_part.def
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 scripts/spare_report.py --def $< $(SPARE_PART_ARGS) | tee $(CHECKS_BUILD)/spares_part.txt
+
+spare-report-top: $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/placed.def
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 scripts/spare_report.py --def $< $(SPARE_TOP_ARGS) | tee $(CHECKS_BUILD)/spares_top.txt
+
+# The placement part, on the placed partition, with the flops on the clock port
+spare-report-placed: $(PART_BUILD)/placed.def
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 scripts/spare_report.py --def $< --placement-only $(SPARE_PART_ARGS) \
+	    | tee $(CHECKS_BUILD)/spares_placed.txt
+
+# The report on the placed partition, and on copies with a fault planted in each
+spare-report-demo: $(PART_BUILD)/placed.def
+	python3 scripts/spare_report_demo.py $(CHECKS_BUILD)/spare_demo -- --def $< --placement-only $(SPARE_PART_ARGS)
+
+# Routed layouts with the spare clusters marked
+SPARE_PICTURE = flow/common/spare_picture.tcl
+
+spare-pictures: $(PART_BUILD)/final/slc_part.def $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen $(ORFS_PART) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
+	    RUN_SCRIPT=$(CURDIR)/$(SPARE_PICTURE) RUN_LOG_NAME_STEM=spare_picture \
+	    SLC_DEF=$(abspath $(PART_BUILD))/final/slc_part.def SLC_IMAGE=$(abspath $(PART_BUILD))/final/routed.png \
+	    > $(PART_LOGS)/spare_picture.log 2>&1 || (tail -20 $(PART_LOGS)/spare_picture.log; exit 1)
+	python3 scripts/spare_picture.py $(PART_BUILD)/final/routed.png $(PART_BUILD)/final/spares.png \
+	    $(PART_BUILD)/final/slc_part.def $(PART_BUILD)/spares.txt $(SPARE_STD_LEF)
+	QT_QPA_PLATFORM=offscreen $(ORFS_TOP) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
+	    RUN_SCRIPT=$(CURDIR)/$(SPARE_PICTURE) RUN_LOG_NAME_STEM=spare_picture \
+	    SLC_DEF=$(abspath $(TOP_BUILD))/final/slc_top.def SLC_IMAGE=$(abspath $(TOP_BUILD))/final/routed.png \
+	    > $(TOP_LOGS)/spare_picture.log 2>&1 || (tail -20 $(TOP_LOGS)/spare_picture.log; exit 1)
+	python3 scripts/spare_picture.py $(TOP_BUILD)/final/routed.png $(TOP_BUILD)/final/spares.png \
+	    $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/spares.txt $(SPARE_STD_LEF)
+
 # Project checks beside the sign-off command, each run even after a failure
 OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks \
-    flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist
+    flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist spare-report
 
 own-checks:
 	@failed=""; \

@@ -243,10 +243,19 @@ proc scan_loads {net {inversions 0}} {
 }
 
 # Trace every chain in the layout
+# Spare flops (names from the prefix spare_) stand outside the chains by
+# design, and the spare report fails any that a chain holds.
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
 foreach inst $cells {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match sg13g2_*df* [$master getName]]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[string match sg13g2_sdf* [$master getName]]} {
         incr scan_flops
     } elseif {[string match sg13g2_df* [$master getName]]} {
@@ -254,7 +263,7 @@ foreach inst $cells {
     }
 }
 check "scan flops" [expr {[llength $plain_flops] == 0}] \
-    "$scan_flops scan flops, [llength $plain_flops] flops without scan"
+    "$scan_flops scan flops, [llength $plain_flops] flops without scan, $spare_flops spare flops left out"
 set traced {}
 set chained 0
 for {set index 0} {$index < $chain_count} {incr index} {

@@ -10,6 +10,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -apply_ndr none
 
+# Spare flops free for the tree builder alone (flow/part/post_cts.tcl
+# protects them again)
+export PRE_CTS_TCL = $(SLC_ROOT)/flow/common/spares_cts.tcl
+
 # Pin buffer, grade and repair behind the tree
 # Timing is repaired only once the grade and port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -15,3 +15,7 @@ export GPL_TIMING_DRIVEN = 1
 # 0.9 ns. Timing is repaired behind the tree and on the global routes.
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Spare cells, made after global placement and protected from then on
+include $(SLC_ROOT)/flow/common/spares.mk
+export POST_GLOBAL_PLACE_TCL = $(SLC_ROOT)/flow/part/spares.tcl

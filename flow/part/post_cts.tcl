@@ -23,5 +23,9 @@ puts [format "post_cts: %s at (%.2f %.2f) behind the clock pin" [$buffer getName
 # Sharpen the SRAM clocks
 source $::env(SLC_ROOT)/flow/common/sram_clock.tcl
 
+# Protect the spare flops again, now on their leaf nets
+source $::env(SLC_ROOT)/flow/common/spares.tcl
+spare_protect "behind the clock tree"
+
 # Apply the grade and repair
 source $::env(SLC_ROOT)/flow/common/cts_grade.tcl

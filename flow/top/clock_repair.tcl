@@ -44,6 +44,10 @@ source [file join [file dirname [info script]] gated_trees.tcl]
 detailed_placement
 estimate_parasitics -placement
 
+# Protect the spare flops again, now on their leaf nets
+source [file join $::env(SLC_ROOT) flow common spares.tcl]
+spare_protect "behind the clock tree"
+
 # Report the tree before repair
 report_clock_latency -include_internal_latency
 report_clock_skew

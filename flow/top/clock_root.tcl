@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] outline.tcl]
 
 set block [ord::get_db_block]
 
+# Free the spare flops for the tree builder alone
+# flow/top/clock_repair.tcl protects them again behind the tree.
+source [file join $::env(SLC_ROOT) flow common spares_cts.tcl]
+
 # Find the net of the core clock port
 set clock_port [$block findBTerm core_clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
