@@ -45,6 +45,18 @@ foreach inst [$block getInsts] {
 # below zero.
 global_route -start_incremental
 
+# Repair slew and load where a level asks for it
+# The setup repair on the global routes takes buffers out as well as putting
+# them in, and no slew repair follows it there. In the top's first layout
+# with spare cells that left one 2.2 mm net of the spine between two of its
+# own inverters at 1.64 ns of slew at the slow corner, over the grade's
+# 1.2 ns. A slew and load repair on the global routes behind the setup repair
+# mended it but added 107 buffers on 105 nets that the estimates read over a
+# limit, so the repair runs here instead, on the extracted routes.
+if {[info exists ::env(SLC_ECO_REPAIR_DESIGN)] && $::env(SLC_ECO_REPAIR_DESIGN)} {
+    repair_design
+}
+
 # Repair setup where a mode misses the margin
 # The repair goes by its worst end, and the ports that SLC_ECO_SKIP_PORTS
 # names (the top's scan outputs, timed in the functional mode) read worse on

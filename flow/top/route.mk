@@ -29,6 +29,8 @@ export SLC_HOLD_UNCERTAINTY = 0.05
 export SLC_ECO_HOLD_MARGIN = 0.03
 export SLC_ECO_SETUP_MARGIN = 0.20
 export SLC_ECO_SKIP_PORTS = scan_out*
+# Slew and load repair on the extracted routes too (flow/common/route_eco.tcl)
+export SLC_ECO_REPAIR_DESIGN = 1
 
 # The margin covers the hand-off's parasitics, which the kit's slow corner
 # rules give. At 0.05 ns the read-back at 130 MHz missed by 0.048 ns on a
