@@ -386,20 +386,30 @@ def main():
         by_kind[master] = by_kind.get(master, 0) + 1
     spare_count = sum(count for master, count in by_kind.items() if master not in TIE_MASTERS)
     tie_count = sum(count for master, count in by_kind.items() if master in TIE_MASTERS)
+    # Placed cells: every standard cell but fill, as the sign-off command
+    # counts them with the macros aside. Functional cells are the rest once
+    # the spares and their ties are taken out; the distance figures leave the
+    # antenna diodes out of these as well.
+    placed = []
     functional = []
+    diodes = 0
     for name, (master, status, x, y, orient) in components.items():
-        if name.startswith(PREFIX) or not master.startswith('sg13g2_'):
-            continue
-        if any(fnmatch.fnmatch(master, pattern) for pattern in NON_FUNCTIONAL):
+        if not master.startswith('sg13g2_') or fnmatch.fnmatch(master, 'sg13g2_fill_*'):
             continue
         if status == 'UNPLACED':
             print(f'spare_report: FAIL, {name} is unplaced')
             return 1
+        placed.append(name)
+        if name.startswith(PREFIX):
+            continue
+        if any(fnmatch.fnmatch(master, pattern) for pattern in NON_FUNCTIONAL):
+            diodes += 1
+            continue
         functional.append(name)
-    placed_cells = len(functional) + len(spare_boxes)
-    print('spare_report: %d spares and %d tie cells in %d clusters; %d functional cells, %d placed cells '
-          'in all, spares and ties %.2f%%' % (spare_count, tie_count, len(clusters), len(functional),
-                                             placed_cells, 100.0 * len(spare_boxes) / max(placed_cells, 1)))
+    print('spare_report: %d placed cells, fill aside: %d spares and %d tie cells in %d clusters (%.2f%%), '
+          '%d functional cells' % (len(placed), spare_count, tie_count, len(clusters),
+                                  100.0 * (spare_count + tie_count) / max(len(placed), 1),
+                                  len(placed) - spare_count - tie_count))
     print('spare_report: by kind: ' + ', '.join('%s %d' % (m, c) for m, c in sorted(by_kind.items())))
     for cluster, masters in sorted(clusters.items()):
         names = [n for members in masters.values() for n in members if n in spare_boxes]
@@ -424,7 +434,8 @@ def main():
     for name, (cx, cy) in cells:
         if any(b[0] <= cx < b[2] and b[1] <= cy < b[3] for b in blockages):
             in_keepout.add(name)
-    print('spare_report: %d functional cells stand in a keep-out' % len(in_keepout))
+    print('spare_report: distances from %d functional cells, %d antenna diodes aside; %d of them stand in a '
+          'keep-out' % (len(functional), diodes, len(in_keepout)))
     import numpy
     main_xy = numpy.array([c for n, c in cells if n not in in_keepout] or [(0.0, 0.0)][:0]).reshape(-1, 2)
     keep_xy = numpy.array([c for n, c in cells if n in in_keepout]).reshape(-1, 2)
