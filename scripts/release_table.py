@@ -113,8 +113,14 @@ def column(build, level):
         for grade in (130, 115):
             rows.append((f'Flat setup, hold at {grade} MHz (ns)', '%+.3f, %+.3f' % flat(build, grade)))
     for grade, figures in ((130, fig_130), (115, fig_115)):
-        rows.append((f'Leakage, total power at {grade} MHz (mW)', '%.4f, %.2f' % (
-            figure(figures, 'leakage_power_mw', name), figure(figures, 'power_mw', name))))
+        rows.append((f'Leakage (uW), power (mW) at {grade} MHz', '%.2f, %.2f' % (
+            1000.0 * figure(figures, 'leakage_power_mw', name), figure(figures, 'power_mw', name))))
+    if level == 'top':
+        # The top's own power: the whole less its four partitions
+        for grade, figures in ((130, fig_130), (115, fig_115)):
+            part = report(build, 'slc_part' + ('_130' if grade == 130 else ''))[1]
+            rows.append((f'Own power at {grade} MHz (mW)', '%.2f' % (
+                figure(figures, 'power_mw', name) - 4 * figure(part, 'power_mw', 'slc_part'))))
     rows.append(('IR drop at 130 MHz', '%.3f%% (%.2f mV)' % (
         figure(fig_130, 'ir_drop_pct', name), figure(fig_130, 'ir_drop_mv', name))))
     rows.append(('DRC violations', '%d' % figure(fig_130, 'drc_violations', name)))
