@@ -354,3 +354,20 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        same way.
      - The constrained, exceptions and slack checks of all four
        configurations in shift mode, and the scan shift simulation
+   * - DR-21
+     - A late fix adds a term to a compare in the partition and needs an
+       XNOR2. Were the nearest spare XNOR2 600 um away, across an SRAM's
+       halo, the detour to it and back would cost about 1.1 ns at the slow
+       corner with the grade's derates, more than the path has at 130 MHz,
+       and the fix could not be made in metal alone.
+     - medium
+     - Every cluster holds every kind, and every tile of the spare grid that
+       holds a functional cell gets a cluster, no tile more than 300 um from
+       its middle to a corner. No functional cell is then more than 320 um
+       from a spare of any kind, where the detour costs 0.57 ns (physical
+       plan, Spare cells).
+     - ``make spare-report`` on both final layouts, which fails a distance
+       figure of any kind over 320 um (1,250 um in the top's keep-outs), its
+       placement part in CI, and ``make spare-report-demo``, in which a
+       removed cluster leaves a cell 512.6 um from its nearest spares and
+       fails

@@ -525,8 +525,9 @@ in the same way. The minimum delay of every port is 0 ns at both grades.
 Scan
 ----
 
-Full scan covers every flip-flop of both levels. The top has 21 chains, and
-no chain mixes the two clocks.
+Full scan covers every functional flip-flop of both levels. The spare flops
+(Spare cells) stand outside the chains. The top has 21 chains, and no chain
+mixes the two clocks.
 
 =============  ==============================================  ============  ==============================
 Chains         Path                                            Clock         Flops
@@ -558,6 +559,73 @@ Each chain begins with a heading line and then names its flops from
 A shift simulation of the final netlists of both levels, with cell models
 without delays, passed every chain (build/checks/scan_top/scan.log and
 build/checks/scan_part/scan.log).
+
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells for a metal-only fix. Their
+design, count and grid are derived in the physical plan, section Spare cells.
+
+What they are
+~~~~~~~~~~~~~
+
+Each level holds clusters of 18 cells, one in every tile of a grid over the
+logic: 18 clusters in each ``slc_part`` and 27 in ``slc_top``, 12 along the
+spine and 15 in the region beside the notch. A cluster holds one each of
+``sg13g2_inv_1``, ``inv_2``, ``buf_1``, ``buf_2``, ``nand2_1``, ``nor2_1``,
+``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``, ``mux2_1`` and
+the design's scan flop with reset, ``sdfrbpq_1``, and the tie cells that hold
+their inputs: four ``tielo`` of at most eight inputs each and one ``tiehi``
+for the flop's reset. Every input is tied, every output is open, and the
+flop's clock pin is on the ``core_clk`` tree, in a leaf cluster like any
+register. The flop sits at 0: ``D``, ``SCD`` and ``SCE`` tied low,
+``RESET_B`` high. No spare is in a scan chain.
+
+No functional cell stands further than 320 um from the nearest spare of any
+kind, measured from cell centre to cell centre, except at the top inside its
+keep-outs: the output channel and the blocked stretch of the spine, whose
+cells, mostly buffers and inverters, are held to 1,250 um. At 320 um a detour through a
+spare costs about 0.57 ns at the slow corner with the grade's derates.
+
+How they are named
+~~~~~~~~~~~~~~~~~~
+
+Every spare, tie cell and tie net begins with ``spare_``, so a query by that
+prefix finds them all in the DEF, the netlist and the database::
+
+    spare_cNN_KIND_I     a spare or tie cell of cluster NN, for example
+                         spare_c07_nand2_1_0 or spare_c07_tielo_2
+    spare_cNN_lo_I       the net of the cluster's I-th tielo
+    spare_cNN_hi_0       the net of its tiehi
+
+The table that the flow wrote as it placed them, with the master, cluster,
+origin and orientation of each, is build/part/spares.txt and
+build/top/spares.txt in a build of the project. ``make spare-report`` lists
+the clusters with their boxes and checks every spare against the table.
+
+How a metal-only fix uses them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix starts from the routed database of the release and keeps its base
+layers:
+
+1. Pick, for each cell the fix needs, the spare of that kind nearest the
+   logic it changes, from the cluster list of ``make spare-report``.
+2. Take the spare's inputs off their tie nets. The other loads of each tie
+   net keep their tie. Connect the inputs and the output to the functional
+   nets, and leave every spare that the fix does not use as it is.
+3. For a register stage, connect the spare flop's ``D`` and ``Q``. Its clock
+   is already on the tree. Connect ``RESET_B`` to the reset net of the logic
+   around it if the stage needs a reset, and keep ``SCD`` and ``SCE`` tied:
+   the flop then stays outside the scan chains, which the fix must list as
+   lost coverage, or is stitched into a chain in metal as part of the fix.
+4. Route only the changed nets, with their old wires destroyed, and leave
+   every cell where it stands: no spare or functional cell moves or changes
+   size in a metal-only fix.
+5. Check the result: equivalence against the fixed RTL, ``make
+   spare-report`` on the new DEF, which must fail only where the fix
+   connected spares, and a whole sign-off run with a ``[frozen]`` table that
+   holds the base layers.
 
 Long-life grade
 ---------------
@@ -731,10 +799,11 @@ constraints, section Read-back).
 What is not signed off
 ----------------------
 
-Release 2.0's one layout gave SIGNOFF PASS on both levels at 130 MHz and at
-115 MHz under the release bars, and every project check passed on it
-(README.rst, Targets). Its missed targets of cell count and the top's own
-power concern neither the views nor their use. The items below are
+Release 2.1's one layout, with its spare cells, gave SIGNOFF PASS on both
+levels at 130 MHz and at 115 MHz under the release bars, and every project
+check passed on it, the spare report among them (README.rst, Targets). Its
+missed targets of cell count and the top's own power concern neither the
+views nor their use. The items below are
 weaknesses of the design and its verification that remain open.
 
 .. list-table::
@@ -767,6 +836,11 @@ weaknesses of the design and its verification that remain open.
        mutant check, because no test at the ports can tell them from the
        design. Assertions inside the partition in ``make sim`` catch both
        (Top-level testbench, section Internal checks).
+   * - Spare cells
+     - No metal-only fix has been made with the spares yet. The top's
+       cells inside its keep-outs lie up to 1,107 um from the nearest
+       spare, beyond the 320 um that holds elsewhere. A spare flop that a fix
+       uses is outside the scan chains until the fix stitches it.
    * - Release stage mutant
      - One mutant of the top's release stages survives (the pin input of a
        stage's test-mode multiplexer stuck high), because no run at the ports
@@ -796,9 +870,10 @@ checks left out.
    * - Timing across the hierarchy
      - The sign-off run times the top with the partition's Liberty views.
        The project's flat timing of the top with its four partitions, on the
-       final netlists and parasitics, gives setup +0.095 ns and hold
-       +0.020 ns at 130 MHz (build/checks/flat_130/summary.txt), and
-       +1.098 ns and +0.020 ns at 115 MHz (build/checks/flat/summary.txt).
+       final netlists and parasitics, gives setup +0.057 ns and hold
+       +0.030 ns at 130 MHz (build/checks/flat_130/summary.txt), and
+       +0.334 ns and +0.030 ns at 115 MHz
+       (build/checks/flat/summary.txt).
    * - Capture
      - Only func (``scan_en`` and ``test_mode`` low) and shift (both high)
        are constrained, so capture with ``test_mode`` high and ``scan_en``

@@ -593,3 +593,181 @@ and their wires across the core still fit. The read figures come from the
 macros' Liberty at 0.1 ns clock slew and 5 fF load, and the lane figures from
 a synthesized lane with ideal wires. The partition's placed timing replaces
 them.
+
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a late functional fix
+can be made in the metal layers alone. The spares are placed, tied and
+protected by the layout flow (``flow/common/spares.tcl``), and ``make
+spare-report`` judges them on the final layout of each level.
+
+Kinds
+~~~~~
+
+A metal-only fix rewires existing cells and spares. The fixes that this
+design can expect, and what each takes:
+
+=============================================  ================================
+Fix                                            Spares it takes
+=============================================  ================================
+A term added to a compare                      XNOR2 for the bit, AND2, NAND2,
+                                               NOR2 or OR2 to join it
+A gate on a flag, a valid or an enable         AND2, NAND2 and an inverter,
+                                               AOI21 or OAI21 into an existing
+                                               AND-OR
+An inversion                                   Inverter
+A select on a configuration field              MUX2
+One more register stage                        The design's scan flop with
+                                               reset
+A longer or heavier net after any of these     Buffer
+=============================================  ================================
+
+Each kind is provided at the drive strengths that the design uses most. On
+the final layouts of release 2.0 (the release run of ``8efc56c``) X1 is the
+most used strength of every logic kind at both levels: for example 2,374
+``sg13g2_nand2_1`` against 2 of X2 in the partition, 1,432 ``xnor2_1``
+against 815 ``xor2_1``, and 36 ``mux2_1``, the only MUX2. Of the flops,
+5,180 of the partition's 5,221 are ``sg13g2_sdfrbpq_1``. Inverters and
+buffers also come at X2 (334 ``inv_2`` and 367 ``buf_2`` in the partition,
+762 and 1,246 at the top), which a fix that drives a longer net takes; the
+partition uses ``inv_4`` about as often (357). One cluster holds one
+of each:
+
+=======================================  ======  ==========
+Cell                                     Count   Width (um)
+=======================================  ======  ==========
+``sg13g2_inv_1``, ``sg13g2_inv_2``       1 each  1.44, 1.92
+``sg13g2_buf_1``, ``sg13g2_buf_2``       1 each  1.92, 2.40
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``    1 each  1.92, 1.92
+``sg13g2_and2_1``, ``sg13g2_or2_1``      1 each  2.40, 2.40
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``   1 each  2.40, 2.40
+``sg13g2_xnor2_1``                       1       3.84
+``sg13g2_mux2_1``                        1       4.80
+``sg13g2_sdfrbpq_1``                     1       16.80
+``sg13g2_tielo``                         4       1.92
+``sg13g2_tiehi``                         1       1.92
+=======================================  ======  ==========
+
+The 13 spares have 26 inputs to tie low and one, the flop's ``RESET_B``, to
+tie high. The kit's fanout limit of 8 applies to a tie cell's output too, so
+four ``tielo`` cells take eight inputs each at most and one ``tiehi`` takes
+the reset. A cluster is 18 cells, 56.16 um of cell width, laid in two rows of
+28.32 um.
+
+Grid
+~~~~
+
+A fix that uses a spare takes a detour: from the functional driver to the
+spare, and from the spare back to the load, which lies near the driver. Over
+a distance *d* that is about 2 *d* of wire, each half driven by an X1 cell.
+The figures, at the slow corner:
+
+* Wire: 0.173 fF and 2.07 ohm per um, the kit platform's signal wire, which
+  the flow's estimates use.
+* Drive: 4.33 to 4.38 ns/pF for the X1 cells of the cluster (the slow
+  Liberty's cell rise at 0.097 ns input slew); ``nor2_1`` rises at 9.06.
+* Grade: late derates of 1.092 on cells and 1.05 on nets.
+
+At *d* = 320 um the detour adds 2 x 320 x 0.173 fF x 4.35 ns/pF = 0.482 ns of
+drive and 2 x 0.5 x 2.07 x 0.173 x 320\ :sup:`2` fs = 0.037 ns of wire, 0.565
+ns with the derates: 7.3% of the 7.692 ns period at 130 MHz, or 1.77 ps per um
+of distance. The bound on the distance from any functional cell to the
+nearest spare of each kind is therefore 320 um: a fix on a path with 0.57 ns
+of slack beyond the spare's own delay can take the farthest spare, and a path
+with less takes a nearer one or needs more than a metal-only change.
+
+The grid is laid in tiles over the areas below, and each tile that holds a
+functional cell gets a cluster, made after global placement. No tile is more
+than 300 um from its middle to a corner (half its width plus half its
+height): an area is split into rows of at most 300 um, each tile is as wide
+as what remains of 600 um, or the same across where that gives fewer tiles.
+The cluster aims at the middle of the box round the tile's cells, which lies
+within 300 um of each of them, and takes the nearest place inside the tile
+where both its rows stand on rows of the core, clear of every macro, halo,
+placement blockage and cluster before it. A spare stands at most 14.2 um
+across and 3.8 um up from the cluster's middle, which leaves some 2 um for
+the placing, inside the 320 um bound. ``make spare-report`` measures the
+figure on the final layout and fails above the bound.
+
+======================================  ========================  ==========  ========  ========
+Level, area                             Size (um)                 Tiles       Clusters  Tile (um)
+======================================  ========================  ==========  ========  ========
+``slc_part``, core                      1,692.00 x 914.76         6 x 3       18        282 x 305
+``slc_top``, spine                      5,188.80 x 200.34         13 x 1      12        399 x 200
+``slc_top``, region beside the notch    1,397.76 x 922.32         5 x 3       15        280 x 307
+======================================  ========================  ==========  ========  ========
+
+In the partition the grid covers the whole core. Tiles over the SRAMs and
+their halos hold no cells and get no cluster, so the clusters stand over the
+logic region and, among them, across the pin field under the north edge. At
+the top the grid covers the spine and the region beside the notch. The band's
+channels and the partitions lie outside it. The output channel between
+``u_part1`` and ``u_part2`` and the stretch of the spine between the western
+banks and the region, which carries the buses of ``u_part0`` and ``u_part3``,
+are soft placement blockages that no cluster may enter, and so is the
+keep-out round the SRAM. The spine's easternmost tile holds no cell and has
+no cluster.
+
+The top's cells inside a keep-out are held to a bound of their own: the
+output channel's height, 922.32 um, plus the 320 um bound at its mouth on the
+spine, 1,250 um in all. In release 2.1's layout they are 421 cells: the
+output channel's 128 buffers and inverters, on the output nets and the
+partitions' clock branch, and 293 cells that placement and repair put into
+the blocked stretch of the spine, 280 of them buffers and inverters and 13
+of them three MUX2, five flops and five tie cells. The farthest are the
+channel's buffers at its foot; a fix there is a change of drive, not of
+function. The blocked stretch, 432 um long, lies between two of the spine's
+clusters.
+
+Count
+~~~~~
+
+The count follows from the tiles and the cluster: 18 clusters of 18 cells in
+the partition and 27 at the top, 324 and 486 cells. Against the placed cells
+of release 2.1's layouts (its release run, every placed cell counted, fill
+aside) that is 1.02% and 1.45%, within the 1 to 2% that a block going to
+tape-out carries. The count follows the area that the logic
+covers, not its cells: the top's grid spans 2.33 mm2 of spine and region, the
+partition's its 1.55 mm2 core, SRAMs included.
+
+==========  ========  ============  ==========  ============  ================
+Level       Clusters  Spares        Tie cells   Placed cells  Spares and ties
+==========  ========  ============  ==========  ============  ================
+slc_part    18        234           90          31,715        1.02%
+slc_top     27        351           135         33,542        1.45%
+==========  ========  ============  ==========  ============  ================
+
+Connection
+~~~~~~~~~~
+
+Every input of a spare is tied through a tie cell of its own cluster, and
+every output is left open. A spare flop's ``D``, ``SCD`` and ``SCE`` are tied
+low and its ``RESET_B`` high, so it sits at 0, is never reset and never
+shifts. No spare is in a scan chain, and the chains are stitched before the
+spares exist, so they are those of release 2.0's method unchanged.
+
+A spare flop's clock pin hangs on the register tree of ``core_clk``. The tree
+builder then places it in a leaf cluster within the kit's fanout limit, and
+balances it with the registers around it, so a fix that adds a register stage
+rewires only ``D`` and ``Q``. A tied-off clock pin would need a leaf net in
+metal alone, whose buffer may already drive eight sinks, and the new sink
+would come onto that leaf unbalanced. The cost is one clock sink a cluster:
+18 in the partition beside its 5,221 registers, 27 at the top beside 8,570.
+
+Protection
+~~~~~~~~~~
+
+Every spare, tie cell and tie net is named from the prefix ``spare_``, and
+every script finds them by that prefix. From the moment they are made, spares
+and tie cells are ``dont_touch``, so no repair resizes, buffers or removes
+them, and ``LOCKED``, so no placer moves them: the detailed placements of the
+flow, the clock tree's legalization, the repairs on the global and the
+extracted routes, and the fill cells all go round them. The spare flops alone
+lose ``dont_touch`` while the tree builder runs, since it moves each sink's
+clock pin onto a leaf net and a ``dont_touch`` instance refuses that. They
+get it back before the first repair behind the tree, and stay locked
+throughout. ``make spare-report`` compares every spare with the table that
+the flow wrote as it placed them, and fails where one is missing, moved,
+turned or resized, connected beyond its ties and the clock, in a scan chain,
+or inside a macro, its halo, a channel or a keep-out.

@@ -46,6 +46,10 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.0`_ (part 115, 8efc56c)    release         +1.120    0.00     +0.036   0           0      0.572 mm2
 `release-2.0`_ (top 130, 8efc56c)     release         +0.203    0.00     +0.020   0           0      0.788 mm2
 `release-2.0`_ (top 115, 8efc56c)     release         +1.206    0.00     +0.020   0           0      0.788 mm2
+`release-2.1`_ (part 130)             release         +0.070    0.00     +0.035   0           0      0.575 mm2
+`release-2.1`_ (part 115)             release         +1.073    0.00     +0.035   0           0      0.575 mm2
+`release-2.1`_ (top 130)              release         +0.171    0.00     +0.029   0           0      0.803 mm2
+`release-2.1`_ (top 115)              release         +0.500    0.00     +0.029   0           0      0.803 mm2
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -65,7 +69,9 @@ the global routes after the flow's repairs, by the path-class report, of the
 merged sources laid out with release 1.1's flow. The release 2.0 rows give
 the sign-off command's slack of each configuration on the one final layout,
 made at 130 MHz, in the release runs of ``553338a`` and ``8efc56c``, which
-built the same layout.
+built the same layout. The release 2.1 rows give the same for the layout
+with spare cells, in the release run of ``a944830``; its cell area counts the
+spares and their tie cells.
 The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.
@@ -97,6 +103,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _top-tree: top_tree.rst
 .. _speed-130: speed_130.rst
 .. _release-2.0: release_2_0.rst
+.. _release-2.1: release_2_1.rst
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
 
