@@ -291,6 +291,11 @@ this run.
 
 The runs table (runs/README.rst) has four rows for this run.
 
+``make ci`` passed on clean clones of ``e7dfaa1``, the code of this release
+before the record, in 938 s with other runs on the same machine, and of
+``4fdf73a``, which adds the documents, in 822 s, both under 20 minutes. The spare report's placement part and its eight
+planted faults ran in both.
+
 Pictures
 --------
 
