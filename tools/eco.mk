@@ -1,0 +1,151 @@
+# Metal-only ECO of the partition with the team's tools
+
+# Frozen inputs: release 2.1's final partition and top, rebuilt from the locked sources
+ECO_BUILD = build/eco
+ECO_PART = $(ECO_BUILD)/part
+ECO_TOP = $(ECO_BUILD)/top
+ECO_USED ?= eco/spares_used.txt
+ECO_EDITS = eco/bypass.txt
+ECO_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ECO_LEFS = $(ECO_TECH_LEF) $(SPARE_STD_LEF) $(SPARE_SRAM_LEF)
+ECO_PART_RESULTS = $(ECO_PART)/orfs/results/ihp-sg13g2/slc_part/base
+ECO_TOP_RESULTS = $(ECO_TOP)/orfs/results/ihp-sg13g2/slc_top/base
+ECO_PART_LOGS = $(ECO_PART)/logs
+ECO_TOP_LOGS = $(ECO_TOP)/logs
+
+# The flow's make in the ECO's own work folders
+ORFS_ECO_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk SLC_ROOT=$(CURDIR) \
+    WORK_HOME=$(abspath $(ECO_PART))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
+ORFS_ECO_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk SLC_ROOT=$(CURDIR) \
+    WORK_HOME=$(abspath $(ECO_TOP))/orfs OPENROAD_EXE=$(SLC_PNR) NUM_CORES=$(SLC_THREADS) \
+    TOP_PART_LEF=$(abspath $(ECO_PART))/views/slc_part.lef \
+    TOP_PART_SLOW_LIB=$(abspath $(ECO_PART))/views/slc_part_slow.lib \
+    TOP_PART_FAST_LIB=$(abspath $(ECO_PART))/views/slc_part_fast.lib \
+    SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TOP_PART_GDS=$(abspath $(ECO_PART))/final/slc_part.gds \
+    SLC_TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl SLC_ECO_RULES="$(SLC_ECO_RULES)"
+
+.PHONY: eco-part eco-top eco-spares eco-levels
+
+# Spare choice, written again and compared with the committed table
+eco-spares: $(PART_BUILD)/final/slc_part.def
+	@mkdir -p $(ECO_PART)
+	python3 scripts/eco_spares.py --def $< --spares $(PART_BUILD)/spares.txt --edits $(ECO_EDITS) \
+	    --lef $(ECO_LEFS) --bound $(SPARE_BOUND) --out $(ECO_PART)/spares_used.txt
+	@cmp -s $(ECO_PART)/spares_used.txt $(ECO_USED) \
+	    || { echo "eco-spares: $(ECO_USED) is not the table that scripts/eco_spares.py writes"; \
+	         diff $(ECO_USED) $(ECO_PART)/spares_used.txt; exit 1; }
+	@echo "eco-spares: $(ECO_USED) is the generator's table"
+
+# ECO of the final partition: edits, cuts, routing of the new wiring, splice
+ECO_PART_INPUTS = $(PART_BUILD)/final/slc_part.def $(PART_BUILD)/spares.txt $(PART_BUILD)/scan_chains.txt \
+    $(PART_BUILD)/final/slc_part.sdc $(PART_BUILD)/views/slc_part.lef $(ECO_USED) $(ECO_EDITS) \
+    scripts/eco_spares.py scripts/eco_layout.py scripts/def_nets.py flow/eco/route_branches.tcl \
+    flow/eco/finish.tcl flow/common/extract.tcl flow/common/write_views.tcl flow/common/write_netlist.tcl \
+    flow/common/gds_dates.py $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules
+
+eco-part: $(ECO_PART)/reports/eco.txt
+
+$(ECO_PART)/keys/eco.key: $(PART_BUILD)/views/slc_part.lef $(SLC_RCX)/slow.rules $(SLC_RCX)/fast.rules FORCE
+	@$(SLC_KEY) $@ $(ECO_PART_INPUTS)
+
+$(ECO_PART)/reports/eco.txt: $(ECO_PART)/keys/eco.key
+	@$(MAKE) --no-print-directory eco-spares
+	@mkdir -p $(ECO_PART)/work $(ECO_PART)/final $(ECO_PART)/views $(ECO_PART)/reports $(ECO_PART_LOGS) \
+	    $(ECO_PART_RESULTS)
+	@echo "eco: netlist edits and cuts"
+	python3 scripts/eco_layout.py prepare --def $(PART_BUILD)/final/slc_part.def --used $(ECO_USED) \
+	    --edits $(ECO_EDITS) --patched $(ECO_PART)/work/patched.def --session $(ECO_PART)/work/session.def \
+	    --report $(ECO_PART)/work/eco.json --lef $(ECO_LEFS) | tee $(ECO_PART_LOGS)/prepare.log
+	@echo "eco: routing of the new wiring"
+	$(SLC_TIME) $(ECO_PART_LOGS)/route.time $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_branches.tcl \
+	    RUN_LOG_NAME_STEM=eco_route SLC_SESSION=$(abspath $(ECO_PART))/work/session.def \
+	    SLC_ROUTED=$(abspath $(ECO_PART))/work/routed.def SLC_DRC=$(abspath $(ECO_PART))/work/session_drc.rpt \
+	    > $(ECO_PART_LOGS)/route.log 2>&1 || (tail -30 $(ECO_PART_LOGS)/route.log; exit 1)
+	python3 scripts/eco_layout.py splice --patched $(ECO_PART)/work/patched.def \
+	    --routed $(ECO_PART)/work/routed.def --report $(ECO_PART)/work/eco.json \
+	    --out $(ECO_PART)/final/slc_part.def --lef $(ECO_LEFS) | tee $(ECO_PART_LOGS)/splice.log
+	@echo "eco: checks and database"
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=eco_finish \
+	    SLC_DEF=$(abspath $(ECO_PART))/final/slc_part.def SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb \
+	    SLC_DRC=$(abspath $(ECO_PART))/reports/drc.rpt SLC_ANTENNA=$(abspath $(ECO_PART))/reports/antenna.rpt \
+	    > $(ECO_PART_LOGS)/finish.log 2>&1 || (tail -30 $(ECO_PART_LOGS)/finish.log; exit 1)
+	@grep -h "^eco_finish:\|DRT-9905\|DRT-9903\|ANT-000" $(ECO_PART_LOGS)/finish.log
+	@echo "eco: GDS"
+	cp $(ECO_PART)/final/slc_part.def $(ECO_PART_RESULTS)/6_final.def
+	$(ORFS_ECO_PART) do-gds > $(ECO_PART_LOGS)/gds.log 2>&1 || (tail -30 $(ECO_PART_LOGS)/gds.log; exit 1)
+	klayout -b -r flow/common/gds_dates.py -rd gds=$(ECO_PART_RESULTS)/6_final.gds >> $(ECO_PART_LOGS)/gds.log 2>&1
+	cp $(ECO_PART_RESULTS)/6_final.gds $(ECO_PART)/final/slc_part.gds
+	cp $(PART_BUILD)/final/slc_part.sdc $(ECO_PART)/final/slc_part.sdc
+	cp $(PART_BUILD)/final/slc_part.sdc $(ECO_PART_RESULTS)/6_final.sdc
+	cp $(PART_BUILD)/scan_chains.txt $(PART_BUILD)/spares.txt $(ECO_PART)/
+	@for entry in $(SLC_CORNER_RULES); do \
+	    corner=$${entry%%:*}; \
+	    echo "eco: $$corner parasitics"; \
+	    $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_$$corner \
+	        SLC_CORNER=$$corner SLC_RULES=$${entry#*:} SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb \
+	        SLC_SPEF=$(abspath $(ECO_PART))/final/slc_part_$$corner.spef \
+	        > $(ECO_PART_LOGS)/extract_$$corner.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/extract_$$corner.log; exit 1; }; \
+	done
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
+	    SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb SLC_NETLIST=$(abspath $(ECO_PART))/final/slc_part.v \
+	    > $(ECO_PART_LOGS)/netlist.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/netlist.log; exit 1; }
+	cp $(ECO_PART)/final/slc_part.v $(ECO_PART_RESULTS)/6_final.v
+	@echo "eco: timing views"
+	grep -v -e "^set_driving_cell" -e "^set_clock_uncertainty .*get_pins" $(ECO_PART)/final/slc_part.sdc \
+	    > $(ECO_PART)/views/slc_part_views.sdc
+	@for corner in $(PART_CORNERS); do \
+	    $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner \
+	        SLC_CORNER=$$corner SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb \
+	        SLC_SDC=$(abspath $(ECO_PART))/views/slc_part_views.sdc \
+	        SLC_SPEF=$(abspath $(ECO_PART))/final/slc_part_$$corner.spef \
+	        SLC_LIB=$(abspath $(ECO_PART))/views/slc_part_$$corner.lib \
+	        > $(ECO_PART_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	    SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb SLC_NETLIST=$(abspath $(ECO_PART))/views/slc_part.v \
+	    > $(ECO_PART_LOGS)/views_netlist.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/views_netlist.log; exit 1; }
+	@echo "eco: abstract, which must be the frozen one, and the frozen file as the view"
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_lef \
+	    SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb SLC_LEF=$(abspath $(ECO_PART))/work/slc_part.lef \
+	    > $(ECO_PART_LOGS)/views_lef.log 2>&1 || { tail -20 $(ECO_PART_LOGS)/views_lef.log; exit 1; }
+	python3 scripts/lef_compare.py $(ECO_PART)/work/slc_part.lef $(PART_BUILD)/views/slc_part.lef
+	cp $(PART_BUILD)/views/slc_part.lef $(ECO_PART)/views/slc_part.lef
+	@grep -h "^write_views:\|^write_netlist:" $(ECO_PART_LOGS)/views_*.log
+	grep -h "^eco_layout:\|^eco_finish:" $(ECO_PART_LOGS)/prepare.log $(ECO_PART_LOGS)/splice.log \
+	    $(ECO_PART_LOGS)/finish.log > $@
+	$(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_stage \
+	    SLC_STAGE=eco SLC_PARASITICS=extracted SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb \
+	    SLC_SDC=$(CURDIR)/constraints/slc_part.sdc SLC_SPEF_SLOW=$(abspath $(ECO_PART))/final/slc_part_slow.spef \
+	    SLC_SPEF_FAST=$(abspath $(ECO_PART))/final/slc_part_fast.spef >> $@ 2>&1
+	@grep -h "^stage eco" $@
+	@cat $(ECO_PART_LOGS)/route.time | grep -h "Elapsed" | sed 's/^/eco: routing /'
+
+# The top: release 2.1's layout with the ECO'd partition's views and GDS
+eco-top: $(ECO_TOP)/final/slc_top.gds
+
+$(ECO_TOP)/final/slc_top.gds: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def
+	@mkdir -p $(ECO_TOP)/final $(ECO_TOP)/part $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/keys
+	@echo "eco: the top's layout and parasitics, as release 2.1 has them"
+	cp $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/final/slc_top_slow.spef $(TOP_BUILD)/final/slc_top_typ.spef \
+	    $(TOP_BUILD)/final/slc_top_fast.spef $(ECO_TOP)/final/
+	cp $(TOP_BUILD)/placed.def $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/spares.txt $(ECO_TOP)/
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.v \
+	    $(ECO_TOP_RESULTS)/
+	cp $(addprefix $(ECO_PART)/views/,slc_part.lef slc_part_slow.lib slc_part_fast.lib) $(ECO_TOP)/part/
+	@echo "eco: the top's GDS with the ECO'd partition"
+	$(ORFS_ECO_TOP) do-gds > $(ECO_TOP_LOGS)/gds.log 2>&1 || (tail -30 $(ECO_TOP_LOGS)/gds.log; exit 1)
+	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
+# Make targets of the project's checks on the ECO'd levels
+# The checks' own targets run with the ECO's folders, and the built files
+# that they name are held as they stand, so that nothing is rebuilt.
+ECO_HOLD = $(addprefix -o ,$(ECO_PART)/final/slc_part.def $(ECO_PART)/reports/final.txt \
+    $(ECO_PART)/views/slc_part.lef $(ECO_TOP)/final/slc_top.def $(ECO_TOP)/placed.def \
+    $(addprefix $(ECO_TOP)/final/,slc_top_slow.spef slc_top_typ.spef slc_top_fast.spef) \
+    $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP)/part/slc_part.lef $(ECO_TOP)/part/slc_part_slow.lib \
+    $(ECO_TOP)/part/slc_part_fast.lib)
+ECO_LEVELS = PART_BUILD=$(ECO_PART) TOP_BUILD=$(ECO_TOP) TOP_PART_FINAL_VIEWS=$(ECO_PART)/views \
+    TOP_PART_FINAL_GDS=$(ECO_PART)/final/slc_part.gds
