@@ -1,5 +1,5 @@
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 0ea83b3..d90cf3d 100644
+index 0ea83b3..2c1c3be 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -192,6 +192,8 @@ def flag_table(run):
@@ -11,7 +11,7 @@ index 0ea83b3..d90cf3d 100644
          lines.append(f"{block.index:5d}  {beams:20s}  "
                       f"{block.trace:10d}  {block.exponent:2d}")
      return lines
-@@ -647,58 +649,119 @@ def case_first_block():
+@@ -647,58 +649,121 @@ def case_first_block():
      return Case("first_block", "first noise estimate and its update", stream, run, description, figures)
  
  
@@ -73,14 +73,17 @@ index 0ea83b3..d90cf3d 100644
 +
 +
 +class ConfigScene:
-+    # Blocks 0 to 4 are release 2.1's case, and blocks 5 and 6 take noise of their own
++    # Blocks 0 to 4 are release 2.1's case, and the blocks from 5 on take noise of their own
 +    sigma = 200
      first_number = 300
 -    stream = assemble(frames, first_number, packets, standard_prefix(scene, first_number))
 -    run = model_run(stream, frames, packets)
 +    bypassed = 5
 +
-+    def __init__(self, test_signal=True):
++    def __init__(self, test_signal=True, clean_blocks=0):
++        # Keep clean blocks in the bypass after the test signal, for the integration figures
++        self.first_update = self.bypassed + 1 + clean_blocks
++        later = list(range(self.bypassed, self.first_update + 1))
 +        echo = (10000, 0.0012, -30, [polar(1.0, 0), polar(0.5, -45), polar(0.7, 100), polar(0.3, -160)])
 +        self.early = Scene(seed=505, blocks=5, sigma=self.sigma)
 +        self.early.add_source(*echo, blocks=[1, 2, 3, 4],
@@ -91,9 +94,8 @@ index 0ea83b3..d90cf3d 100644
 +        check(self.early.clipped == 0, f"{self.early.clipped} samples clipped")
 +
 +        # Go on with the echo, and fill the bypassed block with a test signal from another direction
-+        self.late = Scene(seed=515, blocks=7, sigma=self.sigma)
-+        self.late.add_source(*echo, blocks=[5, 6], leaks={5: (polar(0.35, 60), [5, 6]),
-+                                                          9: (polar(0.3, -20), [5, 6])})
++        self.late = Scene(seed=515, blocks=self.first_update + 1, sigma=self.sigma)
++        self.late.add_source(*echo, blocks=later, leaks={5: (polar(0.35, 60), later), 9: (polar(0.3, -20), later)})
 +        if test_signal:
 +            self.late.add_source(6000, -0.004, 75, [polar(0.4, 120), polar(1.0, 0), polar(0.3, -30), polar(0.8, 60)],
 +                                 blocks=[5], leaks={5: (polar(0.5, -80), [5]), 9: (polar(0.4, 30), [5])})
@@ -116,7 +118,7 @@ index 0ea83b3..d90cf3d 100644
 +                        96: [slc.config_packet(configs["before"])],
 +                        97: [slc.config_packet(configs["after"], ignored=(0x0F0F, 0x1_2345_6789))],
 +                        129: [slc.config_packet(configs["bypass"])],
-+                        192: [slc.config_packet(configs["resume"])]}
++                        slc.FRAMES_PER_BLOCK * self.first_update: [slc.config_packet(configs["resume"])]}
 +        prefix = standard_prefix(self.early, self.first_number)
 +        self.stream = assemble(self.frames, self.first_number, self.packets, prefix)
 +
@@ -168,7 +170,7 @@ index 0ea83b3..d90cf3d 100644
      for block, beams in zip(run.blocks, expected_restarts):
          check(block.restarted == mask(beams), f"block {block.index} restarts {slc.beam_list(block.restarted)}")
      restart_faults = [("no restart", "never", [2, 3]),
-@@ -708,37 +771,134 @@ def case_config():
+@@ -708,37 +773,134 @@ def case_config():
      restart_counts = []
      for label, fault, shown in restart_faults:
          other = slc.run(stream, restart_fault=fault)
@@ -319,7 +321,7 @@ index 0ea83b3..d90cf3d 100644
          "Packets:",
          "  before frame 13 (mid block 0): beams 5 and 13, mu 1, with its ignored bits",
          "    set, active in block 1",
-@@ -749,6 +909,10 @@ def case_config():
+@@ -749,6 +911,10 @@ def case_config():
          "    and 21, mu 4, active in block 3",
          "  before frame 97, directly after the first frame of block 3: beams 5 and 13,",
          "    mu 4, which must wait for block 4",
@@ -330,7 +332,7 @@ index 0ea83b3..d90cf3d 100644
          "Beam 5 is flagged in block 1, not in block 2 while beam 13 of the same",
          "partition is, and again in block 3, where it must continue from its own",
          "block 1 weights.",
-@@ -756,8 +920,18 @@ def case_config():
+@@ -756,8 +922,18 @@ def case_config():
          "beam 5 is quiet in block 2 and flagged in block 3, so both restart their",
          "average of r. Beam 5 is flagged in blocks 3 and 4 and blends in block 4, and",
          "beam 21, enabled at the boundary of block 3, blends there.",
@@ -350,7 +352,7 @@ index 0ea83b3..d90cf3d 100644
  
  
  def case_lookalike():
-@@ -1157,7 +1331,8 @@ def write_readme(root, cases):
+@@ -1157,7 +1333,8 @@ def write_readme(root, cases):
                "output. In ``first_block`` every noise fault is confined to partition 0 or one",
                "of its beams, so that the case covers the estimates of a single partition.",
                "The ``info.txt`` of ``config`` and ``gap_middle`` lists the restart faults of",

@@ -187,6 +187,28 @@ def main():
             values = [twin.suppression(beam, bypassed + 1, run.blocks[bypassed + 1].weights[beam]) for beam in (5, 9)]
             lines.append(f"{label:24s}  {name:11s}  {values[0]:6.1f}  {values[1]:6.1f}")
 
+    # Clean blocks kept in the bypass after the test signal
+    progress("sweeping the clean blocks kept in the bypass after the test signal")
+    lines += ["", "Clean blocks kept in the bypass after the test signal in block 5, then mu 2.",
+              "Each row is a stream of its own, so its noise differs from the case's from",
+              "block 5 on. The weight of block 5 in the first update is 2^-(N + 2).", "",
+              "Clean    Weight of  Share of the  Suppression at the first update (dB)",
+              "blocks   block 5    trace of R    beam 5  without  beam 9  without",
+              "-------  ---------  ------------  ------  -------  ------  -------"]
+    for clean_blocks in range(9):
+        twins = [make_cases.ConfigScene(test_signal=signal, clean_blocks=clean_blocks) for signal in (True, False)]
+        runs = [patched.run(twin.stream) for twin in twins]
+        update = twins[0].first_update
+        if [block.index for block in runs[0].blocks if block.bypass] != list(range(bypassed, update)):
+            fail(f"the sweep with {clean_blocks} clean blocks does not bypass blocks {bypassed} to {update - 1}")
+        weight = 2.0 ** -(update - bypassed + 1)
+        share = sum(runs[0].blocks[bypassed].sum_R[entry][0] for entry in range(4)) * weight
+        share /= runs[0].blocks[update].trace
+        values = [twin.suppression(beam, update, run.blocks[update].weights[beam])
+                  for beam in (5, 9) for twin, run in zip(twins, runs)]
+        lines.append(f"{clean_blocks:7d}  {weight:9.4f}  {100 * share:11.2f}%  "
+                     + "  ".join(f"{value:{width}.1f}" for value, width in zip(values, (6, 7, 6, 7))))
+
     text = "\n".join(lines) + "\n"
     print(text, end="")
     os.makedirs(os.path.dirname(arguments.out), exist_ok=True)
