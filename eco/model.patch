@@ -363,7 +363,7 @@ index 0ea83b3..2c1c3be 100644
                "Every file begins with a ``//`` comment line (``#`` in ``info.txt``), which",
                "``$readmemh`` skips.", "",
 diff --git a/model/slc_model.py b/model/slc_model.py
-index 370f5db..2e6e3b3 100644
+index 370f5db..6ba4cee 100644
 --- a/model/slc_model.py
 +++ b/model/slc_model.py
 @@ -14,6 +14,7 @@ BEATS_PER_FRAME = AUX_BEAMS + MAIN_BEAMS
@@ -413,11 +413,15 @@ index 370f5db..2e6e3b3 100644
          self.stored_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
          self.stored_R = [[0, 0] for _ in R_ENTRIES]
          self.avg_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
-@@ -463,6 +471,11 @@ class Core:
+@@ -463,6 +471,15 @@ class Core:
          normalised = [(sat16(real >> shift), sat16(imag >> shift)) for real, imag in self.avg_R]
          matrix = full_matrix(normalised)
  
 +        # Bypass the canceller at mu 15 and hold every beam's weights
++        # The faults take mu 15 as a step size as release 2.1 does, step the
++        # flagged beams in the bypass, or cancel them there. Only the last can
++        # cancel a beam never updated, and it reads that beam's bank as zeros
++        # where a core would read a bank that was never written.
 +        bypass = config.mu == BYPASS_MU and self.bypass_fault != "step_size"
 +        stepping = flags if not bypass or self.bypass_fault == "steps" else 0
 +        excising = flags if not bypass or self.bypass_fault == "excise" else 0
@@ -425,7 +429,7 @@ index 370f5db..2e6e3b3 100644
          # Update weights of flagged beams
          step_shift = config.mu + min(exponent, 14)
          rn_used = {}
-@@ -470,7 +483,7 @@ class Core:
+@@ -470,7 +487,7 @@ class Core:
          for local in range(MAIN_BEAMS // PARTITIONS):
              for partition in range(PARTITIONS):
                  beam = PARTITIONS * local + partition
@@ -434,16 +438,7 @@ index 370f5db..2e6e3b3 100644
                      continue
                  rn = [(real >> shift, imag >> shift) for real, imag in self.avg_r[beam]]
                  start = self.last_weights(beam)
-@@ -483,6 +496,8 @@ class Core:
-                 steps[beam] = [start] + history
- 
-         # Cancel flagged beams with their new weights
-+        # A beam never updated reads its bank as zeros here, where a core
-+        # would read a bank that was never written.
-         output = []
-         for offset, beats in enumerate(frames):
-             if beats is None:
-@@ -492,7 +507,7 @@ class Core:
+@@ -492,7 +509,7 @@ class Core:
              for beam in range(MAIN_BEAMS):
                  beat = beats[AUX_BEAMS + beam]
                  tag = TAG_FIRST if beam == 0 else 0
@@ -452,7 +447,7 @@ index 370f5db..2e6e3b3 100644
                      weights = self.banks[self.pointer[beam]][beam]
                      samples = unpack_beat(beat)
                      cleaned = [cancel(samples[t], [aux[k][t] for k in range(AUX_BEAMS)], weights)
-@@ -527,6 +542,9 @@ class Core:
+@@ -527,6 +544,9 @@ class Core:
              bank_valid=sum(1 << beam for beam in range(MAIN_BEAMS) if self.bank_valid[beam]),
              pending=sum(1 << beam for beam in range(MAIN_BEAMS) if self.pending[beam]),
              restarted=restarted,
@@ -462,7 +457,7 @@ index 370f5db..2e6e3b3 100644
          )
          return result, output
  
-@@ -542,7 +560,7 @@ class Run:
+@@ -542,7 +562,7 @@ class Run:
  
  
  def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS,
@@ -471,7 +466,7 @@ index 370f5db..2e6e3b3 100644
      decoded = decode(stream)
      frames = decoded.frames
  
-@@ -561,7 +579,7 @@ def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None
+@@ -561,7 +581,7 @@ def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None
      packet_blocks = [next((block for block in range(blocks) if packet.frames_before <= taken_before[block]),
                            blocks) for packet in decoded.packets]
  
@@ -480,7 +475,7 @@ index 370f5db..2e6e3b3 100644
      results = []
      output = []
      for block in range(blocks):
-@@ -606,7 +624,8 @@ def report(result, beam=None):
+@@ -606,7 +626,8 @@ def report(result, beam=None):
      for block in result.blocks:
          print(f"block {block.index}: complete {int(block.complete)}, gaps {block.gaps}, trace {block.trace}, "
                f"e {block.exponent}, s {block.shift}, mu {block.config.mu}, "
@@ -490,7 +485,7 @@ index 370f5db..2e6e3b3 100644
          if beam is not None:
              print(f"  beam {beam}: S {block.coherent_sum[beam]}, P {block.power[beam]}, "
                    f"Nu {block.noise_used[beam]}, N {block.noise[beam]}, "
-@@ -628,13 +647,15 @@ def main():
+@@ -628,13 +649,15 @@ def main():
                          help="main beams that the noise fault hits, for example 0,4,8 (default all)")
      parser.add_argument("--restart-fault", choices=[fault for fault in RESTART_FAULTS if fault],
                          help="restart avg_r as a faulty core would")
@@ -508,10 +503,10 @@ index 370f5db..2e6e3b3 100644
  
      if arguments.output:
 diff --git a/model/test_model.py b/model/test_model.py
-index ae2b390..f27cc77 100644
+index ae2b390..43cd7ba 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -379,6 +379,199 @@ def test_reset_clears_restart():
+@@ -379,6 +379,201 @@ def test_reset_clears_restart():
      assert block.restarted == 0 and block.avg_r[5][0] == (0, -50016)
  
  
@@ -553,6 +548,8 @@ index ae2b390..f27cc77 100644
 +    assert beam_output(result, 1, 5) == {(0, PASSED)}
 +    first = slc.FRAMES_PER_BLOCK * slc.MAIN_BEAMS
 +    assert all(tag & slc.TAG_EXCISED == 0 for tag, _ in result.output[first:2 * first])
++
++    # Block 0 had the same input and every beam disabled, so its output is the input too
 +    assert result.output[first:2 * first] == result.output[:first]
 +
 +
@@ -711,7 +708,7 @@ index ae2b390..f27cc77 100644
  # Frame lock and packets
  
  def frame_beats(value):
-@@ -443,6 +636,9 @@ def main():
+@@ -443,6 +638,9 @@ def main():
          except AssertionError as error:
              failed += 1
              print(f"  FAIL {error}")
