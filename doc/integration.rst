@@ -367,6 +367,92 @@ The testbench pulses each reset alone and both together at the minimum
 length (Top-level testbench, tb/README.rst, sections Timing at the ports and
 Test mode).
 
+Canceller bypass
+----------------
+
+From release 2.2 a block whose configuration has ``mu`` 15 bypasses the
+canceller (specification, Configuration). Every beat of the block leaves
+exactly as it came in, after the usual latency and with ``out_excised`` low,
+and no beam's weights change. You use it while a test signal or a calibration
+tone is on the beams, so that the canceller neither removes the signal nor
+adapts its weights to it. Release 2.1 and earlier take ``mu`` 15 as a step
+size and cancel flagged blocks with it, so on those releases it is no bypass.
+
+To bypass the canceller around a test signal:
+
+1. Send a configuration packet with ``mu`` 15 and the enables, ``T`` and
+   ``N0`` that you want to keep. Send it at least 32 frames before the first
+   frame of the test signal. A packet takes effect at the next block
+   boundary, so the bypass then covers every block that holds the signal.
+2. Send the test signal.
+3. Send the packet that restores your step size no earlier than ``32 N``
+   frames after the last frame of the test signal, with ``N`` from the table
+   below. At least ``N`` clean blocks are then bypassed after the last block
+   that holds the signal.
+
+Each beam continues from the weights it had before the bypass, and a beam
+that has never been updated starts from zero. A core reset ends a bypass,
+because the configuration returns to ``mu`` 4.
+
+Clean blocks after a test signal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The covariance averages keep running through a bypass, each block folded
+with a half step. A test signal in block ``H``, followed by ``N`` clean
+bypassed blocks, therefore enters the first update after the bypass with a
+weight of ``2^-(N + 2)`` in the average of ``R`` and in ``e`` (specification,
+Weight engine). The average of ``r`` of a beam carries it at the same weight
+if the beam was flagged or disabled in every block from ``H`` to the last
+bypassed block. A beam that was enabled and not flagged in one of them
+restarts its average of ``r`` in the next block, which drops the test signal
+from it. With no clean block the weight is a quarter.
+
+Keep that weight below 1% of the first update. To first order, a share
+``x`` of a foreign signal in ``r`` and ``R`` moves the weights by ``x`` of
+their size and caps the echo suppression near ``-20 log10(x)`` dB. At 1% the
+cap is about 40 dB, as deep as the first update after a clean bypass reaches
+in the reference model's ``config`` case (table below). If you need deeper
+suppression right after a bypass, keep more clean blocks: each one halves the
+weight and raises the cap by about 6 dB. For a test signal of the echo's
+power, ``2^-(N + 2) < 0.01`` gives ``N + 2 >= 7``, so keep ``N = 5`` clean
+blocks in the bypass, which leaves the test signal 0.78%. A test signal ``G``
+times stronger than the echo in the auxiliary beams needs
+``2^-(N + 2) G < 0.01``, that is ``N = ceil(log2(100 G)) - 2``.
+
+==================================  ========================
+Test signal against the echo        Clean blocks ``N``
+==================================  ========================
+Equal power or weaker (G <= 1)      5
+10 dB stronger (G = 10)             8
+20 dB stronger (G = 100)            12
+30 dB stronger (G = 1000)           15
+==================================  ========================
+
+The reference model bears this out on the ``config`` case, whose test signal
+fills its bypassed block 5 (scripts/bypass_figures.py, run on the patched
+copy of the project). Each row is a stream of its own, whose noise from
+block 5 on is drawn anew. Beam 5's echo suppression at the first update, with
+the test signal and without it, is:
+
+==============  ======================  ================  ===============
+Clean blocks    Weight of the signal    With the signal   Without it
+==============  ======================  ================  ===============
+0               25%                     15.2 dB           31.8 dB
+1               12.5%                   20.6 dB           34.1 dB
+3               3.1%                    29.0 dB           35.4 dB
+5               0.78%                   39.3 dB           42.0 dB
+6               0.39%                   41.7 dB           43.4 dB
+==============  ======================  ================  ===============
+
+The noise estimates run through a bypass too. An enabled beam that the test
+signal leaves below its threshold takes an eighth of its power into its noise
+estimate, and each later unflagged block removes only an eighth of the
+excess, so the excess takes 35 blocks to fall below 1% (``(7/8)^35`` is
+0.0093). To keep the estimates, clear the beams' enables in the packet that
+starts the bypass and restore them in a packet that takes effect after the
+last block of the test signal, while ``mu`` stays 15. A disabled beam keeps
+its estimate and is never flagged.
+
 Port budgets
 ------------
 

@@ -86,12 +86,13 @@ Port                 Dir   Width  Function
 ``bc_r_data``        in    32     ``Rn`` entry, real part 15:0, imaginary 31:16
 ``bc_r_exp``         in    6      ``e``, the leading-one position of the trace
 ``cfg_enable``       in    8      Enables of the partition's local beams
-``cfg_mu``           in    4      Step size
+``cfg_mu``           in    4      Step size, or 15 to bypass the canceller
 ``cfg_threshold``    in    15     Threshold ``T``
 ``cfg_noise``        in    30     Initial noise power ``N0``
 ``po_valid``         out   1      Output beat present, one-cycle pulse
 ``po_data``          out   64     Output beat
-``po_excised``       out   1      The output beat's block was flagged
+``po_excised``       out   1      The output beat's block was flagged and not
+                                  bypassed
 ===================  ====  =====  ================================================
 
 Partition timing
@@ -123,7 +124,12 @@ Configuration fields
 Field           Width  Reset       Meaning
 ==============  =====  ==========  ==============================================
 Beam enables    32     0           Beam may be flagged and cancelled
-``mu``          4      4           Relative step size, the step is ``2^-(mu+e)``
+``mu``          4      4           Relative step size, the step is ``2^-(mu+e)``,
+                                   for 0 to 14. At 15 the block bypasses the
+                                   canceller. It leaves unchanged with
+                                   ``out_excised`` low, and no beam's weights
+                                   change. Release 2.1 and earlier take 15 as a
+                                   step size.
 ``T``           15     ``0x1000``  Threshold on ``|S|^2`` against noise, 8
                                    fraction bits (16.0 at reset)
 ``N0``          30     ``0x4000``  Noise power used until the beam's first
@@ -141,6 +147,12 @@ Configuration packet at a block boundary   Applied at that boundary if the next 
                                            stream, otherwise at the next boundary.
                                            Incomplete packets are never applied.
 Two packets before one boundary            The later complete one wins
+A bypassed block next to a block with      Each block keeps its own ``mu``. The
+another ``mu``                             engine steps the block before the bypass
+                                           at that block's ``mu`` while the bypass is
+                                           in force, and the canceller outputs each
+                                           block with the flags and bypass bit that
+                                           it captured at the block's start.
 Canceller and weight engine on the         The canceller's four reads take fixed
 weights macro                              cycles of every slot. The engine waits for
                                            free cycles.

@@ -83,7 +83,8 @@ Configuration       63:48         ``16'hC3D2``
 header              47:32         ``16'h0002``, the payload length
                     31:0          Bitwise inverse of bits 63:32
 Payload beat 1      31:0          Beam enables, bit ``m`` for main beam ``m``
-                    35:32         Step size ``mu``, 0 to 15
+                    35:32         Step size ``mu``, 0 to 14, or 15 to bypass
+                                  the canceller
                     50:36         Threshold ``T``, unsigned with 8 fraction bits
                     63:51         Ignored
 Payload beat 2      29:0          Initial noise power ``N0``, unsigned
@@ -278,7 +279,8 @@ it.
    N[b] = Nu + ((Ps - Nu) >>> 3)
    n_valid[b] = 1
 
-``T``, ``N0`` and the enables are those in force for the block that ended.
+``T``, ``N0`` and the enables are those in force for the block that ended, also
+in a bypassed block (Configuration).
 
 At the same decision the detector writes the beam's pending bit, which is set
 exactly when the noise estimate is updated:
@@ -314,20 +316,61 @@ bank that the pointer names and writes the other. The pointer flips and the
 valid bit is set when the beam's fourth step has been written, so a beam that
 is not flagged in some block keeps its last weights for its next flagged block.
 
+For a block whose ``mu`` is 15 the engine steps no beam, flagged or not. Every
+beam keeps its weights, bank pointer and valid bit, and its next flagged block
+after the bypass starts from the weights it had before it. A beam that has not
+been updated since reset has pointer 0 and valid bit 0, and its bank 0 holds
+whatever the SRAM powered up with. It starts from zero, without reading that
+bank, and no output of a bypassed block depends on it. Release 2.1 and earlier
+take ``mu`` 15 as a step size, with a shift of ``15 + min(e, 14)``.
+
+Both averages fold a bypassed block like any other, so its sums reach the
+first update after the bypass. For a single bypassed block ``H``, that update
+in block ``H + 1`` reads:
+
+.. code-block:: text
+
+   avg(H + 1) = avg(H - 1) / 4 + sum(H) / 4 + sum(H + 1) / 2
+
+This holds for ``R``, and so for ``e``, and for ``r`` of every beam that was
+flagged or disabled in ``H``. A beam that was enabled and not flagged in ``H``
+restarts its average of ``r`` from ``sum(H + 1)`` (Cross-covariance). Each fold
+rounds down, so the result lies within 1 of the weighted sum.
+
+=======================================  =============================
+Block                                    Weight in the first update
+=======================================  =============================
+The first block after the bypass         1/2
+The last bypassed block                  1/4
+``j`` blocks before the first update     ``2^-(j + 1)``
+=======================================  =============================
+
+A test signal in a bypassed block ``H`` therefore reaches the first weights
+after the bypass at a quarter, and the block before it at an eighth. Each
+clean block that stays bypassed after ``H`` halves its weight.
+
 Canceller
 ~~~~~~~~~
 
 The canceller works on the block that ended ``K`` frames earlier, with the
-flags and bank pointers of that block, which it captures when it starts the
-block and holds to its end. For each output sample of beam ``b``:
+flags, bank pointers and bypass bit of that block, which it captures when it
+starts the block and holds to its end. The bypass bit is set when the block's
+``mu`` is 15. For each output sample of beam ``b``:
 
 .. code-block:: text
 
    cre = sum over k of (Wre_k * aI_k + Wim_k * aQ_k)
    cim = sum over k of (Wre_k * aQ_k - Wim_k * aI_k)
-   y   = flag[b] ? (sat16(xI - ((cre + 2048) >>> 12)), sat16(xQ - ((cim + 2048) >>> 12))) : x
+   cut = flag[b] and not bypass
+   y   = cut ? (sat16(xI - ((cre + 2048) >>> 12)), sat16(xQ - ((cim + 2048) >>> 12))) : x
 
-``a_k`` here is the delayed auxiliary sample of the same time as ``x``.
+``a_k`` here is the delayed auxiliary sample of the same time as ``x``, and
+``out_excised`` carries ``cut``. A bypassed block therefore leaves exactly as
+it came in, with every excision flag low, although the detector may have
+flagged its beams. Because the bit is captured with the flags, the block
+before a bypass and the block after it are cancelled as usual while the
+configuration has already moved on. Release 2.1 and earlier cancel a flagged
+block at ``mu`` 15 like any other.
 
 Configuration
 -------------
@@ -339,6 +382,17 @@ Only packets whose last beat has arrived are applied, and a later complete
 packet replaces an earlier one that has not yet taken effect. The detector and
 weight engine use the configuration of the block whose samples they process,
 even while their work runs into the next block.
+
+``mu`` 0 to 14 set the step size of the weight engine. ``mu`` 15 bypasses the
+canceller for the block: the block leaves exactly as it came in, with every
+excision flag low, and the weight engine takes no step for it, so every beam
+keeps its weights (Weight engine, Canceller). The detector, the noise
+estimates, the pending and restart bits and both covariance averages run as in
+any other block, so an enabled beam that is not flagged in a bypassed block
+still takes an eighth of its power into its noise estimate. When the bypass
+ends, each beam continues from the weights it had before it. The bypass
+follows the configuration of the block whose samples are processed, as the
+step size does. Release 2.1 and earlier take ``mu`` 15 as a step size.
 
 After a core reset the active configuration is: every beam disabled, ``mu`` 4,
 ``T`` 16.0 (``15'h1000``) and ``N0`` ``30'h4000``.
