@@ -412,7 +412,7 @@ Keep that weight below 1% of the first update. To first order, a share
 their size and caps the echo suppression near ``-20 log10(x)`` dB. At 1% the
 cap is about 40 dB, as deep as the first update after a clean bypass reaches
 in the reference model's ``config`` case (table below). If you need deeper
-suppression right after a bypass, keep more clean blocks: each one halves the
+suppression right after a bypass, keep more clean blocks. Each one halves the
 weight and raises the cap by about 6 dB. For a test signal of the echo's
 power, ``2^-(N + 2) < 0.01`` gives ``N + 2 >= 7``, so keep ``N = 5`` clean
 blocks in the bypass, which leaves the test signal 0.78%. A test signal ``G``
