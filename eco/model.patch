@@ -1,5 +1,5 @@
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 0ea83b3..2c1c3be 100644
+index 0ea83b3..1b8f10b 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -192,6 +192,8 @@ def flag_table(run):
@@ -170,7 +170,7 @@ index 0ea83b3..2c1c3be 100644
      for block, beams in zip(run.blocks, expected_restarts):
          check(block.restarted == mask(beams), f"block {block.index} restarts {slc.beam_list(block.restarted)}")
      restart_faults = [("no restart", "never", [2, 3]),
-@@ -708,37 +773,134 @@ def case_config():
+@@ -708,37 +773,140 @@ def case_config():
      restart_counts = []
      for label, fault, shown in restart_faults:
          other = slc.run(stream, restart_fault=fault)
@@ -305,6 +305,12 @@ index 0ea83b3..2c1c3be 100644
 +    label_width = max(len(label) for label, _ in rows)
 +    figures.append(f"  {''.ljust(label_width)}  beam 5  beam 9")
 +    figures += [f"  {label.ljust(label_width)}  {values[0]:6.1f}  {values[1]:6.1f}" for label, values in rows]
++    taken = [scene.suppression(beam, 5, release.blocks[5].weights[beam]) for beam in (5, 9)]
++    taken_shift = slc.BYPASS_MU + min(block5.exponent, 14)
++    figures += ["", f"Release 2.1 steps beams 5 and 9 in block 5 with a shift of {taken_shift} and excises them,",
++                f"which takes {taken[0]:.1f} dB of echo and test signal off beam 5 and {taken[1]:.1f} dB off "
++                "beam 9. The",
++                "bypass passes both whole."]
  
      description = [
 -        "Configuration packets and weight banks. Noise has sigma 200 per part, and one",
@@ -321,7 +327,7 @@ index 0ea83b3..2c1c3be 100644
          "Packets:",
          "  before frame 13 (mid block 0): beams 5 and 13, mu 1, with its ignored bits",
          "    set, active in block 1",
-@@ -749,6 +911,10 @@ def case_config():
+@@ -749,6 +917,10 @@ def case_config():
          "    and 21, mu 4, active in block 3",
          "  before frame 97, directly after the first frame of block 3: beams 5 and 13,",
          "    mu 4, which must wait for block 4",
@@ -332,7 +338,7 @@ index 0ea83b3..2c1c3be 100644
          "Beam 5 is flagged in block 1, not in block 2 while beam 13 of the same",
          "partition is, and again in block 3, where it must continue from its own",
          "block 1 weights.",
-@@ -756,8 +922,18 @@ def case_config():
+@@ -756,8 +928,18 @@ def case_config():
          "beam 5 is quiet in block 2 and flagged in block 3, so both restart their",
          "average of r. Beam 5 is flagged in blocks 3 and 4 and blends in block 4, and",
          "beam 21, enabled at the boundary of block 3, blends there.",
@@ -352,7 +358,7 @@ index 0ea83b3..2c1c3be 100644
  
  
  def case_lookalike():
-@@ -1157,7 +1333,8 @@ def write_readme(root, cases):
+@@ -1157,7 +1339,8 @@ def write_readme(root, cases):
                "output. In ``first_block`` every noise fault is confined to partition 0 or one",
                "of its beams, so that the case covers the estimates of a single partition.",
                "The ``info.txt`` of ``config`` and ``gap_middle`` lists the restart faults of",
