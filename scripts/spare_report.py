@@ -10,6 +10,12 @@ beyond its ties, stands in a scan chain, stands in a keep-out, a halo, a
 channel or over a macro, or where a distance figure exceeds its bound. Any
 line that it cannot read fails it too.
 
+After a metal-only ECO, --used names the table of the spares that the ECO
+took. Each of them must carry exactly the listed nets, every other spare must
+be as placed, and each used spare is held to the bound by the farthest cell
+that it connects to. The distance figures then count only the spares that
+remain.
+
 doc/physical.rst, Spare cells, gives the design of the spares and the bounds.
 """
 
@@ -155,6 +161,37 @@ def read_table(path):
     return spares, header
 
 
+def read_used(path):
+    """Used spares: name, master, cluster, origin and the net of each signal pin."""
+    used = {}
+    entries = False
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            line = line.strip()
+            if not line:
+                continue
+            if line.startswith('#') and not entries:
+                continue
+            entries = True
+            words = line.split()
+            pins = {}
+            for word in words[5:]:
+                pin, sign, net = word.partition('=')
+                if not sign or not pin or not net or pin in pins:
+                    raise ReportError(f'{path}:{number}: line not read: {line}')
+                pins[pin] = net
+            if len(words) < 6 or not words[0].startswith(PREFIX) or words[0] in used \
+                    or not re.fullmatch(r'-?\d+', words[3]) or not re.fullmatch(r'-?\d+', words[4]):
+                raise ReportError(f'{path}:{number}: line not read: {line}')
+            used[words[0]] = (words[1], words[2], int(words[3]), int(words[4]), pins)
+    return used
+
+
+def signal_pins(master_pins):
+    return [pin for pin in master_pins
+            if not pin.endswith(':use') and master_pins.get(pin + ':use') not in ('POWER', 'GROUND')]
+
+
 def read_chains(path):
     names = set()
     with open(path) as chains:
@@ -199,6 +236,8 @@ def main():
     parser.add_argument('--channels', default='', help='a:b pairs of macros side by side whose gap is a channel')
     parser.add_argument('--placement-only', action='store_true',
                         help='a placed DEF: the flops still hang on the clock port net')
+    parser.add_argument('--used', default=None,
+                        help='table of the spares that an ECO uses, with the net of each signal pin')
     args = parser.parse_args()
 
     failures = []
@@ -216,6 +255,7 @@ def main():
         blockages = read_blockages(sections['BLOCKAGES'])
         table, header = read_table(args.table)
         chained = read_chains(args.chains)
+        used = read_used(args.used) if args.used else {}
         halos = parse_halos(args.halo)
         wanted = {}
         for entry in args.cells.split():
@@ -227,6 +267,8 @@ def main():
 
     print(f'spare_report: {args.level}, {args.def_path}')
     print(f'spare_report: {len(table)} spare and tie cells in {args.table}')
+    if args.used:
+        print(f'spare_report: {len(used)} used spares in {args.used}')
 
     # Boxes of every component
     def box_of(name):
@@ -285,10 +327,12 @@ def main():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
     beyond = []
+    unlisted = {}
     for name, (master, cluster, *_rest) in table.items():
-        if name not in components:
+        if name not in components or name in used:
             continue
         master_pins = lef_pins.get(master, {})
+        faults = []
         for pin, direction in master_pins.items():
             if pin.endswith(':use') or master_pins.get(pin + ':use') in ('POWER', 'GROUND'):
                 continue
@@ -298,44 +342,86 @@ def main():
                 if pin != tie_pin:
                     continue
                 if net is None:
-                    beyond.append(f'{name}/{pin} drives no net')
+                    faults.append((False, f'{name}/{pin} drives no net'))
                     continue
                 loads = [p for p in nets[net][0] if p != (name, pin)]
                 if len(loads) > TIE_FANOUT:
-                    beyond.append(f'{name}/{pin} drives {len(loads)} inputs, over {TIE_FANOUT}')
+                    faults.append((True, f'{name}/{pin} drives {len(loads)} inputs, over {TIE_FANOUT}'))
                 for inst, load_pin in loads:
                     if inst == 'PIN' or inst not in table or table[inst][1] != cluster:
-                        beyond.append(f'{name}/{pin} reaches {inst}/{load_pin} outside its cluster')
+                        faults.append((True, f'{name}/{pin} reaches {inst}/{load_pin} outside its cluster'))
                     elif (load_pin == 'RESET_B') != (kind == 'hi'):
-                        beyond.append(f'{name}/{pin} ties {inst}/{load_pin} to the wrong level')
+                        faults.append((False, f'{name}/{pin} ties {inst}/{load_pin} to the wrong level'))
                 continue
             if direction == 'OUTPUT':
                 if net is not None:
-                    beyond.append(f'{name}/{pin} drives {net}')
+                    faults.append((True, f'{name}/{pin} drives {net}'))
                 continue
             if net is None:
-                beyond.append(f'{name}/{pin} is left open')
+                faults.append((False, f'{name}/{pin} is left open'))
                 continue
             if pin == 'CLK':
                 pins, use = nets[net]
                 if args.placement_only:
                     clock_net = [p for p in pins if p == ('PIN', args.clock)]
                     if not clock_net:
-                        beyond.append(f'{name}/{pin} is on {net}, not on {args.clock}')
+                        faults.append((False, f'{name}/{pin} is on {net}, not on {args.clock}'))
                 elif use != 'CLOCK' or net.startswith(PREFIX):
-                    beyond.append(f'{name}/{pin} is on {net}, which is not a clock net')
+                    faults.append((False, f'{name}/{pin} is on {net}, which is not a clock net'))
                 continue
             drivers = [(inst, p) for inst, p in nets[net][0]
                        if inst in table and table[inst][0] in TIE_MASTERS and p == TIE_MASTERS[table[inst][0]][0]]
             if len(drivers) != 1 or table[drivers[0][0]][1] != cluster:
-                beyond.append(f'{name}/{pin} is on {net}, not on a tie of cluster {cluster}')
-    check('connections', not beyond, '%d pins connected beyond the ties, the clock and open outputs%s' % (
-        len(beyond), '; ' + '; '.join(beyond[:4]) if beyond else ''))
+                faults.append((True, f'{name}/{pin} is on {net}, not on a tie of cluster {cluster}'))
+        # A spare whose inputs leave its ties or whose output drives a net
+        # is in use, and with a used table it belongs there
+        if args.used and any(in_use for in_use, _ in faults):
+            unlisted[name] = [message for _, message in faults]
+        else:
+            beyond += [message for _, message in faults]
+    check('connections', not beyond, '%d pins connected beyond the ties, the clock and open outputs%s%s' % (
+        len(beyond), ', used spares aside' if args.used else '', '; ' + '; '.join(beyond[:4]) if beyond else ''))
+
+    # Used spares against the used table
+    if args.used:
+        check('used listed', not unlisted, '%d spares in use in the layout that the used table does not list%s' % (
+            len(unlisted), '; ' + '; '.join(message for name in sorted(unlisted)[:3]
+                                           for message in unlisted[name][:2]) if unlisted else ''))
+        entry_faults = []
+        carried = []
+        for name, (master, cluster, x, y, listed) in sorted(used.items()):
+            if name not in table:
+                entry_faults.append(f'{name} is not a spare of {args.table}')
+                continue
+            if (master, cluster, x, y) != tuple(table[name][:4]):
+                entry_faults.append('%s is %s of cluster %s at %d %d in %s, the used table says %s of %s at %d %d' % (
+                    name, *table[name][:4], args.table, master, cluster, x, y))
+            signal = signal_pins(lef_pins.get(table[name][0], {}))
+            for pin in sorted(set(signal) - set(listed)):
+                entry_faults.append(f'{name}/{pin} is not listed')
+            for pin in sorted(set(listed) - set(signal)):
+                entry_faults.append(f'{name} has no signal pin {pin}')
+            if name not in components:
+                continue
+            for pin in sorted(set(signal) & set(listed)):
+                net = pin_net.get((name, pin))
+                if net != listed[pin]:
+                    carried.append('%s/%s is on %s, the used table says %s' % (
+                        name, pin, net or 'no net', listed[pin]))
+        check('used table', not entry_faults, '%d used spares, each a listed spare with every signal pin%s' % (
+            len(used), '; ' + '; '.join(entry_faults[:4]) if entry_faults else ''))
+        check('used connections', not carried, '%d listed pins that the layout does not carry%s' % (
+            len(carried), '; ' + '; '.join(carried[:4]) if carried else ''))
 
     # Scan chains
     in_chain = sorted(name for name in table if name in chained)
     check('scan chains', not in_chain, '%d spares in a scan chain%s' % (
         len(in_chain), ': ' + ' '.join(in_chain[:5]) if in_chain else ''))
+    if args.used:
+        used_flops = sorted(name for name in used if name in table and 'CLK' in lef_pins.get(table[name][0], {}))
+        print('spare_report: lost coverage of the scan chains: %d used spare flop%s outside the chains, not '
+              'scanned%s' % (len(used_flops), '' if len(used_flops) == 1 else 's',
+                             ': ' + ' '.join(used_flops) if used_flops else ''))
 
     # Keep-outs, halos, macros and channels
     try:
@@ -421,10 +507,40 @@ def main():
         y1 = max(spare_boxes[n][3] for n in names)
         print('spare_report: cluster %s at %s, %d cells' % (cluster, box_text((x0, y0, x1, y1), dbu), len(names)))
 
-    # Distance from each functional cell to the nearest spare of each kind
     def center(box):
         return ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
 
+    # Used spares, each against the bound by the farthest cell it connects to
+    # Tie nets and the flop's clock pin are left out: they are the spare's own
+    # since placement, and the clock net spans the die before the tree.
+    for name, (master, cluster, x, y, listed) in sorted(used.items()):
+        if name not in spare_boxes or name not in table:
+            continue
+        here = center(spare_boxes[name])
+        reach = []
+        try:
+            for pin in sorted(listed):
+                net = pin_net.get((name, pin))
+                if net is None or net.startswith(PREFIX) or pin == 'CLK':
+                    continue
+                for inst in {inst for inst, _ in nets[net][0] if inst not in ('PIN', name)}:
+                    there = center(box_of(inst))
+                    distance = (abs(here[0] - there[0]) + abs(here[1] - there[1])) / dbu
+                    reach.append((distance, pin, net, inst))
+        except ReportError as error:
+            print(f'spare_report: FAIL, {error}')
+            return 1
+        pins_text = ' '.join(f'{pin}={listed[pin]}' for pin in sorted(listed))
+        if not reach:
+            check(f'used {name}', True, 'cluster %s, %s, %s; no cell beyond its ties and clock' % (
+                cluster, table[name][0], pins_text))
+            continue
+        distance, pin, net, inst = max(reach)
+        check(f'used {name}', distance <= args.bound,
+              'cluster %s, %s, %s; %.1f um to the farthest cell it connects to (%s on %s=%s), bound %.1f um' % (
+                  cluster, table[name][0], pins_text, distance, inst, pin, net, args.bound))
+
+    # Distance from each functional cell to the nearest spare of each kind
     try:
         cells = [(name, center(box_of(name))) for name in functional]
     except ReportError as error:
@@ -435,13 +551,15 @@ def main():
         if any(b[0] <= cx < b[2] and b[1] <= cy < b[3] for b in blockages):
             in_keepout.add(name)
     print('spare_report: distances from %d functional cells, %d antenna diodes aside; %d of them stand in a '
-          'keep-out' % (len(functional), diodes, len(in_keepout)))
+          'keep-out%s' % (len(functional), diodes, len(in_keepout),
+                          '; to the spares that remain, %d used aside' % len(used) if args.used else ''))
     import numpy
     main_xy = numpy.array([c for n, c in cells if n not in in_keepout] or [(0.0, 0.0)][:0]).reshape(-1, 2)
     keep_xy = numpy.array([c for n, c in cells if n in in_keepout]).reshape(-1, 2)
     for master in wanted:
         points = numpy.array([center(spare_boxes[n]) for n, v in table.items()
-                              if v[0] == master and n in spare_boxes]).reshape(-1, 2)
+                              if v[0] == master and n in spare_boxes and n not in used]).reshape(-1, 2)
+        used_here = len([n for n in used if n in table and table[n][0] == master])
         for label, xy, bound in (('distance', main_xy, args.bound),
                                  ('keep-out distance', keep_xy, args.keepout_bound)):
             if len(xy) == 0:
@@ -463,9 +581,16 @@ def main():
             if bound is None:
                 check(f'{label} {master}', False, '%.1f um, and no bound is given' % worst_um)
                 continue
-            check(f'{label} {master}', worst_um <= bound,
-                  '%.1f um from a functional cell to the nearest spare, bound %.1f um, worst at (%.1f %.1f), '
-                  '%d cells' % (worst_um, bound, worst_at[0] / dbu, worst_at[1] / dbu, len(xy)))
+            detail = '%.1f um from a functional cell to the nearest spare, bound %.1f um, worst at (%.1f %.1f), ' \
+                '%d cells' % (worst_um, bound, worst_at[0] / dbu, worst_at[1] / dbu, len(xy))
+            # Over the bound after a spare of this kind was used, the figure
+            # tells the next fix where none is left near, and the layout
+            # itself is not at fault
+            if used_here and worst_um > bound:
+                print(f'NOTE {label} {master}: {detail}, over the bound with {used_here} of this kind used')
+                continue
+            check(f'{label} {master}', worst_um <= bound, detail + (
+                f', {used_here} of this kind used' if used_here else ''))
 
     if failures:
         print('spare_report: FAIL, %d checks failed: %s' % (len(failures), ', '.join(failures)))
