@@ -29,6 +29,8 @@ help:
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
 	@echo "make spare-report spares of both levels by kind and cluster, with their distance figures"
 	@echo "make spare-report-demo  the spare report failing on each kind of planted fault"
+	@echo "make spare-report-eco   the spare report on an ECO'd partition (ECO_DEF, ECO_USED)"
+	@echo "make eco-test-def a test ECO of the final partition, in build/checks/eco_test"
 
 # Reference model, cases and schedule
 # The schedule check must also fail, at both lane counts, with the detector's
@@ -157,14 +159,16 @@ SPARE_STD_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_SRAM_LEF = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
     RM_IHPSG13_1P_64x64_c2_bm_bist.lef)
 SPARE_ARGS = --cells "$(SLC_SPARE_CELLS)" --clock $(SLC_SPARE_CLOCK) --bound $(SPARE_BOUND)
+SPARE_PART_LAYOUT = --lef $(SPARE_STD_LEF) $(SPARE_SRAM_LEF) --halo "RM_*:20:40" $(SPARE_ARGS)
 SPARE_PART_ARGS = --level part --table $(PART_BUILD)/spares.txt --chains $(PART_BUILD)/scan_chains.txt \
-    --lef $(SPARE_STD_LEF) $(SPARE_SRAM_LEF) --halo "RM_*:20:40" $(SPARE_ARGS)
+    $(SPARE_PART_LAYOUT)
 SPARE_TOP_ARGS = --level top --table $(TOP_BUILD)/spares.txt --chains $(TOP_BUILD)/scan_chains.txt \
     --lef $(SPARE_STD_LEF) $(SPARE_SRAM_LEF) $(TOP_PART_DIR)/slc_part.lef \
     --halo "slc_part:10.08:10.08 RM_*:20.16:20.16" --channels "u_part0:u_part1 u_part1:u_part2" \
     --keepout-bound $(SPARE_KEEPOUT_BOUND) $(SPARE_ARGS)
 
-.PHONY: spare-report spare-report-part spare-report-top spare-report-placed spare-report-demo spare-pictures
+.PHONY: spare-report spare-report-part spare-report-top spare-report-placed spare-report-demo spare-pictures \
+    spare-report-eco eco-test-def
 
 spare-report:
 	@failed=0; for level in part top; do \
@@ -188,6 +192,32 @@ spare-report-placed: $(PART_BUILD)/placed.def
 # The report on the placed partition, and on copies with a fault planted in each
 spare-report-demo: $(PART_BUILD)/placed.def
 	python3 scripts/spare_report_demo.py $(CHECKS_BUILD)/spare_demo -- --def $< --placement-only $(SPARE_PART_ARGS)
+
+# Metal-only ECO of the partition
+# ECO_DEF is the ECO'd partition and ECO_USED the table of the spares that it
+# uses. ECO_SPARES and ECO_CHAINS must be those of the release that the ECO
+# starts from, ECO_START its final DEF.
+ECO_DEF ?=
+ECO_USED ?= eco/spares_used.txt
+ECO_START ?= $(PART_BUILD)/final/slc_part.def
+ECO_SPARES ?= $(PART_BUILD)/spares.txt
+ECO_CHAINS ?= $(PART_BUILD)/scan_chains.txt
+ECO_TEST = $(CHECKS_BUILD)/eco_test
+SPARE_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+spare-report-eco:
+	@test -n "$(ECO_DEF)" || { echo "spare-report-eco: set ECO_DEF to the ECO'd partition's DEF"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 scripts/spare_report.py --def $(ECO_DEF) --used $(ECO_USED) --level part \
+	    --table $(ECO_SPARES) --chains $(ECO_CHAINS) $(SPARE_PART_LAYOUT) | tee $(CHECKS_BUILD)/spares_eco.txt
+
+# A test ECO of the final partition: a spare inverter and flop wired into the
+# logic in Metal1 to Metal3, with its used table
+eco-test-def: $(ECO_START)
+	@mkdir -p $(ECO_TEST)
+	python3 scripts/eco_test_def.py --def $< --table $(ECO_SPARES) \
+	    --lef $(SPARE_TECH_LEF) $(SPARE_STD_LEF) $(SPARE_SRAM_LEF) \
+	    --out $(ECO_TEST)/slc_part.def --used $(ECO_TEST)/spares_used.txt
 
 # Routed layouts with the spare clusters marked
 SPARE_PICTURE = flow/common/spare_picture.tcl

@@ -5,9 +5,14 @@ Runs scripts/spare_report.py on the given DEF, table and chain file as they
 are, where it must pass, and then on copies with one fault planted in each,
 where it must fail on the named check. Any other outcome fails the demo.
 
+A test ECO built from the same DEF (scripts/eco_test_def.py) wires a spare
+inverter and flop into the logic. With its used table the report must pass on
+it, and fail with a used spare left out of the table and with a table entry
+that the layout does not carry.
+
 usage: spare_report_demo.py WORK -- REPORT_ARGUMENTS
-REPORT_ARGUMENTS are those of spare_report.py, with --def, --table and
---chains among them.
+REPORT_ARGUMENTS are those of spare_report.py, with --def, --table, --chains
+and --lef among them.
 """
 
 import os
@@ -16,11 +21,22 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+import eco_test_def  # noqa: E402
 
 
 def argument(args, name):
     index = args.index(name)
     return args[index + 1]
+
+
+def arguments(args, name):
+    index = args.index(name) + 1
+    values = []
+    while index < len(args) and not args[index].startswith('--'):
+        values.append(args[index])
+        index += 1
+    return values
 
 
 def replaced(args, name, value):
@@ -129,10 +145,45 @@ def main():
     table = list(table_lines) + ['spare_unreadable\n']
     cases.append(('unread_line', 'cannot read', write('unread_line', table=table)))
 
+    # A test ECO with its used table, which must pass
+    eco_def = os.path.join(work, 'eco.def')
+    eco_used = os.path.join(work, 'eco_used.txt')
+    eco = eco_test_def.build(argument(args, '--def'), argument(args, '--table'), arguments(args, '--lef'),
+                             eco_def, eco_used)
+    eco_args = replaced(args, '--def', eco_def) + ['--used', eco_used]
+    used_lines = open(eco_used).read().splitlines(keepends=True)
+
+    def with_used(name, lines):
+        path = os.path.join(work, name + '_used.txt')
+        open(path, 'w').write(''.join(lines))
+        return replaced(eco_args, '--used', path)
+
+    # A used spare left out of the table
+    lines = [line for line in used_lines if line.split()[:1] != [eco['flop']]]
+    cases.append(('used_unlisted', 'used listed', with_used('used_unlisted', lines)))
+
+    # A table entry that the layout does not carry: the cluster's NAND2 on
+    # the inverter's net, which it never left its ties for
+    nand = eco['members']['sg13g2_nand2_1']
+    master, cluster, x, y, _ = eco['table'][nand]
+    lines = list(used_lines) + ['%s %s %s %d %d A=%s B=%s Y=eco_test_extra\n' % (
+        nand, master, cluster, x, y, eco['source'], eco['source'])]
+    cases.append(('used_not_carried', 'used connections', with_used('used_not_carried', lines)))
+
+    # A used table line that cannot be read
+    lines = list(used_lines) + ['%s %s A\n' % (nand, master)]
+    cases.append(('used_unread', 'cannot read', with_used('used_unread', lines)))
+
     failed = 0
     status, output = run(args)
     clean = status == 0 and 'spare_report: PASS' in output
     print('spare_report_demo: %s clean input, exit %d' % ('PASS' if clean else 'FAIL', status))
+    if not clean:
+        print(output)
+        failed += 1
+    status, output = run(eco_args)
+    clean = status == 0 and 'spare_report: PASS' in output
+    print('spare_report_demo: %s test ECO with its used table, exit %d' % ('PASS' if clean else 'FAIL', status))
     if not clean:
         print(output)
         failed += 1
@@ -148,7 +199,7 @@ def main():
     if failed:
         print('spare_report_demo: FAIL, %d outcomes not as planted' % failed)
         return 1
-    print('spare_report_demo: PASS, the clean input passes and all %d planted faults fail' % len(cases))
+    print('spare_report_demo: PASS, the clean input and the test ECO pass and all %d planted faults fail' % len(cases))
     return 0
 
 
