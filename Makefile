@@ -31,6 +31,8 @@ help:
 	@echo "make spare-report-demo  the spare report failing on each kind of planted fault"
 	@echo "make spare-report-eco   the spare report on an ECO'd partition (ECO_DEF, ECO_USED)"
 	@echo "make eco-test-def a test ECO of the final partition, in build/checks/eco_test"
+	@echo "make def-compare  an ECO'd partition against its start (ECO_DEF, ECO_START)"
+	@echo "make def-compare-demo  the DEF comparison failing on each kind of planted fault"
 
 # Reference model, cases and schedule
 # The schedule check must also fail, at both lane counts, with the detector's
@@ -168,7 +170,7 @@ SPARE_TOP_ARGS = --level top --table $(TOP_BUILD)/spares.txt --chains $(TOP_BUIL
     --keepout-bound $(SPARE_KEEPOUT_BOUND) $(SPARE_ARGS)
 
 .PHONY: spare-report spare-report-part spare-report-top spare-report-placed spare-report-demo spare-pictures \
-    spare-report-eco eco-test-def
+    spare-report-eco eco-test-def def-compare def-compare-demo
 
 spare-report:
 	@failed=0; for level in part top; do \
@@ -211,13 +213,30 @@ spare-report-eco:
 	set -o pipefail; python3 scripts/spare_report.py --def $(ECO_DEF) --used $(ECO_USED) --level part \
 	    --table $(ECO_SPARES) --chains $(ECO_CHAINS) $(SPARE_PART_LAYOUT) | tee $(CHECKS_BUILD)/spares_eco.txt
 
+# The ECO'd partition against its start, which may change no cell and only
+# the layers of ECO_LAYERS. ECO_ALLOW names sections that may change as well
+# (for example SPECIALNETS or VIAS).
+ECO_LAYERS = Metal1 Via1 Metal2 Via2 Metal3
+ECO_ALLOW ?=
+ECO_LEF = $(SPARE_TECH_LEF) $(SPARE_STD_LEF) $(SPARE_SRAM_LEF)
+
+def-compare: $(ECO_START)
+	@test -n "$(ECO_DEF)" || { echo "def-compare: set ECO_DEF to the ECO'd partition's DEF"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 scripts/def_compare.py $< $(ECO_DEF) --lef $(ECO_LEF) --layers "$(ECO_LAYERS)" \
+	    --allow "$(ECO_ALLOW)" | tee $(CHECKS_BUILD)/def_compare.txt
+
+# The comparison on a test ECO, and on copies with a fault planted in each
+def-compare-demo: $(ECO_START)
+	python3 scripts/def_compare_demo.py $(CHECKS_BUILD)/def_compare_demo --def $< --table $(ECO_SPARES) \
+	    --lef $(ECO_LEF)
+
 # A test ECO of the final partition: a spare inverter and flop wired into the
 # logic in Metal1 to Metal3, with its used table
 eco-test-def: $(ECO_START)
 	@mkdir -p $(ECO_TEST)
 	python3 scripts/eco_test_def.py --def $< --table $(ECO_SPARES) \
-	    --lef $(SPARE_TECH_LEF) $(SPARE_STD_LEF) $(SPARE_SRAM_LEF) \
-	    --out $(ECO_TEST)/slc_part.def --used $(ECO_TEST)/spares_used.txt
+	    --lef $(ECO_LEF) --out $(ECO_TEST)/slc_part.def --used $(ECO_TEST)/spares_used.txt
 
 # Routed layouts with the spare clusters marked
 SPARE_PICTURE = flow/common/spare_picture.tcl
