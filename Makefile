@@ -33,6 +33,7 @@ help:
 	@echo "make eco-test-def a test ECO of the final partition, in build/checks/eco_test"
 	@echo "make def-compare  an ECO'd partition against its start (ECO_DEF, ECO_START)"
 	@echo "make def-compare-demo  the DEF comparison failing on each kind of planted fault"
+	@echo "make eco-picture  the region of an ECO'd partition with its changes marked (ECO_DEF)"
 
 # Reference model, cases and schedule
 # The schedule check must also fail, at both lane counts, with the detector's
@@ -170,7 +171,7 @@ SPARE_TOP_ARGS = --level top --table $(TOP_BUILD)/spares.txt --chains $(TOP_BUIL
     --keepout-bound $(SPARE_KEEPOUT_BOUND) $(SPARE_ARGS)
 
 .PHONY: spare-report spare-report-part spare-report-top spare-report-placed spare-report-demo spare-pictures \
-    spare-report-eco eco-test-def def-compare def-compare-demo
+    spare-report-eco eco-test-def def-compare def-compare-demo eco-picture
 
 spare-report:
 	@failed=0; for level in part top; do \
@@ -230,6 +231,23 @@ def-compare: $(ECO_START)
 def-compare-demo: $(ECO_START)
 	python3 scripts/def_compare_demo.py $(CHECKS_BUILD)/def_compare_demo --def $< --table $(ECO_SPARES) \
 	    --lef $(ECO_LEF)
+
+# The ECO's region, or ECO_WINDOW (x0 y0 x1 y1 in microns), rendered from
+# ECO_DEF with the added and removed wiring and the used spares marked
+ECO_WINDOW ?=
+ECO_PICTURE = $(CHECKS_BUILD)/eco_picture
+
+eco-picture: $(ECO_START)
+	@test -n "$(ECO_DEF)" || { echo "eco-picture: set ECO_DEF to the ECO'd partition's DEF"; exit 1; }
+	@mkdir -p $(ECO_PICTURE) $(PART_LOGS)
+	python3 scripts/eco_picture.py window $< $(ECO_DEF) $(ECO_PICTURE)/marks.txt --lef $(ECO_LEF) \
+	    $(if $(wildcard $(ECO_USED)),--used $(ECO_USED)) $(if $(ECO_WINDOW),--window "$(ECO_WINDOW)")
+	QT_QPA_PLATFORM=offscreen $(ORFS_PART) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_picture.tcl RUN_LOG_NAME_STEM=eco_picture \
+	    SLC_DEF=$(abspath $(ECO_DEF)) SLC_AREA="$$(cat $(ECO_PICTURE)/marks.txt.area)" SLC_WIDTH=1400 \
+	    SLC_IMAGE=$(abspath $(ECO_PICTURE))/region.png > $(PART_LOGS)/eco_picture.log 2>&1 \
+	    || (tail -20 $(PART_LOGS)/eco_picture.log; exit 1)
+	python3 scripts/eco_picture.py mark $(ECO_PICTURE)/region.png $(ECO_PICTURE)/marks.txt $(ECO_PICTURE)/eco.png
 
 # A test ECO of the final partition: a spare inverter and flop wired into the
 # logic in Metal1 to Metal3, with its used table
