@@ -622,10 +622,105 @@ layers:
 4. Route only the changed nets, with their old wires destroyed, and leave
    every cell where it stands: no spare or functional cell moves or changes
    size in a metal-only fix.
-5. Check the result: equivalence against the fixed RTL, ``make
-   spare-report`` on the new DEF, which must fail only where the fix
-   connected spares, and a whole sign-off run with a ``[frozen]`` table that
+5. Check the result: equivalence against the fixed RTL, the spare report
+   with the fix's table of used spares and the comparison with the start
+   (both below), and a whole sign-off run with a ``[frozen]`` table that
    holds the base layers.
+
+Checking a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix lists the spares that it uses in a table, one line per spare after
+any comment lines that begin with ``#``. Each line gives the spare's name,
+master and cluster, its origin in database units as in the spares table,
+and then ``pin=net`` for every signal pin of the spare. A pin left on its tie
+net names the tie net, and net names are written as the DEF writes them,
+with escaped brackets (``u_weight_engine.mu_copy\[0\]``):
+
+.. code-block:: text
+
+   # name master cluster x y pin=net ...
+   spare_c08_inv_1_0 sg13g2_inv_1 08 721920 461160 Y=eco_test_inverted A=_10662_
+
+The targets below check the partition after a fix. Set the variables on the
+make command line:
+
+==============  ================================  ==========================================
+Variable        Default                           What it names
+==============  ================================  ==========================================
+``ECO_DEF``     none, must be set                 The partition's DEF after the fix
+``ECO_USED``    eco/spares_used.txt               The table of used spares
+``ECO_START``   build/part/final/slc_part.def     The final DEF that the fix starts from
+``ECO_SPARES``  build/part/spares.txt             The spares table of that release
+``ECO_CHAINS``  build/part/scan_chains.txt        The scan chains of that release
+``ECO_ALLOW``   none                              Sections that may change, such as
+                                                  ``SPECIALNETS`` or ``VIAS``
+``ECO_WINDOW``  round the changes                 The picture's window, x0 y0 x1 y1 in um
+==============  ================================  ==========================================
+
+``make spare-report-eco`` runs the spare report with the table. Every used
+spare must carry exactly its listed nets, and every other spare must still be
+as it was placed, with tied inputs and an open output. The report fails on a
+spare in use that the table does not list (``used listed``), on a listed pin
+that the layout does not carry (``used connections``), on an entry that is no
+spare of the release or lacks a signal pin (``used table``) and on a line that
+it cannot read. It lists each used spare with its cluster, kind and nets and
+the distance to the farthest cell that it connects to, tie nets and the
+flop's clock aside, against the 320 um bound. A used spare flop stays outside
+the scan chains, and the report gives it as lost coverage. The distance
+figures then count only the spares that remain. Where a used spare leaves a
+kind beyond the bound, the figure is printed as a ``NOTE`` and does not fail,
+because it tells the next fix where that kind has run out.
+
+``make def-compare`` compares the DEF after the fix with its start. It lists
+cells added, removed, moved, turned or resized, and fails on any. It lists
+the nets added and removed, the pins that each changed net gained and lost,
+the wire length in um and the via count that each net gained and lost by
+layer, and the masks that change. It fails where a layer other than Metal1,
+Via1, Metal2, Via2 and Metal3 changes, where the special nets or any other
+section change (unless ``ECO_ALLOW`` names it) and on any statement that it
+cannot read. Note that wiring which is written in other pieces counts as
+changed even where it draws the same shapes, so the list of masks can be
+longer than the true one, never shorter.
+
+``make eco-picture`` renders the region of the change from the DEF after the
+fix, with the supply and the layers above Metal3 hidden, into
+build/checks/eco_picture/eco.png. The added wiring is filled in yellow, the
+removed wiring outlined in cyan and the used spares are framed in orange,
+with a legend below.
+
+``make eco-test-def`` makes a test fix from the final partition in
+build/checks/eco_test. It puts the spare inverter of the cluster nearest the
+middle on a nearby functional net and lets it drive the cluster's spare flop,
+whose output takes over a nearby cell's input. The new wires are L-shaped, in
+Metal1 to Metal3. You can try the targets on it:
+
+.. code-block:: sh
+
+   make eco-test-def
+   make spare-report-eco ECO_DEF=build/checks/eco_test/slc_part.def ECO_USED=build/checks/eco_test/spares_used.txt
+   make def-compare ECO_DEF=build/checks/eco_test/slc_part.def
+   make eco-picture ECO_DEF=build/checks/eco_test/slc_part.def ECO_USED=build/checks/eco_test/spares_used.txt
+
+On release 2.1's final partition the comparison of the test fix ends as
+follows:
+
+.. code-block:: text
+
+   def_compare: wiring in all: Via1 +6 -3, Metal2 +15.21 -1.32 um, Metal2 patch +0 -1, Via2 +6 -2, Metal3 +34.74 -11.94 um
+   PASS special nets: 0 changed
+   PASS header: design, die area, rows, tracks and grid unchanged
+   PASS other sections: unchanged: NONDEFAULTRULES PINS VIAS
+   def_compare: masks changed: Metal1 Via1 Metal2 Via2 Metal3
+   PASS layers: 0 changed layers outside Metal1 Via1 Metal2 Via2 Metal3
+   def_compare: PASS
+
+``make spare-report-demo`` also plants three faults in a test fix of the
+placed partition: a used spare left out of the table, a table entry that the
+layout does not carry and an unreadable table line. ``make def-compare-demo``
+plants a Metal4 jog with its Via3, a cell moved by one site, a shortened
+supply stripe and unreadable wiring in a test fix of the final partition.
+Each must fail.
 
 Long-life grade
 ---------------

@@ -770,4 +770,6 @@ get it back before the first repair behind the tree, and stay locked
 throughout. ``make spare-report`` compares every spare with the table that
 the flow wrote as it placed them, and fails where one is missing, moved,
 turned or resized, connected beyond its ties and the clock, in a scan chain,
-or inside a macro, its halo, a channel or a keep-out.
+or inside a macro, its halo, a channel or a keep-out. After a metal-only fix
+it takes the fix's table of used spares instead, and holds those spares to
+their listed nets (integration guide, Spare cells).
