@@ -54,7 +54,7 @@ $(ECO_PART)/keys/eco.key: $(PART_BUILD)/views/slc_part.lef $(SLC_RCX)/slow.rules
 $(ECO_PART)/reports/eco.txt: $(ECO_PART)/keys/eco.key
 	@$(MAKE) --no-print-directory eco-spares
 	@mkdir -p $(ECO_PART)/work $(ECO_PART)/final $(ECO_PART)/views $(ECO_PART)/reports $(ECO_PART_LOGS) \
-	    $(ECO_PART_RESULTS)
+	    $(ECO_PART_RESULTS) $(ECO_PART)/orfs/logs/ihp-sg13g2/slc_part/base
 	@echo "eco: netlist edits and cuts"
 	python3 scripts/eco_layout.py prepare --def $(PART_BUILD)/final/slc_part.def --used $(ECO_USED) \
 	    --edits $(ECO_EDITS) --patched $(ECO_PART)/work/patched.def --session $(ECO_PART)/work/session.def \
@@ -127,7 +127,8 @@ $(ECO_PART)/reports/eco.txt: $(ECO_PART)/keys/eco.key
 eco-top: $(ECO_TOP)/final/slc_top.gds
 
 $(ECO_TOP)/final/slc_top.gds: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def
-	@mkdir -p $(ECO_TOP)/final $(ECO_TOP)/part $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/keys
+	@mkdir -p $(ECO_TOP)/final $(ECO_TOP)/part $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/keys \
+	    $(ECO_TOP)/orfs/logs/ihp-sg13g2/slc_top/base
 	@echo "eco: the top's layout and parasitics, as release 2.1 has them"
 	cp $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/final/slc_top_slow.spef $(TOP_BUILD)/final/slc_top_typ.spef \
 	    $(TOP_BUILD)/final/slc_top_fast.spef $(ECO_TOP)/final/
