@@ -62,6 +62,24 @@ restart-mutants:
 bench-check:
 	signoff run signoff/slc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
 
+# Release 2.2 change, applied to a patched copy of the project
+# The patches that eco/series lists are applied to a copy of the tracked files
+# in build/eco/tree, which shares the checkout's build folder and whose own
+# model writes its cases. The checks below run there, with the copy as the root.
+ECO_TREE = build/eco/tree
+
+.PHONY: eco-tree eco-check eco-check-demo
+
+eco-tree:
+	scripts/eco_tree.sh $(ECO_TREE)
+
+# Testbench, limits and unpatched files of the copy, and the check seen to fail
+eco-check: eco-tree
+	scripts/eco_check.sh $(ECO_TREE)
+
+eco-check-demo: eco-tree
+	scripts/eco_check_demo.sh $(ECO_TREE)
+
 # Early sign-off of both levels
 early: part-early top-early
 
