@@ -21,6 +21,7 @@ help:
 	@echo "make config-reset the configuration's reset values after every core reset, by a probe"
 	@echo "make reset-stages the reset release stages in the RTL and the synthesized top"
 	@echo "make restart-mutants  restart mutants of the RTL, each failing its bench runs"
+	@echo "make eco          the release 2.2 change: copy, checks, model, cases and benches in build/eco"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
@@ -67,8 +68,11 @@ bench-check:
 # in build/eco/tree, which shares the checkout's build folder and whose own
 # model writes its cases. The checks below run there, with the copy as the root.
 ECO_TREE = build/eco/tree
+ECO_CHANGED_CASE = config
 
-.PHONY: eco-tree eco-check eco-check-demo
+.PHONY: eco eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-sim eco-frozen
+
+eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen
 
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE)
@@ -79,6 +83,25 @@ eco-check: eco-tree
 
 eco-check-demo: eco-tree
 	scripts/eco_check_demo.sh $(ECO_TREE)
+
+# Model tests, cases and schedule check of the copy, as make model runs them
+eco-model: eco-tree
+	cd $(ECO_TREE) && $(MAKE) --no-print-directory model MODEL_BUILD=build/eco/model
+
+# Only the changed case may differ from the checkout's, and it must
+eco-cases-same: eco-model
+	scripts/eco_cases_same.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
+
+# The changed case, then every testbench run, on the patched RTL
+eco-config: eco-model
+	cd $(ECO_TREE) && BENCH_BUILD=build/eco/bench BENCH_RUNS=$(ECO_CHANGED_CASE) scripts/run_bench.sh
+
+eco-sim: eco-model
+	cd $(ECO_TREE) && BENCH_BUILD=build/eco/bench scripts/run_bench.sh
+
+# The changed case on the frozen RTL, which must fail on its beats
+eco-frozen: eco-model
+	scripts/eco_frozen.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
 
 # Early sign-off of both levels
 early: part-early top-early
