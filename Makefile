@@ -70,9 +70,11 @@ bench-check:
 ECO_TREE = build/eco/tree
 ECO_CHANGED_CASE = config
 
-.PHONY: eco eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-sim eco-frozen
+.PHONY: eco eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-sim eco-frozen \
+    eco-bypass-reset eco-bypass-reset-frozen eco-bypass-reset-unflagged
 
-eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen
+eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen eco-bypass-reset eco-bypass-reset-frozen \
+    eco-bypass-reset-unflagged
 
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE)
@@ -102,6 +104,18 @@ eco-sim: eco-model
 # The changed case on the frozen RTL, which must fail on its beats
 eco-frozen: eco-model
 	scripts/eco_frozen.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
+
+# Core resets in bypassed blocks, by a probe in the reset_core run
+# The probe must pass on the patched RTL, and must fail on the frozen RTL and
+# on the patched RTL with no block flagged.
+eco-bypass-reset: eco-tree
+	scripts/eco_bypass_reset.sh patched $(ECO_TREE)
+
+eco-bypass-reset-frozen:
+	scripts/eco_bypass_reset.sh frozen $(ECO_TREE)
+
+eco-bypass-reset-unflagged: eco-tree
+	scripts/eco_bypass_reset.sh unflagged $(ECO_TREE)
 
 # Early sign-off of both levels
 early: part-early top-early
