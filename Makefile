@@ -22,6 +22,7 @@ help:
 	@echo "make reset-stages the reset release stages in the RTL and the synthesized top"
 	@echo "make restart-mutants  restart mutants of the RTL, each failing its bench runs"
 	@echo "make eco          the release 2.2 change: copy, checks, model, cases and benches in build/eco"
+	@echo "make eco-bench-check  design, bench, coverage and mutants of the change under the sign-off command"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
@@ -71,7 +72,7 @@ ECO_TREE = build/eco/tree
 ECO_CHANGED_CASE = config
 
 .PHONY: eco eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-sim eco-frozen \
-    eco-bypass-reset eco-bypass-reset-frozen eco-bypass-reset-unflagged
+    eco-bypass-reset eco-bypass-reset-frozen eco-bypass-reset-unflagged eco-bench-check
 
 eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen eco-bypass-reset eco-bypass-reset-frozen \
     eco-bypass-reset-unflagged
@@ -116,6 +117,15 @@ eco-bypass-reset-frozen:
 
 eco-bypass-reset-unflagged: eco-tree
 	scripts/eco_bypass_reset.sh unflagged $(ECO_TREE)
+
+# Design, bench, coverage and mutants of both levels on the patched RTL
+# The copy has no locked copies beside it, so the lock is checked in the checkout.
+eco-bench-check: eco-model
+	signoff lock
+	cd $(ECO_TREE) && signoff run signoff/slc_top.toml --only design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_bench_eco
+	cd $(ECO_TREE) && signoff run signoff/slc_part.toml --only design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_bench_part_eco
 
 # Early sign-off of both levels
 early: part-early top-early
