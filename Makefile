@@ -176,7 +176,11 @@ boundary-paths:
 	    | tee $(CHECKS_BUILD)/boundary$(GRADE_SUFFIX).txt
 
 # Continuous integration
+# Of the release 2.2 change, CI runs the copy, its checks, its model and cases
+# and the config run. The other benches of the change and eco-bench-check are
+# left out to keep CI under 20 minutes.
 ci: grade-check grade-check-demo model sim config-reset reset-stages reset-stages-demo restart-mutants \
+    eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config \
     bench-check bench-check-130 part-place part-check spare-report-placed spare-report-demo part-equivalence \
     early early-130
 
