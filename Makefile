@@ -22,6 +22,8 @@ help:
 	@echo "make config-reset the configuration's reset values after every core reset, by a probe"
 	@echo "make reset-stages the reset release stages in the RTL and the synthesized top"
 	@echo "make restart-mutants  restart mutants of the RTL, each failing its bench runs"
+	@echo "make eco          the release 2.2 change: copy, checks, model, cases and benches in build/eco"
+	@echo "make eco-bench-check  design, bench, coverage and mutants of the change under the sign-off command"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
@@ -67,6 +69,69 @@ restart-mutants:
 # Design, bench, coverage and mutants under the sign-off command
 bench-check:
 	signoff run signoff/slc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+
+# Release 2.2 change, applied to a patched copy of the project
+# The patches that eco/series lists are applied to a copy of the tracked files
+# in build/eco/tree, which shares the checkout's build folder and whose own
+# model writes its cases. The checks below run there, with the copy as the root.
+ECO_TREE = build/eco/tree
+ECO_CHANGED_CASE = config
+
+.PHONY: eco eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-sim eco-frozen \
+    eco-bypass-reset eco-bypass-reset-frozen eco-bypass-reset-unflagged eco-bench-check
+
+eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen eco-bypass-reset eco-bypass-reset-frozen \
+    eco-bypass-reset-unflagged
+
+eco-tree:
+	scripts/eco_tree.sh $(ECO_TREE)
+
+# Testbench, limits and unpatched files of the copy, and the check seen to fail
+eco-check: eco-tree
+	scripts/eco_check.sh $(ECO_TREE)
+
+eco-check-demo: eco-tree
+	scripts/eco_check_demo.sh $(ECO_TREE)
+
+# Model tests, cases and schedule check of the copy, as make model runs them
+eco-model: eco-tree
+	cd $(ECO_TREE) && $(MAKE) --no-print-directory model MODEL_BUILD=build/eco/model
+
+# Only the changed case may differ from the checkout's, and it must
+eco-cases-same: eco-model
+	scripts/eco_cases_same.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
+
+# The changed case, then every testbench run, on the patched RTL
+eco-config: eco-model
+	cd $(ECO_TREE) && BENCH_BUILD=build/eco/bench BENCH_RUNS=$(ECO_CHANGED_CASE) scripts/run_bench.sh
+
+eco-sim: eco-model
+	cd $(ECO_TREE) && BENCH_BUILD=build/eco/bench scripts/run_bench.sh
+
+# The changed case on the frozen RTL, which must fail on its beats
+eco-frozen: eco-model
+	scripts/eco_frozen.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
+
+# Core resets in bypassed blocks, by a probe in the reset_core run
+# The probe must pass on the patched RTL, and must fail on the frozen RTL and
+# on the patched RTL with no block flagged.
+eco-bypass-reset: eco-tree
+	scripts/eco_bypass_reset.sh patched $(ECO_TREE)
+
+eco-bypass-reset-frozen:
+	scripts/eco_bypass_reset.sh frozen $(ECO_TREE)
+
+eco-bypass-reset-unflagged: eco-tree
+	scripts/eco_bypass_reset.sh unflagged $(ECO_TREE)
+
+# Design, bench, coverage and mutants of both levels on the patched RTL
+# The copy has no locked copies beside it, so the lock is checked in the checkout.
+eco-bench-check: eco-model
+	signoff lock
+	cd $(ECO_TREE) && signoff run signoff/slc_top.toml --only design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_bench_eco
+	cd $(ECO_TREE) && signoff run signoff/slc_part.toml --only design,bench,coverage,mutants -j 8 \
+	    --out build/signoff/ci_bench_part_eco
 
 # Early sign-off of both levels
 early: part-early top-early
@@ -117,7 +182,11 @@ boundary-paths:
 	    | tee $(CHECKS_BUILD)/boundary$(GRADE_SUFFIX).txt
 
 # Continuous integration
+# Of the release 2.2 change, CI runs the copy, its checks, its model and cases
+# and the config run. The other benches of the change and eco-bench-check are
+# left out to keep CI under 20 minutes.
 ci: grade-check grade-check-demo model sim config-reset reset-stages reset-stages-demo restart-mutants \
+    eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config \
     bench-check bench-check-130 part-place part-check spare-report-placed spare-report-demo part-equivalence \
     early early-130
 
