@@ -150,3 +150,83 @@ ECO_HOLD = $(addprefix -o ,$(ECO_PART)/final/slc_part.def $(ECO_PART)/reports/fi
     $(ECO_TOP)/part/slc_part_fast.lib)
 ECO_LEVELS = PART_BUILD=$(ECO_PART) TOP_BUILD=$(ECO_TOP) TOP_PART_FINAL_VIEWS=$(ECO_PART)/views \
     TOP_PART_FINAL_GDS=$(ECO_PART)/final/slc_part.gds
+
+# Patched RTL synthesized by the frozen script, in the copy
+.PHONY: eco-synth eco-part-equivalence eco-placed-equivalence
+
+eco-synth: eco-tree
+	cd $(ECO_TREE) && $(MAKE) --no-print-directory part-synth PART_BUILD=$(ECO_PART)
+
+# Equivalence of a netlist of the ECO'd partition with the patched RTL
+# The copy is the root, so that the sources are the patched ones, and the
+# patched synthesis gives the hints.
+ECO_EQ = cd $(ECO_TREE) && FLOW_HOME=$(FLOW_HOME) EQ_STAGES=$(abspath $(ECO_PART))/synth/stages \
+    EQ_SOURCES="$(PART_RTL)" EQ_INCLUDE="$(PART_INCLUDE)" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS)
+
+eco-part-equivalence: $(ECO_PART)/reports/eco.txt eco-synth
+	@echo "eco: equivalence of the ECO'd final netlist with the patched RTL"
+	$(ECO_EQ) EQ_NETLIST=$(abspath $(ECO_PART))/final/slc_part.v EQ_WORK=$(abspath $(EQ_BUILD))/eco_part \
+	    $(CURDIR)/tools/eqcheck_part.sh
+
+# The same edits on the placed partition, as CI can build it
+ECO_PLACED = $(ECO_BUILD)/placed
+
+eco-placed-equivalence: $(PART_BUILD)/placed.def eco-synth
+	@mkdir -p $(ECO_PLACED)
+	python3 scripts/eco_layout.py prepare --netlist-only --def $(PART_BUILD)/placed.def --used $(ECO_USED) \
+	    --edits $(ECO_EDITS) --patched $(ECO_PLACED)/slc_part.def --lef $(ECO_LEFS)
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/def_database.tcl RUN_LOG_NAME_STEM=eco_placed \
+	    SLC_DEF=$(abspath $(ECO_PLACED))/slc_part.def SLC_ODB=$(abspath $(ECO_PLACED))/slc_part.odb \
+	    > $(ECO_PLACED)/database.log 2>&1 || (tail -20 $(ECO_PLACED)/database.log; exit 1)
+	rm -f $(ECO_PLACED)/slc_part.v
+	ODB_FILE=$(abspath $(ECO_PLACED))/slc_part.odb VERILOG_FILE=$(abspath $(ECO_PLACED))/slc_part.v \
+	    $(SLC_PNR) -exit -no_init -no_splash -threads $(SLC_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl \
+	    > $(ECO_PLACED)/netlist.log 2>&1 || (tail -20 $(ECO_PLACED)/netlist.log; exit 1)
+	@test -s $(ECO_PLACED)/slc_part.v || (echo "eco: no netlist in $(ECO_PLACED)/slc_part.v"; exit 1)
+	@echo "eco: equivalence of the placed partition with the ECO's edits and the patched RTL"
+	$(ECO_EQ) EQ_NETLIST=$(abspath $(ECO_PLACED))/slc_part.v EQ_WORK=$(abspath $(EQ_BUILD))/eco_placed \
+	    $(CURDIR)/tools/eqcheck_part.sh
+
+# The project's checks on the ECO'd levels at the grade
+# They run from the copy, so that the benches read the patched cases, with
+# the ECO's folders as the levels' build folders and the ECO's sign-off runs
+# of the grade as the final netlists.
+ECO_SIGNOFF_PART ?= build/signoff/slc_part$(GRADE_SUFFIX)_eco
+ECO_SIGNOFF_TOP ?= build/signoff/slc_top$(GRADE_SUFFIX)_eco
+ECO_CHECKS_BUILD = $(ECO_BUILD)/checks$(GRADE_SUFFIX)
+ECO_OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks flat-timing \
+    scan-shift-part scan-shift-top xcheck-netlist
+ECO_CHECK_MAKE = cd $(ECO_TREE) && $(MAKE) --no-print-directory $(ECO_HOLD) $(ECO_LEVELS) GRADE=$(GRADE) \
+    SIGNOFF_PART=$(ECO_SIGNOFF_PART) SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) CHECKS_BUILD=$(ECO_CHECKS_BUILD)
+
+.PHONY: own-checks-eco eco-chains eco-spare-report eco-def-compare
+
+own-checks-eco: eco-tree
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "own-checks-eco: $$check at $(GRADE) MHz"; \
+	    ($(ECO_CHECK_MAKE) $$check) || failed="$$failed $$check"; \
+	done; \
+	for check in eco-chains eco-spare-report eco-def-compare; do \
+	    echo "own-checks-eco: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-eco: all passed at $(GRADE) MHz"
+
+# Chain tables of the ECO'd levels, which must be the frozen ones
+eco-chains:
+	cmp $(ECO_PART)/scan_chains.txt $(PART_BUILD)/scan_chains.txt
+	cmp $(ECO_TOP)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
+	@echo "eco-chains: the chain tables of both levels are release 2.1's"
+
+# Spares of the ECO'd partition with the table of used spares, and the top's
+eco-spare-report:
+	@$(MAKE) --no-print-directory spare-report-eco ECO_DEF=$(ECO_PART)/final/slc_part.def \
+	    CHECKS_BUILD=$(ECO_BUILD)/checks
+	@$(MAKE) --no-print-directory spare-report-top $(ECO_HOLD) TOP_BUILD=$(ECO_TOP) CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# The ECO'd partition's DEF against release 2.1's: cells, nets, wiring by layer, masks
+eco-def-compare:
+	@$(MAKE) --no-print-directory def-compare ECO_DEF=$(ECO_PART)/final/slc_part.def \
+	    CHECKS_BUILD=$(ECO_BUILD)/checks
