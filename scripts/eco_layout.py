@@ -189,6 +189,9 @@ def prepare(args):
             fail(f"{spare['name']} is not in the layout")
         for pin, net in spare["pins"].items():
             old = owner.get((spare["name"], pin))
+            # The flop's clock is on the tree already, or on the clock port before the tree
+            if pin == "CLK":
+                continue
             if old != net:
                 changes.append((spare["name"], pin, old, net))
     for instance, pin, net in moves:
@@ -196,6 +199,27 @@ def prepare(args):
         if old is None:
             fail(f"{instance} {pin} is on no net")
         changes.append((instance, pin, old, net))
+
+    # Netlist edits alone, on a layout without wiring to cut
+    if args.netlist_only:
+        for instance, pin, old, new in changes:
+            if old is not None:
+                net = layout.by_name[old]
+                net.connections = [c for c in net.connections if c != (instance, pin)]
+                net.changed = True
+            if new not in layout.by_name:
+                net = def_nets.Net(f"- {new} + USE SIGNAL ;\n")
+                layout.nets.append(net)
+                layout.by_name[new] = net
+            net = layout.by_name[new]
+            net.connections.append((instance, pin))
+            net.changed = True
+        layout.write(args.patched)
+        print(f"eco_layout: {len(changes)} pin changes written to {args.patched}, no wiring changed")
+        return
+
+    if not args.session or not args.report:
+        fail("prepare needs --session and --report, or --netlist-only")
 
     # Tie nets that lose loads, routed again with the loads that stay
     # They lie wholly on Metal1 to Metal3 inside their cluster and run over
@@ -414,8 +438,9 @@ def main():
     first.add_argument("--used", required=True)
     first.add_argument("--edits", required=True)
     first.add_argument("--patched", required=True)
-    first.add_argument("--session", required=True)
-    first.add_argument("--report", required=True)
+    first.add_argument("--session")
+    first.add_argument("--report")
+    first.add_argument("--netlist-only", action="store_true")
     first.add_argument("--lef", nargs="+", required=True)
     second = sub.add_parser("splice")
     second.add_argument("--patched", required=True)
