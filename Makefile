@@ -356,18 +356,25 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
-# Both levels rebuilt to GDS, signed off at both grades, then the project checks
+# Release 2.2: release 2.1 rebuilt, the ECO, its sign-off at both grades and the project checks
+# Release 2.1's levels are rebuilt from the locked sources and must have the
+# sums of eco/frozen.sha256, those of release 2.1's own release run. The ECO
+# is then made on them, and its four configurations run from the patched
+# copy, each partition run before the top of its grade, which reads its
+# report. The project checks run on the ECO'd levels at both grades, and
+# release 2.1's own four configurations run last on the rebuilt levels.
 # SIGNOFF_FLAGS=--release holds every configuration to the release bars. Each
 # step runs in a make of its own and even after a failure, and the target
-# fails if any step did. The top's make reads at start whether the partition's
-# views exist, so the partition is built to GDS and views in a make of its own
-# first (targets joined by commas share a make). Each top reads its own
-# grade's partition report, so each partition runs first. The project checks
-# run at 130 MHz, and flat timing at 115 MHz as well. No recipe line holds both
-# make and a sign-off run, since make -n runs every line that calls make.
+# fails if any step did. The top's make reads at start whether the
+# partition's views exist, so the partition is built to GDS and views in a
+# make of its own first (targets joined by commas share a make). No recipe
+# line holds both make and a sign-off run, since make -n runs every line that
+# calls make.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = part-final,part-views signoff-part-130 signoff-part top-final top-feed-check grade-check \
-    signoff-top-130 signoff-top own-checks flat-timing-115
+SIGNOFF_STEPS = lock part-final,part-views top-final eco-frozen-sums eco-tree,eco-check,eco-model,eco-synth \
+    eco-part eco-top signoff-part-130-eco signoff-part-eco eco-feed-check signoff-top-130-eco signoff-top-eco \
+    own-checks-eco own-checks-eco-115 eco-part-equivalence \
+    signoff-part-130 signoff-part top-feed-check grade-check signoff-top-130 signoff-top
 
 signoff:
 	@failed=""; \
@@ -377,6 +384,35 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+.PHONY: lock eco-frozen-sums eco-feed-check own-checks-eco-115 signoff-part-130-eco signoff-part-eco \
+    signoff-top-130-eco signoff-top-eco
+
+lock:
+	signoff lock
+
+# Release 2.1's levels as rebuilt, against the sums of its release run
+eco-frozen-sums:
+	sha256sum -c eco/frozen.sha256
+
+eco-feed-check:
+	@$(MAKE) --no-print-directory top-feed-check TOP_FEED_DEF=$(ECO_TOP)/final/slc_top.def \
+	    TOP_FEED_CONFIG=signoff/slc_top_eco.toml -o $(ECO_TOP)/final/slc_top.def
+
+own-checks-eco-115:
+	@$(MAKE) --no-print-directory own-checks-eco GRADE=115
+
+signoff-part-130-eco:
+	cd $(ECO_TREE) && signoff run signoff/slc_part_130_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part_130_eco
+
+signoff-part-eco:
+	cd $(ECO_TREE) && signoff run signoff/slc_part_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part_eco
+
+signoff-top-130-eco:
+	cd $(ECO_TREE) && signoff run signoff/slc_top_130_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_top_130_eco
+
+signoff-top-eco:
+	cd $(ECO_TREE) && signoff run signoff/slc_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_top_eco
 
 signoff-part-130:
 	signoff run signoff/slc_part_130.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part_130
