@@ -7,10 +7,10 @@ include tools/flow.mk
 include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/breakdown.mk
 include tools/hold.mk
-include tools/eco.mk
 
 .PHONY: help ci model sim config-reset restart-mutants bench-check early pictures part-check-final top-feed \
     top-feed-check own-checks flat-timing-115 signoff signoff-part signoff-top signoff-part-130 signoff-top-130
