@@ -82,27 +82,42 @@ def mark(args):
     if abs(height - (y1 - y0) * scale) > 2:
         raise SystemExit(f'eco_picture: FAIL, {args.image} is {width} x {height}, not the window\'s shape')
 
-    def pixels(box):
-        return (box[0] - x0) * scale, (y1 - box[3]) * scale, (box[2] - x0) * scale, (y1 - box[1]) * scale
+    def pixels(box, least=0.0):
+        left, top = (box[0] - x0) * scale, (y1 - box[3]) * scale
+        right, bottom = (box[2] - x0) * scale, (y1 - box[1]) * scale
+        grow_x = max(0.0, least - (right - left)) / 2
+        grow_y = max(0.0, least - (bottom - top)) / 2
+        return left - grow_x, top - grow_y, right + grow_x, bottom + grow_y
 
-    # Removed wiring as outlines, added wiring filled, used spares framed
-    command = ['magick', args.image, '-fill', 'none', '-stroke', REMOVED, '-strokewidth', '2']
+    # Fade the layout, then draw removed wiring as outlines, added wiring filled, used spares framed
+    # A wire is a pixel wide or less over a whole region, so each mark is
+    # drawn at least three pixels wide.
+    command = ['magick', args.image, '-fill', 'white', '-colorize', '55%',
+               '-fill', 'none', '-stroke', REMOVED, '-strokewidth', '2']
     for row in rows:
         if row[0] == 'removed':
-            command += ['-draw', 'rectangle %.1f,%.1f %.1f,%.1f' % pixels([int(v) for v in row[2:6]])]
-    command += ['-fill', ADDED, '-stroke', 'black', '-strokewidth', '1']
+            command += ['-draw', 'rectangle %.1f,%.1f %.1f,%.1f' % pixels([int(v) for v in row[2:6]], 3)]
+    command += ['-fill', ADDED, '-stroke', 'none']
     for row in rows:
         if row[0] == 'added':
-            command += ['-draw', 'rectangle %.1f,%.1f %.1f,%.1f' % pixels([int(v) for v in row[2:6]])]
+            command += ['-draw', 'rectangle %.1f,%.1f %.1f,%.1f' % pixels([int(v) for v in row[2:6]], 3)]
     command += ['-fill', 'none', '-stroke', SPARE, '-strokewidth', '4']
     spares = [row for row in rows if row[0] == 'spare']
     for row in spares:
         command += ['-draw', 'rectangle %.1f,%.1f %.1f,%.1f' % pixels([int(v) for v in row[2:6]])]
     command += ['-font', 'DejaVu-Sans', '-pointsize', '15', '-stroke', 'none', '-fill', SPARE,
                 '-undercolor', '#000000a0']
+    # One label for each cluster, naming the kinds used there
+    clusters = {}
     for row in spares:
-        left, top, _, _ = pixels([int(v) for v in row[2:6]])
-        command += ['-draw', "text %.1f,%.1f '%s'" % (left + 2, max(top - 6, 16), row[1])]
+        cluster, kind = row[1].split('_')[1][1:], '_'.join(row[1].split('_')[2:-1])
+        box = pixels([int(v) for v in row[2:6]])
+        entry = clusters.setdefault(cluster, [box[0], box[1], []])
+        entry[0], entry[1] = min(entry[0], box[0]), min(entry[1], box[1])
+        entry[2].append(kind)
+    for cluster, (left, top, kinds) in sorted(clusters.items()):
+        text = 'cluster %s: %s' % (cluster, ', '.join(sorted(kinds)))
+        command += ['-draw', "text %.1f,%.1f '%s'" % (min(left + 2, width - 9 * len(text)), max(top - 6, 16), text)]
 
     # Legend band below the picture
     band = 56
