@@ -230,3 +230,19 @@ eco-spare-report:
 eco-def-compare:
 	@$(MAKE) --no-print-directory def-compare ECO_DEF=$(ECO_PART)/final/slc_part.def \
 	    CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# Worst paths through the used spares, in the functional mode of each grade
+.PHONY: eco-new-paths
+
+eco-new-paths: $(ECO_PART)/reports/eco.txt
+	@for grade in 130 115; do \
+	    suffix=$$([ $$grade = 130 ] && echo _130); \
+	    $(ORFS_ECO_PART) run RUN_SCRIPT=$(CURDIR)/flow/eco/new_paths.tcl RUN_LOG_NAME_STEM=new_paths_$$grade \
+	        SLC_ODB=$(abspath $(ECO_PART_RESULTS))/6_final.odb SLC_MODE_SDC=constraints/slc_part$${suffix}_func.sdc \
+	        SLC_SPEF_SLOW=$(abspath $(ECO_PART))/final/slc_part_slow.spef \
+	        SLC_SPEF_FAST=$(abspath $(ECO_PART))/final/slc_part_fast.spef SLC_USED=$(abspath $(ECO_USED)) \
+	        > $(ECO_PART)/reports/new_paths_$$grade.txt 2>&1 \
+	        || { tail -20 $(ECO_PART)/reports/new_paths_$$grade.txt; exit 1; }; \
+	    echo "eco: paths through the new logic at $$grade MHz"; \
+	    grep -h "^new_paths:" $(ECO_PART)/reports/new_paths_$$grade.txt; \
+	done
