@@ -195,6 +195,8 @@ pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion
 	mkdir -p doc/images
 	magick $(PART_BUILD)/final/spares.png -resize 800x doc/images/slc_part_spares.png
 	magick $(TOP_BUILD)/final/spares.png -resize 800x doc/images/slc_top_spares.png
+	@$(MAKE) --no-print-directory eco-picture ECO_DEF=$(ECO_PART)/final/slc_part.def CHECKS_BUILD=$(ECO_BUILD)/checks
+	magick $(ECO_BUILD)/checks/eco_picture/eco.png -resize 1000x -colors 128 doc/images/slc_part_eco.png
 	magick $(TOP_BUILD)/final/slc_top.png -resize 800x doc/images/slc_top_routed.png
 	magick $(PART_BUILD)/final/slc_part.png -resize 800x -colors 64 doc/images/slc_part_routed.png
 	magick $(TOP_BUILD)/placed.png -resize 800x doc/images/slc_top_placed.png
@@ -372,7 +374,7 @@ own-checks:
 # calls make.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = lock part-final,part-views top-final eco-frozen-sums eco-tree,eco-check,eco-model,eco-synth \
-    eco-part eco-top signoff-part-130-eco signoff-part-eco eco-feed-check signoff-top-130-eco signoff-top-eco \
+    eco-part eco-new-paths eco-top signoff-part-130-eco signoff-part-eco eco-feed-check signoff-top-130-eco signoff-top-eco \
     own-checks-eco own-checks-eco-115 eco-part-equivalence \
     signoff-part-130 signoff-part top-feed-check grade-check signoff-top-130 signoff-top
 
