@@ -371,3 +371,64 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        placement part in CI, and ``make spare-report-demo``, in which a
        removed cluster leaves a cell 512.6 um from its nearest spares and
        fails
+   * - DR-22
+     - A beam that has not been updated since a core reset has bank pointer 0
+       and valid bit 0, and its bank 0 has never been written. If it were
+       flagged in a block whose weights are held, the canceller would read
+       that bank and subtract whatever the SRAM powered up with. The model
+       and the RTL bench start their memories at zero, so only a gate-level
+       run from a random start would show it.
+     - high
+     - ``mu`` 15 bypasses the canceller instead of holding the weights. A
+       bypassed block leaves unchanged with every excision flag low, and no
+       step is taken, so no output reads an unwritten bank (Configuration,
+       Canceller).
+     - The patched ``config`` case, in which beam 9 is flagged for the first
+       time in the bypassed block 5 and updated from zero in block 6, on the
+       patched RTL (``make eco-config``) and, in the ECO's sign-off runs, on
+       the patched synthesis and the ECO'd netlist from random starts
+   * - DR-23
+     - The averages fold every block with a half step, bypassed ones too.
+       After a bypassed block ``H`` the first update reads avg(H-1)/4 +
+       sum(H)/4 + sum(H+1)/2, so a test signal in ``H`` reaches the first
+       weights after the bypass at a quarter of its weight.
+     - medium
+     - Stated as designed: the detector and both averages keep running
+       through a bypass. The specification gives the weights (Weight
+       engine), and the integration guide the number of clean blocks to
+       keep in bypass after a test signal (Canceller bypass).
+     - The ``config`` case's first update after the bypass, compared bit for
+       bit with the patched model, and ``scripts/bypass_figures.py``, which
+       fits the weights of the blocks in that update and fails unless the
+       bypassed block weighs 1/4 and the block before it 1/8
+   * - DR-24
+     - The changed nets include existing ones that run on Metal4 and Metal5
+       (``u_weight_engine.mu_copy``, the engine's start). Destroying such a
+       net's wire to route it again removes its upper segments, which cannot
+       be put back within Metal1 to Metal3, and more than five masks change.
+     - medium
+     - An existing net that gains or loses a load keeps its wiring. The ECO
+       cuts a lost load's branch back to its first junction, never above
+       Metal3, taps a gained load from the net's nearest Metal2 or Metal3
+       wire, and routes only the new branches on Metal1 to Metal3 with every
+       other net held (physical plan, Metal-only ECO).
+     - The frozen tables of ``slc_part_eco`` and ``slc_part_130_eco``, which
+       hold the base layers and every layer from Via3 up, and ``make
+       eco-def-compare``, which lists the wiring added and removed by layer
+       and fails on a change outside Metal1 to Metal3
+   * - DR-25
+     - ``todo`` loads all eight flags at the engine's start, so gating the
+       flags takes eight cells. RTL that empties ``todo`` under a bypassed
+       start, or lets the fetch branch take it, differs from one gate on the
+       start in the states where ``todo`` is not empty, and equivalence,
+       which compares every state, fails.
+     - medium
+     - The gate stands on the start's load of ``todo`` alone, and the RTL
+       loads ``todo`` on a start that is not bypassed and keeps it otherwise.
+       In the partition's netlist the load reads both the start and its
+       complement, so the gate is a NOR2 on the start and an inverter on its
+       complement.
+     - The eqcheck proof of the ECO'd netlist against the patched RTL
+       (``make eco-part-equivalence``), the same edits on the placed
+       partition in CI (``make eco-placed-equivalence``), and the sign-off
+       command's ``equiv`` and ``rtl`` in the ECO configurations
