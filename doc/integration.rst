@@ -692,26 +692,80 @@ the clusters with their boxes and checks every spare against the table.
 How a metal-only fix uses them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix starts from the routed database of the release and keeps its base
-layers:
+Release 2.2's canceller bypass was made this way, on release 2.1's routed
+partition, by ``make eco-part``. You can follow the same steps for a later
+fix:
 
-1. Pick, for each cell the fix needs, the spare of that kind nearest the
-   logic it changes, from the cluster list of ``make spare-report``.
-2. Take the spare's inputs off their tie nets. The other loads of each tie
-   net keep their tie. Connect the inputs and the output to the functional
-   nets, and leave every spare that the fix does not use as it is.
-3. For a register stage, connect the spare flop's ``D`` and ``Q``. Its clock
-   is already on the tree. Connect ``RESET_B`` to the reset net of the logic
-   around it if the stage needs a reset, and keep ``SCD`` and ``SCE`` tied:
-   the flop then stays outside the scan chains, which the fix must list as
-   lost coverage, or is stitched into a chain in metal as part of the fix.
-4. Route only the changed nets, with their old wires destroyed, and leave
-   every cell where it stands: no spare or functional cell moves or changes
-   size in a metal-only fix.
-5. Check the result: equivalence against the fixed RTL, the spare report
-   with the fix's table of used spares and the comparison with the start
-   (both below), and a whole sign-off run with a ``[frozen]`` table that
-   holds the base layers.
+1. Write the fix as cells of the spare kinds and as pins that move to new
+   nets (eco/bypass.txt). Read the gates from the routed netlist, not from
+   the RTL, and write the RTL change in the exact form of the gate change,
+   since equivalence compares every register's next state in every state.
+2. Choose the spares with ``scripts/eco_spares.py``: for each cell, the spare
+   of its kind nearest the logic it changes, such that the driver of every
+   input and every load of the output lie within 320 um. Commit the table
+   that it writes (eco/spares_used.txt). ``make eco-spares`` fails when the
+   committed table is not the generator's.
+3. Make the netlist edits. A spare's used inputs leave their tie nets, and
+   its unused inputs stay tied. An existing net that loses a load is cut
+   back from that pin to its first junction, never above Metal3. Where a
+   cut leaves a via from Metal4 standing, a stub of Metal3 stays under it,
+   so that its pad keeps its area. An existing net that gains a load keeps
+   every wire, and the new load is tapped from the net's nearest Metal2 or
+   Metal3 wire. A tie net that loses loads lies wholly on Metal1 to Metal3
+   inside its cluster and runs over the pins that the fix takes, so it is
+   routed again with the loads that stay.
+4. Route in a session of its own, read from the DEF, in which every other
+   net is held as special wiring and the new nets and branches are routed on
+   Metal1 to Metal3 only. Splice the routed wiring back into the start's
+   DEF. No cell moves, and the base layers and every layer from Via3 up
+   stay as they were.
+5. Check the spliced layout for routing and antenna rules, write the
+   database, the GDS, the parasitics and the timing views of every corner,
+   and compare the abstract written from it with the release's. The
+   release's own LEF stays the view.
+6. Check the result: equivalence against the fixed RTL, the spare report
+   with the table of used spares, the comparison with the start (both
+   below), and a whole sign-off run with a ``[frozen]`` table that holds the
+   base layers and every layer from Via3 up.
+
+For a register stage, connect the spare flop's ``D`` and ``Q``. Its clock is
+already on the tree. A load enable can use the flop's own scan multiplexer,
+with ``SCE`` as the enable and ``SCD`` on ``Q``, which saves a spare MUX2. The
+flop then stays outside the scan chains, which the fix must list as lost
+coverage.
+
+Release 2.2's fix
+~~~~~~~~~~~~~~~~~
+
+The bypass took seven spares in two clusters, in each of the four
+partitions:
+
+==========================  =======  ==========================================================
+Spare                       Cluster  Use
+==========================  =======  ==========================================================
+``spare_c07_nand2_1_0``     07       NAND of ``mu_copy[0]`` and ``mu_copy[1]``
+``spare_c07_a21oi_1_0``     07       NAND of ``mu_copy[2]`` and ``mu_copy[3]``, ``B1`` tied low
+``spare_c07_nor2_1_0``      07       ``bypass``, set when ``mu_copy`` is 15
+``spare_c08_nor2_1_0``      08       The engine's start for the load of ``todo``, low when bypassed
+``spare_c08_inv_1_0``       08       Its complement, for the terms that keep ``todo``
+``spare_c08_sdfrbpq_1_0``   08       ``out_bypass``, loaded at ``output_start`` through ``SCE``
+``spare_c08_or2_1_0``       08       The flag of the beat, held low when ``out_bypass`` is set
+==========================  =======  ==========================================================
+
+It added 1,122 um of Metal2 and 739 um of Metal3 and took out 46 um and
+125 um, and it changed the masks of Metal1, Via1, Metal2, Via2 and Metal3
+only. No cell was added, removed, moved or resized. The partition's worst
+setup and hold slack and its power did not move, and the worst path through
+the new logic has 1.99 ns of setup slack at 130 MHz. The figures of each run
+are in runs/release_2_2_eco.rst.
+
+227 of the 234 spares remain in each partition: 16 of ``nor2_1``, 17 each of
+``nand2_1``, ``a21oi_1``, ``inv_1``, ``or2_1`` and ``sdfrbpq_1``, and 18 of
+every other kind. With two NOR2 gone from clusters 07 and 08, a cell near
+them now stands up to 401 um from the nearest NOR2, over the 320 um bound. A
+later fix that needs a NOR2 there can build it from an ``o21ai_1`` with
+``B1`` tied high, or take the longer detour. Every other kind stays within
+the bound.
 
 Checking a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
