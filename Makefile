@@ -188,7 +188,7 @@ boundary-paths:
 ci: grade-check grade-check-demo model sim config-reset reset-stages reset-stages-demo restart-mutants \
     eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config \
     bench-check bench-check-130 part-place part-check spare-report-placed spare-report-demo part-equivalence \
-    early early-130
+    eco-placed-equivalence early early-130
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png spare-pictures
