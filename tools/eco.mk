@@ -126,16 +126,19 @@ $(ECO_PART)/reports/eco.txt: $(ECO_PART)/keys/eco.key
 # The top: release 2.1's layout with the ECO'd partition's views and GDS
 eco-top: $(ECO_TOP)/final/slc_top.gds
 
-$(ECO_TOP)/final/slc_top.gds: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def
+$(ECO_TOP)/final/slc_top.gds: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def flow/eco/top_def.tcl
 	@mkdir -p $(ECO_TOP)/final $(ECO_TOP)/part $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/keys \
 	    $(ECO_TOP)/orfs/logs/ihp-sg13g2/slc_top/base
 	@echo "eco: the top's layout and parasitics, as release 2.1 has them"
-	cp $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/final/slc_top_slow.spef $(TOP_BUILD)/final/slc_top_typ.spef \
+	cp $(TOP_BUILD)/final/slc_top_slow.spef $(TOP_BUILD)/final/slc_top_typ.spef \
 	    $(TOP_BUILD)/final/slc_top_fast.spef $(ECO_TOP)/final/
 	cp $(TOP_BUILD)/placed.def $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/spares.txt $(ECO_TOP)/
-	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.v \
-	    $(ECO_TOP_RESULTS)/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/
 	cp $(addprefix $(ECO_PART)/views/,slc_part.lef slc_part_slow.lib slc_part_fast.lib) $(ECO_TOP)/part/
+	$(ORFS_ECO_TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco/top_def.tcl RUN_LOG_NAME_STEM=eco_top_def \
+	    SLC_DEF=$(abspath $(TOP_BUILD))/final/slc_top.def SLC_OUT=$(abspath $(ECO_TOP))/final/slc_top.def \
+	    > $(ECO_TOP_LOGS)/top_def.log 2>&1 || (tail -20 $(ECO_TOP_LOGS)/top_def.log; exit 1)
+	cp $(ECO_TOP)/final/slc_top.def $(ECO_TOP_RESULTS)/6_final.def
 	@echo "eco: the top's GDS with the ECO'd partition"
 	$(ORFS_ECO_TOP) do-gds > $(ECO_TOP_LOGS)/gds.log 2>&1 || (tail -30 $(ECO_TOP_LOGS)/gds.log; exit 1)
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
