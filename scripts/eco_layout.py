@@ -200,6 +200,12 @@ def prepare(args):
             fail(f"{instance} {pin} is on no net")
         changes.append((instance, pin, old, net))
 
+    # Layers of each existing net that the edits touch, before any cut
+    touched = sorted({net for _, _, old, new in changes for net in (old, new) if net in layout.by_name})
+    for name in touched:
+        layers = {layer for element in layout.by_name[name].elements for layer in element.layers(layout)}
+        print(f"eco_layout: {name} runs on {' '.join(sorted(layers, key=def_nets.LAYER_ORDER.index)) or 'no layer'}")
+
     # Netlist edits alone, on a layout without wiring to cut
     if args.netlist_only:
         for instance, pin, old, new in changes:
