@@ -1,5 +1,5 @@
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 0ea83b3..d90cf3d 100644
+index 0ea83b3..1b8f10b 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -192,6 +192,8 @@ def flag_table(run):
@@ -11,7 +11,7 @@ index 0ea83b3..d90cf3d 100644
          lines.append(f"{block.index:5d}  {beams:20s}  "
                       f"{block.trace:10d}  {block.exponent:2d}")
      return lines
-@@ -647,58 +649,119 @@ def case_first_block():
+@@ -647,58 +649,121 @@ def case_first_block():
      return Case("first_block", "first noise estimate and its update", stream, run, description, figures)
  
  
@@ -73,14 +73,17 @@ index 0ea83b3..d90cf3d 100644
 +
 +
 +class ConfigScene:
-+    # Blocks 0 to 4 are release 2.1's case, and blocks 5 and 6 take noise of their own
++    # Blocks 0 to 4 are release 2.1's case, and the blocks from 5 on take noise of their own
 +    sigma = 200
      first_number = 300
 -    stream = assemble(frames, first_number, packets, standard_prefix(scene, first_number))
 -    run = model_run(stream, frames, packets)
 +    bypassed = 5
 +
-+    def __init__(self, test_signal=True):
++    def __init__(self, test_signal=True, clean_blocks=0):
++        # Keep clean blocks in the bypass after the test signal, for the integration figures
++        self.first_update = self.bypassed + 1 + clean_blocks
++        later = list(range(self.bypassed, self.first_update + 1))
 +        echo = (10000, 0.0012, -30, [polar(1.0, 0), polar(0.5, -45), polar(0.7, 100), polar(0.3, -160)])
 +        self.early = Scene(seed=505, blocks=5, sigma=self.sigma)
 +        self.early.add_source(*echo, blocks=[1, 2, 3, 4],
@@ -91,9 +94,8 @@ index 0ea83b3..d90cf3d 100644
 +        check(self.early.clipped == 0, f"{self.early.clipped} samples clipped")
 +
 +        # Go on with the echo, and fill the bypassed block with a test signal from another direction
-+        self.late = Scene(seed=515, blocks=7, sigma=self.sigma)
-+        self.late.add_source(*echo, blocks=[5, 6], leaks={5: (polar(0.35, 60), [5, 6]),
-+                                                          9: (polar(0.3, -20), [5, 6])})
++        self.late = Scene(seed=515, blocks=self.first_update + 1, sigma=self.sigma)
++        self.late.add_source(*echo, blocks=later, leaks={5: (polar(0.35, 60), later), 9: (polar(0.3, -20), later)})
 +        if test_signal:
 +            self.late.add_source(6000, -0.004, 75, [polar(0.4, 120), polar(1.0, 0), polar(0.3, -30), polar(0.8, 60)],
 +                                 blocks=[5], leaks={5: (polar(0.5, -80), [5]), 9: (polar(0.4, 30), [5])})
@@ -116,7 +118,7 @@ index 0ea83b3..d90cf3d 100644
 +                        96: [slc.config_packet(configs["before"])],
 +                        97: [slc.config_packet(configs["after"], ignored=(0x0F0F, 0x1_2345_6789))],
 +                        129: [slc.config_packet(configs["bypass"])],
-+                        192: [slc.config_packet(configs["resume"])]}
++                        slc.FRAMES_PER_BLOCK * self.first_update: [slc.config_packet(configs["resume"])]}
 +        prefix = standard_prefix(self.early, self.first_number)
 +        self.stream = assemble(self.frames, self.first_number, self.packets, prefix)
 +
@@ -168,7 +170,7 @@ index 0ea83b3..d90cf3d 100644
      for block, beams in zip(run.blocks, expected_restarts):
          check(block.restarted == mask(beams), f"block {block.index} restarts {slc.beam_list(block.restarted)}")
      restart_faults = [("no restart", "never", [2, 3]),
-@@ -708,37 +771,134 @@ def case_config():
+@@ -708,37 +773,140 @@ def case_config():
      restart_counts = []
      for label, fault, shown in restart_faults:
          other = slc.run(stream, restart_fault=fault)
@@ -303,6 +305,12 @@ index 0ea83b3..d90cf3d 100644
 +    label_width = max(len(label) for label, _ in rows)
 +    figures.append(f"  {''.ljust(label_width)}  beam 5  beam 9")
 +    figures += [f"  {label.ljust(label_width)}  {values[0]:6.1f}  {values[1]:6.1f}" for label, values in rows]
++    taken = [scene.suppression(beam, 5, release.blocks[5].weights[beam]) for beam in (5, 9)]
++    taken_shift = slc.BYPASS_MU + min(block5.exponent, 14)
++    figures += ["", f"Release 2.1 steps beams 5 and 9 in block 5 with a shift of {taken_shift} and excises them,",
++                f"which takes {taken[0]:.1f} dB of echo and test signal off beam 5 and {taken[1]:.1f} dB off "
++                "beam 9. The",
++                "bypass passes both whole."]
  
      description = [
 -        "Configuration packets and weight banks. Noise has sigma 200 per part, and one",
@@ -319,7 +327,7 @@ index 0ea83b3..d90cf3d 100644
          "Packets:",
          "  before frame 13 (mid block 0): beams 5 and 13, mu 1, with its ignored bits",
          "    set, active in block 1",
-@@ -749,6 +909,10 @@ def case_config():
+@@ -749,6 +917,10 @@ def case_config():
          "    and 21, mu 4, active in block 3",
          "  before frame 97, directly after the first frame of block 3: beams 5 and 13,",
          "    mu 4, which must wait for block 4",
@@ -330,7 +338,7 @@ index 0ea83b3..d90cf3d 100644
          "Beam 5 is flagged in block 1, not in block 2 while beam 13 of the same",
          "partition is, and again in block 3, where it must continue from its own",
          "block 1 weights.",
-@@ -756,8 +920,18 @@ def case_config():
+@@ -756,8 +928,18 @@ def case_config():
          "beam 5 is quiet in block 2 and flagged in block 3, so both restart their",
          "average of r. Beam 5 is flagged in blocks 3 and 4 and blends in block 4, and",
          "beam 21, enabled at the boundary of block 3, blends there.",
@@ -350,7 +358,7 @@ index 0ea83b3..d90cf3d 100644
  
  
  def case_lookalike():
-@@ -1157,7 +1331,8 @@ def write_readme(root, cases):
+@@ -1157,7 +1339,8 @@ def write_readme(root, cases):
                "output. In ``first_block`` every noise fault is confined to partition 0 or one",
                "of its beams, so that the case covers the estimates of a single partition.",
                "The ``info.txt`` of ``config`` and ``gap_middle`` lists the restart faults of",
@@ -361,7 +369,7 @@ index 0ea83b3..d90cf3d 100644
                "Every file begins with a ``//`` comment line (``#`` in ``info.txt``), which",
                "``$readmemh`` skips.", "",
 diff --git a/model/slc_model.py b/model/slc_model.py
-index 370f5db..2e6e3b3 100644
+index 370f5db..6ba4cee 100644
 --- a/model/slc_model.py
 +++ b/model/slc_model.py
 @@ -14,6 +14,7 @@ BEATS_PER_FRAME = AUX_BEAMS + MAIN_BEAMS
@@ -411,11 +419,15 @@ index 370f5db..2e6e3b3 100644
          self.stored_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
          self.stored_R = [[0, 0] for _ in R_ENTRIES]
          self.avg_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
-@@ -463,6 +471,11 @@ class Core:
+@@ -463,6 +471,15 @@ class Core:
          normalised = [(sat16(real >> shift), sat16(imag >> shift)) for real, imag in self.avg_R]
          matrix = full_matrix(normalised)
  
 +        # Bypass the canceller at mu 15 and hold every beam's weights
++        # The faults take mu 15 as a step size as release 2.1 does, step the
++        # flagged beams in the bypass, or cancel them there. Only the last can
++        # cancel a beam never updated, and it reads that beam's bank as zeros
++        # where a core would read a bank that was never written.
 +        bypass = config.mu == BYPASS_MU and self.bypass_fault != "step_size"
 +        stepping = flags if not bypass or self.bypass_fault == "steps" else 0
 +        excising = flags if not bypass or self.bypass_fault == "excise" else 0
@@ -423,7 +435,7 @@ index 370f5db..2e6e3b3 100644
          # Update weights of flagged beams
          step_shift = config.mu + min(exponent, 14)
          rn_used = {}
-@@ -470,7 +483,7 @@ class Core:
+@@ -470,7 +487,7 @@ class Core:
          for local in range(MAIN_BEAMS // PARTITIONS):
              for partition in range(PARTITIONS):
                  beam = PARTITIONS * local + partition
@@ -432,16 +444,7 @@ index 370f5db..2e6e3b3 100644
                      continue
                  rn = [(real >> shift, imag >> shift) for real, imag in self.avg_r[beam]]
                  start = self.last_weights(beam)
-@@ -483,6 +496,8 @@ class Core:
-                 steps[beam] = [start] + history
- 
-         # Cancel flagged beams with their new weights
-+        # A beam never updated reads its bank as zeros here, where a core
-+        # would read a bank that was never written.
-         output = []
-         for offset, beats in enumerate(frames):
-             if beats is None:
-@@ -492,7 +507,7 @@ class Core:
+@@ -492,7 +509,7 @@ class Core:
              for beam in range(MAIN_BEAMS):
                  beat = beats[AUX_BEAMS + beam]
                  tag = TAG_FIRST if beam == 0 else 0
@@ -450,7 +453,7 @@ index 370f5db..2e6e3b3 100644
                      weights = self.banks[self.pointer[beam]][beam]
                      samples = unpack_beat(beat)
                      cleaned = [cancel(samples[t], [aux[k][t] for k in range(AUX_BEAMS)], weights)
-@@ -527,6 +542,9 @@ class Core:
+@@ -527,6 +544,9 @@ class Core:
              bank_valid=sum(1 << beam for beam in range(MAIN_BEAMS) if self.bank_valid[beam]),
              pending=sum(1 << beam for beam in range(MAIN_BEAMS) if self.pending[beam]),
              restarted=restarted,
@@ -460,7 +463,7 @@ index 370f5db..2e6e3b3 100644
          )
          return result, output
  
-@@ -542,7 +560,7 @@ class Run:
+@@ -542,7 +562,7 @@ class Run:
  
  
  def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS,
@@ -469,7 +472,7 @@ index 370f5db..2e6e3b3 100644
      decoded = decode(stream)
      frames = decoded.frames
  
-@@ -561,7 +579,7 @@ def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None
+@@ -561,7 +581,7 @@ def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None
      packet_blocks = [next((block for block in range(blocks) if packet.frames_before <= taken_before[block]),
                            blocks) for packet in decoded.packets]
  
@@ -478,7 +481,7 @@ index 370f5db..2e6e3b3 100644
      results = []
      output = []
      for block in range(blocks):
-@@ -606,7 +624,8 @@ def report(result, beam=None):
+@@ -606,7 +626,8 @@ def report(result, beam=None):
      for block in result.blocks:
          print(f"block {block.index}: complete {int(block.complete)}, gaps {block.gaps}, trace {block.trace}, "
                f"e {block.exponent}, s {block.shift}, mu {block.config.mu}, "
@@ -488,7 +491,7 @@ index 370f5db..2e6e3b3 100644
          if beam is not None:
              print(f"  beam {beam}: S {block.coherent_sum[beam]}, P {block.power[beam]}, "
                    f"Nu {block.noise_used[beam]}, N {block.noise[beam]}, "
-@@ -628,13 +647,15 @@ def main():
+@@ -628,13 +649,15 @@ def main():
                          help="main beams that the noise fault hits, for example 0,4,8 (default all)")
      parser.add_argument("--restart-fault", choices=[fault for fault in RESTART_FAULTS if fault],
                          help="restart avg_r as a faulty core would")
@@ -506,10 +509,10 @@ index 370f5db..2e6e3b3 100644
  
      if arguments.output:
 diff --git a/model/test_model.py b/model/test_model.py
-index ae2b390..f27cc77 100644
+index ae2b390..43cd7ba 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -379,6 +379,199 @@ def test_reset_clears_restart():
+@@ -379,6 +379,201 @@ def test_reset_clears_restart():
      assert block.restarted == 0 and block.avg_r[5][0] == (0, -50016)
  
  
@@ -551,6 +554,8 @@ index ae2b390..f27cc77 100644
 +    assert beam_output(result, 1, 5) == {(0, PASSED)}
 +    first = slc.FRAMES_PER_BLOCK * slc.MAIN_BEAMS
 +    assert all(tag & slc.TAG_EXCISED == 0 for tag, _ in result.output[first:2 * first])
++
++    # Block 0 had the same input and every beam disabled, so its output is the input too
 +    assert result.output[first:2 * first] == result.output[:first]
 +
 +
@@ -709,7 +714,7 @@ index ae2b390..f27cc77 100644
  # Frame lock and packets
  
  def frame_beats(value):
-@@ -443,6 +636,9 @@ def main():
+@@ -443,6 +638,9 @@ def main():
          except AssertionError as error:
              failed += 1
              print(f"  FAIL {error}")
