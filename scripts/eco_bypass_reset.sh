@@ -40,6 +40,7 @@ grep -e '^bench: test=' -e '^bench: build failed' "build/eco/bypass_reset_$kind.
 if [ "$kind" = unflagged ]; then
     echo "eco_bypass_reset: rerunning with +probe_threshold=$max_threshold"
     period_ns=$(sed -n 's/^period_ns=//p' "$root/scripts/run_bench.sh")
+    log=$build/logs/test=$run_name,probe_threshold=$max_threshold.log
     (cd "$root" && timeout 120 "$build/obj/slc_tb" "+test=$run_name" +verilator+quiet "+period_ns=$period_ns" \
         "+probe_threshold=$max_threshold") > "$log" 2>&1
     status=$?
