@@ -101,7 +101,10 @@ Target                              What it does
 
 ``make eco`` runs every target but ``eco-bench-check``. ``make ci`` runs
 ``eco-tree``, ``eco-check``, ``eco-check-demo``, ``eco-model``,
-``eco-cases-same`` and ``eco-config``.
+``eco-cases-same`` and ``eco-config``, which took 29 s together from an
+empty ``build/eco``. ``make eco`` took 2 min 14 s and ``make
+eco-bench-check`` 8 min 39 s (run record Release 2.2 change on the
+testbench).
 
 Bypass probe
 ------------

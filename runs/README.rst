@@ -50,13 +50,14 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.1`_ (part 115)             release         +1.073    0.00     +0.035   0           0      0.575 mm2
 `release-2.1`_ (top 130)              release         +0.171    0.00     +0.029   0           0      0.803 mm2
 `release-2.1`_ (top 115)              release         +0.500    0.00     +0.029   0           0      0.803 mm2
+`eco-bench-2.2`_                      testbench       n/a       n/a      n/a      n/a         n/a    n/a
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
 at the fast corner, and the router's violations. The layout ECO rows give the
 same from checks run with ``--only`` on the ECO'd layouts, and the release
 1.2 rows those of the whole sign-off runs of ``slc_part-eco`` and
-``slc_top-eco``. The testbench and model rows of the change hold no layout,
+``slc_top-eco``. The testbench and model rows of the changes hold no layout,
 nor does the configuration reset row. The synthesis slack comes from ideal clocks and fan-out wire loads before any
 repair. "res." marks overflow against the reserved routing capacity only,
 with no global-route cell over its physical tracks.
@@ -106,6 +107,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _release-2.1: release_2_1.rst
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
+.. _eco-bench-2.2: eco_bench_2_2.rst
 
 RTL freeze
 ----------
