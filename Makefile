@@ -186,7 +186,8 @@ boundary-paths:
 # and the config run. The other benches of the change and eco-bench-check are
 # left out to keep CI under 20 minutes.
 ci: grade-check grade-check-demo model sim config-reset reset-stages reset-stages-demo restart-mutants \
-    eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config \
+    eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-frozen eco-bypass-reset \
+    eco-bypass-reset-frozen \
     bench-check bench-check-130 part-place part-check spare-report-placed spare-report-demo part-equivalence \
     eco-placed-equivalence early early-130
 
