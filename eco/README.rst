@@ -24,6 +24,12 @@ File                Contents
 ``model.patch``     The reference model, its tests and the case generator,
                     which writes the ``config`` case with a bypassed block
 ``series``          The order in which the patches are applied
+``bypass.txt``      The change in gates: the cells taken from the spares, with
+                    the logic each changes and its pins' nets, and the pins
+                    that move to new nets
+``spares_used.txt`` The spares used, written by ``scripts/eco_spares.py``
+``frozen.sha256``   The sums of release 2.1's final DEFs, GDS and abstract,
+                    which the rebuilt levels must have
 ==================  ============================================================
 
 Making the copy
@@ -101,8 +107,9 @@ Target                              What it does
 
 ``make eco`` runs every target but ``eco-bench-check``. ``make ci`` runs
 ``eco-tree``, ``eco-check``, ``eco-check-demo``, ``eco-model``,
-``eco-cases-same`` and ``eco-config``, which took 29 s together from an
-empty ``build/eco``. ``make eco`` took 2 min 14 s and ``make
+``eco-cases-same``, ``eco-config``, ``eco-frozen``, ``eco-bypass-reset`` and
+``eco-bypass-reset-frozen``, and ``eco-placed-equivalence`` (below). The first
+six took 29 s together from an empty ``build/eco``. ``make eco`` took 2 min 14 s and ``make
 eco-bench-check`` 8 min 39 s (run record Release 2.2 change on the
 testbench).
 
@@ -125,3 +132,37 @@ the testbench would fail. In each partition the probe checks the following:
 The probe reads ``mu_copy`` to tell a bypassed block, which both RTLs hold, so
 the same probe runs on the frozen RTL. With ``+probe_threshold=32767`` no block
 is flagged and the probe must fail.
+
+Layout
+------
+
+The change is laid into release 2.1's routed partition in Metal1 to Metal3
+alone (physical plan, Metal-only ECO). The layout targets live in
+``tools/eco.mk`` and run from the checkout:
+
+==============================  ================================================
+Target                          What it does
+==============================  ================================================
+``eco-frozen-sums``             Fails unless the rebuilt release 2.1 levels
+                                have the sums of ``frozen.sha256``
+``eco-spares``                  Writes the spare table again and fails unless
+                                it is ``spares_used.txt``
+``eco-part``                    The partition's ECO in ``build/eco/part``: DEF,
+                                GDS, database, parasitics, netlists and views
+``eco-top``                     The top's DEF and GDS with the ECO'd partition
+                                in ``build/eco/top``
+``eco-synth``                   The patched RTL synthesized by the frozen
+                                script, in the copy, the ECO's ``files.synth``
+``eco-part-equivalence``        The ECO'd final netlist proved equal to the
+                                patched RTL
+``eco-placed-equivalence``      The same edits on the placed partition, proved
+                                equal to the patched RTL, in CI
+``eco-new-paths``               The worst setup and hold paths through each
+                                used spare at both grades
+``own-checks-eco``              The project's checks on the ECO'd levels at
+                                ``GRADE``, from the copy
+==============================  ================================================
+
+The ECO's sign-off configurations are ``signoff/slc_part_130_eco.toml``,
+``slc_part_eco.toml``, ``slc_top_130_eco.toml`` and ``slc_top_eco.toml``, run
+from the copy. ``make signoff`` runs the whole chain (README, Releases).
