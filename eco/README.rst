@@ -16,21 +16,21 @@ in frame 0. The canceller captures the bypass beside the flags at the output
 start in frame 12 of the next block (``out_bypass``) and holds ``beat_flag``
 low while it is set. The top does not change.
 
-==================  ============================================================
-File                Contents
-==================  ============================================================
-``rtl.patch``       The RTL: ``slc_weight_engine``, ``slc_canceller`` and
-                    ``slc_part``
-``model.patch``     The reference model, its tests and the case generator,
-                    which writes the ``config`` case with a bypassed block
-``series``          The order in which the patches are applied
-``bypass.txt``      The change in gates: the cells taken from the spares, with
-                    the logic each changes and its pins' nets, and the pins
-                    that move to new nets
-``spares_used.txt`` The spares used, written by ``scripts/eco_spares.py``
-``frozen.sha256``   The sums of release 2.1's final DEFs, GDS and abstract,
-                    which the rebuilt levels must have
-==================  ============================================================
+====================  ============================================================
+File                  Contents
+====================  ============================================================
+``rtl.patch``         The RTL: ``slc_weight_engine``, ``slc_canceller`` and
+                      ``slc_part``
+``model.patch``       The reference model, its tests and the case generator,
+                      which writes the ``config`` case with a bypassed block
+``series``            The order in which the patches are applied
+``bypass.txt``        The change in gates: the cells taken from the spares, with
+                      the logic each changes and its pins' nets, and the pins
+                      that move to new nets
+``spares_used.txt``   The spares used, written by ``scripts/eco_spares.py``
+``frozen.sha256``     The sums of release 2.1's final DEFs, GDS and abstract,
+                      which the rebuilt levels must have
+====================  ============================================================
 
 Making the copy
 ---------------
