@@ -41,6 +41,48 @@ slc_part_130,setup_slack_ns,0.070057
 slc_part_130,synth_cells,25562
 slc_part_130,timed_endpoints,21759
 slc_part_130,wire_length_um,1.61805e+06
+slc_part_130_eco,bench_beam_rate_ksps,2031.3
+slc_part_130_eco,bench_cycles,30497
+slc_part_130_eco,bench_echo_range_mean_suppression_db,70.54
+slc_part_130_eco,bench_echo_range_suppression_db,15.67
+slc_part_130_eco,bench_lanes,6
+slc_part_130_eco,bench_latency_cycles,5656
+slc_part_130_eco,bench_leak90_mean_suppression_db,50.88
+slc_part_130_eco,bench_leak90_suppression_db,48.74
+slc_part_130_eco,bench_max_timer_hold_cycles,3494
+slc_part_130_eco,cell_area_um2,575283
+slc_part_130_eco,core_area_um2,1.54777e+06
+slc_part_130_eco,die_area_um2,1.56765e+06
+slc_part_130_eco,excepted_endpoints,0
+slc_part_130_eco,exceptions,5
+slc_part_130_eco,hold_slack_ns,0.035163
+slc_part_130_eco,period_ns,7.692
+slc_part_130_eco,power_mw,25.8836
+slc_part_130_eco,setup_slack_ns,0.070059
+slc_part_130_eco,synth_cells,25657
+slc_part_130_eco,timed_endpoints,21765
+slc_part_130_eco,wire_length_um,1.61974e+06
+slc_part_eco,bench_beam_rate_ksps,1797
+slc_part_eco,bench_cycles,30480
+slc_part_eco,bench_echo_range_mean_suppression_db,70.54
+slc_part_eco,bench_echo_range_suppression_db,15.67
+slc_part_eco,bench_lanes,6
+slc_part_eco,bench_latency_cycles,5656
+slc_part_eco,bench_leak90_mean_suppression_db,50.88
+slc_part_eco,bench_leak90_suppression_db,48.74
+slc_part_eco,bench_max_timer_hold_cycles,3494
+slc_part_eco,cell_area_um2,575283
+slc_part_eco,core_area_um2,1.54777e+06
+slc_part_eco,die_area_um2,1.56765e+06
+slc_part_eco,excepted_endpoints,0
+slc_part_eco,exceptions,5
+slc_part_eco,hold_slack_ns,0.035163
+slc_part_eco,period_ns,8.695
+slc_part_eco,power_mw,22.905
+slc_part_eco,setup_slack_ns,1.07306
+slc_part_eco,synth_cells,25657
+slc_part_eco,timed_endpoints,21765
+slc_part_eco,wire_length_um,1.61974e+06
 slc_top,beam_rate_ksps_per_lane,299.5
 slc_top,bench_beam_rate_ksps,1797
 slc_top,bench_cycles,30480
@@ -87,3 +129,49 @@ slc_top_130,setup_slack_ns,0.171386
 slc_top_130,synth_cells,22318
 slc_top_130,timed_endpoints,37271
 slc_top_130,wire_length_um,3.98472e+06
+slc_top_130_eco,beam_rate_ksps_per_lane,338.55
+slc_top_130_eco,bench_beam_rate_ksps,2031.3
+slc_top_130_eco,bench_cycles,30497
+slc_top_130_eco,bench_echo_range_mean_suppression_db,70.54
+slc_top_130_eco,bench_echo_range_suppression_db,15.67
+slc_top_130_eco,bench_lanes,6
+slc_top_130_eco,bench_latency_cycles,5656
+slc_top_130_eco,bench_leak90_mean_suppression_db,50.88
+slc_top_130_eco,bench_leak90_suppression_db,48.74
+slc_top_130_eco,bench_max_timer_hold_cycles,3494
+slc_top_130_eco,cell_area_um2,803019
+slc_top_130_eco,core_area_um2,1.0611e+07
+slc_top_130_eco,die_area_um2,1.09306e+07
+slc_top_130_eco,excepted_endpoints,344
+slc_top_130_eco,exceptions,16
+slc_top_130_eco,hold_slack_ns,0.029322
+slc_top_130_eco,max_delays_ns,7.692
+slc_top_130_eco,period_ns,7.692
+slc_top_130_eco,power_mw,124.82
+slc_top_130_eco,setup_slack_ns,0.171386
+slc_top_130_eco,synth_cells,22318
+slc_top_130_eco,timed_endpoints,37271
+slc_top_130_eco,wire_length_um,3.98472e+06
+slc_top_eco,beam_rate_ksps_per_lane,299.5
+slc_top_eco,bench_beam_rate_ksps,1797
+slc_top_eco,bench_cycles,30480
+slc_top_eco,bench_echo_range_mean_suppression_db,70.54
+slc_top_eco,bench_echo_range_suppression_db,15.67
+slc_top_eco,bench_lanes,6
+slc_top_eco,bench_latency_cycles,5656
+slc_top_eco,bench_leak90_mean_suppression_db,50.88
+slc_top_eco,bench_leak90_suppression_db,48.74
+slc_top_eco,bench_max_timer_hold_cycles,3494
+slc_top_eco,cell_area_um2,803019
+slc_top_eco,core_area_um2,1.0611e+07
+slc_top_eco,die_area_um2,1.09306e+07
+slc_top_eco,excepted_endpoints,344
+slc_top_eco,exceptions,16
+slc_top_eco,hold_slack_ns,0.029322
+slc_top_eco,max_delays_ns,8.695
+slc_top_eco,period_ns,8.695
+slc_top_eco,power_mw,110.509
+slc_top_eco,setup_slack_ns,0.499952
+slc_top_eco,synth_cells,22318
+slc_top_eco,timed_endpoints,37271
+slc_top_eco,wire_length_um,3.98472e+06
