@@ -124,10 +124,12 @@ $(ECO_PART)/reports/eco.txt: $(ECO_PART)/keys/eco.key
 	@cat $(ECO_PART_LOGS)/route.time | grep -h "Elapsed" | sed 's/^/eco: routing /'
 
 # The top: release 2.1's layout with the ECO'd partition's views and GDS
-eco-top: $(ECO_TOP)/final/slc_top.gds
+# The top flow's own rules name the same files when its folder is the ECO's,
+# so this rule makes a report of its own beside them.
+eco-top: $(ECO_TOP)/reports/eco_top.txt
 
-$(ECO_TOP)/final/slc_top.gds: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def flow/eco/top_def.tcl
-	@mkdir -p $(ECO_TOP)/final $(ECO_TOP)/part $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/keys \
+$(ECO_TOP)/reports/eco_top.txt: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def flow/eco/top_def.tcl
+	@mkdir -p $(ECO_TOP)/final $(ECO_TOP)/part $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/keys $(ECO_TOP)/reports \
 	    $(ECO_TOP)/orfs/logs/ihp-sg13g2/slc_top/base
 	@echo "eco: the top's layout and parasitics, as release 2.1 has them"
 	cp $(TOP_BUILD)/final/slc_top_slow.spef $(TOP_BUILD)/final/slc_top_typ.spef \
@@ -141,7 +143,9 @@ $(ECO_TOP)/final/slc_top.gds: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc
 	cp $(ECO_TOP)/final/slc_top.def $(ECO_TOP_RESULTS)/6_final.def
 	@echo "eco: the top's GDS with the ECO'd partition"
 	$(ORFS_ECO_TOP) do-gds > $(ECO_TOP_LOGS)/gds.log 2>&1 || (tail -30 $(ECO_TOP_LOGS)/gds.log; exit 1)
-	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final/slc_top.gds
+	grep -h "^top_def:" $(ECO_TOP_LOGS)/top_def.log > $@
+	@echo "eco: the top's GDS $(ECO_TOP)/final/slc_top.gds" | tee -a $@
 
 # Make targets of the project's checks on the ECO'd levels
 # The checks' own targets run with the ECO's folders, and the built files

@@ -14,7 +14,7 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-grade GRADE=115 HANDOFF=$(HANDOFF)-115 HANDOFF_CHECKS=$(HANDOFF_CHECKS)-115
 
 # The top's abstract, timing views and netlist with the ECO'd partition's views
-eco-top-views: $(ECO_TOP)/final/slc_top.gds
+eco-top-views: $(ECO_TOP)/reports/eco_top.txt
 	@$(MAKE) --no-print-directory top-views $(ECO_HOLD) $(ECO_LEVELS) \
 	    -o $(ECO_TOP)/keys/abstract.key -o $(ECO_TOP)/keys/parasitics.key
 
