@@ -213,3 +213,123 @@ edits to the placed partition, which CI builds, and proved that equal to
 the patched RTL at 1,135 points in 15 s. The same placed netlist against
 release 2.1's RTL fails, as it must: eqcheck named ``spare_c08_nor2_1_0``
 on ``eco_start`` as the first suspect and ended NOT-EQUIVALENT.
+
+Timing and power
+----------------
+
+Release 2.1's figures are those of its release run of ``a944830``, the
+ECO's those of the runs of ``slc_part_130_eco``, ``slc_part_eco``,
+``slc_top_130_eco`` and ``slc_top_eco`` that wrote runs/signoff.csv, on the
+layouts of this record (DRC, coverage, mutants, gate-level runs and faults
+left out). The release run of release 2.2 repeats them (runs/release_2_2.rst).
+
+========================================  ===================  ===================
+Figure                                    Release 2.1          Release 2.2 ECO
+========================================  ===================  ===================
+Partition setup, hold at 130 MHz          +0.070, +0.035 ns    +0.070, +0.035 ns
+Partition setup, hold at 115 MHz          +1.073, +0.035 ns    +1.073, +0.035 ns
+Top setup, hold at 130 MHz                +0.171, +0.029 ns    +0.171, +0.029 ns
+Top setup, hold at 115 MHz                +0.500, +0.029 ns    +0.500, +0.029 ns
+Flat setup, hold at 130 MHz               +0.057, +0.030 ns    +0.057, +0.030 ns
+Flat setup, hold at 115 MHz               +0.334, +0.030 ns    +0.334, +0.030 ns
+Partition power at 130, 115 MHz           25.883, 22.905 mW    25.884, 22.905 mW
+Top power at 130, 115 MHz                 124.818, 110.507 mW  124.820, 110.509 mW
+Partition wire length                     1,618,050 um         1,619,740 um
+Partition timed endpoints                 21,759               21,765
+Partition cells from synthesis            25,562               25,657
+========================================  ===================  ===================
+
+The worst paths stay where release 2.1 had them, and the ECO's own paths
+have margin. ``make eco-new-paths`` reports, for each used spare, the worst
+setup path at the slow corner and the worst hold path at the fast corner
+through it:
+
+.. code-block:: text
+
+   new_paths: spare_c08_nor2_1_0 setup at slow: slack 1.990 ns, from slot_frame[0]$_DFF_P_/Q to u_weight_engine.todo[1]$_DFFE_PP0P_/D
+   new_paths: spare_c07_a21oi_1_0 setup at slow: slack 3.711 ns, from u_weight_engine.mu_copy[3]$_DFFE_PP_/Q to u_weight_engine.todo[1]$_DFFE_PP0P_/D
+   new_paths: spare_c08_or2_1_0 setup at slow: slack 3.009 ns, from slot_beam[1]$_DFF_P_/Q to u_canceller.beat_flag$_DFFE_PP0P_/D
+   new_paths: spare_c08_sdfrbpq_1_0 hold at fast: slack 0.179 ns, from spare_c08_sdfrbpq_1_0/Q to spare_c08_sdfrbpq_1_0/SCD
+
+These are the 130 MHz figures. At 115 MHz every setup slack is 1.003 ns
+larger and every hold slack the same. The worst setup path is the engine's
+start, which now takes its complement out and back through cluster 08:
+
+.. code-block:: text
+
+     3    0.06    0.29    0.36    4.68 v load_slew31422/X (sg13g2_buf_1)
+     2    0.03    0.43    0.50    5.19 ^ spare_c08_nor2_1_0/Y (sg13g2_nor2_1)
+     2    0.03    0.22    0.35    5.54 v spare_c08_inv_1_0/Y (sg13g2_inv_1)
+     8    0.03    0.18    0.31    5.85 v load_slew31423/X (sg13g2_buf_1)
+                  0.04    0.00    6.25 v u_weight_engine.todo[1]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                                  8.24   data required time
+                                  1.99   slack (MET)
+
+The ECO added 0.1% to the partition's wire length and under 1 uW to its
+power at either grade, and the top's power grew by 2 uW at both grades.
+
+Model figures
+-------------
+
+``scripts/bypass_figures.py`` runs release 2.1's model and the patched one
+on the patched ``config`` case, whose block 5 runs at ``mu`` 15 between
+block 4 at ``mu`` 4 and block 6 at ``mu`` 2, and carries a test signal.
+Release 2.1 steps the flagged beams in block 5 with a shift of 29 and
+excises them; the patched model passes the block whole. Beam 9, never
+updated before, starts block 6 from zero weights in the patched model. The
+first update after the bypass, fitted over the 36 parts of ``r`` of beams 5
+and 9 and of ``R``:
+
+.. code-block:: text
+
+   avg(6) = 0.2500 avg(4) + 0.2500 sum(5) + 0.5000 sum(6), largest residual 0.90
+   avg(6) = 0.1250 avg(3) + 0.1250 sum(4) + 0.2500 sum(5) + 0.5000 sum(6), largest residual 1.04
+
+The bypassed block holds 32.4% of the trace of ``R`` at the first update,
+so beam 5's echo suppression there is 15.2 dB with the test signal and
+31.8 dB without it. Kept in bypass for 5 clean blocks, the test signal's
+weight falls to 0.0078 (1.1% of the trace), and beam 5 reaches 39.3 dB
+(integration guide, Canceller bypass).
+
+Tests of the patched RTL
+------------------------
+
+The patched model's 26 tests pass, 7 of them new and worked by hand, and
+each new test fails on release 2.1's model. Every case but ``config`` is the
+locked one byte for byte, and the patched ``config`` case passes on the
+patched RTL and fails on release 2.1's RTL on 20 beats from beat 5125, in
+the bypassed block. The bypass probe (``make eco-bypass-reset``) saw all 32
+core resets of the four partitions land in bypassed blocks with flags, with
+no weight written and no block excised, and fails on release 2.1's RTL
+(run record Release 2.2 change on the testbench).
+
+The sign-off command's coverage and mutants on the patched RTL, from the
+copy (``make eco-bench-check``):
+
+========  ======  ========  ===============  =========================
+Level     Lines   Branches  Mutants caught   Control mutants caught
+========  ======  ========  ===============  =========================
+slc_part  98.3%   93.0%     30 of 30         18 of 20
+slc_top   98.4%   95.1%     29 of 30         20 of 20
+========  ======  ========  ===============  =========================
+
+The survivors are release 2.1's: the top's reset-stage test-mode pin and
+the partition's ``aux_valid`` and ``block_start`` control mutants. One mutant
+fell in the new logic, the bypass held at 0 as the condition of the load of
+``todo``, and the ``config`` case caught it. None fell in ``out_bypass`` or in
+the gate of ``beat_flag``, so each half of the change was also taken out by
+hand: without the gate of ``beat_flag`` the ``config`` case fails in block 5
+and the probe on excised beats, and with ``todo`` loaded at every start the
+``config`` case fails in block 6 and the probe sees a beam stepped.
+
+Not checked
+-----------
+
+* The spare flop ``spare_c08_sdfrbpq_1_0`` is outside the scan chains, so
+  ``out_bypass`` is not scanned: one flop of lost coverage.
+* The Metal4 stub that ``net31418`` keeps where its branch to
+  ``load_slew31423`` was cut is a dead end on the net. The antenna check
+  passes with it, and no rule asks for its removal, which the held masks
+  forbid.
+* CI proves the edits on the placed partition, not on the routed one, which
+  CI does not build. The routed netlist's proof runs in ``make signoff``.
