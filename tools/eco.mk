@@ -128,7 +128,8 @@ $(ECO_PART)/reports/eco.txt: $(ECO_PART)/keys/eco.key
 # so this rule makes a report of its own beside them.
 eco-top: $(ECO_TOP)/reports/eco_top.txt
 
-$(ECO_TOP)/reports/eco_top.txt: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def flow/eco/top_def.tcl
+$(ECO_TOP)/reports/eco_top.txt: $(ECO_PART)/reports/eco.txt $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/placed.def \
+    flow/eco/top_def.tcl
 	@mkdir -p $(ECO_TOP)/final $(ECO_TOP)/part $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/keys $(ECO_TOP)/reports \
 	    $(ECO_TOP)/orfs/logs/ihp-sg13g2/slc_top/base
 	@echo "eco: the top's layout and parasitics, as release 2.1 has them"
