@@ -27,7 +27,8 @@ help:
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
-	@echo "make signoff      both levels rebuilt to GDS, signed off at 130 and 115 MHz, and checked"
+	@echo "make signoff      release 2.1 rebuilt, the release 2.2 ECO made and signed off at 130 and 115 MHz, and checked"
+	@echo "make signoff-frozen  release 2.1 rebuilt and its own four configurations signed off"
 	@echo "make handoff      hand-off views of both levels, read back at 130 MHz in build/handoff, at 115 in build/handoff-115"
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
 	@echo "make spare-report spares of both levels by kind and cluster, with their distance figures"
@@ -364,8 +365,9 @@ own-checks:
 # sums of eco/frozen.sha256, those of release 2.1's own release run. The ECO
 # is then made on them, and its four configurations run from the patched
 # copy, each partition run before the top of its grade, which reads its
-# report. The project checks run on the ECO'd levels at both grades, and
-# release 2.1's own four configurations run last on the rebuilt levels.
+# report. The project checks run on the ECO'd levels at both grades. make
+# signoff-frozen signs off release 2.1's own four configurations on the
+# rebuilt levels.
 # SIGNOFF_FLAGS=--release holds every configuration to the release bars. Each
 # step runs in a make of its own and even after a failure, and the target
 # fails if any step did. The top's make reads at start whether the
@@ -375,20 +377,21 @@ own-checks:
 # calls make.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = lock part-final,part-views top-final eco-frozen-sums eco-tree,eco-check,eco-model,eco-synth \
-    eco-part eco-new-paths eco-top signoff-part-130-eco signoff-part-eco eco-feed-check signoff-top-130-eco signoff-top-eco \
-    own-checks-eco own-checks-eco-115 eco-part-equivalence \
-    signoff-part-130 signoff-part top-feed-check grade-check signoff-top-130 signoff-top
+    eco-part eco-new-paths eco-top signoff-part-130-eco signoff-part-eco eco-feed-check grade-check signoff-top-130-eco signoff-top-eco \
+    own-checks-eco own-checks-eco-115 eco-part-equivalence
+SIGNOFF_FROZEN_STEPS = lock part-final,part-views top-final eco-frozen-sums signoff-part-130 signoff-part \
+    top-feed-check grade-check signoff-top-130 signoff-top
 
-signoff:
+signoff signoff-frozen:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(if $(filter signoff-frozen,$@),$(SIGNOFF_FROZEN_STEPS),$(SIGNOFF_STEPS)); do \
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory $${step//,/ } || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-.PHONY: lock eco-frozen-sums eco-feed-check own-checks-eco-115 signoff-part-130-eco signoff-part-eco \
+.PHONY: signoff-frozen lock eco-frozen-sums eco-feed-check own-checks-eco-115 signoff-part-130-eco signoff-part-eco \
     signoff-top-130-eco signoff-top-eco
 
 lock:
