@@ -54,6 +54,10 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.2-eco`_ (part 115)         layout ECO      +1.073    0.00     +0.035   n/a         0      0.575 mm2
 `release-2.2-eco`_ (top 130)          layout ECO      +0.171    0.00     +0.029   n/a         0      0.803 mm2
 `release-2.2-eco`_ (top 115)          layout ECO      +0.500    0.00     +0.029   n/a         0      0.803 mm2
+`release-2.2`_ (part 130)             release         +0.070    0.00     +0.035   n/a         0      0.575 mm2
+`release-2.2`_ (part 115)             release         +1.073    0.00     +0.035   n/a         0      0.575 mm2
+`release-2.2`_ (top 130)              release         +0.171    0.00     +0.029   n/a         0      0.803 mm2
+`release-2.2`_ (top 115)              release         +0.500    0.00     +0.029   n/a         0      0.803 mm2
 `eco-bench-2.2`_                      testbench       n/a       n/a      n/a      n/a         n/a    n/a
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
@@ -79,7 +83,9 @@ with spare cells, in the release run of ``a944830``; its cell area counts the
 spares and their tie cells. The release 2.2 ECO rows give the sign-off
 command's slack of ``slc_part_130_eco``, ``slc_part_eco``, ``slc_top_130_eco``
 and ``slc_top_eco`` in the runs of their own that wrote runs/signoff.csv,
-from the patched copy, and the router's check of the spliced partition.
+from the patched copy, and the router's check of the spliced partition. The
+release 2.2 rows give the same configurations' slack in the release run of
+``1e49b41``, whose DRC is the sign-off command's on the GDS.
 The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.
@@ -113,6 +119,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _release-2.0: release_2_0.rst
 .. _release-2.1: release_2_1.rst
 .. _release-2.2-eco: release_2_2_eco.rst
+.. _release-2.2: release_2_2.rst
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
 .. _eco-bench-2.2: eco_bench_2_2.rst
