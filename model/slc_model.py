@@ -14,6 +14,7 @@ BEATS_PER_FRAME = AUX_BEAMS + MAIN_BEAMS
 PARTITIONS = 4
 WEIGHT_STEPS = 4
 WEIGHT_FRACTION = 12
+BYPASS_MU = 15
 
 FRAME_MARK = 0xF7A5
 CONFIG_WORD = 0xC3D20002
@@ -305,6 +306,9 @@ class BlockResult:
     bank_valid: int
     pending: int
     restarted: int
+    bypass: bool
+    sum_r: list
+    sum_R: list
 
     def flagged(self, beam):
         return bool(self.flags >> beam & 1)
@@ -314,23 +318,27 @@ GAP_FAULTS = (None, "carry", "carry_aux", "no_fold", "noise_update", "edge_only"
 NOISE_FAULTS = (None, "high", "low", "flagged", "frozen")
 NOISE_OFFSETS = {"high": 1, "low": -1}
 RESTART_FAULTS = (None, "never", "one_bit", "flagged", "incomplete", "disabled")
+BYPASS_FAULTS = (None, "step_size", "steps", "excise")
 ALL_BEAMS = (1 << MAIN_BEAMS) - 1
 
 
 class Core:
     def __init__(self, conjugate_cross=False, gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS,
-                 restart_fault=None):
+                 restart_fault=None, bypass_fault=None):
         if gap_fault not in GAP_FAULTS:
             raise ValueError(f"unknown gap fault {gap_fault}")
         if noise_fault not in NOISE_FAULTS:
             raise ValueError(f"unknown noise fault {noise_fault}")
         if restart_fault not in RESTART_FAULTS:
             raise ValueError(f"unknown restart fault {restart_fault}")
+        if bypass_fault not in BYPASS_FAULTS:
+            raise ValueError(f"unknown bypass fault {bypass_fault}")
         self.conjugate_cross = conjugate_cross
         self.gap_fault = gap_fault
         self.noise_fault = noise_fault
         self.fault_beams = fault_beams
         self.restart_fault = restart_fault
+        self.bypass_fault = bypass_fault
         self.stored_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
         self.stored_R = [[0, 0] for _ in R_ENTRIES]
         self.avg_r = [[[0, 0] for _ in range(AUX_BEAMS)] for _ in range(MAIN_BEAMS)]
@@ -463,6 +471,15 @@ class Core:
         normalised = [(sat16(real >> shift), sat16(imag >> shift)) for real, imag in self.avg_R]
         matrix = full_matrix(normalised)
 
+        # Bypass the canceller at mu 15 and hold every beam's weights
+        # The faults take mu 15 as a step size as release 2.1 does, step the
+        # flagged beams in the bypass, or cancel them there. Only the last can
+        # cancel a beam never updated, and it reads that beam's bank as zeros
+        # where a core would read a bank that was never written.
+        bypass = config.mu == BYPASS_MU and self.bypass_fault != "step_size"
+        stepping = flags if not bypass or self.bypass_fault == "steps" else 0
+        excising = flags if not bypass or self.bypass_fault == "excise" else 0
+
         # Update weights of flagged beams
         step_shift = config.mu + min(exponent, 14)
         rn_used = {}
@@ -470,7 +487,7 @@ class Core:
         for local in range(MAIN_BEAMS // PARTITIONS):
             for partition in range(PARTITIONS):
                 beam = PARTITIONS * local + partition
-                if not flags >> beam & 1:
+                if not stepping >> beam & 1:
                     continue
                 rn = [(real >> shift, imag >> shift) for real, imag in self.avg_r[beam]]
                 start = self.last_weights(beam)
@@ -492,7 +509,7 @@ class Core:
             for beam in range(MAIN_BEAMS):
                 beat = beats[AUX_BEAMS + beam]
                 tag = TAG_FIRST if beam == 0 else 0
-                if flags >> beam & 1:
+                if excising >> beam & 1:
                     weights = self.banks[self.pointer[beam]][beam]
                     samples = unpack_beat(beat)
                     cleaned = [cancel(samples[t], [aux[k][t] for k in range(AUX_BEAMS)], weights)
@@ -527,6 +544,9 @@ class Core:
             bank_valid=sum(1 << beam for beam in range(MAIN_BEAMS) if self.bank_valid[beam]),
             pending=sum(1 << beam for beam in range(MAIN_BEAMS) if self.pending[beam]),
             restarted=restarted,
+            bypass=bypass,
+            sum_r=[[tuple(part) for part in beam] for beam in cur_r],
+            sum_R=[tuple(entry) for entry in cur_R],
         )
         return result, output
 
@@ -542,7 +562,7 @@ class Run:
 
 
 def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None, fault_beams=ALL_BEAMS,
-        restart_fault=None):
+        restart_fault=None, bypass_fault=None):
     decoded = decode(stream)
     frames = decoded.frames
 
@@ -561,7 +581,7 @@ def run(stream, conjugate_cross=False, gaps=(), gap_fault=None, noise_fault=None
     packet_blocks = [next((block for block in range(blocks) if packet.frames_before <= taken_before[block]),
                           blocks) for packet in decoded.packets]
 
-    core = Core(conjugate_cross, gap_fault, noise_fault, fault_beams, restart_fault)
+    core = Core(conjugate_cross, gap_fault, noise_fault, fault_beams, restart_fault, bypass_fault)
     results = []
     output = []
     for block in range(blocks):
@@ -606,7 +626,8 @@ def report(result, beam=None):
     for block in result.blocks:
         print(f"block {block.index}: complete {int(block.complete)}, gaps {block.gaps}, trace {block.trace}, "
               f"e {block.exponent}, s {block.shift}, mu {block.config.mu}, "
-              f"flagged {beam_list(block.flags)}, restarted {beam_list(block.restarted)}")
+              f"flagged {beam_list(block.flags)}, restarted {beam_list(block.restarted)}"
+              + (", bypass" if block.bypass else ""))
         if beam is not None:
             print(f"  beam {beam}: S {block.coherent_sum[beam]}, P {block.power[beam]}, "
                   f"Nu {block.noise_used[beam]}, N {block.noise[beam]}, "
@@ -628,13 +649,15 @@ def main():
                         help="main beams that the noise fault hits, for example 0,4,8 (default all)")
     parser.add_argument("--restart-fault", choices=[fault for fault in RESTART_FAULTS if fault],
                         help="restart avg_r as a faulty core would")
+    parser.add_argument("--bypass-fault", choices=[fault for fault in BYPASS_FAULTS if fault],
+                        help="handle the bypass at mu 15 as a faulty core would")
     arguments = parser.parse_args()
 
     gaps = [int(frame) for frame in arguments.gaps.split(",") if frame.strip()]
     fault_beams = sum(1 << int(beam) for beam in arguments.fault_beams.split(",") if beam.strip()) or ALL_BEAMS
     result = run(read_hex(arguments.stream), gaps=gaps, gap_fault=arguments.gap_fault,
                  noise_fault=arguments.noise_fault, fault_beams=fault_beams,
-                 restart_fault=arguments.restart_fault)
+                 restart_fault=arguments.restart_fault, bypass_fault=arguments.bypass_fault)
     report(result, arguments.beam)
 
     if arguments.output:

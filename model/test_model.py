@@ -379,6 +379,201 @@ def test_reset_clears_restart():
     assert block.restarted == 0 and block.avg_r[5][0] == (0, -50016)
 
 
+# Bypass at mu 15
+
+BYPASS = 15
+PASSED = slc.pack_beat([(0, 100), (0, 100)])
+
+
+def mu_stream(mus, frames=None, noise=0x4000):
+    # Block b runs with mus[b - 1], sent in the middle of the block before
+    frames = frames or constant_frames(slc.FRAMES_PER_BLOCK * (len(mus) + 1), (1000, 0), 5, (0, 100))
+    packets = {slc.FRAMES_PER_BLOCK * block + 10:
+               [slc.config_packet(slc.Config(enables=1 << 5, mu=mu, threshold=0x1000, noise=noise))]
+               for block, mu in enumerate(mus)}
+    return stream_of(frames, packets=packets)
+
+
+def beam_output(result, block, beam):
+    # The distinct output beats of one beam in one block
+    first = block * slc.FRAMES_PER_BLOCK
+    return {result.output[(first + frame) * slc.MAIN_BEAMS + beam] for frame in range(slc.FRAMES_PER_BLOCK)}
+
+
+def shown(beats):
+    return ", ".join(f"{tag:x} {beat:016x}" for tag, beat in sorted(beats))
+
+
+def test_bypass_passes_block():
+    # Beam 5 is flagged in block 1 as in the hand block, P 640000 against T Nu
+    result = slc.run(mu_stream([BYPASS]))
+    block = result.blocks[1]
+    print(f"    block 1: flags {block.flags:x}, pending {block.pending:x}, N valid {block.noise_valid:x}, "
+          f"beam 5 leaves {shown(beam_output(result, 1, 5))}")
+    assert block.flags == 1 << 5 and block.pending == 0 and block.noise_valid == 0
+
+    # Every beat leaves as it came in, (0, 100) twice on beam 5, with the excision flag low
+    # Taken as a step size, mu 15 would shift by 29 and excise beam 5 to (0, 99).
+    assert beam_output(result, 1, 5) == {(0, PASSED)}
+    first = slc.FRAMES_PER_BLOCK * slc.MAIN_BEAMS
+    assert all(tag & slc.TAG_EXCISED == 0 for tag, _ in result.output[first:2 * first])
+
+    # Block 0 had the same input and every beam disabled, so its output is the input too
+    assert result.output[first:2 * first] == result.output[:first]
+
+
+def test_bypass_keeps_weights():
+    # Block 0 steps beam 5 from zero to (0, -410) into bank 1, as in the hand block
+    frames = constant_frames(slc.FRAMES_PER_BLOCK, (1000, 0), 5, (0, 100))
+    core = slc.Core()
+    core.process_block(0, frames, slc.Config(enables=1 << 5, mu=1))
+    banks = [[list(weights) for weights in bank] for bank in core.banks]
+    print(f"    after block 0: pointer {core.pointer[5]}, valid {core.bank_valid[5]}, "
+          f"weights {core.banks[1][5]}")
+    assert core.pointer[5] == 1 and core.bank_valid[5] and core.banks[1][5] == [(0, -410)] + [(0, 0)] * 3
+
+    # Bypassed block 1 flags beam 5 again and leaves both banks, the pointers and valid bits alone
+    block, output = core.process_block(1, frames, slc.Config(enables=1 << 5, mu=BYPASS))
+    print(f"    bypassed block 1: flags {block.flags:x}, steps {block.steps}, pointer {core.pointer[5]}")
+    assert block.flags == 1 << 5 and block.steps == {}
+    assert core.banks == banks and core.pointer == [0] * 5 + [1] + [0] * 26
+    assert core.bank_valid == [beam == 5 for beam in range(slc.MAIN_BEAMS)]
+    assert output[5] == (0, PASSED)
+
+    # Block 2 starts from (0, -410): D = -3126 * 4096 + 31250 * 410 = 8404, >>> 16 = 0,
+    # so the weight stays and is written into bank 0
+    block, output = core.process_block(2, frames, slc.Config(enables=1 << 5, mu=2))
+    print(f"    block 2: start {block.steps[5][0][0]}, pointer {core.pointer[5]}, bank 0 {core.banks[0][5][0]}")
+    assert block.steps[5] == [[(0, -410)] + [(0, 0)] * 3] * 5
+    assert core.pointer[5] == 0 and core.banks[0][5] == core.banks[1][5]
+    assert output[5] == (slc.TAG_EXCISED, 0)
+
+
+def test_bypass_between_step_sizes():
+    # Block 1 at mu 2 (shift 16), bypassed block 2, block 3 at mu 1 (shift 15). The
+    # averages stay -50016 and 500000, so rn = -3126 and Rn = 31250 in every block.
+    result = slc.run(mu_stream([2, BYPASS, 1]))
+    blocks = result.blocks
+
+    # Block 1 steps during block 2: D = -12804096 + 31250 * W, W += D >>> 16
+    # -195.4 -> -196, -101.9 -> -102, -53.3 -> -54, -27.5 -> -28
+    hand_1 = [(0, -196), (0, -298), (0, -352), (0, -380)]
+    steps_1 = [step[0] for step in blocks[1].steps[5][1:]]
+    print(f"    block 1 at mu 2: W32 {steps_1}, hand {hand_1}")
+    assert steps_1 == hand_1
+
+    # cim = 380000, (380000 + 2048) >>> 12 = 93, so y = (0, 7)
+    print(f"    beam 5 leaves blocks 1 to 3 as {' / '.join(shown(beam_output(result, n, 5)) for n in (1, 2, 3))}")
+    assert beam_output(result, 1, 5) == {(slc.TAG_EXCISED, slc.pack_beat([(0, 7), (0, 7)]))}
+    assert blocks[2].steps == {} and blocks[2].weights[5] == [(0, -380)] + [(0, 0)] * 3
+    assert beam_output(result, 2, 5) == {(0, PASSED)}
+
+    # Block 3 from (0, -380), W += D >>> 15: -28.4 -> -29, -0.7 -> -1, then 8404 >>> 15 = 0
+    hand_3 = [(0, -409), (0, -410), (0, -410), (0, -410)]
+    steps_3 = [step[0] for step in blocks[3].steps[5]]
+    print(f"    block 3 at mu 1: W32 {steps_3}, hand {[(0, -380)] + hand_3}")
+    assert steps_3 == [(0, -380)] + hand_3
+    assert beam_output(result, 3, 5) == {(slc.TAG_EXCISED, 0)}
+
+
+def test_bypass_never_updated():
+    # Beam 5 is first enabled in bypassed block 1, so its bank 0 is never written
+    result = slc.run(mu_stream([BYPASS, 1]))
+    block1, block2 = result.blocks[1:3]
+    print(f"    block 1: flags {block1.flags:x}, valid {block1.bank_valid:x}, pointer {block1.pointer[5]}, "
+          f"output {shown(beam_output(result, 1, 5))}")
+    assert block1.flags == 1 << 5 and block1.bank_valid == 0 and block1.pointer[5] == 0
+    assert block1.weights == {} and beam_output(result, 1, 5) == {(0, PASSED)}
+
+    # Block 2 steps from zero as the hand block does
+    hand_steps = [(0, 0), (0, -391), (0, -409), (0, -410), (0, -410)]
+    steps = [step[0] for step in block2.steps[5]]
+    print(f"    block 2: W32 {steps}, hand {hand_steps}")
+    assert steps == hand_steps and block2.pointer[5] == 1 and block2.bank_valid == 1 << 5
+    assert beam_output(result, 2, 5) == {(slc.TAG_EXCISED, 0)}
+
+
+def test_bypass_packets():
+    # Packets directly before frame 32 and after frame 64 set and lift mu 15, and a
+    # packet with mu 15 in block 3 is replaced before the boundary
+    frames = constant_frames(5 * slc.FRAMES_PER_BLOCK, (1000, 0), 5, (0, 100))
+    configs = {mu: slc.Config(enables=1 << 5, mu=mu) for mu in (1, BYPASS)}
+    packets = {32: [slc.config_packet(configs[BYPASS])], 65: [slc.config_packet(configs[1])],
+               100: [slc.config_packet(configs[BYPASS])], 110: [slc.config_packet(configs[1])]}
+    result = slc.run(stream_of(frames, packets=packets))
+    mus = [config.mu for config in result.configs]
+    print(f"    packets active from blocks {result.packet_blocks}, mu per block {mus}")
+    assert result.packet_blocks == [1, 3, 4, 4] and mus == [4, BYPASS, BYPASS, 1, 1]
+
+    # Blocks 1 and 2 pass beam 5, block 3 steps from zero to (0, -410) and block 4 stays there
+    outputs = [beam_output(result, block, 5) for block in range(1, 5)]
+    print(f"    beam 5 leaves blocks 1 to 4 as {' / '.join(shown(beats) for beats in outputs)}")
+    assert outputs == [{(0, PASSED)}] * 2 + [{(slc.TAG_EXCISED, 0)}] * 2
+    assert [block.steps[5][0][0] for block in result.blocks[3:]] == [(0, 0), (0, -410)]
+
+
+def test_bypass_averages():
+    # Aux beam 32 and main beam 5 per block:
+    #   block 0  (0, 0)     (0, 0)    beam 5 disabled
+    #   block 1  (1000, 0)  (0, 64)   mu 1, R 32 * 15625 = 500000, r 32 * -1000 = -32000
+    #   block 2  (2000, 0)  (0, 512)  bypassed, R 32 * 62500 = 2000000, r 32 * -16000 = -512000
+    #   block 3  (1000, 0)  (0, 128)  mu 1, R 500000, r 32 * -2000 = -64000
+    # With N0 4096, P / Nu is 64, 4096 and 256, so beam 5 is flagged in blocks 1 to 3,
+    # never sets its pending bit and never restarts.
+    frames = constant_frames(32, (0, 0), 5, (0, 0)) + constant_frames(32, (1000, 0), 5, (0, 64))
+    frames += constant_frames(32, (2000, 0), 5, (0, 512)) + constant_frames(32, (1000, 0), 5, (0, 128))
+    result = slc.run(mu_stream([1, BYPASS, 1], frames=frames, noise=0x1000))
+    blocks = result.blocks
+    assert [block.flags for block in blocks] == [0] + [1 << 5] * 3
+    assert [block.restarted for block in blocks] == [0] * 4
+
+    # Half-step folds: avg_R 0, 250000, 1125000, 812500 and avg_r 0, -16000, -264000, -164000
+    avg_R = [block.avg_R[0] for block in blocks]
+    avg_r = [block.avg_r[5][0] for block in blocks]
+    print(f"    avg_R[0] {avg_R}, avg_r[5][0] {avg_r}")
+    assert avg_R == [(0, 0), (250000, 0), (1125000, 0), (812500, 0)]
+    assert avg_r == [(0, 0), (0, -16000), (0, -264000), (0, -164000)]
+
+    # The first update after the bypass reads avg(1) / 4 + sum(2) / 4 + sum(3) / 2, with
+    # block 0 and block 1 at an eighth each and bypassed block 2 at a quarter:
+    #   R  0 + 62500 + 500000 + 250000 = 812500
+    #   r  0 - 4000 - 128000 - 32000 = -164000
+    assert 500000 // 8 + 2000000 // 4 + 500000 // 2 == avg_R[3][0]
+    assert -32000 // 8 - 512000 // 4 - 64000 // 2 == avg_r[3][1]
+
+    # Block 1: tr 250000, e 17, s 3, rn = -2000, Rn = 31250, shift 15:
+    # -8192000 >>> 15 = -250, then -379500 -> -12, -4500 -> -1, 26750 -> 0
+    assert [step[0] for step in blocks[1].steps[5][1:]] == [(0, -250), (0, -262), (0, -263), (0, -263)]
+
+    # Block 3: tr 812500, e 19, s 5, rn = -5125, Rn = 25390, shift 15. From (0, -263):
+    # -14314430 >>> 15 = -437, then -3219000 -> -99, -705390 -> -22, -146810 -> -5
+    assert (blocks[3].exponent, blocks[3].shift, blocks[3].normalised[0]) == (19, 5, (25390, 0))
+    hand = [(0, -263), (0, -700), (0, -799), (0, -821), (0, -826)]
+    steps = [step[0] for step in blocks[3].steps[5]]
+    print(f"    first update after the bypass: W32 {steps}, hand {hand}")
+    assert steps == hand
+    assert beam_output(result, 2, 5) == {(0, slc.pack_beat([(0, 512), (0, 512)]))}
+
+
+def test_bypass_faults():
+    # The faults that make_cases uses, on beam 5 first enabled in bypassed block 1
+    # As a step size, mu 15 shifts by 29 and each step adds -12804096 + 31250 * W >>> 29 = -1.
+    step_size = slc.run(mu_stream([BYPASS, 1]), bypass_fault="step_size")
+    block1 = step_size.blocks[1]
+    print(f"    step_size: block 1 W32 {block1.weights[5][0]}, output {shown(beam_output(step_size, 1, 5))}")
+    assert not block1.bypass and block1.weights[5][0] == (0, -4)
+    assert beam_output(step_size, 1, 5) == {(slc.TAG_EXCISED, slc.pack_beat([(0, 99), (0, 99)]))}
+
+    # Stepped in the bypass, block 1 passes but leaves (0, -4) for block 2
+    steps = slc.run(mu_stream([BYPASS, 1]), bypass_fault="steps")
+    assert steps.blocks[1].weights[5][0] == (0, -4) and beam_output(steps, 1, 5) == {(0, PASSED)}
+    assert steps.blocks[2].steps[5][0][0] == (0, -4)
+
+    # Excised in the bypass with the zeros that stand for the unwritten bank
+    excise = slc.run(mu_stream([BYPASS, 1]), bypass_fault="excise")
+    assert excise.blocks[1].weights == {} and beam_output(excise, 1, 5) == {(slc.TAG_EXCISED, PASSED)}
+
+
 # Frame lock and packets
 
 def frame_beats(value):
@@ -443,6 +638,9 @@ def main():
         except AssertionError as error:
             failed += 1
             print(f"  FAIL {error}")
+        except Exception as error:
+            failed += 1
+            print(f"  FAIL {type(error).__name__}: {error}")
         else:
             passed += 1
             print("  ok")

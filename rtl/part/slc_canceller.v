@@ -8,6 +8,7 @@ module slc_canceller (
     input  wire         capture,
     input  wire [7:0]   flags,
     input  wire [7:0]   banks,
+    input  wire         bypass,
     input  wire [135:0] cancel_low,
     input  wire [135:0] cancel_high,
     input  wire [63:0]  held_beat,
@@ -23,6 +24,7 @@ module slc_canceller (
 
     reg  [7:0] out_flags;
     reg  [7:0] out_banks;
+    reg        out_bypass;
     reg        beat_flag;
     wire [3:0] read_weight;
     wire [1:0] weight_index;
@@ -40,6 +42,13 @@ module slc_canceller (
             out_banks <= banks;
         end
 
+    // Bypass of the output block
+    // Left without a reset, like mu_copy. A core reset clears out_flags, so
+    // beat_flag stays low until the next capture loads both registers.
+    always @(posedge clk)
+        if (capture)
+            out_bypass <= bypass;
+
     // Weight reads of the beam
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_read
@@ -56,7 +65,7 @@ module slc_canceller (
         if (!rst_n)
             beat_flag <= 1'b0;
         else if (tick[FLAG_LOAD])
-            beat_flag <= out_flags[beam];
+            beat_flag <= out_flags[beam] & ~out_bypass;
 
     // Corrections and output parts; part p is time p / 2, imaginary for odd p
     generate

@@ -175,6 +175,7 @@ module slc_part (
     // The engine starts in slot 2 of frame 0, when the R entries have arrived
     // and the fold of beam 7 has been written.
     wire engine_start;
+    wire bypass;
     wire output_start;
     wire mu_load;
 
@@ -297,7 +298,8 @@ module slc_part (
         .cancel_read  (weight_read),
         .cancel_addr  (weight_addr),
         .weight_data  (weight_data),
-        .banks        (banks)
+        .banks        (banks),
+        .bypass       (bypass)
     );
 
     slc_canceller u_canceller (
@@ -308,6 +310,7 @@ module slc_part (
         .capture     (output_start),
         .flags       (flags),
         .banks       (banks),
+        .bypass      (bypass),
         .cancel_low  (cancel_low),
         .cancel_high (cancel_high),
         .held_beat   (held_beat),

@@ -26,7 +26,8 @@ module slc_weight_engine (
     input  wire        cancel_read,
     input  wire [5:0]  cancel_addr,
     output wire [31:0] weight_data,
-    output reg  [7:0]  banks
+    output reg  [7:0]  banks,
+    output wire        bypass
 );
 
     genvar i;
@@ -82,6 +83,9 @@ module slc_weight_engine (
     wire [5:0] excess;
 
     assign excess = exponent - 6'd14;
+
+    // mu 15 bypasses the canceller and holds every beam's weights
+    assign bypass = &mu_copy;
 
     always @(posedge clk) begin
         if (mu_load)
@@ -151,7 +155,8 @@ module slc_weight_engine (
             avg_flight    <= {avg_flight[1:0], avg_request & avg_grant};
             weight_flight <= {weight_flight[1:0], weight_grant};
             if (start) begin
-                todo <= flags;
+                if (!bypass)
+                    todo <= flags;
             end else if (fetch_start) begin
                 todo[next_beam] <= 1'b0;
                 fetch_busy      <= 1'b1;
