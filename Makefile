@@ -11,6 +11,7 @@ include tools/eco.mk
 include tools/handoff.mk
 include tools/breakdown.mk
 include tools/hold.mk
+include tools/tables.mk
 
 .PHONY: help ci model sim config-reset restart-mutants bench-check early pictures part-check-final top-feed \
     top-feed-check own-checks flat-timing-115 signoff signoff-part signoff-top signoff-part-130 signoff-top-130
