@@ -74,6 +74,12 @@ expect_fail rebuffer_line "cannot read line" \
     python3 scripts/rebuffer_breakdown.py --level "slc_top=$demo/slc_top_broken.tsv,$tables/slc_top_kinds.log" \
     "${common[@]}" --out "$demo/rebuffers.rst"
 
+# A flat arrival line that cannot be read
+sed 's/^u_part1\t/u_part1\tbroken\t/' "$tables/flat_arrivals.tsv" > "$demo/flat_broken.tsv"
+expect_fail hold_flat_line "cannot read line" \
+    python3 scripts/hold_breakdown.py --part "$part,$tables/slc_part_kinds.log" \
+    --top "$top,$tables/slc_top_kinds.log" --flat "$demo/flat_broken.tsv" "${common[@]}" --out "$demo/hold.rst"
+
 # No table may be left by a failing run
 for table in hold trees ties rebuffers; do
     if [ -e "$demo/$table.rst" ]; then

@@ -300,10 +300,57 @@ def skew_table(top_netlist, part):
             table(["Partition", "Pin fast", "Pin slow", "Into fast", "Into slow", "Out fast", "Out slow"], rows))
 
 
+def read_flat(path):
+    """Mean flop arrivals of the flat top by group: count, fast and slow."""
+    groups = {}
+    ended = False
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise TableError(f"cannot read the flat arrivals {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if line.startswith("#"):
+            continue
+        if line == "end" and not ended:
+            ended = True
+        elif len(fields) == 4 and not ended:
+            try:
+                groups[fields[0]] = (int(fields[1]), float(fields[2]), float(fields[3]))
+            except ValueError:
+                raise TableError(f"cannot read line {number} of {path}: {line}")
+        else:
+            raise TableError(f"cannot read line {number} of {path}: {line}")
+    if not ended:
+        raise TableError(f"{path} stops before its end line")
+    return groups
+
+
+def flat_table(top_netlist, part, flat):
+    """The partition registers' arrival in the top, added up and timed flat."""
+    rows = []
+    for inst in sorted(inst for inst in top_netlist.insts if top_netlist.is_partition(inst)):
+        if inst not in flat:
+            raise TableError(f"the flat arrivals have no {inst}")
+        clock = top_netlist.clock_of(inst)
+        count, fast, slow = flat[inst]
+        added_fast = clock[1] + part["all", "fast"]
+        added_slow = clock[2] + part["all", "slow"]
+        rows.append([inst, count, f"{added_fast:.3f}", f"{fast:.3f}", f"{added_fast - fast:+.3f}",
+                     f"{added_slow:.3f}", f"{slow:.3f}", f"{added_slow - slow:+.3f}"])
+    if "top" not in flat:
+        raise TableError("the flat arrivals have no top group")
+    count, fast, slow = flat["top"]
+    rows.append(["top flops", count, "", f"{fast:.3f}", "", "", f"{slow:.3f}", ""])
+    return table(["Flops", "Count", "Added fast", "Flat fast", "Difference", "Added slow", "Flat slow",
+                  "Difference"], rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--part", required=True, type=level_argument, help="slc_part=DUMP,KINDS")
     parser.add_argument("--top", required=True, type=level_argument, help="slc_top=DUMP,KINDS")
+    parser.add_argument("--flat", help="mean flop arrivals of the flat top, from scripts/flat_arrivals.tcl")
     add_common_arguments(parser)
     args = parser.parse_args()
 
@@ -338,6 +385,12 @@ def main():
                 "plus their own mean. Hold across the boundary is read at the fast corner and setup at the slow "
                 "corner.")
     body.append(skew_table(top_netlist, part))
+    if args.flat:
+        body.append("The same partition registers in the flat top, the top's netlist linked with four copies of "
+                    "the partition's and each annotated with its own SPEF. Added is the top's arrival at the "
+                    "clock pin plus the partition's own mean over every register, flat is the mean over the "
+                    "flops of that instance, in ns:")
+        body.append(flat_table(top_netlist, part, read_flat(args.flat)))
     write_tables(args.out, "Hold buffers by endpoint class", TOOL, args, "\n\n".join(body))
 
 

@@ -91,7 +91,8 @@ def main():
 
     body = [f"Every ``sg13g2_tiehi`` and ``sg13g2_tielo`` is counted under the class of the pins it holds, "
             f"found down its output net through any buffers. Flop reset pins are the RESET_B and SET_B pins "
-            f"of flops without a reset, SRAM test pins and masks the A_BIST pins and A_BM, port constants "
+            f"of flops without a reset, SRAM test pins and masks the A_BIST pins and A_BM, SRAM other pins "
+            f"any other SRAM input (such as unused data bits), port constants "
             f"output ports driven by a tie, and logic constants every other cell input. The spares' own ties "
             f"(instance or net named ``{SPARE}``) stay as they are, so their floor is their count. The floor "
             f"of every other class is ceil(pins/{FANOUT_LIMIT}) for each polarity, added up."]
