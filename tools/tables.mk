@@ -35,6 +35,7 @@ TABLES_LEVELS = $(foreach design,slc_part slc_top,--level $(design)=$(TABLES_OUT
 breakdown-tables: breakdown-tables-data
 	python3 scripts/hold_breakdown.py --part slc_part=$(TABLES_OUT)/slc_part.tsv,$(TABLES_OUT)/slc_part_kinds.log \
 	    --top slc_top=$(TABLES_OUT)/slc_top.tsv,$(TABLES_OUT)/slc_top_kinds.log \
+	    --flat $(TABLES_OUT)/flat_arrivals.tsv \
 	    --build $(TABLES_BUILD) --commit $(TABLES_COMMIT) --command "$(TABLES_COMMAND)" --out $(TABLES_OUT)/hold.rst
 	python3 scripts/tree_breakdown.py $(TABLES_LEVELS) \
 	    --build $(TABLES_BUILD) --commit $(TABLES_COMMIT) --command "$(TABLES_COMMAND)" --out $(TABLES_OUT)/trees.rst
@@ -67,9 +68,19 @@ breakdown-tables-data:
 	        > $(TABLES_OUT)/$${design}_dump.log 2>&1 || { grep "^netlist_dump:\|Error" $(TABLES_OUT)/$${design}_dump.log; exit 1; }; \
 	    grep "^netlist_dump:" $(TABLES_OUT)/$${design}_dump.log; \
 	done
+	@echo "tables: flop arrivals of the flat top"
+	@SLC_TOP_NETLIST=$(TABLES_RESULTS_top)/6_final.v SLC_PART_NETLIST=$(TABLES_BUILD)/part/final/slc_part.v \
+	    SLC_PARTS="u_part0 u_part1 u_part2 u_part3" SLC_SDC=$(TABLES_RESULTS_top)/6_final.sdc \
+	    SLC_TOP_SPEF_SLOW=$(TABLES_SPEF_top)_slow.spef SLC_TOP_SPEF_FAST=$(TABLES_SPEF_top)_fast.spef \
+	    SLC_PART_SPEF_SLOW=$(TABLES_SPEF_part)_slow.spef SLC_PART_SPEF_FAST=$(TABLES_SPEF_part)_fast.spef \
+	    SLC_SLOW_LIBS="$(TABLES_SLOW_LIBS)" SLC_FAST_LIBS="$(TABLES_FAST_LIBS)" SLC_FLAT=$(TABLES_OUT)/flat_arrivals.tsv \
+	    $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit scripts/flat_arrivals.tcl \
+	    > $(TABLES_OUT)/flat_arrivals.log 2>&1 || { grep "^flat_arrivals:\|Error" $(TABLES_OUT)/flat_arrivals.log; exit 1; }
+	@grep "^flat_arrivals:" $(TABLES_OUT)/flat_arrivals.log
 
 # Each table script failing on planted faults
-# The dump must also stop on a missing parasitics file and leave no dump.
+# The dump must also stop on a missing parasitics file and leave no dump, and
+# the flat arrivals on a missing netlist.
 TABLES_DEMO = $(TABLES_OUT)/demo
 
 breakdown-tables-demo: breakdown-tables-data
@@ -82,4 +93,10 @@ breakdown-tables-demo: breakdown-tables-data
 	    $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit scripts/netlist_dump.tcl > $(TABLES_DEMO)/missing.log 2>&1
 	grep "^netlist_dump: FAIL, slow parasitics .* does not exist" $(TABLES_DEMO)/missing.log
 	test ! -e $(TABLES_DEMO)/missing.tsv
+	@echo "tables demo: flat arrivals with a missing partition netlist must fail"
+	! SLC_TOP_NETLIST=$(TABLES_RESULTS_top)/6_final.v SLC_PART_NETLIST=$(TABLES_DEMO)/none.v SLC_PARTS=u_part0 \
+	    SLC_SDC=$(TABLES_RESULTS_top)/6_final.sdc SLC_SLOW_LIBS="$(TABLES_SLOW_LIBS)" SLC_FAST_LIBS="$(TABLES_FAST_LIBS)" \
+	    SLC_FLAT=$(TABLES_DEMO)/missing_flat.tsv \
+	    $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit scripts/flat_arrivals.tcl > $(TABLES_DEMO)/missing_flat.log 2>&1
+	grep "^flat_arrivals: FAIL, partition netlist .* does not exist" $(TABLES_DEMO)/missing_flat.log
 	scripts/breakdown_tables_demo.sh $(TABLES_OUT) $(TABLES_DEMO)
