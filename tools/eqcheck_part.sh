@@ -103,13 +103,13 @@ status=0
 # Only exit 0 with a full proof passes. A time-out or an undecided point ends
 # with another code, which fails here too.
 verdict=$(grep -o "Verdict: .*" out/eqcheck.out | tail -1 || true)
-python3 - "$status" "$work/out" "$verdict" <<'EOF'
+python3 - "$status" "$work/out" "$verdict" "${EQ_LABEL:-placed}" <<'EOF'
 import json
 import os
 import re
 import sys
 
-status, out, verdict = int(sys.argv[1]), sys.argv[2], sys.argv[3]
+status, out, verdict, label = int(sys.argv[1]), sys.argv[2], sys.argv[3], sys.argv[4]
 time_text = open(os.path.join(out, 'eqcheck.time')).read()
 wall = re.search(r'Elapsed \(wall clock\) time.*: (\S+)', time_text).group(1)
 memory = int(re.search(r'Maximum resident set size \(kbytes\): (\d+)', time_text).group(1)) // 1024
@@ -124,7 +124,7 @@ undecided = sum(p.get('open', 0) + p.get('broken', 0) + p.get('one_sided', 0) fo
 
 proved = report.get('verdict') == 'EQUIVALENT' and report.get('end') == 'pass'
 if status == 0 and proved and compared > 0 and undecided == 0:
-    print(f'part-eqcheck: PASS, placed netlist equal to the RTL at {compared} points '
+    print(f'part-eqcheck: PASS, {label} netlist equal to the RTL at {compared} points '
           f'({wall} wall, {memory} MB)')
     sys.exit(0)
 

@@ -4,7 +4,7 @@ EQ_BUILD ?= build/eqcheck
 EQ_WALL ?= 240
 EQ_NETLIST = $(EQ_BUILD)/slc_part_placed.v
 
-.PHONY: part-equivalence
+.PHONY: part-equivalence part-final-equivalence
 
 # Write the placed netlist and prove it against the RTL
 part-equivalence: $(PART_BUILD)/placed.def
@@ -19,6 +19,14 @@ part-equivalence: $(PART_BUILD)/placed.def
 	FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(EQ_NETLIST) EQ_WORK=$(EQ_BUILD)/part EQ_STAGES=$(PART_BUILD)/synth/stages \
 	    EQ_SOURCES="$(PART_RTL)" EQ_INCLUDE="$(PART_INCLUDE)" EQ_WALL=$(EQ_WALL) EQ_THREADS=$(SLC_THREADS) \
 	    tools/eqcheck_part.sh
+
+# Prove the final netlist against the RTL
+part-final-equivalence: $(PART_BUILD)/reports/final.txt
+	@test -s $(PART_FINAL)/slc_part.v || (echo "part: no netlist in $(PART_FINAL)/slc_part.v"; exit 1)
+	@echo "part: equivalence of the final netlist with the RTL"
+	FLOW_HOME=$(FLOW_HOME) EQ_NETLIST=$(PART_FINAL)/slc_part.v EQ_WORK=$(EQ_BUILD)/part_final EQ_LABEL=final \
+	    EQ_STAGES=$(PART_BUILD)/synth/stages EQ_SOURCES="$(PART_RTL)" EQ_INCLUDE="$(PART_INCLUDE)" EQ_WALL=$(EQ_WALL) \
+	    EQ_THREADS=$(SLC_THREADS) tools/eqcheck_part.sh
 
 # Equivalence check of the top's final netlist
 # The flow's final netlist of the top is proved against the RTL with the four
