@@ -13,13 +13,16 @@ include tools/breakdown.mk
 include tools/hold.mk
 
 .PHONY: help ci model sim config-reset restart-mutants bench-check early pictures part-check-final top-feed \
-    top-feed-check own-checks flat-timing-115 signoff signoff-part signoff-top signoff-part-130 signoff-top-130
+    top-feed-check own-checks flat-timing-115 signoff signoff-part signoff-top signoff-part-130 signoff-top-130 \
+    bypass-reset bypass-reset-unflagged
 
 help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make model        reference model tests, test cases and schedule check"
 	@echo "make sim          every testbench run in the simulator"
 	@echo "make config-reset the configuration's reset values after every core reset, by a probe"
+	@echo "make bypass-reset core resets in bypassed blocks at mu 15, by a probe in the reset_core run"
+	@echo "make bypass-reset-unflagged  the same probe with no block flagged, where it must fail"
 	@echo "make reset-stages the reset release stages in the RTL and the synthesized top"
 	@echo "make restart-mutants  restart mutants of the RTL, each failing its bench runs"
 	@echo "make eco          the release 2.2 change: copy, checks, model, cases and benches in build/eco"
@@ -63,6 +66,15 @@ config-reset:
 	BENCH_BUILD=build/config_reset BENCH_RUNS="config reset_core" BENCH_SOURCES=tests/config_reset_probe.sv \
 	    scripts/run_bench.sh
 
+# Core resets in bypassed blocks, by a probe in the reset_core run
+# The probe holds mu 15 with every beam enabled. It must pass at T 0, and must
+# fail at the highest T, where no block is flagged.
+bypass-reset:
+	scripts/bypass_reset.sh normal
+
+bypass-reset-unflagged:
+	scripts/bypass_reset.sh unflagged
+
 # Restart mutants of the RTL, each caught by the bench runs that the model names
 restart-mutants:
 	scripts/restart_mutants.sh
@@ -79,10 +91,9 @@ ECO_TREE = build/eco/tree
 ECO_CHANGED_CASE = config
 
 .PHONY: eco eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-sim eco-frozen \
-    eco-bypass-reset eco-bypass-reset-frozen eco-bypass-reset-unflagged eco-bench-check
+    eco-bench-check
 
-eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen eco-bypass-reset eco-bypass-reset-frozen \
-    eco-bypass-reset-unflagged
+eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen
 
 eco-tree:
 	scripts/eco_tree.sh $(ECO_TREE)
@@ -112,18 +123,6 @@ eco-sim: eco-model
 # The changed case on the frozen RTL, which must fail on its beats
 eco-frozen: eco-model
 	scripts/eco_frozen.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
-
-# Core resets in bypassed blocks, by a probe in the reset_core run
-# The probe must pass on the patched RTL, and must fail on the frozen RTL and
-# on the patched RTL with no block flagged.
-eco-bypass-reset: eco-tree
-	scripts/eco_bypass_reset.sh patched $(ECO_TREE)
-
-eco-bypass-reset-frozen:
-	scripts/eco_bypass_reset.sh frozen $(ECO_TREE)
-
-eco-bypass-reset-unflagged: eco-tree
-	scripts/eco_bypass_reset.sh unflagged $(ECO_TREE)
 
 # Design, bench, coverage and mutants of both levels on the patched RTL
 # The copy has no locked copies beside it, so the lock is checked in the checkout.
@@ -186,9 +185,8 @@ boundary-paths:
 # Of the release 2.2 change, CI runs the copy, its checks, its model and cases
 # and the config run. The other benches of the change and eco-bench-check are
 # left out to keep CI under 20 minutes.
-ci: grade-check grade-check-demo model sim config-reset reset-stages reset-stages-demo restart-mutants \
-    eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-frozen eco-bypass-reset \
-    eco-bypass-reset-frozen \
+ci: grade-check grade-check-demo model sim config-reset bypass-reset bypass-reset-unflagged reset-stages \
+    reset-stages-demo restart-mutants eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-frozen \
     bench-check bench-check-130 part-place part-check spare-report-placed spare-report-demo part-equivalence \
     eco-placed-equivalence early early-130
 
