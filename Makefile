@@ -7,14 +7,13 @@ include tools/flow.mk
 include tools/top.mk
 include tools/equivalence.mk
 include tools/checks.mk
-include tools/eco.mk
 include tools/handoff.mk
 include tools/breakdown.mk
 include tools/hold.mk
 
 .PHONY: help ci model sim config-reset restart-mutants bench-check early pictures part-check-final top-feed \
-    top-feed-check own-checks flat-timing-115 signoff signoff-part signoff-top signoff-part-130 signoff-top-130 \
-    bypass-reset bypass-reset-unflagged
+    top-feed-check own-checks own-checks-115 flat-timing-115 signoff signoff-part signoff-top signoff-part-130 \
+    signoff-top-130 bypass-reset bypass-reset-unflagged
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -25,22 +24,21 @@ help:
 	@echo "make bypass-reset-unflagged  the same probe with no block flagged, where it must fail"
 	@echo "make reset-stages the reset release stages in the RTL and the synthesized top"
 	@echo "make restart-mutants  restart mutants of the RTL, each failing its bench runs"
-	@echo "make eco          the release 2.2 change: copy, checks, model, cases and benches in build/eco"
-	@echo "make eco-bench-check  design, bench, coverage and mutants of the change under the sign-off command"
 	@echo "make part-place   partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make top-feed     IR check's feed points rewritten from the top's final DEF"
-	@echo "make signoff      release 2.1 rebuilt, the release 2.2 ECO made and signed off at 130 and 115 MHz, and checked"
-	@echo "make signoff-frozen  release 2.1 rebuilt and its own four configurations signed off"
+	@echo "make signoff      both levels built, signed off at 130 and 115 MHz, and checked at both grades"
+	@echo "make own-checks   the project's checks of the final levels at GRADE, own-checks-115 at 115 MHz"
 	@echo "make handoff      hand-off views of both levels, read back at 130 MHz in build/handoff, at 115 in build/handoff-115"
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
 	@echo "make spare-report spares of both levels by kind and cluster, with their distance figures"
 	@echo "make spare-report-demo  the spare report failing on each kind of planted fault"
-	@echo "make spare-report-eco   the spare report on an ECO'd partition (ECO_DEF, ECO_USED)"
+	@echo "make spare-report-eco   the spare report on an ECO'd partition with its used spares (ECO_DEF, ECO_USED)"
 	@echo "make eco-test-def a test ECO of the final partition, in build/checks/eco_test"
 	@echo "make def-compare  an ECO'd partition against its start (ECO_DEF, ECO_START)"
 	@echo "make def-compare-demo  the DEF comparison failing on each kind of planted fault"
 	@echo "make eco-picture  the region of an ECO'd partition with its changes marked (ECO_DEF)"
+	@echo "make part-final-equivalence  the final partition netlist against the RTL"
 
 # Reference model, cases and schedule
 # The schedule check must also fail, at both lane counts, with the detector's
@@ -82,56 +80,6 @@ restart-mutants:
 # Design, bench, coverage and mutants under the sign-off command
 bench-check:
 	signoff run signoff/slc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
-
-# Release 2.2 change, applied to a patched copy of the project
-# The patches that eco/series lists are applied to a copy of the tracked files
-# in build/eco/tree, which shares the checkout's build folder and whose own
-# model writes its cases. The checks below run there, with the copy as the root.
-ECO_TREE = build/eco/tree
-ECO_CHANGED_CASE = config
-
-.PHONY: eco eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-sim eco-frozen \
-    eco-bench-check
-
-eco: eco-check eco-check-demo eco-cases-same eco-sim eco-frozen
-
-eco-tree:
-	scripts/eco_tree.sh $(ECO_TREE)
-
-# Testbench, limits and unpatched files of the copy, and the check seen to fail
-eco-check: eco-tree
-	scripts/eco_check.sh $(ECO_TREE)
-
-eco-check-demo: eco-tree
-	scripts/eco_check_demo.sh $(ECO_TREE)
-
-# Model tests, cases and schedule check of the copy, as make model runs them
-eco-model: eco-tree
-	cd $(ECO_TREE) && $(MAKE) --no-print-directory model MODEL_BUILD=build/eco/model
-
-# Only the changed case may differ from the checkout's, and it must
-eco-cases-same: eco-model
-	scripts/eco_cases_same.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
-
-# The changed case, then every testbench run, on the patched RTL
-eco-config: eco-model
-	cd $(ECO_TREE) && BENCH_BUILD=build/eco/bench BENCH_RUNS=$(ECO_CHANGED_CASE) scripts/run_bench.sh
-
-eco-sim: eco-model
-	cd $(ECO_TREE) && BENCH_BUILD=build/eco/bench scripts/run_bench.sh
-
-# The changed case on the frozen RTL, which must fail on its beats
-eco-frozen: eco-model
-	scripts/eco_frozen.sh $(ECO_TREE) $(ECO_CHANGED_CASE)
-
-# Design, bench, coverage and mutants of both levels on the patched RTL
-# The copy has no locked copies beside it, so the lock is checked in the checkout.
-eco-bench-check: eco-model
-	signoff lock
-	cd $(ECO_TREE) && signoff run signoff/slc_top.toml --only design,bench,coverage,mutants -j 8 \
-	    --out build/signoff/ci_bench_eco
-	cd $(ECO_TREE) && signoff run signoff/slc_part.toml --only design,bench,coverage,mutants -j 8 \
-	    --out build/signoff/ci_bench_part_eco
 
 # Early sign-off of both levels
 early: part-early top-early
@@ -182,21 +130,15 @@ boundary-paths:
 	    | tee $(CHECKS_BUILD)/boundary$(GRADE_SUFFIX).txt
 
 # Continuous integration
-# Of the release 2.2 change, CI runs the copy, its checks, its model and cases
-# and the config run. The other benches of the change and eco-bench-check are
-# left out to keep CI under 20 minutes.
 ci: grade-check grade-check-demo model sim config-reset bypass-reset bypass-reset-unflagged reset-stages \
-    reset-stages-demo restart-mutants eco-tree eco-check eco-check-demo eco-model eco-cases-same eco-config eco-frozen \
-    bench-check bench-check-130 part-place part-check spare-report-placed spare-report-demo part-equivalence \
-    eco-placed-equivalence early early-130
+    reset-stages-demo restart-mutants bench-check bench-check-130 part-place part-check spare-report-placed \
+    spare-report-demo part-equivalence early early-130
 
 # Pictures for the documents, scaled from the layout pictures of the flow
 pictures: part-final top-picture top-final-picture $(TOP_BUILD)/spine_congestion.png spare-pictures
 	mkdir -p doc/images
 	magick $(PART_BUILD)/final/spares.png -resize 800x doc/images/slc_part_spares.png
 	magick $(TOP_BUILD)/final/spares.png -resize 800x doc/images/slc_top_spares.png
-	@$(MAKE) --no-print-directory eco-picture ECO_DEF=$(ECO_PART)/final/slc_part.def CHECKS_BUILD=$(ECO_BUILD)/checks
-	magick $(ECO_BUILD)/checks/eco_picture/eco.png -resize 1000x -colors 128 doc/images/slc_part_eco.png
 	magick $(TOP_BUILD)/final/slc_top.png -resize 800x doc/images/slc_top_routed.png
 	magick $(PART_BUILD)/final/slc_part.png -resize 800x -colors 64 doc/images/slc_part_routed.png
 	magick $(TOP_BUILD)/placed.png -resize 800x doc/images/slc_top_placed.png
@@ -273,7 +215,7 @@ spare-report-demo: $(PART_BUILD)/placed.def
 # uses. ECO_SPARES and ECO_CHAINS must be those of the release that the ECO
 # starts from, ECO_START its final DEF.
 ECO_DEF ?=
-ECO_USED ?= eco/spares_used.txt
+ECO_USED ?=
 ECO_START ?= $(PART_BUILD)/final/slc_part.def
 ECO_SPARES ?= $(PART_BUILD)/spares.txt
 ECO_CHAINS ?= $(PART_BUILD)/scan_chains.txt
@@ -282,6 +224,7 @@ SPARE_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 spare-report-eco:
 	@test -n "$(ECO_DEF)" || { echo "spare-report-eco: set ECO_DEF to the ECO'd partition's DEF"; exit 1; }
+	@test -n "$(ECO_USED)" || { echo "spare-report-eco: set ECO_USED to the ECO's table of used spares"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; python3 scripts/spare_report.py --def $(ECO_DEF) --used $(ECO_USED) --level part \
 	    --table $(ECO_SPARES) --chains $(ECO_CHAINS) $(SPARE_PART_LAYOUT) | tee $(CHECKS_BUILD)/spares_eco.txt
@@ -313,7 +256,7 @@ eco-picture: $(ECO_START)
 	@test -n "$(ECO_DEF)" || { echo "eco-picture: set ECO_DEF to the ECO'd partition's DEF"; exit 1; }
 	@mkdir -p $(ECO_PICTURE) $(PART_LOGS)
 	python3 scripts/eco_picture.py window $< $(ECO_DEF) $(ECO_PICTURE)/marks.txt --lef $(ECO_LEF) \
-	    $(if $(wildcard $(ECO_USED)),--used $(ECO_USED)) $(if $(ECO_WINDOW),--window "$(ECO_WINDOW)")
+	    $(if $(ECO_USED),--used $(ECO_USED)) $(if $(ECO_WINDOW),--window "$(ECO_WINDOW)")
 	QT_QPA_PLATFORM=offscreen $(ORFS_PART) run OPENROAD_EXE=$$(command -v $(SLC_VIEWER)) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_picture.tcl RUN_LOG_NAME_STEM=eco_picture \
 	    SLC_DEF=$(abspath $(ECO_DEF)) SLC_AREA="$$(cat $(ECO_PICTURE)/marks.txt.area)" SLC_WIDTH=1400 \
@@ -346,77 +289,52 @@ spare-pictures: $(PART_BUILD)/final/slc_part.def $(TOP_BUILD)/final/slc_top.def 
 	    $(TOP_BUILD)/final/slc_top.def $(TOP_BUILD)/spares.txt $(SPARE_STD_LEF)
 
 # Project checks beside the sign-off command, each run even after a failure
+# The checks of a grade read its sign-off runs and write into a checks folder
+# of their own, build/checks_130 at 130 MHz and build/checks at 115 MHz.
 OWN_CHECKS = part-check-final part-clock-slew part-trunks top-checks top-clock-slew top-trunks \
     flat-timing scan-shift-part scan-shift-top xcheck-rtl xcheck-netlist spare-report
+OWN_CHECKS_BUILD = build/checks$(GRADE_SUFFIX)
 
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	    echo "own-checks: $$check"; \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    echo "own-checks: $$check at $(GRADE) MHz"; \
+	    $(MAKE) --no-print-directory $$check GRADE=$(GRADE) CHECKS_BUILD=$(OWN_CHECKS_BUILD) \
+	        || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
-	echo "own-checks: all passed"
+	echo "own-checks: all passed at $(GRADE) MHz"
 
-# Release 2.2: release 2.1 rebuilt, the ECO, its sign-off at both grades and the project checks
-# Release 2.1's levels are rebuilt from the locked sources and must have the
-# sums of eco/frozen.sha256, those of release 2.1's own release run. The ECO
-# is then made on them, and its four configurations run from the patched
-# copy, each partition run before the top of its grade, which reads its
-# report. The project checks run on the ECO'd levels at both grades. make
-# signoff-frozen signs off release 2.1's own four configurations on the
-# rebuilt levels.
+own-checks-115:
+	@$(MAKE) --no-print-directory own-checks GRADE=115
+
+# Both levels built to GDS, signed off at both grades, then checked
 # SIGNOFF_FLAGS=--release holds every configuration to the release bars. Each
 # step runs in a make of its own and even after a failure, and the target
-# fails if any step did. The top's make reads at start whether the
-# partition's views exist, so the partition is built to GDS and views in a
-# make of its own first (targets joined by commas share a make). No recipe
-# line holds both make and a sign-off run, since make -n runs every line that
-# calls make.
+# fails if any step did. The top's make reads at start whether the partition's
+# views exist, so the partition is built to GDS and views in a make of its own
+# first (targets joined by commas share a make). Each top reads its own
+# grade's partition report, so each partition runs first. The project checks
+# run at both grades, and the final partition netlist is proved against the
+# RTL last. No recipe line holds both make and a sign-off run, since make -n
+# runs every line that calls make.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = lock part-final,part-views top-final eco-frozen-sums eco-tree,eco-check,eco-model,eco-synth \
-    eco-part eco-new-paths eco-top signoff-part-130-eco signoff-part-eco eco-feed-check grade-check signoff-top-130-eco signoff-top-eco \
-    own-checks-eco own-checks-eco-115 eco-part-equivalence
-SIGNOFF_FROZEN_STEPS = lock part-final,part-views top-final eco-frozen-sums signoff-part-130 signoff-part \
-    top-feed-check grade-check signoff-top-130 signoff-top
+SIGNOFF_STEPS = lock part-final,part-views top-final signoff-part-130 signoff-part top-feed-check grade-check \
+    signoff-top-130 signoff-top own-checks own-checks-115 part-final-equivalence
 
-signoff signoff-frozen:
+signoff:
 	@failed=""; \
-	for step in $(if $(filter signoff-frozen,$@),$(SIGNOFF_FROZEN_STEPS),$(SIGNOFF_STEPS)); do \
+	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory $${step//,/ } || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-.PHONY: signoff-frozen lock eco-frozen-sums eco-feed-check own-checks-eco-115 signoff-part-130-eco signoff-part-eco \
-    signoff-top-130-eco signoff-top-eco
+.PHONY: lock
 
 lock:
 	signoff lock
-
-# Release 2.1's levels as rebuilt, against the sums of its release run
-eco-frozen-sums:
-	sha256sum -c eco/frozen.sha256
-
-eco-feed-check:
-	@$(MAKE) --no-print-directory top-feed-check TOP_FEED_DEF=$(ECO_TOP)/final/slc_top.def \
-	    TOP_FEED_CONFIG=signoff/slc_top_eco.toml -o $(ECO_TOP)/final/slc_top.def
-
-own-checks-eco-115:
-	@$(MAKE) --no-print-directory own-checks-eco GRADE=115
-
-signoff-part-130-eco:
-	cd $(ECO_TREE) && signoff run signoff/slc_part_130_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part_130_eco
-
-signoff-part-eco:
-	cd $(ECO_TREE) && signoff run signoff/slc_part_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part_eco
-
-signoff-top-130-eco:
-	cd $(ECO_TREE) && signoff run signoff/slc_top_130_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_top_130_eco
-
-signoff-top-eco:
-	cd $(ECO_TREE) && signoff run signoff/slc_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_top_eco
 
 signoff-part-130:
 	signoff run signoff/slc_part_130.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/slc_part_130

@@ -87,10 +87,10 @@ def without_grade(config, level):
     return config
 
 
-def check_config(root, level, suffix=""):
+def check_config(root, level):
     """The configuration names the grade's files and otherwise equals the 115 MHz one."""
-    base_path = root / "signoff" / f"{level}{suffix}.toml"
-    grade_path = root / "signoff" / f"{level}_{GRADE}{suffix}.toml"
+    base_path = root / "signoff" / f"{level}.toml"
+    grade_path = root / "signoff" / f"{level}_{GRADE}.toml"
     base = read(base_path, tomllib.loads)
     grade = read(grade_path, tomllib.loads)
     problems = []
@@ -110,7 +110,7 @@ def check_config(root, level, suffix=""):
 
     # Check that the top reads the partition's run of its own grade
     if level == "slc_top":
-        for config, run in ((base, f"slc_part{suffix}"), (grade, f"slc_part_{GRADE}{suffix}")):
+        for config, run in ((base, "slc_part"), (grade, f"slc_part_{GRADE}")):
             report = f"build/signoff/{run}/report.json"
             for macro in config.get("macro", []):
                 if macro.get("name") == "slc_part" and macro.get("report") != report:
@@ -127,18 +127,17 @@ def main():
     args = parser.parse_args()
 
     failed = 0
-    checks = [(check, level, ()) for level in LEVELS for check in (check_design, check_config)]
-    checks += [(check_config, level, ("_eco",)) for level in LEVELS]
-    for check, level, extra in checks:
-        grade_path, base_path, problems = check(args.root, level, *extra)
-        name = grade_path.relative_to(args.root)
-        if problems:
-            failed += 1
-            print(f"grade_check: {name} differs from {base_path.relative_to(args.root)} beyond the grade:")
-            for problem in problems[:20]:
-                print(f"    {problem}")
-        else:
-            print(f"grade_check: {name} equals {base_path.relative_to(args.root)} but for the grade")
+    for level in LEVELS:
+        for check in (check_design, check_config):
+            grade_path, base_path, problems = check(args.root, level)
+            name = grade_path.relative_to(args.root)
+            if problems:
+                failed += 1
+                print(f"grade_check: {name} differs from {base_path.relative_to(args.root)} beyond the grade:")
+                for problem in problems[:20]:
+                    print(f"    {problem}")
+            else:
+                print(f"grade_check: {name} equals {base_path.relative_to(args.root)} but for the grade")
     if failed:
         print(f"grade_check: FAIL, {failed} files differ beyond the grade")
         return 1

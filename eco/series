@@ -1,2 +1,0 @@
-rtl.patch
-model.patch
