@@ -31,6 +31,8 @@ help:
 	@echo "make signoff-frozen  release 2.1 rebuilt and its own four configurations signed off"
 	@echo "make handoff      hand-off views of both levels, read back at 130 MHz in build/handoff, at 115 in build/handoff-115"
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
+	@echo "make power-units  sign-off power by unit and group at both grades, in build/power_units"
+	@echo "make power-units-demo  the power table failing on each kind of planted fault"
 	@echo "make spare-report spares of both levels by kind and cluster, with their distance figures"
 	@echo "make spare-report-demo  the spare report failing on each kind of planted fault"
 	@echo "make spare-report-eco   the spare report on an ECO'd partition (ECO_DEF, ECO_USED)"
@@ -52,6 +54,25 @@ model:
 	@echo "model: the schedule check with the pending write at offset 31 must fail"
 	! python3 model/schedule.py --pending-offset 31 > $(MODEL_BUILD)/pending_offset_31.txt
 	test "$$(grep -c '^ *pending write before restart copy .*FAIL$$' $(MODEL_BUILD)/pending_offset_31.txt)" -eq 2
+
+# Power by unit and group
+# POWER_SIGNOFF names the folder that holds the four sign-off runs.
+POWER_UNITS = build/power_units
+POWER_SIGNOFF ?= build/signoff
+
+.PHONY: power-units power-units-demo
+
+power-units:
+	@mkdir -p $(POWER_UNITS)
+	python3 scripts/power_units.py $(POWER_SIGNOFF)/slc_part --out $(POWER_UNITS)
+	python3 scripts/power_units.py $(POWER_SIGNOFF)/slc_part_130 --out $(POWER_UNITS)
+	python3 scripts/power_units.py $(POWER_SIGNOFF)/slc_top --out $(POWER_UNITS) \
+	    --part-report $(POWER_SIGNOFF)/slc_part/report.json
+	python3 scripts/power_units.py $(POWER_SIGNOFF)/slc_top_130 --out $(POWER_UNITS) \
+	    --part-report $(POWER_SIGNOFF)/slc_part_130/report.json
+
+power-units-demo:
+	scripts/power_units_demo.sh $(POWER_SIGNOFF)/slc_part $(POWER_UNITS)/demo
 
 # Testbench runs
 sim:
