@@ -26,7 +26,10 @@ module slc_aux_path (
     wire         request_clk;
 
     // Broadcast pair c in cycle c of every slot
-    wire [2:0]  word         = slot_cycle[2:0];
+    // The word stays at 7 in cycles 8 to 15, where bc_aux_valid is low, so
+    // that bc_aux holds its last pair along the spine instead of stepping
+    // through all eight pairs a second time.
+    wire [2:0]  word         = slot_cycle[3] ? 3'd7 : slot_cycle[2:0];
     wire [31:0] live_word    = live[32*word +: 32];
     wire [31:0] delayed_word = delayed[32*word +: 32];
 
