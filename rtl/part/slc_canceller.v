@@ -14,6 +14,7 @@ module slc_canceller (
     input  wire [63:0]  held_beat,
     output wire         weight_read,
     output wire [5:0]   weight_addr,
+    output wire         cancel_used,
     output reg          po_valid,
     output wire [63:0]  po_data,
     output reg          po_excised
@@ -61,11 +62,15 @@ module slc_canceller (
     assign weight_addr  = {out_banks[beam], beam, weight_index};
 
     // Flag of the beat
+    // The lanes take cancel_used before beat_flag loads and skip the
+    // canceller jobs of a beat that leaves unchanged.
+    assign cancel_used = out_flags[beam] & ~out_bypass;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             beat_flag <= 1'b0;
         else if (tick[FLAG_LOAD])
-            beat_flag <= out_flags[beam] & ~out_bypass;
+            beat_flag <= cancel_used;
 
     // Corrections and output parts; part p is time p / 2, imaginary for odd p
     generate

@@ -206,6 +206,7 @@ module slc_part (
     wire [7:0]   banks;
     wire         weight_read;
     wire [5:0]   weight_addr;
+    wire         cancel_used;
 
     slc_sample_buffer u_sample_buffer (
         .clk       (core_clk),
@@ -228,6 +229,7 @@ module slc_part (
         .aux_pair    (aux_pair),
         .main_beat   (main_beat),
         .weight_data (weight_data),
+        .cancel_used (cancel_used),
         .cov_real    (cov_real),
         .cov_imag    (cov_imag),
         .cancel_low  (cancel_low),
@@ -316,6 +318,7 @@ module slc_part (
         .held_beat   (held_beat),
         .weight_read (weight_read),
         .weight_addr (weight_addr),
+        .cancel_used (cancel_used),
         .po_valid    (po_valid),
         .po_data     (po_data),
         .po_excised  (po_excised)

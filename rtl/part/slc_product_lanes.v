@@ -9,6 +9,7 @@ module slc_product_lanes (
     input  wire [63:0]  aux_pair,
     input  wire [63:0]  main_beat,
     input  wire [31:0]  weight_data,
+    input  wire         cancel_used,
     output wire [135:0] cov_real,
     output wire [135:0] cov_imag,
     output wire [135:0] cancel_low,
@@ -33,6 +34,7 @@ module slc_product_lanes (
 
     reg  [63:0]               beat;
     reg                       feed_on;
+    reg                       cancel_on;
     reg  [3:0]                feed_count;
 
     genvar c;
@@ -108,6 +110,12 @@ module slc_product_lanes (
             feed_count <= feed_count + 4'd1;
         end
 
+    // Take the beat's canceller flag for the whole feed, which runs into
+    // the next slot with 8 lanes.
+    always @(posedge clk)
+        if (tick[LANE_START-1])
+            cancel_on <= cancel_used;
+
     assign feed_round = feed_count[3:2];
     assign feed_step  = feed_count[1:0];
 
@@ -153,10 +161,15 @@ module slc_product_lanes (
                 op_a   = 16'd0;
                 op_b   = 16'd0;
                 negate = 1'b0;
+                // Hold the operands at zero through the canceller jobs of a
+                // beat that leaves unchanged, so that the lanes do not toggle
+                // for sums that the canceller drops.
                 if (feed_on && job < 4'd4) begin
-                    op_a   = second ? cancel_weight[31:16] : cancel_weight[15:0];
-                    op_b   = (second ^ job[0]) ? cancel_aux[31:16] : cancel_aux[15:0];
-                    negate = second & job[0];
+                    if (cancel_on) begin
+                        op_a   = second ? cancel_weight[31:16] : cancel_weight[15:0];
+                        op_b   = (second ^ job[0]) ? cancel_aux[31:16] : cancel_aux[15:0];
+                        negate = second & job[0];
+                    end
                 end else if (feed_on && job < 4'd8) begin
                     op_a   = (second ^ HALF_BIT) ? cov_aux[31:16] : cov_aux[15:0];
                     op_b   = second ? cov_main[31:16] : cov_main[15:0];
