@@ -3,6 +3,7 @@
 module slc_canceller (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [31:0]  tick,
     input  wire [2:0]   beam,
     input  wire         capture,
@@ -80,15 +81,24 @@ module slc_canceller (
             wire signed [34:0] total;
             wire signed [15:0] sample;
             wire signed [23:0] difference;
+            wire               correction_clk;
+            wire               part_clk;
             reg  signed [22:0] correction;
             reg  signed [15:0] cancelled;
             reg         [15:0] part_out;
 
             assign total = {cancel_low[34*p + 33], cancel_low[34*p +: 34]} + {cancel_high[34*p + 33], cancel_high[34*p +: 34]} + 35'sd2048;
 
-            always @(posedge clk)
-                if (tick[DONE])
-                    correction <= total[34:12];
+            // Load the correction of a flagged beat only, the one that uses it
+            slc_clock_gate u_correction_gate (
+                .clk     (clk),
+                .enable  (tick[DONE] & beat_flag),
+                .scan_en (scan_en),
+                .gclk    (correction_clk)
+            );
+
+            always @(posedge correction_clk)
+                correction <= total[34:12];
 
             assign sample     = held_beat[16*p +: 16];
             assign difference = {{8{sample[15]}}, sample} - {correction[22], correction};
@@ -102,9 +112,15 @@ module slc_canceller (
                     cancelled = difference[15:0];
             end
 
-            always @(posedge clk)
-                if (tick[DONE+1])
-                    part_out <= beat_flag ? cancelled : sample;
+            slc_clock_gate u_part_gate (
+                .clk     (clk),
+                .enable  (tick[DONE+1]),
+                .scan_en (scan_en),
+                .gclk    (part_clk)
+            );
+
+            always @(posedge part_clk)
+                part_out <= beat_flag ? cancelled : sample;
 
             assign po_data[16*p +: 16] = part_out;
         end

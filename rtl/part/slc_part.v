@@ -307,6 +307,7 @@ module slc_part (
     slc_canceller u_canceller (
         .clk         (core_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .tick        (tick),
         .beam        (slot_beam),
         .capture     (output_start),
