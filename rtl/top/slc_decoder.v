@@ -4,6 +4,7 @@ module slc_decoder (
     input  wire        clk,
     input  wire        read_rst_n,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        beat_valid,
     input  wire [63:0] beat,
     output wire        pop,
@@ -82,14 +83,30 @@ module slc_decoder (
         end
 
     // Remember the number of the last frame header
-    always @(posedge clk)
-        if (pop && at_header && frame_header)
-            number <= beat[47:32];
+    wire number_clk;
+
+    slc_clock_gate u_number_gate (
+        .clk     (clk),
+        .enable  (pop && at_header && frame_header),
+        .scan_en (scan_en),
+        .gclk    (number_clk)
+    );
+
+    always @(posedge number_clk)
+        number <= beat[47:32];
 
     // Keep the first payload beat of a packet
-    always @(posedge clk)
-        if (pop && state == PAYLOAD && locked && !count[0])
-            packet_head <= beat[50:0];
+    wire head_clk;
+
+    slc_clock_gate u_head_gate (
+        .clk     (clk),
+        .enable  (pop && state == PAYLOAD && locked && !count[0]),
+        .scan_en (scan_en),
+        .gclk    (head_clk)
+    );
+
+    always @(posedge head_clk)
+        packet_head <= beat[50:0];
 
     // Load the noise field and the frame beat without an enable, so that a
     // link reset asserted at this edge cannot leave a partly loaded word

@@ -226,6 +226,7 @@ module slc_top (
         .clk           (core_clk),
         .read_rst_n    (read_reset_n),
         .rst_n         (decoder_reset_n),
+        .scan_en       (scan_en),
         .beat_valid    (beat_valid),
         .beat          (beat),
         .pop           (pop),
