@@ -3,6 +3,7 @@
 module slc_scheduler (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        available,
     input  wire        room,
     output wire        start_next,
@@ -75,17 +76,30 @@ module slc_scheduler (
         end
 
     // Keep the gap history of the frames still to be output
+    wire history_clk;
+
+    slc_clock_gate u_history_gate (
+        .clk     (clk),
+        .enable  (frame_start),
+        .scan_en (scan_en),
+        .gclk    (history_clk)
+    );
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             frame_count <= 6'd0;
-            gap_history <= {HISTORY{1'b0}};
             output_gap  <= 1'b0;
         end else if (frame_start) begin
             if (frame_count != FIRST_OUTPUT)
                 frame_count <= frame_count + 6'd1;
-            gap_history <= {gap_history[HISTORY-2:0], !available};
             output_gap  <= gap_history[HISTORY-1];
         end
+
+    always @(posedge history_clk or negedge rst_n)
+        if (!rst_n)
+            gap_history <= {HISTORY{1'b0}};
+        else
+            gap_history <= {gap_history[HISTORY-2:0], !available};
 
     // Report frames and gaps
     always @(posedge clk or negedge rst_n)

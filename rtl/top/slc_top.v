@@ -291,6 +291,7 @@ module slc_top (
     slc_scheduler u_scheduler (
         .clk            (core_clk),
         .rst_n          (scheduler_reset_n),
+        .scan_en        (scan_en),
         .available      (available),
         .room           (room),
         .start_next     (start_next),
