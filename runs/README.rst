@@ -59,6 +59,7 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.2`_ (top 130)              release         +0.171    0.00     +0.029   n/a         0      0.803 mm2
 `release-2.2`_ (top 115)              release         +0.500    0.00     +0.029   n/a         0      0.803 mm2
 `eco-bench-2.2`_                      testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`power-units`_                        power table     n/a       n/a      n/a      n/a         n/a    n/a
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -123,6 +124,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
 .. _eco-bench-2.2: eco_bench_2_2.rst
+.. _power-units: power_units.rst
 
 RTL freeze
 ----------

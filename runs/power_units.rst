@@ -172,9 +172,60 @@ every cycle of the workload (``feed_on`` is high 99.5 % of the time), and
 the canceller half of their work is used only for flagged beats
 (``beat_flag`` is high 16.8 % of the time).
 
+Changes to the RTL
+------------------
+
+Five changes follow from the tables. Each saving is estimated from the
+table's line at 115 and 130 MHz, as the toggles or clock edges removed times
+the power that the line spends on them, less the new clock gates at about
+5 uW each with their clock share. The savings are estimates until the levels
+are laid out and signed off again.
+
+==========================================  =====  =======  =======  =========
+Change                                      Level  115 MHz  130 MHz  Commit
+==========================================  =====  =======  =======  =========
+Lane operands held at zero in the           part   1.47     1.66     8d00c62
+canceller jobs of unflagged beats
+Canceller correction and output parts       part   0.86     0.97     a9e7e72
+behind clock gates
+Auxiliary pair multiplexer held while       top    1.14     1.29     1a47e8e
+``bc_aux_valid`` is low
+Decoder ``packet_head`` and ``number``      top    0.43     0.49     65980f9
+behind clock gates
+Scheduler ``gap_history`` behind a clock    top    0.27     0.30     730a48b
+gate
+==========================================  =====  =======  =======  =========
+
+The lane change removes the canceller half of the lanes' data toggles for
+the 83.2 % of beats that leave unchanged. It takes 0.416 of the 3.531 mW that
+the lane registers and their logic spend above the 4.9 uW per flop of their
+clock. The flag is taken from the canceller's ``out_flags`` and ``out_bypass``
+at the lanes' start (``tick[5]``) and held for the whole feed, because with 8
+lanes the feed runs into the next slot. The estimates come to 2.33 mW for the
+partition (22.905 mW to about 20.57 mW against the target of 22.50 mW) and
+1.84 mW for the top's own power (18.889 mW to about 17.05 mW against 17.69
+mW). The partition gets 8 clock gates more (75) and the top 3 more (106).
+
+Every change keeps the ports cycle for cycle. ``make sim`` passed all 13
+runs after each commit, ``make model`` wrote nothing new, and
+``make bench-check-130`` passed design and bench at both levels, and
+``make bench-check`` passed lock, design, bench, coverage and mutants of the
+top at 115 MHz. Equivalence
+with the netlists is left to the flow.
+
+Candidates that remain, from the same tables at 115 MHz, are the enabled
+registers ``u_cross_cov.sum0`` and ``sum1`` (0.926 mW), the detector's noise
+and power registers (0.765 mW), ``u_weight_engine.step_real`` and
+``step_imag`` (0.521 mW), ``u_output_merge.out_data`` (0.649 mW) and
+``u_link_fifo.beat`` (0.625 mW). The spare flops, clocked by the tree, are a
+matter for the layout flow.
+
 Release 2.3 base
 ----------------
 
-Of the sign-off runs of the release 2.3 base build in ``/var/cache/slc-b23``,
-only ``b23_part_130`` had been written (its power check alone), and the
-script gives 25.948 mW for it, with ``u_product_lanes`` at 9.682 mW.
+The release 2.3 base build in ``/var/cache/slc-b23`` has sign-off runs of
+its power checks. The partition gives 22.962 mW at 115 MHz and 25.948 mW at
+130 MHz, split as in ``power_units/b23``, with ``u_product_lanes`` at 8.568
+and 9.682 mW. The top's runs ``b23_top`` and ``b23_top_130`` stopped in their
+power check, which found no partition report, so their report holds no total
+and the script refuses them.

@@ -236,6 +236,8 @@ def main():
     if design not in ("slc_part", "slc_top"):
         fail(f"{folder}: report of {design}")
     figures = report.get("figures", {})
+    if "power_mw" not in figures:
+        fail(f"{folder}/report.json: no power_mw, the power check did not pass")
     period = figures.get("period_core_clk_ns") or figures.get("period_ns")
     if not period:
         fail(f"{folder}/report.json: no core_clk period")
