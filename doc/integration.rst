@@ -428,11 +428,12 @@ Equal power or weaker (G <= 1)      5
 30 dB stronger (G = 1000)           15
 ==================================  ========================
 
-The reference model bears this out on the ``config`` case, whose test signal
-fills its bypassed block 5 (scripts/bypass_figures.py, run on the patched
-copy of the project). Each row is a stream of its own, whose noise from
-block 5 on is drawn anew. Beam 5's echo suppression at the first update, with
-the test signal and without it, is:
+Release 2.2 measured this on the reference model with the ``config`` case,
+whose test signal fills its bypassed block 5 (run record Release 2.2
+metal-only ECO, section Model figures). The script that made the table ran on
+release 2.2's patched copy and stands only at commit ``1e49b41``. Each row is
+a stream of its own, whose noise from block 5 on is drawn anew. Beam 5's echo
+suppression at the first update, with the test signal and without it, is:
 
 ==============  ======================  ================  ===============
 Clean blocks    Weight of the signal    With the signal   Without it
@@ -643,8 +644,9 @@ Each chain begins with a heading line and then names its flops from
    u_frame_fifo.main_beats[56]$_DFF_P_
 
 A shift simulation of the final netlists of both levels, with cell models
-without delays, passed every chain (build/checks/scan_top/scan.log and
-build/checks/scan_part/scan.log).
+without delays, passed every chain. Its logs, scan_top/scan.log and
+scan_part/scan.log, are written by ``make own-checks`` into build/checks_130
+at 130 MHz and by ``make own-checks-115`` into build/checks.
 
 Spare cells
 -----------
@@ -692,19 +694,22 @@ the clusters with their boxes and checks every spare against the table.
 How a metal-only fix uses them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2's canceller bypass was made this way, on release 2.1's routed
-partition, by ``make eco-part``. You can follow the same steps for a later
-fix:
+Release 2.2 made its canceller bypass this way, on release 2.1's routed
+partition (run record Release 2.2 metal-only ECO). Since release 2.3 the
+sources carry the bypass and the layout is built from them, so the base
+holds no ECO and every spare is free. The scripts, the routing session and
+the four sign-off configurations of release 2.2's ECO retired in release 2.3
+and stand only at commit ``1e49b41``. A later fix takes the same steps with its
+own scripts, and the targets in Checking a metal-only fix judge the result:
 
 1. Write the fix as cells of the spare kinds and as pins that move to new
-   nets (eco/bypass.txt). Read the gates from the routed netlist, not from
-   the RTL, and write the RTL change in the exact form of the gate change,
-   since equivalence compares every register's next state in every state.
-2. Choose the spares with ``scripts/eco_spares.py``: for each cell, the spare
-   of its kind nearest the logic it changes, such that the driver of every
-   input and every load of the output lie within 320 um. Commit the table
-   that it writes (eco/spares_used.txt). ``make eco-spares`` fails when the
-   committed table is not the generator's.
+   nets. Read the gates from the routed netlist, not from the RTL, and write
+   the RTL change in the exact form of the gate change, since equivalence
+   compares every register's next state in every state.
+2. Choose the spares: for each cell, the spare of its kind nearest the logic
+   it changes, such that the driver of every input and every load of the
+   output lie within 320 um. Write the choice as a table of used spares
+   (format below) and commit it together with the script that wrote it.
 3. Make the netlist edits. A spare's used inputs leave their tie nets, and
    its unused inputs stay tied. An existing net that loses a load is cut
    back from that pin to its first junction, never above Metal3. Where a
@@ -723,10 +728,11 @@ fix:
    database, the GDS, the parasitics and the timing views of every corner,
    and compare the abstract written from it with the release's. The
    release's own LEF stays the view.
-6. Check the result: equivalence against the fixed RTL, the spare report
-   with the table of used spares, the comparison with the start (both
-   below), and a whole sign-off run with a ``[frozen]`` table that holds the
-   base layers and every layer from Via3 up.
+6. Check the result: equivalence against the fixed RTL, ``make
+   spare-report-eco`` with the table of used spares and ``make def-compare``
+   against the start (both below), and a whole sign-off run of each level
+   and grade. Each run needs a configuration of the fix with a ``[frozen]``
+   table that holds the base layers and every layer from Via3 up.
 
 For a register stage, connect the spare flop's ``D`` and ``Q``. Its clock is
 already on the tree. A load enable can use the flop's own scan multiplexer,
@@ -756,16 +762,27 @@ It added 1,122 um of Metal2 and 739 um of Metal3 and took out 46 um and
 125 um, and it changed the masks of Metal1, Via1, Metal2, Via2 and Metal3
 only. No cell was added, removed, moved or resized. The partition's worst
 setup and hold slack and its power did not move, and the worst path through
-the new logic has 1.99 ns of setup slack at 130 MHz. The figures of each run
-are in runs/release_2_2_eco.rst.
+the new logic had 1.99 ns of setup slack at 130 MHz. The figures of each run
+are in the run record Release 2.2 metal-only ECO.
 
-227 of the 234 spares remain in each partition: 16 of ``nor2_1``, 17 each of
-``nand2_1``, ``a21oi_1``, ``inv_1``, ``or2_1`` and ``sdfrbpq_1``, and 18 of
-every other kind. With two NOR2 gone from clusters 07 and 08, a cell near
-them now stands up to 401 um from the nearest NOR2, over the 320 um bound. A
-later fix that needs a NOR2 there can build it from an ``o21ai_1`` with
-``B1`` tied high, or take the longer detour. Every other kind stays within
-the bound.
+The fix had its costs. The used flop, ``out_bypass``, stayed outside the
+scan chains, so one flop went unscanned. The seven tie nets that lost loads
+were routed again inside their clusters. Release 2.1's sources were locked,
+so release 2.2 kept the change as patches applied to a copy of the project
+and ran its model, testbenches and sign-off from that copy, beside a rebuild
+of release 2.1's levels checked against their sums. The sign-off command
+refuses a frozen start that is the final file byte for byte, so the ECO'd
+top's DEF was release 2.1's written again by the router, and the frozen
+check compared the two.
+
+In release 2.2's layout 227 of the 234 spares remained in each partition: 16
+of ``nor2_1``, 17 each of ``nand2_1``, ``a21oi_1``, ``inv_1``, ``or2_1`` and
+``sdfrbpq_1``, and 18 of every other kind. With two NOR2 gone from clusters
+07 and 08, a cell near them stood up to 401 um from the nearest NOR2, over
+the 320 um bound, and a later fix on that layout could build a NOR2 there
+from an ``o21ai_1`` with ``B1`` tied high. Every other kind stayed within the
+bound. In the release 2.3 base build every input of the partition's spares
+is on its tie net again, 486 pins in all (run record Cell breakdown tables).
 
 Checking a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,7 +806,8 @@ make command line:
 Variable        Default                           What it names
 ==============  ================================  ==========================================
 ``ECO_DEF``     none, must be set                 The partition's DEF after the fix
-``ECO_USED``    eco/spares_used.txt               The table of used spares
+``ECO_USED``    none                              The table of used spares, which
+                                                  ``make spare-report-eco`` needs
 ``ECO_START``   build/part/final/slc_part.def     The final DEF that the fix starts from
 ``ECO_SPARES``  build/part/spares.txt             The spares table of that release
 ``ECO_CHAINS``  build/part/scan_chains.txt        The scan chains of that release
@@ -1106,7 +1124,7 @@ checks left out.
      - The sign-off run times the top with the partition's Liberty views.
        The project's flat timing of the top with its four partitions, on the
        final netlists and parasitics, gives setup +0.057 ns and hold
-       +0.030 ns at 130 MHz (build/checks/flat_130/summary.txt), and
+       +0.030 ns at 130 MHz (build/checks_130/flat_130/summary.txt), and
        +0.334 ns and +0.030 ns at 115 MHz
        (build/checks/flat/summary.txt).
    * - Capture

@@ -777,16 +777,21 @@ their listed nets (integration guide, Spare cells).
 Metal-only ECO
 --------------
 
-Release 2.2 changes the partition's function in Metal1, Via1, Metal2, Via2
-and Metal3 alone, on release 2.1's routed database, so that the base layers
-and the eight masks from Via3 up stay as they are, as for a block whose
-masks are already made. The partition's abstract is its release 2.1 LEF, byte
-for byte, and the top's layout does not change at all.
+A metal-only ECO changes the partition's function in Metal1, Via1, Metal2,
+Via2 and Metal3 alone, on a routed database, so that the base layers and the
+eight masks from Via3 up stay as they are, as for a block whose masks are
+already made. Release 2.2 added its canceller bypass this way to release
+2.1's routed partition. The partition's abstract stayed its release 2.1 LEF,
+byte for byte, and the top's layout did not change at all (run record
+Release 2.2 metal-only ECO). Since release 2.3 the sources carry the bypass
+and both levels are built from them, so the base holds no ECO. The method
+below is release 2.2's, and a later fix can follow it (integration guide,
+Spare cells).
 
 A changed net is either new or an existing net that gains or loses a load.
 Existing nets keep their wiring, since the upper segments of a net such as
-``u_weight_engine.mu_copy[0]``, which runs on Metal4, could not be put back
-within the allowed layers once destroyed. A lost load is cut back to the
+``u_weight_engine.mu_copy[0]``, which ran on Metal4 in release 2.1's
+layout, could not be put back within the allowed layers once destroyed. A lost load is cut back to the
 first junction of the net, from the pin upward, and the cut never removes a
 shape above Metal3. Where the branch came down from Metal4, its Via3 and the
 Metal4 wire above stay on the net as a dead end, with a stub of Metal3 under
@@ -802,13 +807,13 @@ nets' Metal2 and Metal3 wires, and its own tie nets run over the pins of its
 spares. With those tie wires held, the router could not reach the taken pins
 without shorts or spacing faults. A tie net that loses loads lies wholly on
 Metal1 to Metal3 inside its cluster, so it is routed again with the loads
-that stay, and no other existing net is routed again. The spliced layout
-then had no routing rule or antenna violation.
+that stay, and no other existing net is routed again. Release 2.2's spliced
+layout then had no routing rule or antenna violation.
 
 The spares are chosen as the set that lies nearest the logic they change,
 kind by kind, with every driver of an input and every load of an output
 within the 320 um bound of Spare cells, and the least wire between the
 chosen cells. For the bypass that put the decode of ``mu_copy`` in cluster
-07, beside the registers it reads, and the engine's and the canceller's
-gates in cluster 08, 93 to 203 um from the logic they change. A single
-decode serves both, since cluster 07 lies 282 um from cluster 08.
+07, beside the registers it read, and the engine's and the canceller's
+gates in cluster 08, 93 to 203 um from the logic they changed. A single
+decode served both, since cluster 07 lay 282 um from cluster 08.
