@@ -229,8 +229,11 @@ Auxiliary covariance, Detector) was reviewed before it was made, by working
 cases through it and by running copies of the reference model. Five findings
 held. The change is now part of the sources, and the last column names the
 make target that covers each finding today, or the release 1.2 run record
-where the check concerned only the way release 1.2 was built (runs/release_1_2.rst,
-runs/eco_bench.rst and runs/eco_model_figures.rst).
+where the check concerned only the way release 1.2 was built (run records
+Release 1.2, Release 1.2 change on the model and the testbench, and Release
+1.2 model figures). DR-22 to DR-25 are findings of release 2.2's canceller
+bypass, which the sources carry since release 2.3. Where a check ran only on
+release 2.2's ECO, the last column names release 2.2's run record.
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +271,12 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        copy as their root. ``make eco-check`` compared the copy's limits and
        testbench with the checkout's, and the checkout's lock check covered
        the checkout.
-     - Release 1.2 only: run record Release 1.2 and runs/eco_bench.rst. The
-       RTL and the cases now stand in one checkout, which ``make sim`` and
-       ``make bench-check`` (with its lock check) run in CI
+     - Release 1.2 only: run records Release 1.2 and Release 1.2 change on
+       the model and the testbench. Release 2.2 ran its change from a
+       patched copy in the same way, and that copy retired with its checks
+       in release 2.3. The RTL and the cases now stand in one checkout,
+       which ``make sim`` and ``make bench-check`` (with its lock check) run
+       in CI
    * - DR-13
      - The model's tests held the quarter step and its hand-worked averages,
        so with the change two of them failed and no cases were written.
@@ -383,10 +389,15 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        bypassed block leaves unchanged with every excision flag low, and no
        step is taken, so no output reads an unwritten bank (Configuration,
        Canceller).
-     - The patched ``config`` case, in which beam 9 is flagged for the first
-       time in the bypassed block 5 and updated from zero in block 6, on the
-       patched RTL (``make eco-config``) and, in the ECO's sign-off runs, on
-       the patched synthesis and the ECO'd netlist from random starts
+     - The ``config`` case, in which beam 9 is flagged for the first time in
+       the bypassed block 5 and updated from zero in block 6: on the RTL in
+       ``make sim`` and in the sign-off command's bench (``make bench-check``
+       in CI), and in the gate-level runs of every sign-off configuration,
+       on the synthesized and the final netlist from random starts. In
+       release 2.2 the same case ran on the patched RTL, and in the ECO
+       configurations' sign-off on the patched synthesis and the ECO'd
+       netlist (run records Release 2.2 change on the testbench and Release
+       2.2)
    * - DR-23
      - The averages fold every block with a half step, bypassed ones too.
        After a bypassed block ``H`` the first update reads avg(H-1)/4 +
@@ -398,9 +409,13 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        engine), and the integration guide the number of clean blocks to
        keep in bypass after a test signal (Canceller bypass).
      - The ``config`` case's first update after the bypass, compared bit for
-       bit with the patched model, and ``scripts/bypass_figures.py``, which
-       fits the weights of the blocks in that update and fails unless the
-       bypassed block weighs 1/4 and the block before it 1/8
+       bit with the model in ``make sim`` and in the sign-off command's
+       bench, and the model's hand-worked test of that update in ``make
+       model``, with the bypassed block at 1/4 and the blocks before it at
+       1/8. Release 2.2 also fitted the weights of the blocks in the
+       ``config`` case's update with a script of its patched copy, which
+       found the same (run record Release 2.2 metal-only ECO, section Model
+       figures)
    * - DR-24
      - The changed nets include existing ones that run on Metal4 and Metal5
        (``u_weight_engine.mu_copy``, the engine's start). Destroying such a
@@ -412,10 +427,14 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        Metal3, taps a gained load from the net's nearest Metal2 or Metal3
        wire, and routes only the new branches on Metal1 to Metal3 with every
        other net held (physical plan, Metal-only ECO).
-     - The frozen tables of ``slc_part_eco`` and ``slc_part_130_eco``, which
-       hold the base layers and every layer from Via3 up, and ``make
-       eco-def-compare``, which lists the wiring added and removed by layer
-       and fails on a change outside Metal1 to Metal3
+     - Release 2.2's ECO sign-off: the frozen tables of its configurations
+       ``slc_part_eco`` and ``slc_part_130_eco``, which held the base layers
+       and every layer from Via3 up, and its DEF comparison, which listed the
+       wiring added and removed by layer and failed on a change outside
+       Metal1 to Metal3 (run record Release 2.2 metal-only ECO). The base
+       holds no ECO since release 2.3. For a later fix, ``make
+       def-compare`` remains, and ``make def-compare-demo`` shows it failing
+       on a planted Metal4 jog
    * - DR-25
      - ``todo`` loads all eight flags at the engine's start, so gating the
        flags takes eight cells. RTL that empties ``todo`` under a bypassed
@@ -428,7 +447,12 @@ runs/eco_bench.rst and runs/eco_model_figures.rst).
        In the partition's netlist the load reads both the start and its
        complement, so the gate is a NOR2 on the start and an inverter on its
        complement.
-     - The eqcheck proof of the ECO'd netlist against the patched RTL
-       (``make eco-part-equivalence``), the same edits on the placed
-       partition in CI (``make eco-placed-equivalence``), and the sign-off
-       command's ``equiv`` and ``rtl`` in the ECO configurations
+     - In release 2.2, the equivalence proof of the ECO'd netlist against
+       the patched RTL, the same edits on the placed partition in CI, and
+       the sign-off command's ``equiv`` and ``rtl`` in the ECO configurations
+       (run record Release 2.2 metal-only ECO). Since release 2.3 the
+       partition's RTL carries the same logic. The equivalence check proves
+       the final partition netlist equal to it in ``make signoff`` (``make
+       part-final-equivalence``), and the placed partition in CI (``make
+       part-equivalence``). The sign-off command's ``rtl`` check covers the
+       final netlist of every configuration

@@ -81,11 +81,13 @@ made at 130 MHz, in the release runs of ``553338a`` and ``8efc56c``, which
 built the same layout. The release 2.1 rows give the same for the layout
 with spare cells, in the release run of ``a944830``; its cell area counts the
 spares and their tie cells. The release 2.2 ECO rows give the sign-off
-command's slack of ``slc_part_130_eco``, ``slc_part_eco``, ``slc_top_130_eco``
-and ``slc_top_eco`` in the runs of their own that wrote runs/signoff.csv,
-from the patched copy, and the router's check of the spliced partition. The
-release 2.2 rows give the same configurations' slack in the release run of
-``1e49b41``, whose DRC is the sign-off command's on the GDS.
+command's slack of release 2.2's four ECO configurations, ``slc_part_130_eco``,
+``slc_part_eco``, ``slc_top_130_eco`` and ``slc_top_eco``, in the runs of their
+own from its patched copy that wrote their rows of runs/signoff.csv, and the
+router's check of the spliced partition. The release 2.2 rows give the same
+configurations' slack in the release run of ``1e49b41``, whose DRC is the
+sign-off command's on the GDS. Those configurations, the patched copy and the
+ECO stage retired in release 2.3 and stand only at ``1e49b41``.
 The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.
@@ -149,8 +151,8 @@ its active configuration open while the core reset is asserted, so that a
 reset held low from power-up applies the configuration's reset values. The
 reason is release 1.2's review, which found ``T`` and ``N0`` at 0 at block
 0's configuration load after the testbench's first reset
-(run record Configuration reset at block 0). No layout has been built from it
-yet.
+(run record Configuration reset at block 0). Every layout from release 2.0 on
+is built from it.
 
 Commit ``6257540`` changes the RTL after the freeze. It adds a release stage
 behind the core reset's synchronizer for every unit of the top region, every
@@ -158,3 +160,10 @@ spine bank and the partitions' path. Release 1.1's record found every worst
 path before its setup repair in the reset distribution (run record Release
 1.1, section Setup repair), and the record Reset release stages gives the
 change and its runs.
+
+Commit ``d077e52`` takes release 2.2's canceller bypass at ``mu`` 15 into
+rtl/ and model/, as release 2.2's patches wrote them. Release 2.2 had kept
+the change as patches beside release 2.1's locked sources and laid it into
+release 2.1's partition as a metal-only ECO (run records Release 2.2
+metal-only ECO and Release 2.2 change on the testbench, and design review
+DR-22 to DR-25). Release 2.3 is built from it.
