@@ -19,3 +19,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Spare cells, made after global placement and protected from then on
 include $(SLC_ROOT)/flow/common/spares.mk
 export POST_GLOBAL_PLACE_TCL = $(SLC_ROOT)/flow/part/spares.tcl
+
+# Tie cells shared once the resize has merged its own
+include $(SLC_ROOT)/flow/common/tie_share.mk
+export POST_RESIZE_TCL = $(SLC_ROOT)/flow/common/tie_share.tcl

@@ -94,6 +94,10 @@ export GPL_KEEP_OVERFLOW = 0
 include $(SLC_ROOT)/flow/common/spares.mk
 export POST_GLOBAL_PLACE_TCL = $(SLC_TOP_FLOW)/spares.tcl
 
+# Tie cells shared once the resize has merged its own
+include $(SLC_ROOT)/flow/common/tie_share.mk
+export POST_RESIZE_TCL = $(SLC_ROOT)/flow/common/tie_share.tcl
+
 # Slew and load repair after placement
 export POST_DETAIL_PLACE_TCL = $(SLC_TOP_FLOW)/repair_place.tcl
 
