@@ -75,7 +75,8 @@ $(PART_BUILD)/floorplan.def: $(PART_BUILD)/keys/floorplan.key
 
 # Scan stitch and global placement
 PART_PLACE_INPUTS = $(PART_BUILD)/keys/floorplan.key flow/part/place.mk flow/common/scan_stitch.tcl \
-    flow/common/spares.mk flow/common/spares.tcl flow/part/spares.tcl
+    flow/common/spares.mk flow/common/spares.tcl flow/part/spares.tcl flow/common/tie_share.mk \
+    flow/common/tie_share.tcl
 
 part-place: $(PART_BUILD)/reports/place.txt
 
@@ -90,7 +91,7 @@ $(PART_BUILD)/placed.def: $(PART_BUILD)/keys/place.key
 	    SLC_ODB=$(abspath $(PART_RESULTS))/3_place.odb SLC_DEF=$(abspath $@) > $(PART_LOGS)/place_def.log 2>&1
 	cp $(PART_RESULTS)/scan_chains.txt $(PART_BUILD)/scan_chains.txt
 	cp $(PART_RESULTS)/spares.txt $(PART_BUILD)/spares.txt
-	@grep -h -E "^(scan_stitch|spares):" $(PART_LOGS)/place.log | grep -v "spares: cluster"
+	@grep -h -E "^(scan_stitch|spares|tie_share):" $(PART_LOGS)/place.log | grep -v "spares: cluster"
 
 # Placed timing, supply drop and picture
 PART_REPORT_INPUTS = $(PART_BUILD)/placed.def flow/common/report_place.tcl flow/common/picture.tcl

@@ -154,7 +154,8 @@ $(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_4_floorplan_pdn.odb
 $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,$(TOP_OUTLINE) flow/top/spares.tcl \
     flow/common/spares.tcl flow/common/spares.mk))
-$(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb))
+$(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,flow/common/tie_share.mk \
+    flow/common/tie_share.tcl))
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb,flow/top/repair_place.tcl))
 
 # The placement steps read the floorplan's copies
@@ -324,6 +325,7 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/spares.txt $(TOP_BUILD)/spares.txt
 	@grep -h "^scan_stitch:" $(TOP_LOGS)/3_1_place_gp_skip_io.log
 	@grep -h "^spares:" $(TOP_LOGS)/3_3_place_gp.log | grep -v "spares: cluster"
+	@grep -h "^tie_share:" $(TOP_LOGS)/3_4_place_resized.log
 
 top-report: $(TOP_RESULTS)/3_place.odb
 	@mkdir -p $(TOP_BUILD)/reports
