@@ -59,6 +59,8 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.2`_ (top 130)              release         +0.171    0.00     +0.029   n/a         0      0.803 mm2
 `release-2.2`_ (top 115)              release         +0.500    0.00     +0.029   n/a         0      0.803 mm2
 `eco-bench-2.2`_                      testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`tie-sharing`_ (part 130)             final database  +0.112    0.00     +0.035   0           n/a    30,735 cells
+`tie-sharing`_ (top 130)              final database  -0.156    -0.16    +0.013   0           n/a    32,415 cells
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -93,6 +95,10 @@ fast one from the flow's stage report.
 The reset stages row places the top on the stand-in partition, so it
 compares only with the placement of the commit before it in its record.
 
+The tie sharing rows give the sign-off command's slack from runs of the slack
+check alone on the final layouts of both levels, built from scratch on that
+branch, and no detailed-route check.
+
 The hand-off's mode constraints were written and checked on release 1.0's
 layout in `handoff-constraints`_, which built no layout.
 
@@ -123,6 +129,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
 .. _eco-bench-2.2: eco_bench_2_2.rst
+.. _tie-sharing: tie_share.rst
 
 RTL freeze
 ----------
