@@ -16,6 +16,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Spare cells, made after global placement and protected from then on
+# Spare cells and static trees, made after global placement and protected
+# from then on
 include $(SLC_ROOT)/flow/common/spares.mk
-export POST_GLOBAL_PLACE_TCL = $(SLC_ROOT)/flow/part/spares.tcl
+include $(SLC_ROOT)/flow/common/trees.mk
+export POST_GLOBAL_PLACE_TCL = $(SLC_ROOT)/flow/part/post_global_place.tcl

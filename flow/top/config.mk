@@ -90,9 +90,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # global routes, where the wires and the clock are known.
 export GPL_KEEP_OVERFLOW = 0
 
-# Spare cells, made after global placement and protected from then on
+# Spare cells and static trees, made after global placement and protected
+# from then on
 include $(SLC_ROOT)/flow/common/spares.mk
-export POST_GLOBAL_PLACE_TCL = $(SLC_TOP_FLOW)/spares.tcl
+include $(SLC_ROOT)/flow/common/trees.mk
+export POST_GLOBAL_PLACE_TCL = $(SLC_TOP_FLOW)/post_global_place.tcl
 
 # Slew and load repair after placement
 export POST_DETAIL_PLACE_TCL = $(SLC_TOP_FLOW)/repair_place.tcl

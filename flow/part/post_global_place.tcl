@@ -1,0 +1,7 @@
+# slc_part steps after global placement
+
+# Place the spare clusters
+source [file join $::env(SLC_ROOT) flow part spares.tcl]
+
+# Build the static trees
+source [file join $::env(SLC_ROOT) flow common static_trees.tcl]
