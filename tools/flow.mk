@@ -75,7 +75,8 @@ $(PART_BUILD)/floorplan.def: $(PART_BUILD)/keys/floorplan.key
 
 # Scan stitch and global placement
 PART_PLACE_INPUTS = $(PART_BUILD)/keys/floorplan.key flow/part/place.mk flow/common/scan_stitch.tcl \
-    flow/common/spares.mk flow/common/spares.tcl flow/part/spares.tcl
+    flow/common/spares.mk flow/common/spares.tcl flow/part/spares.tcl flow/common/trees.mk \
+    flow/common/static_trees.tcl flow/part/post_global_place.tcl
 
 part-place: $(PART_BUILD)/reports/place.txt
 

@@ -153,7 +153,8 @@ $(eval $(call top_step,2_4_floorplan_pdn,$(TOP_RESULTS)/2_3_floorplan_tapcell.od
 $(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,flow/top/scan_stitch.tcl))
 $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,$(TOP_OUTLINE) flow/top/spares.tcl \
-    flow/common/spares.tcl flow/common/spares.mk))
+    flow/common/spares.tcl flow/common/spares.mk flow/top/post_global_place.tcl flow/common/static_trees.tcl \
+    flow/common/trees.mk))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb))
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb,flow/top/repair_place.tcl))
 
