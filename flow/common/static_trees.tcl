@@ -171,6 +171,40 @@ proc tree_port_root {port} {
     return $net
 }
 
+proc tree_is_register {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$cell ne "" && [get_property $cell is_sequential]}
+}
+
+# Registers that a net's loads reach through at most the given gates
+proc tree_registers {net depth} {
+    set registers {}
+    set nets [list $net]
+    for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[$inst isBlock]} {
+                    lappend registers [$inst getName]
+                } elseif {[tree_is_register $inst]} {
+                    lappend registers [$inst getName]
+                } else {
+                    set output [tree_pin $inst out]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets [lsort -unique $next]
+    }
+    return [lsort -unique $registers]
+}
+
 proc tree_load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -198,6 +232,38 @@ foreach iterm [[tree_port_root $::env(SLC_TREE_SELECT)] getITerms] {
     if {[$output getNet] ne "NULL"} {
         lappend tree_roots reset$reset_index [$output getNet]
         incr reset_index
+    }
+}
+
+# Find the wide row enables
+# A combinational net with at least SLC_TREE_ROW_LOADS loads whose loads
+# feed, within a few gates, only registers that SLC_TREE_ROW_REGISTERS
+# names, selects a whole row (the frame FIFO's read rows).
+set row_index 0
+if {[info exists ::env(SLC_TREE_ROW_REGISTERS)] && $::env(SLC_TREE_ROW_REGISTERS) ne ""} {
+    foreach net [$::tree_block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+            || [tree_load_count $net] < $::env(SLC_TREE_ROW_LOADS)} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [tree_is_register [$driver getInst]] || [[$driver getInst] isBlock]} {
+            continue
+        }
+        set registers [tree_registers $net 4]
+        if {[llength $registers] == 0} {
+            continue
+        }
+        set outside 0
+        foreach name $registers {
+            if {![string match $::env(SLC_TREE_ROW_REGISTERS) $name]} {
+                incr outside
+            }
+        }
+        if {$outside == 0} {
+            lappend tree_roots row$row_index $net
+            incr row_index
+        }
     }
 }
 

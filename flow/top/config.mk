@@ -94,6 +94,8 @@ export GPL_KEEP_OVERFLOW = 0
 # from then on
 include $(SLC_ROOT)/flow/common/spares.mk
 include $(SLC_ROOT)/flow/common/trees.mk
+export SLC_TREE_ROW_REGISTERS = u_frame_fifo.*
+export SLC_TREE_ROW_LOADS = 128
 export POST_GLOBAL_PLACE_TCL = $(SLC_TOP_FLOW)/post_global_place.tcl
 
 # Slew and load repair after placement
