@@ -18,10 +18,11 @@ set name_kinds {
     remap    {^remap[0-9]+$}
     hold     {^hold[0-9]+$}
     fanout   {^(fanout|load_slew|max_cap)[0-9]+$}
+    tree     {^tree_}
     port     {^(input|output)[0-9]+$}
     clock    {^(clkbuf_.*|clock_(pin_buffer|rise|root|partitions)[0-9]+)$}
 }
-set kinds {rebuffer remap hold fanout port clock diode tie register logic other}
+set kinds {rebuffer remap hold fanout tree port clock diode tie register logic other}
 foreach kind $kinds {
     set count($kind) 0
 }

@@ -4,7 +4,7 @@
 import json
 import sys
 
-KINDS = ["rebuffer", "remap", "hold", "fanout", "port", "clock", "diode", "tie", "register", "logic", "other"]
+KINDS = ["rebuffer", "remap", "hold", "fanout", "tree", "port", "clock", "diode", "tie", "register", "logic", "other"]
 FINAL = "6_final"
 
 
