@@ -6,7 +6,7 @@ set ::tree_fanout $::env(SLC_TREE_FANOUT)
 set ::tree_wire_cap $::env(SLC_TREE_WIRE_CAP)
 set ::tree_slew $::env(SLC_TREE_SLEW)
 
-# Buffer sizes with their largest load, smallest first
+# Read the buffer sizes and their largest loads, smallest first
 set ::tree_sizes {}
 foreach entry $::env(SLC_TREE_BUFFERS) {
     lassign [split $entry :] name limit
@@ -60,8 +60,8 @@ proc tree_split {items} {
     return [concat [tree_split [lrange $sorted 0 [expr {$first - 1}]]] [tree_split [lrange $sorted $first end]]]
 }
 
-# Wire of a group, as a trunk along its longer side through the buffer with
-# a branch to each sink
+# Estimate a group's wire as a trunk along its longer side through the
+# buffer, with a branch to each sink
 proc tree_wire {group x y} {
     set xs [concat $x [lmap item $group {lindex $item 0}]]
     set ys [concat $y [lmap item $group {lindex $item 1}]]
@@ -147,7 +147,7 @@ proc tree_build {root tag} {
     return $buffers
 }
 
-# Root net of a port, behind its port buffer
+# Find a port's net behind its port buffer
 proc tree_port_root {port} {
     set bterm [$::tree_block findBTerm $port]
     if {$bterm eq "NULL"} {
@@ -176,7 +176,8 @@ proc tree_is_register {inst} {
     expr {$cell ne "" && [get_property $cell is_sequential]}
 }
 
-# Registers that a net's loads reach through at most the given gates
+# Collect the registers that a net's loads reach through at most the given
+# gates
 proc tree_registers {net depth} {
     set registers {}
     set nets [list $net]
@@ -217,8 +218,8 @@ proc tree_load_count {net} {
 
 # Find the static nets
 # The test ports' nets are static in every mode. The resets are the outputs
-# of the cells that the test-mode port selects, the release stages' and the
-# partition reset's multiplexers.
+# of the cells that the test-mode port selects, which are the multiplexers
+# behind the release stages and the partition reset.
 set tree_roots {}
 foreach port $::env(SLC_TREE_PORTS) {
     lappend tree_roots $port [tree_port_root $port]
