@@ -599,19 +599,23 @@ Static trees
 
 ``scan_en``, ``test_mode`` and the resets are constant in the functional mode
 and in shift, and the top's frame FIFO read-row enables each drive a whole row
-of the read multiplexers. Each of these nets gets a buffer tree by plan right
-after global placement (``flow/common/static_trees.tcl``), before the slew and
-timing repairs see it. A repair that buffers such a net after the fact buffers
-it by slew and load, and the timing repair then puts rebuffers on top. Before
-the planned trees, that left 1,014 cells on the partition's ``scan_en`` and
-2,283 on the top's at the global route.
+of the read multiplexers. Each of these nets that needs two levels of buffers
+or more gets a buffer tree by plan right after global placement
+(``flow/common/static_trees.tcl``), before the slew and timing repairs see
+it. A repair that buffers such a net after the fact buffers it by slew and
+load, and the timing repair then puts rebuffers on top. Before the planned
+trees, that left 1,014 cells on the partition's ``scan_en`` and 2,283 on the
+top's at the global route.
 
 The script finds the nets by query. The test ports' nets are taken behind
 their port buffers. Every cell that ``test_mode`` selects is a reset
 multiplexer (the release stages', the spine banks' and the partition
 reset's), and its output is a reset net. At the top, a combinational net with
 at least 128 loads whose loads reach only frame FIFO registers within four
-gates is a read-row enable. A net with more than 8 loads gets a tree.
+gates is a read-row enable. A net with more than 64 loads gets a tree. A net
+with fewer takes a single level of buffers, which the slew repair builds as
+well, and on a reset spread along the spine a planned level kept the repair
+from putting repeaters on its long branches.
 
 The loads are cut into groups of at most 8 along the longer side of their
 box, with whole groups on one side of every cut, so that N loads take
@@ -631,42 +635,44 @@ Top reset, the largest                            93  2       14
 =============================================  =====  ======  =======
 
 Each buffer takes the smallest size whose load, its group's pins and an
-estimated wire, keeps the output transition at the slow corner within 0.6 ns,
-half the grade's limit. The other half covers the wire's own resistance on
-the long upper levels and the difference between the placement's estimate
-and the routes. The wire is estimated as a trunk along the longer side of the
-group's box through the buffer, with a branch to every pin, at the kit's mean
-signal capacitance of 0.173 fF/um. The load limits come from the slow
-corner's transition tables at 0.64 ns input transition, rising output being
-the worse:
+estimated wire, keeps the output transition at the slow corner within
+0.3 ns, a quarter of the grade's limit. The resets' recovery and the read-row
+enables are timed at the core clock, and a tree at 0.6 ns took 0.42 ns a
+level at the leaves. The margin to the limit also covers the wire's own
+resistance on the long upper levels and the difference between the
+placement's estimate and the routes. The wire is estimated as a trunk along
+the longer side of the group's box through the buffer, with a branch to every
+pin, at the kit's mean signal capacitance of 0.173 fF/um. The load limits
+come from the slow corner's transition tables at 0.33 ns input transition,
+rising output being the worse:
 
 =================  ===========================  ===========================
-Buffer             Load at 0.6 ns (pF)          Load at 1.2 ns (pF)
+Buffer             Load at 0.3 ns (pF)          Load at 1.2 ns (pF)
 =================  ===========================  ===========================
-``sg13g2_buf_1``   0.094                        0.190
-``sg13g2_buf_2``   0.187                        0.380
-``sg13g2_buf_4``   0.373                        0.760
-``sg13g2_buf_8``   0.748                        1.520
-``sg13g2_buf_16``  1.49                         3.03
+``sg13g2_buf_1``   0.046                        0.190
+``sg13g2_buf_2``   0.091                        0.380
+``sg13g2_buf_4``   0.180                        0.760
+``sg13g2_buf_8``   0.364                        1.520
+``sg13g2_buf_16``  0.725                        3.03
 =================  ===========================  ===========================
 
 Eight scan-enable pins of 4.4 fF on 150 um of wire come to 0.061 pF, so the
-leaf level is almost all ``sg13g2_buf_1``. The script then times the trees on
+leaf level is mostly ``sg13g2_buf_2``. The script then times the trees on
 the placement's parasitics and upsizes every buffer whose net still reads
-over 0.6 ns, one size a pass.
+over 0.3 ns, one size a pass.
 
 The tree's buffers and their nets are dont_touch, so no later repair resizes,
 buffers or removes them. The net from the original driver to the top level of
 its tree stays free, so the repairs can still size that driver or buffer a
 long way to the first buffers. The buffers are named ``tree_NET_LEVEL_INDEX``
-(``tree_scan_en_1_5``, ``tree_reset3_2_0``, ``tree_row4_1_12``), and the cell
+(``tree_scan_en_1_5``, ``tree_reset0_2_0``, ``tree_row4_1_12``), and the cell
 breakdown counts them as the kind tree.
 
-The layout constraints time ``scan_en`` and the resets at the functional
-clock, which is stricter than either mode. The shift mode times ``scan_en``
-at 40 ns, and the functional mode holds it constant. The resets must still
-meet recovery and removal at 130 MHz. A tree delays every load by the same
-few buffers, which helps hold and removal.
+The layout constraints time ``scan_en``, ``test_mode`` and the resets at the
+functional clock, which is stricter than either mode. The shift mode times
+``scan_en`` at 40 ns, and the functional mode holds it constant. The resets
+must still meet recovery and removal at 130 MHz. A tree delays every load by
+the same few buffers, which helps hold and removal.
 
 Spare cells
 -----------

@@ -268,10 +268,10 @@ if {[info exists ::env(SLC_TREE_ROW_REGISTERS)] && $::env(SLC_TREE_ROW_REGISTERS
     }
 }
 
-# Build a tree on every root with more loads than the fanout
+# Build a tree on every root with enough loads
 set tree_insts {}
 foreach {tag root} $tree_roots {
-    if {[tree_load_count $root] > $::tree_fanout} {
+    if {[tree_load_count $root] >= $::env(SLC_TREE_MIN_LOADS)} {
         lappend tree_insts {*}[tree_build $root $tag]
     }
 }

@@ -6,7 +6,17 @@
 export SLC_TREE_PORTS = scan_en test_mode
 export SLC_TREE_SELECT = test_mode
 export SLC_TREE_FANOUT = 8
-export SLC_TREE_SLEW = 0.6
+
+# Nets that need two levels or more
+# A net of up to 64 loads takes a single level, which the slew repair builds
+# as well. Planned on a reset spread along the spine, that level froze the
+# long branches, and the repair put 49 more cells on the drivers' nets.
+export SLC_TREE_MIN_LOADS = 65
+
+# Sizes
+# The resets' recovery and the read-row enables are timed at the core clock,
+# so the trees aim at a quarter of the grade's slew limit.
+export SLC_TREE_SLEW = 0.3
 export SLC_TREE_WIRE_CAP = 0.000173
-export SLC_TREE_BUFFERS = sg13g2_buf_1:0.094 sg13g2_buf_2:0.187 sg13g2_buf_4:0.373 sg13g2_buf_8:0.748 \
-    sg13g2_buf_16:1.49
+export SLC_TREE_BUFFERS = sg13g2_buf_1:0.046 sg13g2_buf_2:0.091 sg13g2_buf_4:0.180 sg13g2_buf_8:0.364 \
+    sg13g2_buf_16:0.725
