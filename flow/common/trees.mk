@@ -8,9 +8,11 @@ export SLC_TREE_SELECT = test_mode
 export SLC_TREE_FANOUT = 8
 
 # Nets that need two levels or more
-# A net of up to 64 loads takes a single level, which the slew repair builds
-# as well. Planned on a reset spread along the spine, that level froze the
-# long branches, and the repair put 49 more cells on the drivers' nets.
+# A net of up to 64 loads takes a single level of ceil(N / 8) buffers, which
+# the slew repair reaches as well. On the top's small resets most cells stand
+# on the driver's long net to the loads, and those nets carried 144 cells
+# planned against 154 repaired, within what the top's layout varies from run
+# to run, so they are left to the repair.
 export SLC_TREE_MIN_LOADS = 65
 
 # Sizes
