@@ -28,3 +28,25 @@ breakdown:
 	@echo "breakdown: power by group"
 	@python3 scripts/power_groups.py $(SIGNOFF_PART)/report.json $(SIGNOFF_TOP)/report.json > $(BREAKDOWN)/power.txt
 	@cat $(BREAKDOWN)/slc_part_cells.txt $(BREAKDOWN)/slc_top_cells.txt $(BREAKDOWN)/power.txt
+
+# Static nets and the buffers on them
+# The target reads the stage databases as they stand and rebuilds nothing, so
+# that it can run on another build's folders.
+STATIC_NET_STAGES = 3_place 5_1_grt 6_final
+STATIC_NET_LEVELS = slc_part:$(PART_RESULTS): slc_top:$(TOP_RESULTS):u_frame_fifo.*
+
+.PHONY: static-nets
+
+static-nets:
+	@mkdir -p $(BREAKDOWN)
+	@for entry in $(STATIC_NET_LEVELS); do \
+	    IFS=: read design results rows <<< "$$entry"; \
+	    for stage in $(STATIC_NET_STAGES); do \
+	        log=$(BREAKDOWN)/$${design}_static_$$stage.log; \
+	        SLC_ODB=$$results/$$stage.odb SLC_ROW_REGISTERS="$$rows" \
+	            $(SLC_PNR) -no_init -threads $(SLC_THREADS) -exit scripts/static_nets.tcl > $$log 2>&1 \
+	            || { tail -5 $$log; exit 1; }; \
+	        grep "^static_nets:" $$log | sed "s/^static_nets: /$$design /" \
+	            || { echo "static_nets: no figures in $$log"; exit 1; }; \
+	    done; \
+	done
