@@ -59,6 +59,8 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.2`_ (top 130)              release         +0.171    0.00     +0.029   n/a         0      0.803 mm2
 `release-2.2`_ (top 115)              release         +0.500    0.00     +0.029   n/a         0      0.803 mm2
 `eco-bench-2.2`_                      testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`static-trees`_ (part 130)            GDS             +0.085    0.00     +0.025   0           n/a    0.575 mm2
+`static-trees`_ (top 130)             GDS             +0.166    0.00     +0.024   0           n/a    0.781 mm2
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -86,6 +88,9 @@ and ``slc_top_eco`` in the runs of their own that wrote runs/signoff.csv,
 from the patched copy, and the router's check of the spliced partition. The
 release 2.2 rows give the same configurations' slack in the release run of
 ``1e49b41``, whose DRC is the sign-off command's on the GDS.
+The static trees rows give the sign-off command's slack from runs with
+``--only slack,electrical,placement`` on the final layouts, and the overflow
+of the global route.
 The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.
@@ -123,6 +128,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _handoff-constraints: handoff_constraints.rst
 .. _reset-stages: reset_stages.rst
 .. _eco-bench-2.2: eco_bench_2_2.rst
+.. _static-trees: static_trees.rst
 
 RTL freeze
 ----------
