@@ -34,6 +34,7 @@ help:
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
 	@echo "make power-units  sign-off power by unit and group at both grades, in build/power_units"
 	@echo "make power-units-demo  the power table failing on each kind of planted fault"
+	@echo "make static-nets  the static nets of both levels with their loads and buffers at three stages"
 	@echo "make spare-report spares of both levels by kind and cluster, with their distance figures"
 	@echo "make spare-report-demo  the spare report failing on each kind of planted fault"
 	@echo "make spare-report-eco   the spare report on an ECO'd partition with its used spares (ECO_DEF, ECO_USED)"

@@ -62,6 +62,8 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `power-units`_                        power table     n/a       n/a      n/a      n/a         n/a    n/a
 `tie-sharing`_ (part 130)             final database  +0.112    0.00     +0.035   0           n/a    30,735 cells
 `tie-sharing`_ (top 130)              final database  -0.156    -0.16    +0.013   0           n/a    32,415 cells
+`static-trees`_ (part 130)            GDS             +0.085    0.00     +0.025   0           n/a    0.575 mm2
+`static-trees`_ (top 130)             GDS             +0.166    0.00     +0.024   0           n/a    0.781 mm2
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -91,6 +93,9 @@ router's check of the spliced partition. The release 2.2 rows give the same
 configurations' slack in the release run of ``1e49b41``, whose DRC is the
 sign-off command's on the GDS. Those configurations, the patched copy and the
 ECO stage retired in release 2.3 and stand only at ``1e49b41``.
+The static trees rows give the sign-off command's slack from runs with
+``--only slack,electrical,placement`` on the final layouts, and the overflow
+of the global route.
 The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.
@@ -134,6 +139,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _eco-bench-2.2: eco_bench_2_2.rst
 .. _power-units: power_units.rst
 .. _tie-sharing: tie_share.rst
+.. _static-trees: static_trees.rst
 
 RTL freeze
 ----------
