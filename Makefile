@@ -147,7 +147,7 @@ $(error GRADE is "$(GRADE)", and must be 115 or 130)
 endif
 GRADE_SUFFIX = $(if $(filter 130,$(GRADE)),_130)
 
-.PHONY: grade-check grade-check-demo bench-check-130 early-130 boundary-paths
+.PHONY: grade-check grade-check-demo bench-check-130 early-130 boundary-paths clock-boundary
 
 # The 130 MHz descriptions and configurations against the 115 MHz ones, and
 # the check seen to fail on planted differences
@@ -181,6 +181,39 @@ boundary-paths:
 	    > $(CHECKS_BUILD)/boundary_top.log 2>&1 || { tail -20 $(CHECKS_BUILD)/boundary_top.log; exit 1; }
 	@grep -h "^boundary:" $(CHECKS_BUILD)/boundary_part.log $(CHECKS_BUILD)/boundary_top.log \
 	    | tee $(CHECKS_BUILD)/boundary$(GRADE_SUFFIX).txt
+
+# Clock arrivals and hold cells at the partition boundary of a routed build
+# CLOCK_BUILD names the build folder to read, so another build can be
+# compared with this one without being written to.
+CLOCK_BUILD ?= build
+CLOCK_PART = $(abspath $(CLOCK_BUILD))/part
+CLOCK_TOP = $(abspath $(CLOCK_BUILD))/top
+CLOCK_PART_ODB = $(CLOCK_PART)/orfs/results/ihp-sg13g2/slc_part/base/6_final.odb
+CLOCK_TOP_RESULTS = $(CLOCK_TOP)/orfs/results/ihp-sg13g2/slc_top/base
+
+clock-boundary:
+	@mkdir -p $(CHECKS_BUILD)
+	@for corner in slow fast; do \
+	    $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion \
+	        SLC_CORNER=$$corner SLC_ODB=$(CLOCK_PART_ODB) SLC_SPEF=$(CLOCK_PART)/final/slc_part_$$corner.spef \
+	        SLC_SDC=$(CURDIR)/constraints/slc_part.sdc > $(CHECKS_BUILD)/clock_insertion_$$corner.log 2>&1 \
+	        || { tail -20 $(CHECKS_BUILD)/clock_insertion_$$corner.log; exit 1; }; \
+	    $(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/boundary_clock.tcl RUN_LOG_NAME_STEM=boundary_clock \
+	        SLC_CORNER=$$corner SLC_TOP_NETLIST=$(CLOCK_TOP_RESULTS)/6_final.v \
+	        SLC_PART_NETLIST=$(CLOCK_PART)/final/slc_part.v SLC_TOP_SPEF=$(CLOCK_TOP)/final/slc_top_$$corner.spef \
+	        SLC_PART_SPEF=$(CLOCK_PART)/final/slc_part_$$corner.spef SLC_SDC=$(CURDIR)/constraints/slc_top.sdc \
+	        > $(CHECKS_BUILD)/boundary_clock_$$corner.log 2>&1 \
+	        || { tail -20 $(CHECKS_BUILD)/boundary_clock_$$corner.log; exit 1; }; \
+	done
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells \
+	    SLC_LEVEL=part SLC_ODB=$(CLOCK_PART_ODB) > $(CHECKS_BUILD)/hold_cells_part.log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/hold_cells_part.log; exit 1; }
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells \
+	    SLC_LEVEL=top SLC_ODB=$(CLOCK_TOP_RESULTS)/6_final.odb > $(CHECKS_BUILD)/hold_cells_top.log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/hold_cells_top.log; exit 1; }
+	@grep -h "^clock_insertion: .* \(all\|input\|output\) registers\|^boundary_clock: .*\(core_clk\|all\|skew\)\|^hold_cells:" \
+	    $(CHECKS_BUILD)/clock_insertion_*.log $(CHECKS_BUILD)/boundary_clock_*.log $(CHECKS_BUILD)/hold_cells_*.log \
+	    | tee $(CHECKS_BUILD)/clock_boundary.txt
 
 # Continuous integration
 # Of the release 2.2 change, CI runs the copy, its checks, its model and cases
