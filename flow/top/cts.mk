@@ -19,9 +19,12 @@ export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.25 -max_sl
 # The partitions' clock pins leave the register tree before it is built and
 # get a branch of their own from the clock pin afterwards. The branch aims at
 # the same slew and keeps the builder's default skew bound, so that the
-# nearer partitions are not held back to the farthest.
+# nearer partitions are not held back to the farthest. It is built without
+# the data paths, because the builder otherwise spent up to 1.18 ns of skew
+# between the four pins on some placements, and the hold repair then padded
+# the paths into the late partitions and out of the early ones.
 export SLC_PARTITION_CELL = slc_part
-export SLC_PARTITION_CTS_ARGS = -apply_ndr none -max_slew 0.14
+export SLC_PARTITION_CTS_ARGS = -apply_ndr none -max_slew 0.14 -no_timing
 
 # Repair once the grade and the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
