@@ -33,6 +33,53 @@ set box [$root getBBox]
 puts [format "post_cts: %s %s at (%.2f %.2f) behind the clock pin" [$root getName] \
     [[$root getMaster] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 
+# Hang the clock gates of the input registers one level higher
+# The registers that capture the data inputs sit behind clock gates at the
+# tree's deepest level and saw the clock after the mean arrival, from which
+# the input budgets count, so both this level and the top padded the paths
+# into them for hold. One level up they see it about 0.05 ns earlier at the
+# fast corner and 0.12 ns at the slow one, and the paths that they launch keep
+# about 0.08 ns of hold before repair.
+set test_ports {core_clk core_rst_n scan_en test_mode}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ni $test_ports && ![string match scan_in* $name]} {
+        lappend data_inputs $port
+    }
+}
+set input_gates {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            if {$inst ni $input_gates} {
+                lappend input_gates $inst
+            }
+            break
+        }
+        set iterm [$inst findITerm A]
+    }
+}
+foreach gate $input_gates {
+    set clock_iterm [$gate findITerm CLK]
+    set driver [[[$clock_iterm getNet] getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$parent getITerms] {$iterm isInputSignal}] 0]]
+    if {[$parent getBTerms] ne "" || $loads >= 8} {
+        puts "post_cts: [$gate getName] stays behind [$driver getName]"
+        continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $parent
+    puts "post_cts: [$gate getName] moved from [$driver getName] to [$parent getName]"
+}
+
 # Sharpen the SRAM clocks
 source $::env(SLC_ROOT)/flow/common/sram_clock.tcl
 
