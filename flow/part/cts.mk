@@ -14,10 +14,11 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_
 # protects them again)
 export PRE_CTS_TCL = $(SLC_ROOT)/flow/common/spares_cts.tcl
 
-# Root at the clock pin, grade and repair behind the tree
+# Pin buffer, root, grade and repair behind the tree
 # Timing is repaired only once the grade and port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLC_ROOT)/flow/part/post_cts.tcl
+export SLC_CLOCK_PIN_BUFFER = sg13g2_buf_16
 export SLC_CLOCK_ROOT_CELL = sg13g2_buf_16
 export SLC_SRAM_CLOCK_CELL = sg13g2_buf_8
 

@@ -1,37 +1,39 @@
 # Partition steps behind the clock tree
 
-# Move the tree's root up to the clock pin
-# The tree builder roots the tree near the middle of the core, about 400 um
-# below the pin. A buffer of its own just inside the pin cost a stage of
-# 0.16 ns at the slow corner, which made the partition's registers see the
-# clock later than the top's registers that feed them and left the top to pad
-# those paths for hold. The root drives the way down itself as a buf_16,
-# because a buf_8 root reached 0.22 ns of slew. A bound on the distance
-# between tree cells also buffers the way down, but it added 0.9 ns of latency.
+# Put a buffer just inside the clock pin and size up the root
+# The tree builder roots the tree near the middle of the core, 400 um below
+# the pin, so the top would drive that whole trunk. A bound on the distance
+# between tree cells also buffers the way down, but it added 0.9 ns of
+# latency. A buf_8 root reached 0.22 ns of slew at the slow corner. The root
+# stays where the builder put it, because moved up to the pin it takes the
+# trunk out of the clock path that all registers share, and the SRAM reads
+# lost 0.036 ns of reconvergence credit.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set port_net [[$block findBTerm core_clk] getNet]
-set roots {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend roots [$iterm getInst]
-    }
-}
-if {[llength $roots] != 1} {
-    error "post_cts: core_clk drives [llength $roots] cells, expected the tree's root alone"
-}
-set root [lindex $roots 0]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set y [expr {double([[$block getCoreArea] yMax]) / $dbu - 2 * 3.78}]
+set root [[[[$block findBTerm core_clk] getNet] get1stSignalInput] getInst]
 replace_cell [$root getName] $::env(SLC_CLOCK_ROOT_CELL)
-set width [[$root getMaster] getWidth]
-$root setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu)}]
-$root setPlacementStatus PLACED
+set buffer [insert_buffer -net core_clk -buffer_cell $::env(SLC_CLOCK_PIN_BUFFER) -location [list $x $y] \
+    -buffer_name clock_pin_buffer -net_name clock_pin_net]
+foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+    }
+}
+
+# Line the buffer's input up under the pin
+# The buf_16's input lies 11 um from its origin, and the router reached it
+# from the pin with a single-width stub that breaks the trunk rule.
+set input_box [[$buffer findITerm A] getBBox]
+set shift [expr {round($x * $dbu - ([$input_box xMin] + [$input_box xMax]) / 2.0)}]
+lassign [$buffer getLocation] buffer_x buffer_y
+$buffer setLocation [expr {$buffer_x + $shift}] $buffer_y
 detailed_placement
-set box [$root getBBox]
-puts [format "post_cts: %s %s at (%.2f %.2f) behind the clock pin" [$root getName] \
-    [[$root getMaster] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+puts [format "post_cts: %s at (%.2f %.2f) behind the clock pin, root %s as %s" [$buffer getName] \
+    {*}[lmap value [$buffer getLocation] {expr {double($value) / $dbu}}] \
+    [$root getName] $::env(SLC_CLOCK_ROOT_CELL)]
 
 # Hang the clock gates of the input registers one level higher
 # The registers that capture the data inputs sit behind clock gates at the
