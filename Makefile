@@ -31,6 +31,7 @@ help:
 	@echo "make signoff-frozen  release 2.1 rebuilt and its own four configurations signed off"
 	@echo "make handoff      hand-off views of both levels, read back at 130 MHz in build/handoff, at 115 in build/handoff-115"
 	@echo "make breakdown    cells by kind at every layout stage and power by group, in build/breakdown"
+	@echo "make clock-boundary  clock arrivals and hold cells at the partition boundary of a build (CLOCK_BUILD)"
 	@echo "make spare-report spares of both levels by kind and cluster, with their distance figures"
 	@echo "make spare-report-demo  the spare report failing on each kind of planted fault"
 	@echo "make spare-report-eco   the spare report on an ECO'd partition (ECO_DEF, ECO_USED)"

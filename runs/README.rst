@@ -59,6 +59,8 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.2`_ (top 130)              release         +0.171    0.00     +0.029   n/a         0      0.803 mm2
 `release-2.2`_ (top 115)              release         +0.500    0.00     +0.029   n/a         0      0.803 mm2
 `eco-bench-2.2`_                      testbench       n/a       n/a      n/a      n/a         n/a    n/a
+`part-tree`_ (partition 130)          timing only     +0.030    0.00     +0.036   n/a         n/a    31,470 cells
+`part-tree`_ (top 130)                timing only     +0.182    0.00     +0.029   n/a         n/a    32,437 cells
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -90,6 +92,9 @@ The top-tree row gives the top at a core period of 7.692 ns after the global
 route stage's repair, functional setup at the slow corner and hold at the
 fast one from the flow's stage report.
 
+The partition tree rows give the sign-off command's slack check alone at
+130 MHz on the final layouts of ``38622c1``, with every placed cell counted.
+
 The reset stages row places the top on the stand-in partition, so it
 compares only with the placement of the commit before it in its record.
 
@@ -115,6 +120,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _eco-model-figures: eco_model_figures.rst
 .. _config-reset: config_reset.rst
 .. _top-tree: top_tree.rst
+.. _part-tree: part_tree.rst
 .. _speed-130: speed_130.rst
 .. _release-2.0: release_2_0.rst
 .. _release-2.1: release_2_1.rst
