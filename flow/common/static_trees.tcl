@@ -126,7 +126,9 @@ proc tree_build {root tag} {
             $buffer setPlacementStatus PLACED
 
             # Move the group's pins onto the buffer's own net
-            set net [odb::dbNet_create $::tree_block $name]
+            # The net takes a name of its own, since a Verilog module holds
+            # instances and nets in one name space.
+            set net [odb::dbNet_create $::tree_block ${name}_net]
             foreach item $group {
                 set iterm [lindex $item 3]
                 $iterm disconnect
