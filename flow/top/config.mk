@@ -98,6 +98,16 @@ export SLC_TREE_ROW_REGISTERS = u_frame_fifo.*
 export SLC_TREE_ROW_LOADS = 128
 export POST_GLOBAL_PLACE_TCL = $(SLC_TOP_FLOW)/post_global_place.tcl
 
+# Repeaters on the broadcast buses along the spine, planned after the static
+# trees (physical plan, Spine repeaters)
+export SLC_SPINE_LOADS = *.part_bc_* *.u_aux_gate.* *.u_r_gate.*
+export SLC_SPINE_LOAD_PINS = D GATE
+export SLC_SPINE_SLEW = 0.6
+export SLC_SPINE_PITCH = 1300
+export SLC_SPINE_WIRE_CAP = 0.000205
+export SLC_SPINE_BUFFERS = sg13g2_buf_2:0.187:860 sg13g2_buf_4:0.372:1320 sg13g2_buf_8:0.748:1520 \
+    sg13g2_buf_16:1.493:1540
+
 # Tie cells shared once the resize has merged its own
 include $(SLC_ROOT)/flow/common/tie_share.mk
 export POST_RESIZE_TCL = $(SLC_ROOT)/flow/common/tie_share.tcl
