@@ -154,7 +154,7 @@ $(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_4_floorplan_pdn.odb
 $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
 $(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb,$(TOP_OUTLINE) flow/top/spares.tcl \
     flow/common/spares.tcl flow/common/spares.mk flow/top/post_global_place.tcl flow/common/static_trees.tcl \
-    flow/common/trees.mk))
+    flow/common/trees.mk flow/top/spine_repeaters.tcl))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb,flow/common/tie_share.mk \
     flow/common/tie_share.tcl))
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb,flow/top/repair_place.tcl))
