@@ -18,7 +18,7 @@ set name_kinds {
     remap    {^remap[0-9]+$}
     hold     {^hold[0-9]+$}
     fanout   {^(fanout|load_slew|max_cap)[0-9]+$}
-    tree     {^tree_}
+    tree     {^(tree|spine_rep)_}
     port     {^(input|output)[0-9]+$}
     clock    {^(clkbuf_.*|clock_(pin_buffer|rise|root|partitions)[0-9]+)$}
 }
