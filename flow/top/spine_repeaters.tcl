@@ -2,25 +2,25 @@
 
 source [file join [file dirname [info script]] outline.tcl]
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+set ::spine_block [ord::get_db_block]
+set dbu [$::spine_block getDbUnitsPerMicron]
+set ::spine_core [$::spine_block getCoreArea]
 set pitch [expr {$::env(SLC_SPINE_PITCH) * $dbu}]
 set wire_cap $::env(SLC_SPINE_WIRE_CAP)
 set target_slew $::env(SLC_SPINE_SLEW)
-set trunk_y [expr {round(($::outline(spine_y0) + $::outline(spine_y1)) / 2.0 * $dbu)}]
+set ::spine_trunk_y [expr {round(($::outline(spine_y0) + $::outline(spine_y1)) / 2.0 * $dbu)}]
 
 # Read the buffer sizes with their largest load and longest stretch
-set sizes {}
+set ::spine_sizes {}
 foreach entry $::env(SLC_SPINE_BUFFERS) {
     lassign [split $entry :] name load reach
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
         error "spine_repeaters: no master $name"
     }
-    lappend sizes [list $master $load [expr {$reach * $dbu}]]
+    lappend ::spine_sizes [list $master $load [expr {$reach * $dbu}]]
 }
-set masters [lmap size $sizes {lindex $size 0}]
+set masters [lmap size $::spine_sizes {lindex $size 0}]
 
 proc spine_pin {inst direction} {
     foreach iterm [$inst getITerms] {
@@ -73,7 +73,7 @@ proc spine_bank {name} {
 # by the bus bit that the bank register's name gives.
 set nets [dict create]
 set tags [dict create]
-foreach inst [$block getInsts] {
+foreach inst [$::spine_block getInsts] {
     set name [$inst getName]
     set bank [spine_bank $name]
     if {$bank < 0} {
@@ -107,19 +107,19 @@ foreach inst [$block getInsts] {
 }
 
 proc spine_size {load length} {
-    foreach size $::sizes {
+    foreach size $::spine_sizes {
         lassign $size master limit reach
         if {$load <= $limit && $length <= $reach} {
             return $master
         }
     }
-    return [lindex $::sizes end 0]
+    return [lindex $::spine_sizes end 0]
 }
 
 proc spine_place {master name x} {
-    set inst [odb::dbInst_create $::block $master $name]
-    set x [expr {min(max($x - [$master getWidth] / 2, [$::core xMin]), [$::core xMax] - [$master getWidth])}]
-    $inst setLocation $x [expr {$::trunk_y - [$master getHeight] / 2}]
+    set inst [odb::dbInst_create $::spine_block $master $name]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$::spine_core xMin]), [$::spine_core xMax] - [$master getWidth])}]
+    $inst setLocation $x [expr {$::spine_trunk_y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     return $inst
 }
@@ -136,7 +136,7 @@ dict for {net_name loads} $nets {
     if {[llength $banks] < 2} {
         continue
     }
-    set root [$block findNet $net_name]
+    set root [$::spine_block findNet $net_name]
     set driver [$root getFirstOutput]
     if {$driver eq "NULL"} {
         puts "spine_repeaters: $net_name is driven by a port, left to the repair"
@@ -144,7 +144,7 @@ dict for {net_name loads} $nets {
     }
     set tag [expr {[dict exists $tags $net_name] ? [dict get $tags $net_name] : "net$planned"}]
     lassign [spine_xy $driver] head_x
-    set head_x [expr {min(max($head_x, [$core xMin]), [$core xMax])}]
+    set head_x [expr {min(max($head_x, [$::spine_core xMin]), [$::spine_core xMax])}]
 
     # Group the loads by bank, with the stubs from the trunk
     set groups {}
@@ -158,7 +158,7 @@ dict for {net_name loads} $nets {
                 lassign [spine_xy $iterm] x y
                 lappend pins $iterm
                 lappend xs $x
-                set stub [expr {$stub + abs($y - $trunk_y)}]
+                set stub [expr {$stub + abs($y - $::spine_trunk_y)}]
             }
         }
         set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
@@ -168,7 +168,7 @@ dict for {net_name loads} $nets {
 
     # Make the head and move the bank loads onto its net
     set head [spine_place [lindex $masters end] spine_rep_${tag}_0 $head_x]
-    set head_net [odb::dbNet_create $block spine_rep_${tag}_0_net]
+    set head_net [odb::dbNet_create $::spine_block spine_rep_${tag}_0_net]
     [spine_pin $head out] connect $head_net
     [spine_pin $head in] connect $root
     set stages [list [list $head 0 0]]
@@ -196,7 +196,7 @@ dict for {net_name loads} $nets {
         for {set index 1} {$index < $count} {incr index} {
             set name spine_rep_${tag}_[string index $side 0]$index
             set inst [spine_place [lindex $masters end] $name [expr {round($head_x + $sign * $index * $step)}]]
-            set net [odb::dbNet_create $block ${name}_net]
+            set net [odb::dbNet_create $::spine_block ${name}_net]
             [spine_pin $inst in] connect $previous
             [spine_pin $inst out] connect $net
             lappend nets_of_side $net
@@ -241,7 +241,7 @@ puts "spine_repeaters: $planned nets planned with [llength $repeaters] repeaters
 
 # Upsize where the placed wires still give too much slew
 estimate_parasitics -placement
-for {set round 1} {$round <= [llength $sizes]} {incr round} {
+for {set round 1} {$round <= [llength $::spine_sizes]} {incr round} {
     set resized 0
     foreach inst $repeaters {
         set worst 0.0
