@@ -674,6 +674,78 @@ functional clock, which is stricter than either mode. The shift mode times
 must still meet recovery and removal at 130 MHz. A tree delays every load by
 the same few buffers, which helps hold and removal.
 
+Spine repeaters
+---------------
+
+The broadcast buses run from the top region along the spine to the four
+banks. Each of their 108 nets is driven in the top region and has one load in
+every bank, a register or for the two valids a register and a clock-gate
+enable, and up to eight loads near its driver:
+
+==================  ====  ==========================  ===========  ===========
+Bus                 Nets  Driver                      West (mm)    East (mm)
+==================  ====  ==========================  ===========  ===========
+``bc_aux``          64    auxiliary multiplexer       1.3 to 2.0   1.3 to 2.1
+``bc_aux_valid``    1     scheduler register          1.9          1.5
+``bc_r_valid``      1     ``u_aux_cov`` register      1.6          1.9
+``bc_r_index``      4     ``u_aux_cov`` registers     1.5 to 1.6   1.8 to 1.9
+``bc_r_data``       32    ``u_aux_cov`` registers     1.5 to 1.8   1.7 to 1.9
+``bc_r_exp``        6     ``u_aux_cov`` registers     1.3 to 1.4   2.1
+==================  ====  ==========================  ===========  ===========
+
+West is the distance along the spine from the driver to the banks of
+``u_part0`` and ``u_part3``, and east the distance to the bank of ``u_part2``.
+The bank of ``u_part1`` lies within 0.5 mm of every driver. Left to the
+repairs, these nets took 586 cells at the global route, 227 slew buffers and
+358 rebuffers, all but three of them inverters.
+
+From release 2.3 they get repeaters by plan right after global placement,
+behind the static trees (``flow/top/spine_repeaters.tcl``). The script finds
+the nets by their loads, the bank registers named ``part_bc_*`` and the
+enables of the banks' ``u_aux_gate`` and ``u_r_gate``. A trunk runs along
+the middle of the spine. The head repeater stands on it below the driver and
+drives both ways. Each side is cut into the fewest equal stretches of at most
+the pitch, with a repeater at every cut, and each bank's loads hang on the
+last repeater before the bank. On the current layout this comes to three
+repeaters a net, 323 in all, one net needing only two. The repeaters are named ``spine_rep_BUS_BIT_STAGE``, the head
+being stage 0 and the others ``w1`` or ``e1`` by side (``spine_rep_bc_aux_5_0``,
+``spine_rep_bc_r_data_3_e1``), and each one's net adds ``_net``. They and their
+nets are dont_touch as the static trees are, and the net from the driver to
+its head stays free for the repairs. The cell breakdown counts them as the
+kind tree.
+
+The pitch is set by the wire's resistance. The buses run on Metal3 and
+Metal5, and Metal3 is the worse, at 1.54 ohm/um and 0.183 fF/um in the
+platform's figures, taken at 1.12 times the capacitance for the slow corner as
+sign-off extracts it (0.205 fF/um). A repeater of the slow corner's Liberty
+drives a stretch of length L into the next repeater's input with its table
+transition at the stretch's whole capacitance, and the far end sees
+sqrt(t_drive^2 + (ln 4 x R_wire x (C_wire / 2 + C_in))^2), where ln 4 turns the
+Elmore delay into a 20% to 80% transition. With 0.6 ns at the input, half the
+grade's limit, the longest stretch that keeps 0.6 ns at the far end is:
+
+=================  ==========  ==============  ===================
+Buffer             Input (fF)  Stretch (um)    Load at 0.6 ns (pF)
+=================  ==========  ==============  ===================
+``sg13g2_buf_2``   2.5         860             0.187
+``sg13g2_buf_4``   3.5         1,320           0.372
+``sg13g2_buf_8``   8.0         1,520           0.748
+``sg13g2_buf_16``  15.9        1,540           1.493
+=================  ==========  ==============  ===================
+
+Beyond ``sg13g2_buf_8`` a larger buffer hardly reaches further, because the
+wire's own delay dominates. The pitch is 1,300 um, 85% of the
+``sg13g2_buf_8`` stretch, which leaves room for the stubs into the banks and
+the router's detours. It also holds in the placement's estimate at the
+platform's mean signal RC (2.07 ohm/um and 0.173 fF/um), where
+``sg13g2_buf_8`` reaches 1,450 um. A head that drives two stretches of 1,300 um sees 0.48 ns as an
+``sg13g2_buf_16`` and 0.59 ns as an ``sg13g2_buf_8``.
+
+Each repeater takes the smallest size whose load, its pins and an estimated
+wire of its stretches and stubs, and whose longest stretch both fit the
+table. The script then times the repeaters on the placement's parasitics and
+upsizes every one whose net still reads over 0.6 ns, one size a pass.
+
 Spare cells
 -----------
 
