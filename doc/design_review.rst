@@ -456,3 +456,92 @@ release 2.2's ECO, the last column names release 2.2's run record.
        part-final-equivalence``), and the placed partition in CI (``make
        part-equivalence``). The sign-off command's ``rtl`` check covers the
        final netlist of every configuration
+
+Release 2.3 change
+------------------
+
+Release 2.3's attack on release 1.1's own targets at their causes was
+reviewed before it was made, against the cell and clock records of releases
+1.0 to 2.1 and the released project. Six findings held. The last column names
+the run or make target that covers each one (run records Release 2.3, Cell
+breakdown tables, Partition clock tree, Tie sharing, Static trees and Power by
+unit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 9 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - Both levels mend only missed hold before routing and repair on the
+       extracted routes after it. The global-route estimate reads the
+       capture clock about 0.13 ns early, so a clock fix that removes the
+       boundary's padding shows more hold cells at global route than before
+       and would be turned away (366 at global route and 526 in the end with
+       the partitions' pins on the register tree, 245 and 1,059 on a branch
+       of their own).
+     - high
+     - Clock and hold fixes are judged on detailed-routed, extracted builds
+       after the hold repair, with hold cells counted by endpoint class and
+       direction. Fanout, tie and setup fixes are judged at global route.
+     - The hold tables by endpoint of the release 2.3 base build and of the
+       release build (``make breakdown-tables``), and ``make clock-boundary``
+       on the routed builds of each clock trial
+   * - DR-27
+     - Balancing the partitions' registers against the top's at the slow
+       corner needs their clock pins at 0.74 ns, which their distance rules
+       out, and delaying the top's 7,444 registers costs clock cells and
+       power. Boundary hold is set at the fast corner, where the balance
+       differs, so padding can move to the ``po_`` outputs.
+     - medium
+     - The partition's own tree is made shorter: a buf_16 pin buffer and
+       root, and the input registers' clock gates one level higher. The top
+       builds the partitions' clock branch without the data paths. The skew
+       is read at both corners in both directions (physical plan, Clock
+       across the boundary).
+     - ``make clock-boundary``, with both directions at both corners and the
+       hold cells by place, in the run records Partition clock tree and
+       Release 2.3
+   * - DR-28
+     - Release 1.1 set a partition power below release 1.0's 22.50 mW at
+       115 MHz. The README showed it missed (22.90 mW), but the pending list
+       did not carry it.
+     - medium
+     - The target stands. It is listed in the pending list while it is
+       missed and is judged at every release run.
+     - The sign-off command's power figure of ``slc_part`` in the release
+       run, and the README's targets table
+   * - DR-29
+     - The tied pins are mostly the reset pins of flops without a reset (the
+       kit has no flop without one), not the SRAM wrappers' 630 and 315, and
+       the fanout limit of 8 puts the floor of the tie cells at about 706
+       and 1,063. Of the rebuffers only 108 and 263 came with 130 MHz.
+     - medium
+     - The breakdown gives every cause its floor under the fanout limit:
+       ties by the pin they hold, trees by driver net and net class,
+       rebuffers by path class. A target that is still missed stays pending
+       with its floor.
+     - The tie, tree and rebuffer tables of ``make breakdown-tables`` at both
+       ends, and the run records Tie sharing and Static trees
+   * - DR-30
+     - Retiring eco/ dropped the only run that resets the core in a bypassed,
+       flagged block, while no locked case uses ``mu`` 15 and the bypass
+       state has no reset.
+     - medium
+     - The probe stays as a target of the checkout and runs on the RTL, with
+       its unflagged run as the planted failure.
+     - ``make bypass-reset`` and ``make bypass-reset-unflagged`` in CI
+   * - DR-31
+     - The locked testbench's bound checks read the lanes' clock-gate
+       enables and ``aux_valid``, and the detector's ``tick``, ``beam``,
+       ``frame``, ``gap`` and ``gap_seen``. A power change that keeps every
+       port cycle for cycle can still stop the testbench at elaboration.
+     - low
+     - The power changes keep those instances, names and rules, and add
+       gates and holds beside them (run record Power by unit).
+     - ``make sim`` and the sign-off command's bench, coverage and mutants
+       on the release 2.3 RTL
