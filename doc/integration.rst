@@ -310,8 +310,16 @@ typ_1p20V_25C      1.46 ns       0.70 ns
 fast_1p32V_m40C    1.02 ns       0.48 ns
 =================  ============  ============
 
-The partitions' registers see ``core_clk`` about 0.23 ns after the top's, by
-the partitions' timing views. At the slow corner every port register lies
+Up to release 2.2 the partitions' registers saw ``core_clk`` about 0.23 ns
+after the top's, by the partitions' timing views. Since release 2.3 the
+partition's own tree is shorter (physical plan, Clock across the boundary).
+Its registers see the clock a mean 1.287 ns after its clock pin at the slow
+corner and 0.535 ns at the fast corner, against 1.499 and 0.603 ns before,
+and the registers that capture its data inputs 1.174 and 0.488 ns after it.
+In the top the partitions' input registers then see the clock 0.23 ns
+(slow) and 0.10 ns (fast) before the top registers that launch into them,
+and the boundary needs no hold buffers. These figures are from ``make
+clock-boundary`` on the release 2.3 layout. At the slow corner every port register lies
 within 0.149 ns of that mean. The slew at the register clock pins is at most
 99.2 ps at the typical corner, where the sign-off run allows 150 ps, and the
 whole clock path stays within 0.320 ns at the slow corner against the

@@ -405,6 +405,59 @@ south of the two top SRAMs.
 side of the link FIFO and the ``in_*`` registers, which stand beside its pin.
 In shift mode both clocks run at 25 MHz, and no scan chain mixes them.
 
+Clock across the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reaches the four partition clock pins on a branch of its own, as
+early as their distance from the root allows, and then its own registers
+about 1.3 ns later at the slow corner. The partition's tree must fill that
+gap, no more, or the top's hold repair pads every path into the partitions'
+inputs. Up to release 2.2 it was about 0.23 ns too long at the slow corner,
+and in the release 2.3 base build the partitions' input registers lay 0.09 ns
+after the top's launching registers at the fast corner, which cost 474 hold
+buffers at the top and 236 inside the partition.
+
+Release 2.3 shortens the partition's tree where it was slow. The pin buffer
+and the tree's root are ``sg13g2_buf_16`` (a ``sg13g2_buf_8`` root reached
+0.22 ns of slew), and the pin buffer's input lies under the pin. The root
+stays where the tree builder puts it, because moved up to the pin it takes the
+trunk out of the path that all registers share, and the SRAM reads lose
+0.036 ns of reconvergence credit. The clock gates of the registers that
+capture the data inputs hang one level higher, so those registers see the
+clock before the mean from which the input budgets count. The top builds the
+partitions' branch without the data paths, which otherwise spread the four
+pins over 1.18 ns. On the release 2.3 layout (``make clock-boundary``):
+
+===============================================  ==========  ==========
+Arrival (ns, late)                               Slow        Fast
+===============================================  ==========  ==========
+Partition registers from the clock pin           1.287       0.535
+Partition input registers from the clock pin     1.174       0.488
+Top registers launching into the partitions      2.617       1.081
+Partition input registers in the top             2.390       0.985
+Skew into the partitions (capture less launch)   -0.227      -0.096
+Skew out of the partitions                       +0.136      +0.043
+===============================================  ==========  ==========
+
+Hold is set at the fast corner, where the input registers now see the clock
+0.096 ns before the top's launching registers, and no hold buffer stands at
+the boundary. Out of the partitions the top captures 0.043 ns late, which
+the ``po_`` paths' own delay covers. At the slow corner the paths into the
+partitions lose 0.227 ns of setup, which the port budget's 4.0 ns outside
+leaves room for. Delaying the top's registers instead would have cost one or
+two ``sg13g2_buf_16`` at the root of its register tree, but the delay would
+have had to be set from each build's clock stage, since the top's register
+arrival moved by up to 0.11 ns at the fast corner from one placement to the
+next.
+
+Each SRAM's clock leaf hangs one level above the tree's leaves, where the
+parent net has room under the fanout limit (``flow/common/sram_clock.tcl``),
+so the macro sees the clock a buffer stage before its read registers. A 512x32
+read leaves a few tens of picoseconds at 130 MHz, and with the leaf as deep as
+the read registers that margin moved by up to 0.15 ns from one placement to
+the next. In the release 2.3 layout the four partition SRAMs are lifted, and
+the top's two, which share a leaf that is its parent's only load, keep it.
+
 Repair margins
 ~~~~~~~~~~~~~~
 
@@ -673,6 +726,31 @@ functional clock, which is stricter than either mode. The shift mode times
 ``scan_en`` at 40 ns, and the functional mode holds it constant. The resets
 must still meet recovery and removal at 130 MHz. A tree delays every load by
 the same few buffers, which helps hold and removal.
+
+Tie cells
+---------
+
+The kit has no flop without a reset pin, so every register without a reset
+holds its ``RESET_B`` high through a tie cell, and the SRAM wrappers tie the
+macros' test pins, masks and ``A_DLY``. The partition ties 6,172 pins and the
+top 9,235, the spares' own included. The floorplan's tie repair gives every
+pin a tie cell of its own, and the resize stage merges the ties of pins that
+stand close, but never two SRAM pins, and the clock tree and the repairs after
+it split a shared SRAM tie again. That left 1,491 tie cells in the partition
+and 1,640 at the top.
+
+Under the fanout limit of 8 a tie cell serves at most 8 pins, so the floor is
+ceil(pins / 8) for each polarity: 803 cells in the partition and 1,201 at the
+top, the spares' 90 and 135 included (run record Cell breakdown tables). From
+release 2.3, right after the resize stage (``flow/common/tie_share.tcl``),
+the pins of each polarity that are not a spare's are swept along a Hilbert
+curve over the core and grouped up to 8 whose box stays within 100 um of half
+perimeter, which bounds each tie's net. One
+tie per group is kept, placed among its pins and made dont_touch, so that no
+later stage splits it, and the emptied ties are deleted. The release 2.3
+layout holds 828 tie cells in the partition and 1,249 at the top, 25 and 48
+above the floor, where a pin lies more than 100 um from the other pins of its
+polarity. The spares keep their own ties.
 
 Spine repeaters
 ---------------
