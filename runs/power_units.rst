@@ -229,3 +229,38 @@ its power checks. The partition gives 22.962 mW at 115 MHz and 25.948 mW at
 and 9.682 mW. The top's runs ``b23_top`` and ``b23_top_130`` stopped in their
 power check, which found no partition report, so their report holds no total
 and the script refuses them.
+
+Release 2.3 layout
+------------------
+
+The release 2.3 layout, built from ``0696208`` with the five changes above,
+was tabled from the runs that recorded runs/signoff.csv, with::
+
+    make power-units POWER_SIGNOFF=/var/cache/slc-i3/signoff POWER_UNITS=build/power_units/r23
+
+The tables are in ``power_units/r23``. The planned trees and the spine
+repeaters are the flow group ``tree``, and the top's one ``wireN`` buffer of
+the slew repair counts as fanout. The partition draws 21.340 mW at 115 MHz
+against 22.905 mW in release 2.1, and the top's own power is 16.804 mW
+against 18.889 mW:
+
+========================  ===========  ===========  ==================================
+Unit, 115 MHz             Release 2.1  Release 2.3  Change behind it
+========================  ===========  ===========  ==================================
+``u_product_lanes``       8.499        7.696        operands held through unused
+                                                    canceller jobs
+``u_canceller``           1.227        0.457        clock gates on the correction and
+                                                    output parts
+partition, total          22.905       21.340
+``u_spine0`` to ``3``     4.626        3.303        pair multiplexer held between valid
+                                                    beats, spine repeaters
+``u_decoder``             1.289        0.903        clock gates on the header registers
+``u_scheduler``           0.570        0.334        clock gate on the gap history
+top's own, total          18.889       16.804
+========================  ===========  ===========  ==================================
+
+The estimates of the changes were 2.33 mW for the partition and 1.84 mW for
+the top. The layout gives 1.57 and 2.09 mW, on a layout whose cells, trees and
+clock also changed, so the table does not split the figure between the
+changes and the layout. At 130 MHz the partition draws 24.115 mW and the
+top's own power is 18.948 mW.

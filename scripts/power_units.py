@@ -8,18 +8,19 @@ import re
 import sys
 from collections import defaultdict
 
-GROUPS = ["clock", "gate", "register", "logic", "rebuffer", "remap", "hold", "fanout", "port", "tie",
+GROUPS = ["clock", "gate", "register", "logic", "rebuffer", "remap", "hold", "fanout", "tree", "port", "tie",
           "diode", "spare", "sram"]
-FLOW_KINDS = ["rebuffer", "remap", "hold", "fanout", "port", "tie", "diode", "spare"]
+FLOW_KINDS = ["rebuffer", "remap", "hold", "fanout", "tree", "port", "tie", "diode", "spare"]
 
 NAME_KINDS = [
     ("spare", re.compile(r"^spare_")),
     ("rebuffer", re.compile(r"^rebuffer\d+$")),
     ("remap", re.compile(r"^remap\d+$")),
     ("hold", re.compile(r"^hold\d+$")),
-    ("fanout", re.compile(r"^(fanout|load_slew|max_cap)\d+$")),
+    ("fanout", re.compile(r"^(fanout|load_slew|max_cap|wire)\d+$")),
+    ("tree", re.compile(r"^(tree|spine_rep)_")),
     ("port", re.compile(r"^(input|output)\d+$")),
-    ("clock", re.compile(r"^(clkbuf_.*|clock_(pin_buffer|rise|root|partitions)\d+)$")),
+    ("clock", re.compile(r"^(clkbuf_.*|clock_(pin_buffer|rise|root|partitions)\d+|link_clk_port_buffer_\d+)$")),
 ]
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 GATE = "sg13g2_slgcp_1"
