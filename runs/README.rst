@@ -66,6 +66,10 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `static-trees`_ (top 130)             GDS             +0.166    0.00     +0.024   0           n/a    0.781 mm2
 `part-tree`_ (partition 130)          timing only     +0.030    0.00     +0.036   n/a         n/a    31,470 cells
 `part-tree`_ (top 130)                timing only     +0.182    0.00     +0.029   n/a         n/a    32,437 cells
+`release-2.3-layout`_ (base part)     GDS             +0.007    0.00     +0.015   n/a         n/a    31,609 cells
+`release-2.3-layout`_ (base top)      GDS             -0.016    -0.05    +0.025   n/a         n/a    32,954 cells
+`release-2.3-layout`_ (part)          GDS             +0.198    0.00     +0.027   n/a         n/a    30,103 cells
+`release-2.3-layout`_ (top)           GDS             +0.066    0.00     +0.033   n/a         n/a    30,380 cells
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -104,6 +108,11 @@ fast one from the flow's stage report.
 
 The partition tree rows give the sign-off command's slack check alone at
 130 MHz on the final layouts of ``38622c1``, with every placed cell counted.
+
+The release 2.3 layout rows give the sign-off command's slack at 130 MHz
+from runs with ``--only corners,parasitics,slack,electrical,clocks,power`` on
+the base build of ``d077e52`` and on the release layout built from
+``0696208``, with every placed cell counted.
 
 The reset stages row places the top on the stand-in partition, so it
 compares only with the placement of the commit before it in its record.
@@ -146,6 +155,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _power-units: power_units.rst
 .. _tie-sharing: tie_share.rst
 .. _static-trees: static_trees.rst
+.. _release-2.3-layout: release_2_3_layout.rst
 
 RTL freeze
 ----------
