@@ -8,3 +8,10 @@ source [file join $::env(SLC_ROOT) flow common static_trees.tcl]
 
 # Plan the repeaters on the broadcast buses
 source [file join $::env(SLC_TOP_FLOW) spine_repeaters.tcl]
+
+# Connect the new buffers' supply pins
+# The trees and repeaters are made by the database alone, which leaves their
+# supply pins open until a later stage connects them. A placed DEF with open
+# supply pins lists every connected pin by name, partitions too, and cannot
+# be read against a partition's abstract without supply pins.
+global_connect
