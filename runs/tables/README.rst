@@ -10,13 +10,13 @@ routes) with its written constraints and its slow and fast SPEF, with::
 
     make breakdown-tables TABLES_BUILD=/var/cache/slc-rel22b TABLES_OUT=build/tables/rel22b
     make breakdown-tables TABLES_BUILD=/var/cache/slc-b23 TABLES_OUT=build/tables/b23
-    make breakdown-tables TABLES_BUILD=/var/cache/slc-i3 TABLES_OUT=build/tables/r23
+    make breakdown-tables TABLES_BUILD=/var/cache/slc-rel23 TABLES_OUT=build/tables/rel23
 
 ``rel22b`` is release 2.1's layout as rebuilt by release 2.2's release run,
 made at commit ``2a94852``. ``b23`` is the release 2.3 base build of
 ``d077e52`` with the flow of release 2.1, also made at ``2a94852``, and is the
-"before" of release 2.3. ``r23`` is the release 2.3 layout, built from
-``0696208`` and tabulated at ``6224d99``. Each folder holds four tables:
+"before" of release 2.3. ``r23`` is the release 2.3 layout, as the release run of ``4fc70d7``
+built it, tabulated at ``d969134``. Each folder holds four tables:
 ``hold.rst``, ``trees.rst``, ``ties.rst`` and ``rebuffers.rst``. Every
 table's rows add up to the count of its kind that ``scripts/cell_kinds.tcl``
 gives for the same database, and the scripts stop otherwise (``make
@@ -32,14 +32,14 @@ Cell counts
 Kind                             rel22b  b23     r23     rel22b  b23     r23
                                  part    part    part    top     top     top
 ===============================  ======  ======  ======  ======  ======  ======
-hold                                509     478     226   1,070     715     261
-fanout, slew and capacitance      2,381   2,592   1,952   4,544   4,087   2,938
+hold                                509     478     226   1,070     715     268
+fanout, slew and capacitance      2,381   2,592   1,952   4,544   4,087   2,966
 planned trees and repeaters           0       0     788       0       0   1,981
-port buffers                        318     318     318     188     188     185
+port buffers                        318     318     318     188     188     186
 tie                               1,483   1,491     828   1,622   1,640   1,249
-rebuffer                          1,119     787     390   2,995   3,439     987
-remap                               384     240      12      65     177      15
-every placed cell                31,715  31,609  30,103  33,542  32,954  30,380
+rebuffer                          1,119     787     390   2,995   3,439   1,010
+remap                               384     240      12      65     177       1
+every placed cell                31,715  31,609  30,103  33,542  32,954  30,440
 ===============================  ======  ======  ======  ======  ======  ======
 
 Headline figures
@@ -51,14 +51,14 @@ Figure                                             rel22b  b23     r23     rel22
 =================================================  ======  ======  ======  ======  ======  ======
 Hold buffers on partition inputs                      276     236      49     451     474       0
 Hold buffers on po_ outputs                             0       0       0      76       0       0
-Hold buffers on SRAM inputs                           229     238     176     237     227     225
-Hold buffers on registers, ports and scan shift         4       4       1     306      14      36
-Tree floor at a fanout of 8                         2,533   2,547   2,491   3,510   3,540   3,219
+Hold buffers on SRAM inputs                           229     238     176     237     227     227
+Hold buffers on registers, ports and scan shift         4       4       1     306      14      41
+Tree floor at a fanout of 8                         2,533   2,547   2,491   3,510   3,540   3,216
 Tree and rebuffer cells on scan_en                  1,129   1,015     761   2,427   2,284   1,247
 Floor of the scan_en tree                             758     758     759   1,241   1,241   1,241
 Tie cells                                           1,483   1,491     828   1,622   1,640   1,249
 Tie floor at a fanout of 8                            803     803     803   1,201   1,201   1,201
-Rebuffer and remap cells                            1,503   1,027     402   3,060   3,616   1,002
+Rebuffer and remap cells                            1,503   1,027     402   3,060   3,616   1,011
 =================================================  ======  ======  ======  ======  ======  ======
 
 In b23 every partition's clock pin is reached at about the same time in the
@@ -71,7 +71,7 @@ reached between 0.20 and 0.61 ns at the fast corner. Its hold buffers on
 partition inputs sat on ``u_part0`` and ``u_part3`` alone, whose registers lay
 0.16 ns after the top's, and its po_ buffers on ``u_part1`` alone, whose
 registers lay 0.24 ns before them. In r23 the partition's shorter tree puts
-its input registers 0.084 to 0.096 ns before the top's launching registers at
+its input registers 0.078 to 0.089 ns before the top's launching registers at
 the fast corner, and no hold buffer stands at the boundary at the top (run
 record Release 2.3 layout).
 
