@@ -317,7 +317,7 @@ Its registers see the clock a mean 1.287 ns after its clock pin at the slow
 corner and 0.535 ns at the fast corner, against 1.499 and 0.603 ns before,
 and the registers that capture its data inputs 1.174 and 0.488 ns after it.
 In the top the partitions' input registers then see the clock 0.23 ns
-(slow) and 0.10 ns (fast) before the top registers that launch into them,
+(slow) and 0.09 ns (fast) before the top registers that launch into them,
 and the boundary needs no hold buffers. These figures are from ``make
 clock-boundary`` on the release 2.3 layout. At the slow corner every port register lies
 within 0.149 ns of that mean. The slew at the register clock pins is at most

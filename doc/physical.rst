@@ -433,17 +433,17 @@ Arrival (ns, late)                               Slow        Fast
 ===============================================  ==========  ==========
 Partition registers from the clock pin           1.287       0.535
 Partition input registers from the clock pin     1.174       0.488
-Top registers launching into the partitions      2.617       1.081
-Partition input registers in the top             2.390       0.985
-Skew into the partitions (capture less launch)   -0.227      -0.096
-Skew out of the partitions                       +0.136      +0.043
+Top registers launching into the partitions      2.593       1.059
+Partition input registers in the top             2.367       0.969
+Skew into the partitions (capture less launch)   -0.226      -0.089
+Skew out of the partitions                       +0.132      +0.036
 ===============================================  ==========  ==========
 
 Hold is set at the fast corner, where the input registers now see the clock
-0.096 ns before the top's launching registers, and no hold buffer stands at
-the boundary. Out of the partitions the top captures 0.043 ns late, which
+0.089 ns before the top's launching registers, and no hold buffer stands at
+the boundary. Out of the partitions the top captures 0.036 ns late, which
 the ``po_`` paths' own delay covers. At the slow corner the paths into the
-partitions lose 0.227 ns of setup, which the port budget's 4.0 ns outside
+partitions lose 0.226 ns of setup, which the port budget's 4.0 ns outside
 leaves room for. Delaying the top's registers instead would have cost one or
 two ``sg13g2_buf_16`` at the root of its register tree, but the delay would
 have had to be set from each build's clock stage, since the top's register

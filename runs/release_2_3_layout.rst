@@ -41,6 +41,8 @@ second integration    0a8c5d2   shorter partition tree, tree nets named   30,261
                                 apart from their buffers
 release layout        0696208   spine repeaters, SRAM clock leaves one    30,103   30,380   +0.198, +0.027  +0.066, +0.033  21.340, 16.804
                                 level higher
+release commit        4fc70d7   supply pins of the trees' buffers         30,103   30,440   +0.198, +0.027  +0.068, +0.039  see Release
+                                connected at placement                                                                      2.3
 ====================  ========  ========================================  =======  =======  ==============  ==============  ==============
 
 The base build's top missed setup at 130 MHz by 0.016 ns on the top's 512x32
@@ -58,6 +60,17 @@ alone, so the release layout hangs each SRAM's clock leaf one level higher
 where the parent has room under the fanout limit. The four partition SRAMs
 moved up, and the partition's read went from +0.047 to +0.198 ns at 130 MHz.
 The top's two SRAMs share a leaf that is its parent's only load and kept it.
+
+The release layout's top placed DEF could not be read by the early sign-off in
+CI: 2,050 tree buffers and repeaters had open supply pins until a later stage
+connected them, so the DEF named every connected supply pin, the partitions'
+too, and the partition's abstract in that run has none. Commit ``4fc70d7``
+connects them as they are made. Its partition is byte for byte the
+``0696208`` build's, and its top, which the release run built, moved by 60
+cells (30,440) with the same slack within 0.002 ns at 130 MHz (``--only``
+slack run of the release build). The tables of the release layout (run record
+Cell breakdown tables, folder r23) and the release run's figures are of that
+build (run record Release 2.3).
 
 Before and after
 ----------------
@@ -84,23 +97,24 @@ Cells
 -----
 
 By kind (``scripts/cell_kinds.tcl``, run record Cell breakdown tables for
-each kind's table by cause):
+each kind's table by cause). The release 2.3 columns are the release run's
+build of ``4fc70d7``:
 
 ========================  ======  ======  ======  ======  ======  ======
 Kind                      2.1     base    2.3     2.1     base    2.3
                           part    part    part    top     top     top
 ========================  ======  ======  ======  ======  ======  ======
-logic                     18,841  19,017  18,885  12,464  12,178  12,157
+logic                     18,841  19,017  18,885  12,464  12,178  12,173
 register                   5,239   5,240   5,241   8,597   8,597   8,597
 tie                        1,483   1,491     828   1,622   1,640   1,249
-fanout, slew, load         2,381   2,592   1,952   4,544   4,087   2,938
+fanout, slew, load         2,381   2,592   1,952   4,544   4,087   2,966
 planned trees                  0       0     788       0       0   1,981
 clock                        976     981     998   1,673   1,605   1,679
-hold                         509     478     226   1,070     715     261
-rebuffer and remap         1,503   1,027     402   3,060   3,616   1,002
+hold                         509     478     226   1,070     715     268
+rebuffer and remap         1,503   1,027     402   3,060   3,616   1,011
 port buffers and diodes      567     567     567     188     189     191
 spares and other cells      216     216     216     324     327     325
-total                     31,715  31,609  30,103  33,542  32,954  30,380
+total                     31,715  31,609  30,103  33,542  32,954  30,440
 ========================  ======  ======  ======  ======  ======  ======
 
 Each fix removes rows of a table:
@@ -122,7 +136,7 @@ Each fix removes rows of a table:
   the top. Synthesis gives the partition 25,319 cells, against 25,657 for
   release 2.2's patched RTL, and the top 22,067.
 
-The top meets its target with 620 cells to spare. The partition misses its
+The top meets its target with 560 cells to spare. The partition misses its
 target by 1,103. Its breakdown puts the floor at 29,201 cells: 24,126 logic
 cells and registers from synthesis, 216 spares, 318 port buffers, 249 port
 diodes, the tie floor of 803, the fanout floor of 2,491 under the limit of 8
@@ -151,22 +165,22 @@ the spine repeaters. That difference was not broken down.
 Clock across the boundary
 -------------------------
 
-``make clock-boundary`` on the release layout, in ns:
+``make clock-boundary`` on the release run's build of ``4fc70d7``, in ns:
 
 ===============================================  ==========  ==========
 Arrival (late)                                   Slow        Fast
 ===============================================  ==========  ==========
 Partition registers from the clock pin           1.287       0.535
 Partition input registers from the clock pin     1.174       0.488
-Partition clock pins in the top                  1.205-1.259 0.497-0.506
-Top registers launching into the partitions      2.617       1.081
-Partition input registers in the top             2.390       0.985
-Partition registers launching ``po_``            2.508       1.042
-Top registers capturing ``po_``                  2.644       1.085
+Partition clock pins in the top                  1.184-1.236 0.482-0.492
+Top registers launching into the partitions      2.593       1.059
+Partition input registers in the top             2.367       0.969
+Partition registers launching ``po_``            2.485       1.026
+Top registers capturing ``po_``                  2.618       1.063
 ===============================================  ==========  ==========
 
-Into the partitions the capture registers see the clock 0.227 ns (slow) and
-0.096 ns (fast) before the launch, and out of them 0.136 and 0.043 ns after.
+Into the partitions the capture registers see the clock 0.226 ns (slow) and
+0.089 ns (fast) before the launch, and out of them 0.132 and 0.036 ns after.
 The base build had +0.188 and +0.077 ns into the partitions, which is where
 its 474 boundary hold buffers at the top came from.
 
