@@ -1,7 +1,7 @@
 Strawberry-SLC release notes
 ============================
 
-Strawberry-SLC has been signed off in six releases, 1.0 to 2.2. Releases 1.0
+Strawberry-SLC has been signed off in seven releases, 1.0 to 2.3. Releases 1.0
 to 1.2 are signed off at 115 MHz at the long-life grade. From release 2.0 one
 layout, made at 130 MHz, is signed off at 130 MHz and at 115 MHz. Every
 release is rebuilt from its own commit (section Rebuilding a release).
@@ -9,15 +9,63 @@ release is rebuilt from its own commit (section Rebuilding a release).
 Release 2.3
 -----------
 
-Release 2.3 is not yet signed off. Its base, from commit ``d077e52``, carries
-release 2.2's canceller bypass at ``mu`` 15 in the RTL, the reference model,
-the model's tests, the case generator and the ``config`` case, as release
-2.2's patches write them. The ``config`` case is written again by the model.
-The eco/ folder retires with its patched copy and its checks, and so do the
-four ECO sign-off configurations ``slc_part_130_eco``, ``slc_part_eco``,
-``slc_top_130_eco`` and ``slc_top_eco``. Release 2.2 builds from its own
-commit ``1e49b41``. The lock now holds release 2.2's model and cases, and
-``signoff lock`` passes at ``d077e52`` (section The lock).
+Release 2.3 takes release 2.2's canceller bypass at ``mu`` 15 into the base
+and lays both levels out again, as the fourth attempt at release 1.1's own
+targets, this time at the causes that their breakdowns name. Its base, from
+commit ``d077e52``, carries the bypass in the RTL, the reference model, the
+model's tests, the case generator and the ``config`` case, as release 2.2's
+patches write them. The eco/ folder retires with its patched copy, its checks
+and the four ECO sign-off configurations, and ``make signoff`` is again the
+chain of both levels at both grades. The bypass probe stays as ``make
+bypass-reset``, with its unflagged run as the planted failure, in CI.
+
+The changes, each behind a line of a breakdown (run record Release 2.3
+layout):
+
+* Tie cells are shared up to the fanout limit of 8 after the resize and kept
+  whole (physical plan, Tie cells).
+* ``scan_en``, ``test_mode``, the test-mode resets and the top's FIFO
+  read-row enables get buffer trees by plan at their floor, kept from the
+  repairs (physical plan, Static trees).
+* The broadcast buses get repeaters along the spine at a derived pitch
+  (physical plan, Spine repeaters).
+* The partition's clock tree is shorter where it was slow, its input
+  registers' clock gates hang one level higher, and the top builds the
+  partitions' clock branch without the data paths. The boundary then needs
+  no hold buffers (physical plan, Clock across the boundary).
+* Each SRAM's clock leaf hangs one level higher, ahead of its read registers.
+* In the RTL, the lanes hold their operands through canceller jobs that the
+  canceller drops, the spine's auxiliary pair multiplexer holds between valid
+  beats, and clock gates serve the canceller's parts, the decoder's header
+  registers and the scheduler's gap history. Every port behaves as before,
+  cycle for cycle (run record Power by unit).
+
+The release commit is ``4fc70d7``, and the release run was made on a clean
+checkout of it. ``make signoff SIGNOFF_FLAGS=--release`` took 66 minutes
+and ``make handoff`` 10 minutes (run record Release 2.3).
+
+====================  ==============  =======  ==========  ==========  ===========  ============
+Configuration         Verdict         Checks   Setup (ns)  Hold (ns)   Power        Placed cells
+====================  ==============  =======  ==========  ==========  ===========  ============
+``slc_part_130``      SIGNOFF PASS    31       +0.198      +0.027      24.115 mW    30,103
+``slc_part``          SIGNOFF PASS    31       +1.201      +0.027      21.340 mW    30,103
+``slc_top_130``       SIGNOFF PASS    32       +0.068      +0.039      115.42 mW    30,440
+``slc_top``           SIGNOFF PASS    32       +1.071      +0.039      102.18 mW    30,440
+====================  ==============  =======  ==========  ==========  ===========  ============
+
+The top's power includes the four partitions at their own runs' figures. The
+top's own power is 16.821 mW at 115 MHz and 18.966 mW at 130 MHz, and the
+partition's 21.340 mW at 115 MHz, so release 1.1's power targets are met, and
+so is the top's placed-cell target of 31,000. The partition's 30,103 placed
+cells stay above its 29,000, below the floor of 29,201 that its breakdown
+gives with this RTL and synthesis (signoff/pending). Every
+project check passed at both grades, the equivalence check proved the final
+partition netlist equal to the RTL at 1,159 points, and the hand-off read
+back every view at both grades, with a worst setup of +0.022 ns at 130 MHz
+and +1.025 ns at 115 MHz and a worst hold of +0.029 ns at both. The
+partition's coverage is 98.3% of lines and 93.0% of branches and the top's
+98.4% and 95.1%. The mutant check caught 30 of 30 and 18 of 20 in the
+partition and 29 of 30 and 19 of 20 at the top.
 
 Release 2.2
 -----------

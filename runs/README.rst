@@ -70,6 +70,10 @@ Run                                   Stage reached   WNS (ns)  TNS      Hold   
 `release-2.3-layout`_ (base top)      GDS             -0.016    -0.05    +0.025   n/a         n/a    32,954 cells
 `release-2.3-layout`_ (part)          GDS             +0.198    0.00     +0.027   n/a         n/a    30,103 cells
 `release-2.3-layout`_ (top)           GDS             +0.066    0.00     +0.033   n/a         n/a    30,380 cells
+`release-2.3`_ (part 130)             release         +0.198    0.00     +0.027   n/a         0      0.566 mm2
+`release-2.3`_ (part 115)             release         +1.201    0.00     +0.027   n/a         0      0.566 mm2
+`release-2.3`_ (top 130)              release         +0.068    0.00     +0.039   n/a         0      0.771 mm2
+`release-2.3`_ (top 115)              release         +1.071    0.00     +0.039   n/a         0      0.771 mm2
 ====================================  ==============  ========  =======  =======  ==========  =====  ==============
 
 The back-end rows give the sign-off command's slack on the final layout, hold
@@ -109,7 +113,9 @@ fast one from the flow's stage report.
 The partition tree rows give the sign-off command's slack check alone at
 130 MHz on the final layouts of ``38622c1``, with every placed cell counted.
 
-The release 2.3 layout rows give the sign-off command's slack at 130 MHz
+The release 2.3 rows give the sign-off command's slack of each configuration
+in the release run of ``4fc70d7``, whose DRC is the sign-off command's on the
+GDS. The release 2.3 layout rows give the sign-off command's slack at 130 MHz
 from runs with ``--only corners,parasitics,slack,electrical,clocks,power`` on
 the base build of ``d077e52`` and on the release layout built from
 ``0696208``, with every placed cell counted.
@@ -156,6 +162,7 @@ layout in `handoff-constraints`_, which built no layout.
 .. _tie-sharing: tie_share.rst
 .. _static-trees: static_trees.rst
 .. _release-2.3-layout: release_2_3_layout.rst
+.. _release-2.3: release_2_3.rst
 
 RTL freeze
 ----------

@@ -263,4 +263,6 @@ The estimates of the changes were 2.33 mW for the partition and 1.84 mW for
 the top. The layout gives 1.57 and 2.09 mW, on a layout whose cells, trees and
 clock also changed, so the table does not split the figure between the
 changes and the layout. At 130 MHz the partition draws 24.115 mW and the
-top's own power is 18.948 mW.
+top's own power is 18.948 mW. The release run of ``4fc70d7`` built the same
+partition and a top 60 cells larger, whose own power is 16.821 mW at 115 MHz
+and 18.966 mW at 130 MHz (run record Release 2.3).

@@ -76,21 +76,21 @@ Before and after
 ----------------
 
 Release 2.1's figures come from its release run of ``a944830`` (run record
-Release 2.1), the base build's and the release layout's from the builds
-above.
+Release 2.1), the base build's from the build above, and release 2.3's from
+its release run of ``4fc70d7`` (run record Release 2.3).
 
 ======================================  ==================  ==================  ==================
-Figure                                  Release 2.1         Base build          Release layout
+Figure                                  Release 2.1         Base build          Release 2.3
 ======================================  ==================  ==================  ==================
 ``slc_part`` placed cells               31,715              31,609              30,103
-``slc_top`` placed cells                33,542              32,954              30,380
+``slc_top`` placed cells                33,542              32,954              30,440
 ``slc_part`` power, 115 MHz             22.905 mW           22.962 mW           21.340 mW
 ``slc_part`` power, 130 MHz             25.883 mW           25.948 mW           24.115 mW
-``slc_top`` own power, 115 MHz          18.89 mW            18.504 mW           16.804 mW
-``slc_top`` own power, 130 MHz          21.29 mW            20.869 mW           18.948 mW
-Setup at 130 MHz, partition and top     +0.070, +0.171 ns   +0.007, -0.016 ns   +0.198, +0.066 ns
-Hold, partition and top                 +0.035, +0.029 ns   +0.015, +0.025 ns   +0.027, +0.033 ns
-Setup at 115 MHz, partition and top     +1.073, +0.500 ns   +1.010, +0.987 ns   +1.201, +1.069 ns
+``slc_top`` own power, 115 MHz          18.89 mW            18.504 mW           16.821 mW
+``slc_top`` own power, 130 MHz          21.29 mW            20.869 mW           18.966 mW
+Setup at 130 MHz, partition and top     +0.070, +0.171 ns   +0.007, -0.016 ns   +0.198, +0.068 ns
+Hold, partition and top                 +0.035, +0.029 ns   +0.015, +0.025 ns   +0.027, +0.039 ns
+Setup at 115 MHz, partition and top     +1.073, +0.500 ns   +1.010, +0.987 ns   +1.201, +1.071 ns
 ======================================  ==================  ==================  ==================
 
 Cells
@@ -138,7 +138,7 @@ Each fix removes rows of a table:
 
 The top meets its target with 560 cells to spare. The partition misses its
 target by 1,103. Its breakdown puts the floor at 29,201 cells: 24,126 logic
-cells and registers from synthesis, 216 spares, 318 port buffers, 249 port
+cells and registers (18 of them spare flops), the other 216 spares, 318 port buffers, 249 port
 diodes, the tie floor of 803, the fanout floor of 2,491 under the limit of 8
 and the clock tree's 998. Of the fanout floor, 1,703 cells lie on data nets:
 752 behind logic cells, 396 behind the weight engine's registers and 240
@@ -152,7 +152,7 @@ Power
 -----
 
 The partition meets its 22.50 mW at 115 MHz by 1.16 mW and the top's own
-power its 17.69 mW by 0.89 mW. The tables by unit and group at both ends are
+power its 17.69 mW by 0.87 mW in the release run. The tables by unit and group at both ends are
 in the run record Power by unit. The changes, each behind a line of the
 release 2.1 table, were the lanes' operands held at zero through the
 canceller jobs of beats that the canceller leaves unchanged, the spine's
@@ -167,17 +167,17 @@ Clock across the boundary
 
 ``make clock-boundary`` on the release run's build of ``4fc70d7``, in ns:
 
-===============================================  ==========  ==========
-Arrival (late)                                   Slow        Fast
-===============================================  ==========  ==========
-Partition registers from the clock pin           1.287       0.535
-Partition input registers from the clock pin     1.174       0.488
-Partition clock pins in the top                  1.184-1.236 0.482-0.492
-Top registers launching into the partitions      2.593       1.059
-Partition input registers in the top             2.367       0.969
-Partition registers launching ``po_``            2.485       1.026
-Top registers capturing ``po_``                  2.618       1.063
-===============================================  ==========  ==========
+===============================================  ===========  ===========
+Arrival (late)                                   Slow         Fast
+===============================================  ===========  ===========
+Partition registers from the clock pin           1.287        0.535
+Partition input registers from the clock pin     1.174        0.488
+Partition clock pins in the top                  1.184-1.236  0.482-0.492
+Top registers launching into the partitions      2.593        1.059
+Partition input registers in the top             2.367        0.969
+Partition registers launching ``po_``            2.485        1.026
+Top registers capturing ``po_``                  2.618        1.063
+===============================================  ===========  ===========
 
 Into the partitions the capture registers see the clock 0.226 ns (slow) and
 0.089 ns (fast) before the launch, and out of them 0.132 and 0.036 ns after.

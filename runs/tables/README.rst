@@ -50,7 +50,7 @@ Figure                                             rel22b  b23     r23     rel22
                                                    part    part    part    top     top     top
 =================================================  ======  ======  ======  ======  ======  ======
 Hold buffers on partition inputs                      276     236      49     451     474       0
-Hold buffers on po_ outputs                             0       0       0      76       0       0
+Hold buffers on ``po_`` outputs                         0       0       0      76       0       0
 Hold buffers on SRAM inputs                           229     238     176     237     227     227
 Hold buffers on registers, ports and scan shift         4       4       1     306      14      41
 Tree floor at a fanout of 8                         2,533   2,547   2,491   3,510   3,540   3,216
@@ -69,7 +69,7 @@ capture clock is thus late, which is where the top's 474 boundary hold buffers
 sit, spread over all four partitions. In rel22b the four clock pins were
 reached between 0.20 and 0.61 ns at the fast corner. Its hold buffers on
 partition inputs sat on ``u_part0`` and ``u_part3`` alone, whose registers lay
-0.16 ns after the top's, and its po_ buffers on ``u_part1`` alone, whose
+0.16 ns after the top's, and its ``po_`` buffers on ``u_part1`` alone, whose
 registers lay 0.24 ns before them. In r23 the partition's shorter tree puts
 its input registers 0.078 to 0.089 ns before the top's launching registers at
 the fast corner, and no hold buffer stands at the boundary at the top (run
