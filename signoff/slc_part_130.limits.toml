@@ -29,3 +29,9 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "die_area_um2"
 max = 1568000
+
+# lane count of the 6-lane product, so that a build without its define fails
+[[goal]]
+figure = "bench_lanes"
+min = 6.0
+max = 6.0

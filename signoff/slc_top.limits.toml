@@ -84,3 +84,9 @@ min = 1794.0
 [[goal]]
 figure = "die_area_um2"
 max = 10931000
+
+# lane count of the 6-lane product, so that a build without its define fails
+[[goal]]
+figure = "bench_lanes"
+min = 6.0
+max = 6.0
