@@ -63,7 +63,7 @@ test or run that covers the finding.
      - high
      - Output credits count the beats in flight, a slot starts only with four
        credits, D is at most 32 cycles, and the FIFO holds
-       4 x (ceil(D / SLOT) + 1) beats, 12 at 6 lanes and 16 at 8 (Output
+       4 x (ceil(32 / SLOT) + 1) beats, 12 at 6 lanes and 16 at 8 (Output
        credits).
      - ``test=out_hold``
    * - DR-6
@@ -190,9 +190,9 @@ test or run that covers the finding.
      - medium
      - Packets have a fixed payload of two beats and are applied only when
        the last beat has arrived, at the first boundary at which the next
-       frame taken follows the packet. A later complete packet replaces a
-       pending one, and a link reset drops an incomplete packet
-       (Configuration, Frame lock).
+       frame taken follows the packet. A later complete packet replaces an
+       earlier one that would take effect at the same boundary, and a link
+       reset drops an incomplete packet (Configuration, Frame lock).
      - ``test=config``, bit-exact, with packets directly before and after
        the first frame of a block and two packets before one boundary.
        ``test=stop_input`` (``gap_frame``) holds the input after the first

@@ -363,9 +363,9 @@ The release paths inside the block each take one ``core_clk`` period: from
 the synchronizer to the stages, and from each stage to the registers of its
 own unit (specification, Release stages).
 
-The constraints time both reset pins as asynchronous inputs, bounded to
-8.695 ns from the pin without clock latency and with no hold check, in both
-modes.
+In func mode the constraints time both reset pins as asynchronous inputs,
+bounded to the grade's core period from the pin without clock latency and with
+no hold check. Shift mode holds both inactive.
 
 In ``test_mode`` each reset is taken straight from its pin through a
 multiplexer placed after each release stage and after the last reset register

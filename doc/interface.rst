@@ -15,7 +15,8 @@ Port                Dir   Width  Clock      Function
 ``core_rst_n``      in    1      async      Core reset, active low
 ``link_clk``        in    1                 Link clock, 100 MHz, asynchronous to core
 ``link_rst_n``      in    1      async      Link reset, active low
-``in_valid``        in    1      link_clk   Beat offered
+``in_valid``        in    1      link_clk   Beat offered. It may fall before the beat is
+                                            taken.
 ``in_ready``        out   1      link_clk   Beat accepted when both are high
 ``in_data``         in    64     link_clk   Beam stream beat
 ``out_valid``       out   1      core_clk   Beat offered to the correlator
@@ -54,6 +55,17 @@ Status
 ``stat_frame`` pulses in the first cycle of every timer frame, whether the
 frame is taken or a gap. A testbench can use it to find which input frame
 entered in which timer frame, and so to measure the latency.
+
+``stat_gap_count`` is updated on the same edge as ``stat_frame``. It counts a
+gap frame from the cycle of that frame's ``stat_frame`` pulse.
+
+``stat_locked`` is the decoder's lock bit. It rises when the decoder reads the
+second header of a lock from the link FIFO, falls when it reads a beat that
+breaks the lock (specification, Frame lock), and falls at once when either
+reset is asserted. While the frame FIFO has room, a rise or fall comes on the
+fifth or sixth ``core_clk`` edge after the ``link_clk`` edge that accepts the
+beat at ``in_data``. It comes later while the decoder waits for room in the
+frame FIFO.
 
 slc_part ports
 --------------
@@ -106,8 +118,8 @@ Cycles are counted at the partition's pins from the cycle in which
 * ``bc_aux`` carries one pair in each of cycles 0 to 7 with ``bc_aux_valid``
   high. Cycle ``c`` carries auxiliary beam ``k = c div 2`` at time ``2t + (c
   mod 2)``. The live sample is of the frame being taken. The delayed sample is
-  of timer frame ``f - 32 - K``, which is being output. Both are zero in gap
-  frames.
+  of timer frame ``f - 32 - K``, which is being output. Each is zero when its
+  own frame is a gap frame.
 * ``cfg_*`` change only in cycle 0 of slot 0 of frame 0, and the values
   present then belong to the block that starts there.
 * ``bc_r_*`` carries the ten ``Rn`` entries of the block that has just ended,
@@ -146,7 +158,8 @@ Configuration packet at a block boundary   Applied at that boundary if the next 
                                            to be taken follows the packet in the
                                            stream, otherwise at the next boundary.
                                            Incomplete packets are never applied.
-Two packets before one boundary            The later complete one wins
+Two packets before the same first frame    The later complete one wins
+of a block
 A bypassed block next to a block with      Each block keeps its own ``mu``. The
 another ``mu``                             engine steps the block before the bypass
                                            at that block's ``mu`` while the bypass is

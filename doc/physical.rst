@@ -319,9 +319,12 @@ Ports (func mode)                            Clock       Outside  Left inside
 ===========================================  ==========  =======  ===========
 ``in_valid``, ``in_data``, ``in_ready``      link_clk    4.5 ns   5.24 ns
 ``out_*``                                    core_clk    3.5 ns   4.94 ns
-Other ports (status, scan, test, resets)     core_clk    3.5 ns   4.94 ns
+Other ports (status, scan, test)             core_clk    3.5 ns   4.94 ns
 ``slc_part`` inputs and outputs              core_clk    4.0 ns   4.44 ns
 ===========================================  ==========  =======  ===========
+
+The reset pins carry no input delay. In func mode they are bounded to the
+grade's core period from the pin (integration guide, Resets).
 
 The ``in_*`` registers stand beside their pins. The ``out_*`` registers are in
 the output merge, 0.8 mm from the south pins, and that wire takes 1.0 ns with

@@ -97,6 +97,7 @@ Frame lock
 Every header value is also a legal sample beat, so the decoder locks only on
 two frame headers with consecutive numbers, the second standing exactly where
 the first frame ends (36 beats later, plus any whole configuration packets).
+A frame header with any other number there is taken as a new first header.
 Until then every beat is discarded, configuration packets included, and the
 frame that follows the first header is discarded too. Frames are accepted from
 the second header on. While the decoder searches for a first header it
@@ -142,11 +143,17 @@ Output FIFO                       12 beats         16 beats
 Slot timer
 ~~~~~~~~~~
 
-The slot timer starts at the first slot boundary after the first frame has
-been committed following a core reset. From then on it counts slots, frames
-(0 to 31 within a block) and blocks without regard to the input, and a link
-reset does not stop it. It holds only for the output, as described under
-output credits.
+After a core reset the slot timer starts as soon as the first frame has been
+committed, and that frame is taken in frame 0. The first ``stat_frame`` pulse
+rises on the seventh or eighth ``core_clk`` edge after the ``link_clk`` edge
+that accepts the last beat of that frame at ``in_data``. The link FIFO's write
+pointer moves one ``link_clk`` period after that edge, and its first
+synchronizer stage takes it on the second or third ``core_clk`` edge, by the
+phase of the clocks or a late resolving stage. The second stage, the link
+FIFO's output, the decoder, the frame FIFO and the scheduler add one edge
+each. From then on the slot timer counts slots, frames (0 to 31 within a
+block) and blocks without regard to the input, and a link reset does not stop
+it. It holds only for the output, as described under output credits.
 
 At the start of slot 0 of each frame the scheduler looks at the frame FIFO. If
 a committed frame is there, the frame is taken: slot 0 reads the four
@@ -176,7 +183,7 @@ Output credits
 
 Once output is enabled, a slot starts only when the free entries of the output
 FIFO, less the beats still in flight from slots that have started, are at
-least four. The FIFO holds ``4 x (ceil(D / SLOT) + 1)`` beats. A beat is
+least four. The FIFO holds ``4 x (ceil(32 / SLOT) + 1)`` beats. A beat is
 therefore never dropped, whatever ``out_ready`` does.
 
 Partition processing
@@ -265,7 +272,7 @@ each beam, 22 bits for each part. At the end of the block:
 .. code-block:: text
 
    Sn = sat16(S >>> 3)                   each part
-   P  = SnI * SnI + SnQ * SnQ            unsigned, below 2^31
+   P  = SnI * SnI + SnQ * SnQ            unsigned, at most 2^31
    Nu = n_valid[b] ? N[b] : N0           30 bits
    flag[b] = enable[b] and complete and (P * 256 > T * Nu)
 
@@ -379,9 +386,9 @@ The active configuration (enables, ``mu``, ``T``, ``N0``) changes only at a
 block boundary. A configuration packet takes effect at the first block boundary
 at which the next frame to be taken stands after the packet in the stream.
 Only packets whose last beat has arrived are applied, and a later complete
-packet replaces an earlier one that has not yet taken effect. The detector and
-weight engine use the configuration of the block whose samples they process,
-even while their work runs into the next block.
+packet replaces an earlier one that would take effect at the same boundary.
+The detector and weight engine use the configuration of the block whose
+samples they process, even while their work runs into the next block.
 
 ``mu`` 0 to 14 set the step size of the weight engine. ``mu`` 15 bypasses the
 canceller for the block: the block leaves exactly as it came in, with every
