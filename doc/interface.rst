@@ -151,32 +151,31 @@ Beam enables    32     0           Beam may be flagged and cancelled
 Where requests meet
 -------------------
 
-=========================================  =========================================
-Meeting                                    Outcome
-=========================================  =========================================
-Configuration packet at a block boundary   Applied at that boundary if the next frame
-                                           to be taken follows the packet in the
-                                           stream, otherwise at the next boundary.
-                                           Incomplete packets are never applied.
-Two packets before the same first frame    The later complete one wins
-of a block
-A bypassed block next to a block with      Each block keeps its own ``mu``. The
-another ``mu``                             engine steps the block before the bypass
-                                           at that block's ``mu`` while the bypass is
-                                           in force, and the canceller outputs each
-                                           block with the flags and bypass bit that
-                                           it captured at the block's start.
-Canceller and weight engine on the         The canceller's four reads take fixed
-weights macro                              cycles of every slot. The engine waits for
-                                           free cycles.
-Fold and accumulation on the               Both belong to the slot schedule in fixed
-cross-covariance macro                     cycles. The engine's reads of ``avg_r`` wait
-                                           for free cycles.
-Canceller read and sample write on one     The read runs 20 frames ahead (16 at 8
-sample buffer                              lanes), so no entry is overwritten unread
-Link reset in mid-frame                    The frame in progress and any incomplete
-                                           packet are dropped. The core runs gap
-                                           frames until the decoder locks again.
-``out_ready`` low with beats in flight     Slots hold until four credits are free.
-                                           No beat is lost.
-=========================================  =========================================
+====================================================  =========================================
+Meeting                                               Outcome
+====================================================  =========================================
+Configuration packet at a block boundary              Applied at that boundary if the next frame
+                                                      to be taken follows the packet in the
+                                                      stream, otherwise at the next boundary.
+                                                      Incomplete packets are never applied.
+Two packets before the same first frame of a block    The later complete one wins
+A bypassed block next to a block with another ``mu``  Each block keeps its own ``mu``. The
+                                                      engine steps the block before the bypass
+                                                      at that block's ``mu`` while the bypass is
+                                                      in force, and the canceller outputs each
+                                                      block with the flags and bypass bit that
+                                                      it captured at the block's start.
+Canceller and weight engine on the weights macro      The canceller's four reads take fixed
+                                                      cycles of every slot. The engine waits for
+                                                      free cycles.
+Fold and accumulation on the cross-covariance macro   Both belong to the slot schedule in fixed
+                                                      cycles. The engine's reads of ``avg_r`` wait
+                                                      for free cycles.
+Canceller read and sample write on one sample buffer  The read runs 20 frames ahead (16 at 8
+                                                      lanes), so no entry is overwritten unread
+Link reset in mid-frame                               The frame in progress and any incomplete
+                                                      packet are dropped. The core runs gap
+                                                      frames until the decoder locks again.
+``out_ready`` low with beats in flight                Slots hold until four credits are free.
+                                                      No beat is lost.
+====================================================  =========================================

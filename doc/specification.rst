@@ -72,24 +72,35 @@ The beam stream is a sequence of frames and configuration packets. A frame is
 of main beams 0 to 31. A frame therefore carries samples ``2t`` and ``2t+1`` of
 every beam. Configuration packets may stand only between frames.
 
-==================  ============  ================================================
-Beat                Bits          Contents
-==================  ============  ================================================
-Frame header        63:48         ``16'hF7A5``
-                    47:32         Frame number ``n``, counting up by one modulo
-                                  65,536
-                    31:0          Bitwise inverse of bits 63:32
-Configuration       63:48         ``16'hC3D2``
-header              47:32         ``16'h0002``, the payload length
-                    31:0          Bitwise inverse of bits 63:32
-Payload beat 1      31:0          Beam enables, bit ``m`` for main beam ``m``
-                    35:32         Step size ``mu``, 0 to 14, or 15 to bypass
-                                  the canceller
-                    50:36         Threshold ``T``, unsigned with 8 fraction bits
-                    63:51         Ignored
-Payload beat 2      29:0          Initial noise power ``N0``, unsigned
-                    63:30         Ignored
-==================  ============  ================================================
++--------------------+--------------+------------------------------------------------+
+| Beat               | Bits         | Contents                                       |
++====================+==============+================================================+
+| Frame header       | 63:48        | ``16'hF7A5``                                   |
+|                    +--------------+------------------------------------------------+
+|                    | 47:32        | Frame number ``n``, counting up by one modulo  |
+|                    |              | 65,536                                         |
+|                    +--------------+------------------------------------------------+
+|                    | 31:0         | Bitwise inverse of bits 63:32                  |
++--------------------+--------------+------------------------------------------------+
+| Configuration      | 63:48        | ``16'hC3D2``                                   |
+| header             +--------------+------------------------------------------------+
+|                    | 47:32        | ``16'h0002``, the payload length               |
+|                    +--------------+------------------------------------------------+
+|                    | 31:0         | Bitwise inverse of bits 63:32                  |
++--------------------+--------------+------------------------------------------------+
+| Payload beat 1     | 31:0         | Beam enables, bit ``m`` for main beam ``m``    |
+|                    +--------------+------------------------------------------------+
+|                    | 35:32        | Step size ``mu``, 0 to 14, or 15 to bypass     |
+|                    |              | the canceller                                  |
+|                    +--------------+------------------------------------------------+
+|                    | 50:36        | Threshold ``T``, unsigned with 8 fraction bits |
+|                    +--------------+------------------------------------------------+
+|                    | 63:51        | Ignored                                        |
++--------------------+--------------+------------------------------------------------+
+| Payload beat 2     | 29:0         | Initial noise power ``N0``, unsigned           |
+|                    +--------------+------------------------------------------------+
+|                    | 63:30        | Ignored                                        |
++--------------------+--------------+------------------------------------------------+
 
 Frame lock
 ~~~~~~~~~~
