@@ -116,14 +116,14 @@ Since the draw missed the canceller's half, each half was removed by hand in
 a copy of the patched tree and run with the patched cases and the probe. The
 ``config`` case and the probe each fail on both:
 
-=============================================  ===================================  =================================
-Half removed                                   ``config``                           ``reset_core`` with the probe
-=============================================  ===================================  =================================
-``beat_flag <= out_flags[beam]``, no bypass    FAIL at output frame 160, beam 5     FAIL, excised beats from output
-term                                           (block 5)                            frame 0
-``todo <= flags`` at every start               FAIL at output frame 192, beam 5     FAIL, the engine steps a beam
-                                               (block 6)                            in bypass
-=============================================  ===================================  =================================
+================================================  ===================================  =================================
+Half removed                                      ``config``                           ``reset_core`` with the probe
+================================================  ===================================  =================================
+``beat_flag <= out_flags[beam]``, no bypass term  FAIL at output frame 160, beam 5     FAIL, excised beats from output
+                                                  (block 5)                            frame 0
+``todo <= flags`` at every start                  FAIL at output frame 192, beam 5     FAIL, the engine steps a beam
+                                                  (block 6)                            in bypass
+================================================  ===================================  =================================
 
 CI
 --

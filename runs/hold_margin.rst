@@ -95,20 +95,19 @@ same partition views with the same hold arcs. Neither applies clock latency to
 a pin, and both propagate every clock from the port. The whole difference lies
 in the wires:
 
-=============================================  ===========  ==============
-Source                                         Mean         Range
-=============================================  ===========  ==============
-Database changes after the global route        0.000        at most 0.003
-(detailed route, diodes, fill)
-Estimate against the hand-off's extraction     +0.047       +0.023 to
-                                                            +0.101
-Hand-off's fast rules against sign-off's       +0.008       -0.022 to
-nominal rules with 0.88 of the capacitance                  +0.028
-Layout constraints against the mode's          0.000        at most
-                                                            0.0001
-Timers                                         0.000        -0.002 to
-                                                            +0.001
-=============================================  ===========  ==============
+===================================================================================  ===========  ==============
+Source                                                                               Mean         Range
+===================================================================================  ===========  ==============
+Database changes after the global route (detailed route, diodes, fill)               0.000        at most 0.003
+Estimate against the hand-off's extraction                                           +0.047       +0.023 to
+                                                                                                  +0.101
+Hand-off's fast rules against sign-off's nominal rules with 0.88 of the capacitance  +0.008       -0.022 to
+                                                                                                  +0.028
+Layout constraints against the mode's                                                0.000        at most
+                                                                                                  0.0001
+Timers                                                                               0.000        -0.002 to
+                                                                                                  +0.001
+===================================================================================  ===========  ==============
 
 The database change was found by timing ``6_final.odb`` with the global-route
 estimate, the hand-off's rules by timing it with sign-off's own SPEF and the
@@ -143,14 +142,13 @@ Via4 2 ohm instead of 20), and its layer values hold at every corner.
 
 Two settings were tried on the global-route database with the same endpoints:
 
-=============================================  ========  ========  ========
-Estimate                                       Mean      Min       Max
-=============================================  ========  ========  ========
-As the flow sets it                            +0.055    +0.029    +0.083
-Cuts at the LEF's resistance                   +0.036    -0.031    +0.069
-Cuts at the LEF's resistance, fast corner's    +0.061    +0.012    +0.110
-capacitance at 0.88 on Metal2 to Metal5
-=============================================  ========  ========  ========
+===================================================================================  ========  ========  ========
+Estimate                                                                             Mean      Min       Max
+===================================================================================  ========  ========  ========
+As the flow sets it                                                                  +0.055    +0.029    +0.083
+Cuts at the LEF's resistance                                                         +0.036    -0.031    +0.069
+Cuts at the LEF's resistance, fast corner's capacitance at 0.88 on Metal2 to Metal5  +0.061    +0.012    +0.110
+===================================================================================  ========  ========  ========
 
 The LEF's cut resistance brings the mean launch and capture clock errors to
 +0.023 and -0.008 ns and lowers the largest difference by 0.014 ns, but it
@@ -202,21 +200,20 @@ an SRAM data pin, ``u_weight_engine.u_macro.u_macro/A_DIN[28]`` (+0.041).
 Causes
 ~~~~~~
 
-=============================================  ===========  ==============
-Source                                         Mean         Range
-=============================================  ===========  ==============
-Database changes after the global route        0.000        0.000
-Estimate against the hand-off's extraction     +0.022       +0.001 to
-                                                            +0.087
-Hand-off's fast rules against sign-off's       +0.005       -0.009 to
-                                                            +0.014
-SRAM clock pins' hold uncertainty of the       -0.050       at SRAM pins
-layout (0.1 ns against the clock's 0.05 ns)                 only
-Port budget reference of the written           -0.016       every port path
-constraints
-Timers                                         +0.002       -0.000 to
-                                                            +0.003
-=============================================  ===========  ==============
+====================================================================================  ===========  ==============
+Source                                                                                Mean         Range
+====================================================================================  ===========  ==============
+Database changes after the global route                                               0.000        0.000
+Estimate against the hand-off's extraction                                            +0.022       +0.001 to
+                                                                                                   +0.087
+Hand-off's fast rules against sign-off's                                              +0.005       -0.009 to
+                                                                                                   +0.014
+SRAM clock pins' hold uncertainty of the layout (0.1 ns against the clock's 0.05 ns)  -0.050       at SRAM pins
+                                                                                                   only
+Port budget reference of the written constraints                                      -0.016       every port path
+Timers                                                                                +0.002       -0.000 to
+                                                                                                   +0.003
+====================================================================================  ===========  ==============
 
 As at the top, the estimate puts the clocks early: the launch side by 0.018
 ns and the capture clock by 0.028 ns on average. The wire totals have the

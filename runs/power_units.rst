@@ -152,19 +152,18 @@ front of a flop that is clocked in every cycle. A flop clocked in every cycle
 with a constant input takes 4.9 uW at 115 MHz (a spare ``sg13g2_sdfrbpq_1``).
 The largest such groups at 115 MHz are:
 
-=====================================  ====  ======  =====
-Group                                  Bits  Q       Total
-=====================================  ====  ======  =====
-u_canceller.g_part[*].correction         92  0.0085  0.726
-u_cross_cov.sum0 and sum1               128  0.0537  0.926
-u_weight_engine.step_real and imag       90  0.0025  0.521
-u_detector.power, noise_used,           127  0.0015  0.765
-noise_step and scaled_noise
-u_output_merge.out_data (top)            64  0.1001  0.649
-u_link_fifo.beat (top)                   64  0.1163  0.625
-u_decoder.packet_head (top)              51  0.0000  0.362
-u_scheduler.gap_history (top)            44  0.0000  0.275
-=====================================  ====  ======  =====
+=========================================================  ====  ======  =====
+Group                                                      Bits  Q       Total
+=========================================================  ====  ======  =====
+u_canceller.g_part[*].correction                             92  0.0085  0.726
+u_cross_cov.sum0 and sum1                                   128  0.0537  0.926
+u_weight_engine.step_real and imag                           90  0.0025  0.521
+u_detector.power, noise_used, noise_step and scaled_noise   127  0.0015  0.765
+u_output_merge.out_data (top)                                64  0.1001  0.649
+u_link_fifo.beat (top)                                       64  0.1163  0.625
+u_decoder.packet_head (top)                                  51  0.0000  0.362
+u_scheduler.gap_history (top)                                44  0.0000  0.275
+=========================================================  ====  ======  =====
 
 The spare flops are clocked too and cost 0.124 mW in the partition and
 0.303 mW in the top with their clock tree share. The product lanes run in
@@ -181,20 +180,15 @@ the power that the line spends on them, less the new clock gates at about
 5 uW each with their clock share. The savings are estimates until the levels
 are laid out and signed off again.
 
-==========================================  =====  =======  =======  =========
-Change                                      Level  115 MHz  130 MHz  Commit
-==========================================  =====  =======  =======  =========
-Lane operands held at zero in the           part   1.47     1.66     8d00c62
-canceller jobs of unflagged beats
-Canceller correction and output parts       part   0.86     0.97     a9e7e72
-behind clock gates
-Auxiliary pair multiplexer held while       top    1.14     1.29     1a47e8e
-``bc_aux_valid`` is low
-Decoder ``packet_head`` and ``number``      top    0.43     0.49     65980f9
-behind clock gates
-Scheduler ``gap_history`` behind a clock    top    0.27     0.30     730a48b
-gate
-==========================================  =====  =======  =======  =========
+===================================================================  =====  =======  =======  =========
+Change                                                               Level  115 MHz  130 MHz  Commit
+===================================================================  =====  =======  =======  =========
+Lane operands held at zero in the canceller jobs of unflagged beats  part   1.47     1.66     8d00c62
+Canceller correction and output parts behind clock gates             part   0.86     0.97     a9e7e72
+Auxiliary pair multiplexer held while ``bc_aux_valid`` is low        top    1.14     1.29     1a47e8e
+Decoder ``packet_head`` and ``number`` behind clock gates            top    0.43     0.49     65980f9
+Scheduler ``gap_history`` behind a clock gate                        top    0.27     0.30     730a48b
+===================================================================  =====  =======  =======  =========
 
 The lane change removes the canceller half of the lanes' data toggles for
 the 83.2 % of beats that leave unchanged. It takes 0.416 of the 3.531 mW that

@@ -180,32 +180,31 @@ path through the new fold cone. The top's is unchanged.
 Targets of release 1.2
 ----------------------
 
-=====================================================  ======================  ======================  =======
-Target                                                 Release 1.1             Release 1.2             State
-=====================================================  ======================  ======================  =======
-Workload block 5, mean suppression (6 dB or more)      1.7 dB                  6.4 dB                  met
+================================================================================================  ======================  ======================  =======
+Target                                                                                            Release 1.1             Release 1.2             State
+================================================================================================  ======================  ======================  =======
+Workload block 5, mean suppression (6 dB or more)                                                 1.7 dB                  6.4 dB                  met
 First updates, each 2 dB higher or more:
-``first_block`` block 1 beams 14, 27, 28               2.3, 1.7, 2.1 dB        5.0, 4.1, 4.6 dB        met
-``gap_frame`` block 3 beam 19                          5.2 dB                  7.3 dB                  met
-``gap_middle`` block 4 beam 8                          3.0 dB                  5.4 dB                  met
-workload block 2 beam 28, block 4 beam 31              2.1, 1.0 dB             11.7, 5.3 dB            met
-Every case's own checks, bench bit-exact on the        pass                    pass                    met
-patched RTL, files.synth and both ECO'd netlists
-Per-beam rate and fixed latency                        1,797 ksps, 5,656       1,797 ksps, 5,656       met
-                                                       cycles                  cycles
-SIGNOFF PASS of ``slc_part-eco`` and ``slc_top-eco``                           PASS, PASS              met
-[frozen] kept, with only the listed exceptions                                 kept                    met
-Cells moved                                                                    0 and 0                 met
-Setup and hold, both levels and flat                   +0.527 / +0.044,        +0.472 / +0.044,        met
-                                                       +0.238 / +0.014,        +0.239 / +0.014,
-                                                       flat +0.236 / +0.014    flat +0.236 / +0.014
-Hand-off read-back, corner-extracted                   +0.116 ns               +0.116 ns               met
-Mutants and coverage on the patched RTL                30/30, 20/20 top;       30/30, 20/20 top;       met
-                                                       30/30, 18/20            30/30, 18/20
-                                                       partition               partition; restart
-                                                                               mutants 5 of 5
-Every other check of release 1.1                       met                     met                     met
-=====================================================  ======================  ======================  =======
+``first_block`` block 1 beams 14, 27, 28                                                          2.3, 1.7, 2.1 dB        5.0, 4.1, 4.6 dB        met
+``gap_frame`` block 3 beam 19                                                                     5.2 dB                  7.3 dB                  met
+``gap_middle`` block 4 beam 8                                                                     3.0 dB                  5.4 dB                  met
+workload block 2 beam 28, block 4 beam 31                                                         2.1, 1.0 dB             11.7, 5.3 dB            met
+Every case's own checks, bench bit-exact on the patched RTL, files.synth and both ECO'd netlists  pass                    pass                    met
+Per-beam rate and fixed latency                                                                   1,797 ksps, 5,656       1,797 ksps, 5,656       met
+                                                                                                  cycles                  cycles
+SIGNOFF PASS of ``slc_part-eco`` and ``slc_top-eco``                                                                      PASS, PASS              met
+[frozen] kept, with only the listed exceptions                                                                            kept                    met
+Cells moved                                                                                                               0 and 0                 met
+Setup and hold, both levels and flat                                                              +0.527 / +0.044,        +0.472 / +0.044,        met
+                                                                                                  +0.238 / +0.014,        +0.239 / +0.014,
+                                                                                                  flat +0.236 / +0.014    flat +0.236 / +0.014
+Hand-off read-back, corner-extracted                                                              +0.116 ns               +0.116 ns               met
+Mutants and coverage on the patched RTL                                                           30/30, 20/20 top;       30/30, 20/20 top;       met
+                                                                                                  30/30, 18/20            30/30, 18/20
+                                                                                                  partition               partition; restart
+                                                                                                                          mutants 5 of 5
+Every other check of release 1.1                                                                  met                     met                     met
+================================================================================================  ======================  ======================  =======
 
 The model's figures of every case before and after, with each fall of more
 than 1 dB and its cause, stand in the run record Release 1.2 model figures,

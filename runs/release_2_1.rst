@@ -197,28 +197,27 @@ its orientation and at its size, every spare flop's clock on a clock net,
 every other input on a tie of its own cluster, every output open, no spare in
 a scan chain and none over a macro or halo, in a channel or in a keep-out.
 
-=============================  ==================  ==================
-Figure                         ``slc_part``        ``slc_top``
-=============================  ==================  ==================
-Clusters                       18                  27 (12 on the
-                                                   spine, 15 in the
-                                                   region)
-Spares, 13 kinds, one each     234                 351
-Tie cells (4 tielo, 1 tiehi    90                  135
-a cluster)
-Placed cells, fill aside       31,715              33,542
-Spares and ties                1.02%               1.45%
-Functional cells measured      31,142 (249         33,056
-                               antenna diodes
-                               aside)
-Largest distance to the        287.1 (inv_1) to    289.9 (buf_2,
-nearest spare of a kind (um)   292.1 (a21oi_1,     xnor2_1) to 304.4
-                               sdfrbpq_1)          (and2_1)
-Bound (um)                     320                 320
-Cells in a keep-out            0                   421
-Their largest distance (um)    none                1,078.2 to 1,107.4
-Bound (um)                     none                1,250
-=============================  ==================  ==================
+====================================================  ==================  ==================
+Figure                                                ``slc_part``        ``slc_top``
+====================================================  ==================  ==================
+Clusters                                              18                  27 (12 on the
+                                                                          spine, 15 in the
+                                                                          region)
+Spares, 13 kinds, one each                            234                 351
+Tie cells (4 tielo, 1 tiehi a cluster)                90                  135
+Placed cells, fill aside                              31,715              33,542
+Spares and ties                                       1.02%               1.45%
+Functional cells measured                             31,142 (249         33,056
+                                                      antenna diodes
+                                                      aside)
+Largest distance to the nearest spare of a kind (um)  287.1 (inv_1) to    289.9 (buf_2,
+                                                      292.1 (a21oi_1,     xnor2_1) to 304.4
+                                                      sdfrbpq_1)          (and2_1)
+Bound (um)                                            320                 320
+Cells in a keep-out                                   0                   421
+Their largest distance (um)                           none                1,078.2 to 1,107.4
+Bound (um)                                            none                1,250
+====================================================  ==================  ==================
 
 At the top the largest distances fall on cells at the east end of the spine,
 at (4,769.8, 1,037.6), and along its south edge, at y = 958.2 um. The keep-out figures fall on the output channel's buffers at its

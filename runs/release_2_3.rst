@@ -76,29 +76,29 @@ grades (``own-checks: all passed at 130 MHz`` and ``at 115 MHz``), and
 the RTL (``part-eqcheck: PASS, final netlist equal to the RTL at 1159
 points``). The figures at 130 MHz:
 
-======================================  ==========================================
-Check                                   Result
-======================================  ==========================================
-Floorplan and scan, partition           passed; utilization 53.4% of the core
-                                        against 54% within 3 points, 4 chains of
-                                        1,303 to 1,307 flops, 5,223 scan flops and
-                                        18 spare flops left out
-Clock-path slew, worst of every mode    0.307 ns partition, 0.381 ns top, against
-and corner                              0.6 ns
-Trunks on Metal4 and Metal5             334 partition and 581 top trunk nets, none
-                                        closer than twice the minimum spacing
-Channel and TopMetal2                   plain channel 29.76 um, TopMetal2 lines
-                                        10.0 um apart at the closest
-Flat timing, func, slow and fast        setup +0.068 ns, hold +0.029 ns at
-                                        130 MHz; setup +1.071 ns at 115 MHz
-Scan shift                              4 partition chains (longest 1,307 flops)
-                                        and 21 top chains (longest 1,864)
-Four-state runs                         RTL and both final netlists, no control
-                                        output unknown after reset
-Spare report                            every kind within 293.0 um in the
-                                        partition and 297.1 um at the top, and
-                                        1,110.2 um in the top's keep-outs
-======================================  ==========================================
+===============================================  ==========================================
+Check                                            Result
+===============================================  ==========================================
+Floorplan and scan, partition                    passed; utilization 53.4% of the core
+                                                 against 54% within 3 points, 4 chains of
+                                                 1,303 to 1,307 flops, 5,223 scan flops and
+                                                 18 spare flops left out
+Clock-path slew, worst of every mode and corner  0.307 ns partition, 0.381 ns top, against
+                                                 0.6 ns
+Trunks on Metal4 and Metal5                      334 partition and 581 top trunk nets, none
+                                                 closer than twice the minimum spacing
+Channel and TopMetal2                            plain channel 29.76 um, TopMetal2 lines
+                                                 10.0 um apart at the closest
+Flat timing, func, slow and fast                 setup +0.068 ns, hold +0.029 ns at
+                                                 130 MHz; setup +1.071 ns at 115 MHz
+Scan shift                                       4 partition chains (longest 1,307 flops)
+                                                 and 21 top chains (longest 1,864)
+Four-state runs                                  RTL and both final netlists, no control
+                                                 output unknown after reset
+Spare report                                     every kind within 293.0 um in the
+                                                 partition and 297.1 um at the top, and
+                                                 1,110.2 um in the top's keep-outs
+===============================================  ==========================================
 
 Records
 -------

@@ -23,37 +23,36 @@ holds both low, as the functional mode does.
 
 Partition, worst slack in ns:
 
-======================  =========  ==========  ==============
-Class                   Placement  Global      Worst endpoint
-                                   route
-======================  =========  ==========  ==============
-Reset release           above 2    above 2
-SRAM reads              +0.074     +0.017      ``u_sample_buffer.u_buffer0.rdata[27]``
-Buffer trees            +0.377     +1.003      ``u_detector.g_sum[6].sum[42]``
-Data paths              +0.329     +0.289      ``u_weight_engine.u_lane_real.part_low[22]``
-Ports                   above 2    +1.711      ``scan_out[1]``
-``scan_en`` (layout     +0.422     +0.920      ``SCE`` pins, ``RESET_B`` through the
-view)                                          test multiplexers
-======================  =========  ==========  ==============
+=========================  =========  ==========  ==============
+Class                      Placement  Global      Worst endpoint
+                                      route
+=========================  =========  ==========  ==============
+Reset release              above 2    above 2
+SRAM reads                 +0.074     +0.017      ``u_sample_buffer.u_buffer0.rdata[27]``
+Buffer trees               +0.377     +1.003      ``u_detector.g_sum[6].sum[42]``
+Data paths                 +0.329     +0.289      ``u_weight_engine.u_lane_real.part_low[22]``
+Ports                      above 2    +1.711      ``scan_out[1]``
+``scan_en`` (layout view)  +0.422     +0.920      ``SCE`` pins, ``RESET_B`` through the
+                                                  test multiplexers
+=========================  =========  ==========  ==============
 
 Top, worst slack in ns:
 
-======================  =========  ==========  ==============
-Class                   Placement  Global      Worst endpoint
-                                   route
-======================  =========  ==========  ==============
-Reset release           +1.710     +1.548      ``u_config.active[65]``,
-                                               ``u_spine0.part_sch_slot``
-SRAM reads              +0.046     +0.209      ``u_aux_path.u_buffer.rdata[22]``
-Partition boundary      -1.238     +0.841      ``u_part2/scan_out[0]`` to ``scan_out[8]``
-Ports                   -0.415     +0.562      ``out_ready`` to ``u_output_merge``
-Buffer trees            -0.208     +0.844      ``u_config.active[31]``, the frame
-                                               FIFO's row enables
-Data paths              +0.082     +0.521      ``u_aux_cov``
-``scan_en`` and         -4.266     -4.743      ``test_mode`` to ``RESET_B`` through
-``test_mode`` (layout                          the test multiplexers
-view)
-======================  =========  ==========  ==============
+===========================================  =========  ==========  ==============
+Class                                        Placement  Global      Worst endpoint
+                                                        route
+===========================================  =========  ==========  ==============
+Reset release                                +1.710     +1.548      ``u_config.active[65]``,
+                                                                    ``u_spine0.part_sch_slot``
+SRAM reads                                   +0.046     +0.209      ``u_aux_path.u_buffer.rdata[22]``
+Partition boundary                           -1.238     +0.841      ``u_part2/scan_out[0]`` to ``scan_out[8]``
+Ports                                        -0.415     +0.562      ``out_ready`` to ``u_output_merge``
+Buffer trees                                 -0.208     +0.844      ``u_config.active[31]``, the frame
+                                                                    FIFO's row enables
+Data paths                                   +0.082     +0.521      ``u_aux_cov``
+``scan_en`` and ``test_mode`` (layout view)  -4.266     -4.743      ``test_mode`` to ``RESET_B`` through
+                                                                    the test multiplexers
+===========================================  =========  ==========  ==============
 
 The reset release, which limited release 1.1 at 115 MHz before its repairs,
 kept more than 1.5 ns at both stages. The paths that missed were the test

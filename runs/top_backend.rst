@@ -5,19 +5,19 @@ Top clock tree, routing and merged GDS
 routing, fill and a GDS merged with the partition's and the SRAMs' layouts,
 on the partition's final views.
 
-==========  ========  ==========  ========  =========  ========
-Stage       Setup     Hold slow,  Shift     Cell area  Wall
-                      fast        setup     (mm2)
-==========  ========  ==========  ========  =========  ========
-Placement   +0.428    -0.574,     +2.849    0.746      42 s
-                      -0.237
-Clock tree  +0.131    +0.323,     +2.082    0.806      18 s
-                      +0.145
-Global      +0.519    +0.332,     +2.990    0.830      14 s
-route                 +0.105
-Final       +0.478    +0.284,     +3.181    0.830      34 s
-                      +0.112
-==========  ========  ==========  ========  =========  ========
+============  ========  ==========  ========  =========  ========
+Stage         Setup     Hold slow,  Shift     Cell area  Wall
+                        fast        setup     (mm2)
+============  ========  ==========  ========  =========  ========
+Placement     +0.428    -0.574,     +2.849    0.746      42 s
+                        -0.237
+Clock tree    +0.131    +0.323,     +2.082    0.806      18 s
+                        +0.145
+Global route  +0.519    +0.332,     +2.990    0.830      14 s
+                        +0.105
+Final         +0.478    +0.284,     +3.181    0.830      34 s
+                        +0.112
+============  ========  ==========  ========  =========  ========
 
 Hold at placement is with ideal clocks and before repair. All figures are in
 ns from the flow's own reports.
@@ -32,21 +32,21 @@ corner, where 0.15 ns had left four pins at 150.35 ps.
 Faults found and fixed
 ----------------------
 
-====================================  ==========================  ========================
-Fault                                 Seen                        Fix
-====================================  ==========================  ========================
-Spine overflow beside ``u_part0``     1,608 tracks on 1,128       Lower route reserves, a
-and ``u_part3``                       edges                       soft blockage over that
-                                                                  stretch, a full reroute
-Link FIFO storage wires               vertical overflow in a      FIFO region 600 by
-                                      300 um column               330 um
-Spine logic in the output channel     cells drifting in           soft blockage
-Router shorts at the notch            87 violations at pins on    notch pins 0.42 um
-                                      the notch edge              inside the edge
-``scan_en`` slew                      2.414 ns on 212 pins        layout times the
-                                                                  mode-free SDC
-Hold at the fast corner               -0.032 ns at sign-off       HOLD_SLACK_MARGIN 0.15
-====================================  ==========================  ========================
+=================================================  ==========================  ========================
+Fault                                              Seen                        Fix
+=================================================  ==========================  ========================
+Spine overflow beside ``u_part0`` and ``u_part3``  1,608 tracks on 1,128       Lower route reserves, a
+                                                   edges                       soft blockage over that
+                                                                               stretch, a full reroute
+Link FIFO storage wires                            vertical overflow in a      FIFO region 600 by
+                                                   300 um column               330 um
+Spine logic in the output channel                  cells drifting in           soft blockage
+Router shorts at the notch                         87 violations at pins on    notch pins 0.42 um
+                                                   the notch edge              inside the edge
+``scan_en`` slew                                   2.414 ns on 212 pins        layout times the
+                                                                               mode-free SDC
+Hold at the fast corner                            -0.032 ns at sign-off       HOLD_SLACK_MARGIN 0.15
+=================================================  ==========================  ========================
 
 On the final layout the sign-off command's slack, clocks, electrical,
 placement, macros, grid, routing and antenna checks passed, with setup
